@@ -397,8 +397,10 @@ writes held in the block are lost.
 
 The AHB side is not reset. While the core domain is in reset, STATUS.CORE_RESET
 is 1 and every AHB transfer gets ERROR, except reads of STATUS. A command
-that is in progress when ``rst_n`` is asserted ends without effect, with
-STATUS.BUSY 0 and STATUS.FAILED 1. The core domain leaves reset within 16
+whose acknowledge has not reached the AHB side when the core reset is seen
+there ends with STATUS.BUSY 0 and STATUS.FAILED 1. The core domain may or may
+not have carried it out, so software must repeat a failed descriptor write
+after the core reset, which has invalidated every descriptor anyway. The core domain leaves reset within 16
 ``clk`` cycles plus 6 ``hclk`` cycles after ``rst_n`` rises; ``llc_ready`` and
 ``gather_req_ready`` then rise.
 
@@ -409,12 +411,16 @@ STATUS.BUSY 0 and STATUS.FAILED 1. The core domain leaves reset within 16
 cycles. It resets DESC0 to DESC3, CMD and STATUS. The AHB bus interface is
 reset by ``hresetn`` directly, so a transfer in the first cycle after
 ``hresetn`` rises is answered, with ERROR until the AHB side and the core
-domain are both out of reset. The AHB side leaves reset within 6 ``hclk``
+domain are both out of reset. The AHB side leaves reset within 8 ``hclk``
 cycles plus 6 ``clk`` cycles after ``hresetn`` rises.
 
 The core domain is not reset. Traffic on the LLC, gather and channel ports
 goes on. A command that the core domain has already taken completes in the
 core domain (a descriptor write is made), and its result is not reported.
+Until that command's handshake has ended, STATUS.BUSY reads 1 after the AHB
+side leaves reset, and writes to CMD and the staging words get ERROR.
+
+Both resets must be asserted at power-up.
 
 8.3 Both resets
 ---------------

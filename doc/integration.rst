@@ -1,0 +1,160 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst    Integration notes for swb_top
+.. ---------------------------------------------------------------------------
+
+==============================
+Shymkent-SWB integration notes
+==============================
+
+1. Design
+=========
+
+``swb_top`` is the scatter writeback unit of a memory-side remapping
+controller in ASAP7. It takes dirty shadow lines from the last-level cache on
+a 512-bit writeback port, maps them through 128 region descriptors into
+element writes, combines those per DRAM line in four slices and writes each
+combined line to one of four DRAM channels. A gather engine can ask for a DRAM
+line and is granted once every older write to it has reached its channel. The
+descriptor table and the counters are reached over a 32-bit AHB-Lite slave.
+Ports, registers and ordering rules are defined in the Shymkent-SWB interface
+specification, which governs where the two documents differ.
+
+2. Clocks
+=========
+
+The block has two clocks, each entering at one port. They are asynchronous to
+each other, and every crossing between them is made inside the block.
+
+=======  =====================  ===============  =====================================================
+Clock    Functional (``func``)  Shift             Use
+=======  =====================  ===============  =====================================================
+clk      1.35 GHz (740.7 ps)    100 MHz (10 ns)  core pipeline, slices, LLC, channel and gather ports
+hclk     450 MHz (2.2222 ns)    100 MHz (10 ns)  AHB slave and its registers
+=======  =====================  ===============  =====================================================
+
+3. Resets
+=========
+
+Both resets are active low and asserted asynchronously. Each is released
+inside the block through a two-flop synchronizer in its own domain, and only
+once the other domain's command handshake is idle. Both must be asserted at
+power-up. After that they may be asserted and released in any order, and at
+any time. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+requires. The minimum lengths and the release times are given below.
+
+=========  ==========================  ==========================================
+Reset      Minimum low time            Domain out of reset after the rising edge
+=========  ==========================  ==========================================
+rst_n      16 ``clk`` and 4 ``hclk``   within 16 ``clk`` plus 6 ``hclk`` cycles
+hresetn    4 ``hclk`` and 16 ``clk``   within 8 ``hclk`` plus 6 ``clk`` cycles
+=========  ==========================  ==========================================
+
+A core reset alone clears the queues, the combining buffers, the outstanding
+gathers, the counters and every descriptor's valid bit. The LLC, gather and
+channel handshake outputs go low at the assertion itself. The AHB side keeps
+running. While the core domain is in reset, every AHB transfer except a read
+of STATUS gets ERROR, and STATUS.CORE_RESET reads 1. Software must write every
+descriptor again after a core reset.
+
+An AHB reset alone clears DESC0 to DESC3, CMD and STATUS.FAILED. Traffic goes
+on. A command that the core domain had already taken still completes there,
+and its result is discarded. STATUS.BUSY reads 1 until that command has ended.
+
+4. AHB slave
+============
+
+The slave answers every accepted transfer with zero wait states and OKAY, or
+with the two-cycle ERROR response. An address phase is taken when
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are all high.
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are not used, and a burst
+is taken as a series of single transfers. Only word transfers to the
+registers below are legal. The error cases are listed in the interface
+specification, section 2.5. An erroneous write changes nothing and an
+erroneous read returns 0.
+
+The register map is as follows.
+
+======  ========  ======  ===================================================
+Offset  Name      Access  Content
+======  ========  ======  ===================================================
+0x00    DESC0     RW      staging word, descriptor bits 31:0 or command result
+0x04    DESC1     RW      staging word, bits 63:32
+0x08    DESC2     RW      staging word, bits 95:64
+0x0C    DESC3     RW      staging word, bits 127:96
+0x10    CMD       RW      op (bits 1:0) and index (bits 14:8), a write starts it
+0x14    STATUS    RO      BUSY (bit 0), FAILED (bit 1), CORE_RESET (bit 2)
+======  ========  ======  ===================================================
+
+A descriptor is programmed with the following sequence:
+
+#. Read STATUS until BUSY and CORE_RESET are both 0.
+#. Write the descriptor to DESC0, DESC1, DESC2 and DESC3, with bit 120 set to
+   enable it.
+#. Write CMD with op 1 and the descriptor number as index.
+#. Read STATUS until BUSY is 0. FAILED then tells whether a core reset cut the
+   command off, in which case it had no effect and must be repeated.
+
+A descriptor is read back with op 2 and a counter with op 3, by the same
+sequence without step 2. The result is then in DESC0 to DESC3. Writes to DESC0
+to DESC3 or CMD while BUSY is 1 get ERROR, so the staging words cannot be
+changed under a command.
+
+5. Traffic during a commit
+==========================
+
+A descriptor write is ordered with the line stream. The core domain holds
+``llc_ready`` low from the cycle it takes the command until every line
+accepted before it has read its descriptor and the table has been written.
+Lines accepted before the CMD write completes use the old descriptor, and
+lines accepted after STATUS.BUSY has been read as 0 use the new one. A line in
+between uses one of the two wholly. The pause lasts at most 200 ``clk``
+cycles plus 6 ``hclk`` cycles while the channels accept writes, and longer
+when a channel holds ``chK_ready`` low. Descriptor and counter reads do not
+hold traffic.
+
+6. Scan
+=======
+
+Scan is full scan with mux-D flops. The chains do not cross a clock domain or
+a slice boundary. The modes are set by two ports.
+
+=====  ===========  =============  ==================================
+Mode   ``scan_en``  ``test_mode``  Clocks
+=====  ===========  =============  ==================================
+func   0            0              ``clk`` 1.35 GHz, ``hclk`` 450 MHz
+shift  1            1              both 100 MHz
+=====  ===========  =============  ==================================
+
+The chains are assigned to ``scan_in`` and ``scan_out`` as follows.
+
+=============  ========  ===========================
+Bits           Clock     Logic
+=============  ========  ===========================
+16k to 16k+15  ``clk``   slice k (k = 0 to 3)
+64 to 95       ``clk``   top
+96 and 97      ``hclk``  AHB slave and its registers
+=============  ========  ===========================
+
+With ``test_mode`` high, both reset synchronizers are bypassed, so the resets
+come straight from ``rst_n`` and ``hresetn`` and are controllable from the
+tester. Clock gates are held open in shift by ``scan_en`` on their SE pins.
+No chain is longer than 1,200 flops.
+
+7. Port timing
+==============
+
+The port budgets are external delays against the clock of each interface.
+
+=============  =========  ==============  ===============
+Interface      Clock      Input delay     Output delay
+=============  =========  ==============  ===============
+``llc_*``      ``clk``    333 ps          333 ps
+``chK_*``      ``clk``    296 ps          296 ps
+``gather_*``   ``clk``    370 ps          370 ps
+``ahb_*``      ``hclk``   1.1 ns          1.1 ns
+scan ports     either     2.5 ns (shift)  2.5 ns (shift)
+=============  =========  ==============  ===============
+
+Every port is assumed to be driven by a BUFx2_ASAP7_75t_R cell and loaded with
+5 fF. ``hresetn`` is timed as an AHB input, because the bus interface samples
+it on ``hclk``.
