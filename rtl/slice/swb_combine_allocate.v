@@ -1,0 +1,482 @@
+// ---------------------------------------------------------------------------
+// swb_combine_allocate.v    S2 merge or allocate, entry table
+// ---------------------------------------------------------------------------
+
+module swb_combine_allocate #(
+    parameter ENTRIES = 48
+) (
+    input  wire                       clk,
+    input  wire                       rst_n,
+
+    input  wire                       s2_valid,
+    input  wire [3:0]                 s2_lane_valid,
+    input  wire [127:0]               s2_lane_line,
+    input  wire [3:0]                 s2_lane_first,
+    input  wire [7:0]                 s2_lane_first_index,
+    input  wire [4*ENTRIES-1:0]       s2_lane_hit,
+    input  wire [3:0]                 s2_lane_bypass,
+    input  wire [4*ENTRIES-1:0]       s2_lane_bypass_onehot,
+    input  wire                       s2_gather_valid,
+    input  wire [ENTRIES-1:0]         s2_gather_hit,
+    input  wire                       s2_gather_bypass,
+    input  wire [ENTRIES-1:0]         s2_gather_bypass_onehot,
+    input  wire [3:0]                 s2_gather_lane_match,
+    output wire [23:0]                s2_lane_entry,
+    output wire [4*ENTRIES-1:0]       s2_lane_onehot,
+    input  wire [ENTRIES-1:0]         s2_candidate,
+    output wire [ENTRIES-1:0]         s2_open_candidate,
+    output wire [ENTRIES-1:0]         gather_wait,
+    output wire [ENTRIES-1:0]         gather_early,
+
+    input  wire [3:0]                 s2_lane_live,
+    input  wire [3:0]                 s2_lane_last,
+    input  wire [7:0]                 s2_lane_rank,
+    input  wire [255:0]               s3_lane_mask_line,
+    input  wire [ENTRIES-1:0]         pending_clear,
+
+    input  wire [ENTRIES-1:0]         closing,
+    input  wire                       release_valid,
+    input  wire [5:0]                 release_index,
+
+    output wire [ENTRIES-1:0]         entry_valid,
+    output wire [ENTRIES-1:0]         entry_chosen,
+    output wire [ENTRIES-1:0]         entry_blocked,
+    output wire [ENTRIES-1:0]         entry_pending,
+    output wire [ENTRIES-1:0]         entry_full,
+    output wire [ENTRIES*32-1:0]      entry_tag,
+    output wire [ENTRIES*64-1:0]      entry_mask,
+    output wire [ENTRIES*ENTRIES-1:0] entry_older,
+    output wire [6:0]                 free_count,
+
+    output wire                       busy
+);
+
+localparam [6:0] ENTRY_COUNT = ENTRIES;
+
+integer i;
+integer k;
+
+function [ENTRIES-1:0] decode;
+    input [5:0] index;
+    integer n;
+    begin
+        for (n = 0; n < ENTRIES; n = n + 1) begin
+            decode[n] = (index == n[5:0]);
+        end
+    end
+endfunction
+
+// entries whose number has bit b set
+function [ENTRIES-1:0] index_bit;
+    input [2:0] b;
+    integer n;
+    begin
+        for (n = 0; n < ENTRIES; n = n + 1) begin
+            index_bit[n] = ((n >> b) % 2) == 1;
+        end
+    end
+endfunction
+
+function [5:0] encode;
+    input [ENTRIES-1:0] onehot;
+    reg [2:0] b;
+    begin
+        encode = 6'd0;
+        for (b = 0; b < 6; b = b + 1) begin
+            encode = encode | ({5'd0, |(onehot & index_bit(b))} << b);
+        end
+    end
+endfunction
+
+function [5:0] wrap;
+    input [6:0] position;
+    begin
+        if (position >= ENTRY_COUNT) begin
+            wrap = position[5:0] - ENTRY_COUNT[5:0];
+        end else begin
+            wrap = position[5:0];
+        end
+    end
+endfunction
+
+// ---------------------------------------------------------------------------
+// Entry state
+// ---------------------------------------------------------------------------
+
+reg [ENTRIES-1:0]    valid_q;
+reg [ENTRIES-1:0]    open_q;
+reg [ENTRIES-1:0]    chosen_q;
+reg [ENTRIES-1:0]    blocked_q;
+reg [ENTRIES-1:0]    pending_q;
+reg [ENTRIES-1:0]    tail_q;
+reg [ENTRIES-1:0]    has_next_q;
+reg [5:0]            next_q [0:ENTRIES-1];
+reg [ENTRIES*32-1:0] tag_q;
+reg [ENTRIES*64-1:0] mask_q;
+
+// ---------------------------------------------------------------------------
+// Free-entry FIFO and its prefetched head
+// ---------------------------------------------------------------------------
+
+// The four head entries are registered with their one-hot form, so S2
+// allocates without reading the FIFO.
+reg  [5:0]         fifo_q [0:ENTRIES-1];
+reg  [5:0]         read_pointer;
+reg  [5:0]         write_pointer;
+reg  [6:0]         count_q;
+reg  [5:0]         prefetch_index  [0:3];
+reg  [ENTRIES-1:0] prefetch_onehot [0:3];
+reg  [5:0]         ahead [0:7];
+reg  [2:0]         allocate_count;
+wire [ENTRIES-1:0] release_slot;
+wire [ENTRIES-1:0] release_onehot;
+
+// release_valid carries the channel's ready and is applied last
+assign release_slot   = decode(release_index);
+assign release_onehot = release_valid ? release_slot : {ENTRIES{1'b0}};
+
+// ---------------------------------------------------------------------------
+// S2 merge or allocate
+// ---------------------------------------------------------------------------
+
+wire [ENTRIES-1:0] open_now;
+reg  [ENTRIES-1:0] touch [0:3];
+reg  [ENTRIES-1:0] fresh;
+reg  [3:0]         active;
+reg  [ENTRIES-1:0] hit_live   [0:3];
+reg  [ENTRIES-1:0] bypass_one [0:3];
+reg  [ENTRIES-1:0] open_hit   [0:3];
+reg  [3:0]         merge;
+reg  [3:0]         allocate;
+reg  [1:0]         allocate_rank;
+reg  [5:0]         own_index  [0:3];
+reg  [ENTRIES-1:0] own_onehot [0:3];
+reg  [5:0]         lane_index  [0:3];
+reg  [ENTRIES-1:0] lane_onehot [0:3];
+reg  [ENTRIES-1:0] tail_onehot [0:3];
+reg  [3:0]         blocked_new;
+reg  [ENTRIES-1:0] allocate_vector;
+reg  [ENTRIES-1:0] blocked_vector;
+reg  [ENTRIES-1:0] link_vector;
+reg  [ENTRIES-1:0] pending_set;
+reg  [ENTRIES-1:0] gather_set;
+reg  [5:0]         link_target [0:ENTRIES-1];
+reg  [31:0]        allocate_line [0:ENTRIES-1];
+
+// The drain's choice of the last cycle closes its entry at once
+assign open_now = open_q & ~closing;
+
+always @(*) begin
+    // existing open entry of each first lane
+    for (i = 0; i < 4; i = i + 1) begin
+        active[i]     = s2_valid & s2_lane_valid[i];
+        hit_live[i]   = s2_lane_hit[ENTRIES*i +: ENTRIES] & valid_q;
+        bypass_one[i] = s2_lane_bypass_onehot[ENTRIES*i +: ENTRIES];
+        open_hit[i]   = (hit_live[i] | bypass_one[i]) & open_now;
+        merge[i]      = active[i] & s2_lane_first[i] & (|open_hit[i]);
+        allocate[i]   = active[i] & s2_lane_first[i] & ~(|open_hit[i]);
+    end
+
+    // new entries from the prefetched FIFO head, in lane order
+    allocate_rank = 2'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+        if (merge[i]) begin
+            own_index[i]  = encode(open_hit[i]);
+            own_onehot[i] = open_hit[i];
+        end else begin
+            own_index[i]  = prefetch_index[allocate_rank];
+            own_onehot[i] = prefetch_onehot[allocate_rank];
+        end
+        if (allocate[i]) begin
+            allocate_rank = allocate_rank + 2'd1;
+        end
+    end
+
+    // later lanes of a line use the entry of its first lane
+    for (i = 0; i < 4; i = i + 1) begin
+        lane_index[i]  = own_index[s2_lane_first_index[2*i +: 2]];
+        lane_onehot[i] = own_onehot[s2_lane_first_index[2*i +: 2]];
+    end
+
+    // a new entry of a line that has older entries waits behind the youngest
+    for (i = 0; i < 4; i = i + 1) begin
+        tail_onehot[i] = s2_lane_bypass[i] ? bypass_one[i] : (hit_live[i] & tail_q);
+        if (!allocate[i]) begin
+            tail_onehot[i] = {ENTRIES{1'b0}};
+        end
+        blocked_new[i] = (|tail_onehot[i]) & ~(release_valid & (|(tail_onehot[i] & release_slot)));
+    end
+
+    allocate_vector = {ENTRIES{1'b0}};
+    blocked_vector  = {ENTRIES{1'b0}};
+    link_vector     = {ENTRIES{1'b0}};
+    pending_set     = {ENTRIES{1'b0}};
+    allocate_count  = 3'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+        if (allocate[i]) begin
+            allocate_vector = allocate_vector | own_onehot[i];
+            allocate_count  = allocate_count + 3'd1;
+        end
+        if (allocate[i] && blocked_new[i]) begin
+            blocked_vector = blocked_vector | own_onehot[i];
+        end
+        link_vector = link_vector | tail_onehot[i];
+        if (active[i] && s2_lane_live[i] && s2_lane_last[i] && s2_lane_rank[2*i +: 2] != 2'd0) begin
+            pending_set = pending_set | lane_onehot[i];
+        end
+    end
+
+    for (k = 0; k < ENTRIES; k = k + 1) begin
+        link_target[k]   = 6'd0;
+        allocate_line[k] = 32'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (tail_onehot[i][k]) begin
+                link_target[k] = link_target[k] | own_index[i];
+            end
+            if (allocate[i] && own_onehot[i][k]) begin
+                allocate_line[k] = allocate_line[k] | s2_lane_line[32*i +: 32];
+            end
+        end
+    end
+
+    // gather: every entry of its line, older lanes of its group included
+    gather_set = s2_gather_hit & valid_q;
+    if (s2_gather_bypass) begin
+        gather_set = gather_set | s2_gather_bypass_onehot;
+    end
+    for (i = 0; i < 4; i = i + 1) begin
+        if (active[i] && s2_gather_lane_match[i]) begin
+            gather_set = gather_set | lane_onehot[i];
+        end
+    end
+    if (!(s2_valid && s2_gather_valid)) begin
+        gather_set = {ENTRIES{1'b0}};
+    end
+end
+
+genvar lane;
+generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : entry_out
+        assign s2_lane_entry[6*lane +: 6]               = lane_index[lane];
+        assign s2_lane_onehot[ENTRIES*lane +: ENTRIES] = lane_onehot[lane];
+    end
+endgenerate
+
+// S2 may also merge into the entries of the last S2 group, which touch holds
+assign s2_open_candidate = (s2_candidate | touch[0] | touch[1] | touch[2] | touch[3]) & open_now;
+assign gather_wait  = gather_set;
+
+// early copy from registered inputs alone, for the drain's choice
+assign gather_early = (s2_valid & s2_gather_valid) ?
+                      ((s2_gather_hit | s2_gather_bypass_onehot) & valid_q) :
+                      {ENTRIES{1'b0}};
+
+// ---------------------------------------------------------------------------
+// Entry flags
+// ---------------------------------------------------------------------------
+
+wire [ENTRIES-1:0] unblock_vector;
+wire [5:0]         release_next;
+wire               release_has_next;
+
+reg  [ENTRIES-1:0] next_bit [0:5];
+reg  [5:0]         next_of_release;
+
+always @(*) begin
+    for (i = 0; i < 6; i = i + 1) begin
+        for (k = 0; k < ENTRIES; k = k + 1) begin
+            next_bit[i][k] = next_q[k][i];
+        end
+        next_of_release[i] = |(release_slot & next_bit[i]);
+    end
+end
+
+assign release_next     = next_of_release;
+assign release_has_next = |(release_slot & has_next_q);
+assign unblock_vector   = (release_valid & release_has_next) ? decode(release_next) : {ENTRIES{1'b0}};
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        valid_q    <= {ENTRIES{1'b0}};
+        open_q     <= {ENTRIES{1'b0}};
+        chosen_q   <= {ENTRIES{1'b0}};
+        blocked_q  <= {ENTRIES{1'b0}};
+        pending_q  <= {ENTRIES{1'b0}};
+        tail_q     <= {ENTRIES{1'b0}};
+        has_next_q <= {ENTRIES{1'b0}};
+    end else begin
+        valid_q    <= (valid_q & ~release_onehot) | allocate_vector;
+        open_q     <= (open_now | allocate_vector) & ~gather_set;
+        chosen_q   <= (chosen_q | closing) & ~release_onehot;
+        blocked_q  <= (blocked_q & ~unblock_vector & ~allocate_vector) | blocked_vector;
+        pending_q  <= (pending_q & ~pending_clear) | pending_set;
+        tail_q     <= (tail_q & ~link_vector) | allocate_vector;
+        has_next_q <= (has_next_q | link_vector) & ~allocate_vector;
+    end
+end
+
+// ---------------------------------------------------------------------------
+// Tags, links and byte masks
+// ---------------------------------------------------------------------------
+
+// Entries written by each S3 lane, non-zero in its first step alone. An
+// entry allocated in S2 starts its byte mask there.
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            touch[i] <= {ENTRIES{1'b0}};
+        end
+        fresh <= {ENTRIES{1'b0}};
+    end else begin
+        for (i = 0; i < 4; i = i + 1) begin
+            touch[i] <= (active[i] && s2_lane_live[i]) ? lane_onehot[i] : {ENTRIES{1'b0}};
+        end
+        fresh <= allocate_vector;
+    end
+end
+
+reg [63:0] mask_set [0:ENTRIES-1];
+
+always @(*) begin
+    for (k = 0; k < ENTRIES; k = k + 1) begin
+        mask_set[k] = 64'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (touch[i][k]) begin
+                mask_set[k] = mask_set[k] | s3_lane_mask_line[64*i +: 64];
+            end
+        end
+    end
+end
+
+genvar entry;
+generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : table_row
+        always @(posedge clk) begin
+            if (allocate_vector[entry]) begin
+                tag_q[32*entry +: 32] <= allocate_line[entry];
+            end
+        end
+
+        always @(posedge clk) begin
+            if (link_vector[entry]) begin
+                next_q[entry] <= link_target[entry];
+            end
+        end
+
+        always @(posedge clk) begin
+            if (touch[0][entry] | touch[1][entry] | touch[2][entry] | touch[3][entry]) begin
+                mask_q[64*entry +: 64] <= (fresh[entry] ? 64'd0 : mask_q[64*entry +: 64]) | mask_set[entry];
+            end
+        end
+    end
+endgenerate
+
+// ---------------------------------------------------------------------------
+// Age order
+// ---------------------------------------------------------------------------
+
+// older[i][j] is stored for i < j only. Entries allocated in one cycle are
+// ordered by index, since they belong to different lines.
+genvar row;
+genvar col;
+generate
+    for (row = 0; row < ENTRIES; row = row + 1) begin : age_row
+        assign entry_older[ENTRIES*row + row] = 1'b0;
+        for (col = row + 1; col < ENTRIES; col = col + 1) begin : age_pair
+            reg older_q;
+            always @(posedge clk) begin
+                if (allocate_vector[col]) begin
+                    older_q <= 1'b1;
+                end else if (allocate_vector[row]) begin
+                    older_q <= 1'b0;
+                end
+            end
+            assign entry_older[ENTRIES*row + col] = older_q;
+            assign entry_older[ENTRIES*col + row] = ~older_q;
+        end
+    end
+endgenerate
+
+// ---------------------------------------------------------------------------
+// Free-entry FIFO
+// ---------------------------------------------------------------------------
+
+genvar slot;
+generate
+    for (slot = 0; slot < ENTRIES; slot = slot + 1) begin : free_slot
+        localparam [5:0] INDEX = slot;
+        always @(posedge clk) begin
+            if (!rst_n) begin
+                fifo_q[slot] <= INDEX;
+            end else if (release_valid && write_pointer == INDEX) begin
+                fifo_q[slot] <= release_index;
+            end
+        end
+    end
+endgenerate
+
+reg [ENTRIES-1:0] fifo_bit       [0:5];
+reg [ENTRIES-1:0] ahead_slot     [0:7];
+reg [ENTRIES-1:0] ahead_onehot   [0:7];
+
+always @(*) begin
+    for (i = 0; i < 6; i = i + 1) begin
+        for (k = 0; k < ENTRIES; k = k + 1) begin
+            fifo_bit[i][k] = fifo_q[k][i];
+        end
+    end
+    for (k = 0; k < 8; k = k + 1) begin
+        ahead_slot[k] = decode(wrap({1'b0, read_pointer} + k[6:0]));
+        for (i = 0; i < 6; i = i + 1) begin
+            ahead[k][i] = |(ahead_slot[k] & fifo_bit[i]);
+        end
+        ahead_onehot[k] = decode(ahead[k]);
+    end
+end
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        read_pointer  <= 6'd0;
+        write_pointer <= 6'd0;
+        count_q       <= ENTRY_COUNT;
+        for (k = 0; k < 4; k = k + 1) begin
+            prefetch_index[k]  <= k[5:0];
+            prefetch_onehot[k] <= decode(k[5:0]);
+        end
+    end else begin
+        read_pointer <= wrap({1'b0, read_pointer} + {4'd0, allocate_count});
+        if (release_valid) begin
+            write_pointer <= wrap({1'b0, write_pointer} + 7'd1);
+        end
+        count_q <= count_q - {4'd0, allocate_count} + {6'd0, release_valid};
+        for (k = 0; k < 4; k = k + 1) begin
+            prefetch_index[k]  <= ahead[allocate_count + k[2:0]];
+            prefetch_onehot[k] <= ahead_onehot[allocate_count + k[2:0]];
+        end
+    end
+end
+
+// ---------------------------------------------------------------------------
+// Outputs
+// ---------------------------------------------------------------------------
+
+assign entry_valid   = valid_q;
+assign entry_chosen  = chosen_q | closing;
+assign entry_blocked = blocked_q;
+assign entry_pending = pending_q;
+
+// a fresh entry still shows the byte mask of its last use
+genvar row_full;
+generate
+    for (row_full = 0; row_full < ENTRIES; row_full = row_full + 1) begin : fullness
+        assign entry_full[row_full] = (&mask_q[64*row_full +: 64]) & ~fresh[row_full];
+    end
+endgenerate
+assign entry_tag     = tag_q;
+assign entry_mask    = mask_q;
+assign free_count    = count_q;
+
+assign busy = (count_q != ENTRY_COUNT);
+
+endmodule
