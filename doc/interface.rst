@@ -301,8 +301,9 @@ has been read as 0 is mapped with the new one. A line transferred in between
 is mapped wholly with one of the two; which one is free. To do this the core
 domain holds ``llc_ready`` low from the cycle it takes the command until every
 earlier line has read its descriptor and the table has been written. A
-command takes at most 200 ``clk`` cycles plus 6 ``hclk`` cycles when the
-channels accept writes.
+command takes at most 400 ``clk`` cycles plus 8 ``hclk`` cycles when the
+channels accept writes (a full queue of 1-byte lines takes 256 cycles of the
+address generator).
 
 5. Gathers
 ==========
