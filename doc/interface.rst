@@ -398,10 +398,19 @@ writes held in the block are lost.
 
 The AHB side is not reset. While the core domain is in reset, STATUS.CORE_RESET
 is 1 and every AHB transfer gets ERROR, except reads of STATUS. A command
-whose acknowledge has not reached the AHB side when the core reset is seen
-there ends with STATUS.BUSY 0 and STATUS.FAILED 1. The core domain may or may
-not have carried it out, so software must repeat a failed descriptor write
-after the core reset, which has invalidated every descriptor anyway. The core domain leaves reset within 16
+that is in progress when ``rst_n`` is asserted ends, without waiting for the
+core domain, with STATUS.BUSY 0. Its outcome depends on whether its
+acknowledge crossed to the AHB side before the core reset was seen there, so
+either outcome may be reported and which one is free:
+
+* completed, with STATUS.FAILED 0 and, for a read, its result in DESC0 to
+  DESC3;
+* failed, with STATUS.FAILED 1 and DESC0 to DESC3 unchanged.
+
+A command that has not ended 4 ``hclk`` cycles after ``rst_n`` is asserted
+always ends as failed. The core domain may or may not have carried out a
+failed descriptor write, so software must repeat it after the core reset,
+which has invalidated every descriptor anyway. The core domain leaves reset within 16
 ``clk`` cycles plus 6 ``hclk`` cycles after ``rst_n`` rises; ``llc_ready`` and
 ``gather_req_ready`` then rise.
 
