@@ -407,8 +407,8 @@ either outcome may be reported and which one is free:
   DESC3;
 * failed, with STATUS.FAILED 1 and DESC0 to DESC3 unchanged.
 
-A command that has not ended 4 ``hclk`` cycles after ``rst_n`` is asserted
-always ends as failed. The core domain may or may not have carried out a
+STATUS.BUSY reads 0 at the latest 4 ``hclk`` cycles after ``rst_n`` is
+asserted. The core domain may or may not have carried out a
 failed descriptor write, so software must repeat it after the core reset,
 which has invalidated every descriptor anyway. The core domain leaves reset within 16
 ``clk`` cycles plus 6 ``hclk`` cycles after ``rst_n`` rises; ``llc_ready`` and

@@ -14,15 +14,16 @@ module swb_combine_allocate #(
     input  wire [3:0]                 s2_lane_first,
     input  wire [7:0]                 s2_lane_first_index,
     input  wire [4*ENTRIES-1:0]       s2_lane_hit,
+    input  wire                       s2_load,
     input  wire [3:0]                 s2_lane_bypass,
-    input  wire [4*ENTRIES-1:0]       s2_lane_bypass_onehot,
+    input  wire [15:0]                s2_lane_bypass_lane,
+    input  wire [3:0]                 s2_lane_gathered,
     input  wire                       s2_gather_valid,
     input  wire [ENTRIES-1:0]         s2_gather_hit,
     input  wire                       s2_gather_bypass,
-    input  wire [ENTRIES-1:0]         s2_gather_bypass_onehot,
+    input  wire [3:0]                 s2_gather_bypass_lane,
     input  wire [3:0]                 s2_gather_lane_match,
     output wire [23:0]                s2_lane_entry,
-    output wire [4*ENTRIES-1:0]       s2_lane_onehot,
     input  wire [ENTRIES-1:0]         s2_candidate,
     output wire [ENTRIES-1:0]         s2_open_candidate,
     output wire [ENTRIES-1:0]         gather_wait,
@@ -35,8 +36,10 @@ module swb_combine_allocate #(
     input  wire [ENTRIES-1:0]         pending_clear,
 
     input  wire [ENTRIES-1:0]         closing,
+    input  wire                       release_pending,
     input  wire                       release_valid,
     input  wire [5:0]                 release_index,
+    input  wire [ENTRIES-1:0]         release_slot,
 
     output wire [ENTRIES-1:0]         entry_valid,
     output wire [ENTRIES-1:0]         entry_chosen,
@@ -115,80 +118,151 @@ reg [ENTRIES*32-1:0] tag_q;
 reg [ENTRIES*64-1:0] mask_q;
 
 // ---------------------------------------------------------------------------
-// Free-entry FIFO and its prefetched head
+// Free-entry FIFO head
 // ---------------------------------------------------------------------------
 
-// The four head entries are registered with their one-hot form, so S2
-// allocates without reading the FIFO.
+// The four head entries are registered as indices and decoded here, so S2
+// allocates without reading the FIFO. A head slot is live when the FIFO
+// held its entry when it was loaded.
 reg  [5:0]         fifo_q [0:ENTRIES-1];
 reg  [5:0]         read_pointer;
 reg  [5:0]         write_pointer;
 reg  [6:0]         count_q;
-reg  [5:0]         prefetch_index  [0:3];
+reg  [5:0]         prefetch_index [0:3];
+reg  [3:0]         prefetch_live;
 reg  [ENTRIES-1:0] prefetch_onehot [0:3];
-reg  [5:0]         ahead [0:7];
-reg  [2:0]         allocate_count;
-wire [ENTRIES-1:0] release_slot;
+reg  [ENTRIES-1:0] spare;
 wire [ENTRIES-1:0] release_onehot;
 
+always @(*) begin
+    spare = {ENTRIES{1'b0}};
+    for (i = 0; i < 4; i = i + 1) begin
+        prefetch_onehot[i] = decode(prefetch_index[i]);
+        if (prefetch_live[i]) begin
+            spare = spare | prefetch_onehot[i];
+        end
+    end
+end
+
 // release_valid carries the channel's ready and is applied last
-assign release_slot   = decode(release_index);
 assign release_onehot = release_valid ? release_slot : {ENTRIES{1'b0}};
 
 // ---------------------------------------------------------------------------
-// S2 merge or allocate
+// S2 open check
 // ---------------------------------------------------------------------------
 
+// An entry hit in the tags is open here only if it is still open after the
+// drain's choice. An entry of the S2 lanes before is open unless their
+// gather closed its line, since the drain never chooses it.
+reg  [ENTRIES-1:0] prev_onehot [0:3];
+reg  [5:0]         prev_index  [0:3];
 wire [ENTRIES-1:0] open_now;
-reg  [ENTRIES-1:0] touch [0:3];
-reg  [ENTRIES-1:0] fresh;
 reg  [3:0]         active;
-reg  [ENTRIES-1:0] hit_live   [0:3];
-reg  [ENTRIES-1:0] bypass_one [0:3];
-reg  [ENTRIES-1:0] open_hit   [0:3];
+reg  [ENTRIES-1:0] hit_open    [0:3];
+reg  [ENTRIES-1:0] bypass_one  [0:3];
+reg  [5:0]         bypass_index [0:3];
+reg  [3:0]         bypass_open;
 reg  [3:0]         merge;
 reg  [3:0]         allocate;
-reg  [1:0]         allocate_rank;
-reg  [5:0]         own_index  [0:3];
-reg  [ENTRIES-1:0] own_onehot [0:3];
-reg  [5:0]         lane_index  [0:3];
-reg  [ENTRIES-1:0] lane_onehot [0:3];
 reg  [ENTRIES-1:0] tail_onehot [0:3];
+reg  [3:0]         tail_found;
+reg  [3:0]         tail_leaving;
 reg  [3:0]         blocked_new;
-reg  [ENTRIES-1:0] allocate_vector;
-reg  [ENTRIES-1:0] blocked_vector;
-reg  [ENTRIES-1:0] link_vector;
-reg  [ENTRIES-1:0] pending_set;
-reg  [ENTRIES-1:0] gather_set;
-reg  [5:0]         link_target [0:ENTRIES-1];
-reg  [31:0]        allocate_line [0:ENTRIES-1];
 
-// The drain's choice of the last cycle closes its entry at once
 assign open_now = open_q & ~closing;
 
 always @(*) begin
-    // existing open entry of each first lane
     for (i = 0; i < 4; i = i + 1) begin
-        active[i]     = s2_valid & s2_lane_valid[i];
-        hit_live[i]   = s2_lane_hit[ENTRIES*i +: ENTRIES] & valid_q;
-        bypass_one[i] = s2_lane_bypass_onehot[ENTRIES*i +: ENTRIES];
-        open_hit[i]   = (hit_live[i] | bypass_one[i]) & open_now;
-        merge[i]      = active[i] & s2_lane_first[i] & (|open_hit[i]);
-        allocate[i]   = active[i] & s2_lane_first[i] & ~(|open_hit[i]);
+        active[i]       = s2_valid & s2_lane_valid[i];
+        hit_open[i]     = s2_lane_hit[ENTRIES*i +: ENTRIES] & open_now;
+        bypass_one[i]   = {ENTRIES{1'b0}};
+        bypass_index[i] = 6'd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            if (s2_lane_bypass_lane[4*i+k]) begin
+                bypass_one[i]   = bypass_one[i] | prev_onehot[k];
+                bypass_index[i] = bypass_index[i] | prev_index[k];
+            end
+        end
+        bypass_open[i] = s2_lane_bypass[i] & ~s2_lane_gathered[i];
+        merge[i]       = active[i] & s2_lane_first[i] & ((|hit_open[i]) | bypass_open[i]);
+        allocate[i]    = active[i] & s2_lane_first[i] & ~((|hit_open[i]) | bypass_open[i]);
+
+        // youngest entry of the line, which a new entry waits behind
+        tail_onehot[i]  = s2_lane_bypass[i] ? bypass_one[i] : (s2_lane_hit[ENTRIES*i +: ENTRIES] & tail_q & valid_q);
+        tail_found[i]   = s2_lane_bypass[i] | (|(s2_lane_hit[ENTRIES*i +: ENTRIES] & tail_q & valid_q));
+        tail_leaving[i] = |(tail_onehot[i] & release_slot);
+        blocked_new[i]  = tail_found[i] & ~(release_valid & tail_leaving[i]);
+    end
+end
+
+// ---------------------------------------------------------------------------
+// S2 allocation slots
+// ---------------------------------------------------------------------------
+
+// New entries come from the head slots in lane order. Each vector below is
+// a slot decision applied to the registered slot entries.
+reg  [1:0]         rank [0:3];
+reg  [2:0]         allocate_count;
+reg  [3:0]         slot_used;
+reg  [3:0]         slot_blocked;
+reg  [31:0]        slot_line [0:3];
+reg  [ENTRIES-1:0] allocate_vector;
+reg  [ENTRIES-1:0] blocked_vector;
+
+always @(*) begin
+    allocate_count = 3'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+        rank[i]        = allocate_count[1:0];
+        allocate_count = allocate_count + {2'd0, allocate[i]};
     end
 
-    // new entries from the prefetched FIFO head, in lane order
-    allocate_rank = 2'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+        slot_used[k]    = (allocate_count > k[2:0]);
+        slot_blocked[k] = 1'b0;
+        slot_line[k]    = 32'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (allocate[i] && rank[i] == k[1:0]) begin
+                slot_blocked[k] = slot_blocked[k] | blocked_new[i];
+                slot_line[k]    = slot_line[k] | s2_lane_line[32*i +: 32];
+            end
+        end
+    end
+
+    allocate_vector = {ENTRIES{1'b0}};
+    blocked_vector  = {ENTRIES{1'b0}};
+    for (k = 0; k < 4; k = k + 1) begin
+        if (slot_used[k]) begin
+            allocate_vector = allocate_vector | prefetch_onehot[k];
+        end
+        if (slot_blocked[k]) begin
+            blocked_vector = blocked_vector | prefetch_onehot[k];
+        end
+    end
+end
+
+// ---------------------------------------------------------------------------
+// S2 lane entries
+// ---------------------------------------------------------------------------
+
+reg  [5:0]         own_index   [0:3];
+reg  [ENTRIES-1:0] own_onehot  [0:3];
+reg  [5:0]         lane_index  [0:3];
+reg  [ENTRIES-1:0] lane_onehot [0:3];
+reg  [ENTRIES-1:0] link_vector;
+reg  [ENTRIES-1:0] link_write;
+reg  [5:0]         link_target [0:ENTRIES-1];
+reg  [ENTRIES-1:0] pending_set;
+reg  [ENTRIES-1:0] gather_bypass_one;
+reg  [ENTRIES-1:0] gather_set;
+
+always @(*) begin
     for (i = 0; i < 4; i = i + 1) begin
         if (merge[i]) begin
-            own_index[i]  = encode(open_hit[i]);
-            own_onehot[i] = open_hit[i];
+            own_index[i]  = bypass_open[i] ? bypass_index[i] : encode(hit_open[i]);
+            own_onehot[i] = hit_open[i] | (bypass_open[i] ? bypass_one[i] : {ENTRIES{1'b0}});
         end else begin
-            own_index[i]  = prefetch_index[allocate_rank];
-            own_onehot[i] = prefetch_onehot[allocate_rank];
-        end
-        if (allocate[i]) begin
-            allocate_rank = allocate_rank + 2'd1;
+            own_index[i]  = prefetch_index[rank[i]];
+            own_onehot[i] = prefetch_onehot[rank[i]];
         end
     end
 
@@ -198,51 +272,43 @@ always @(*) begin
         lane_onehot[i] = own_onehot[s2_lane_first_index[2*i +: 2]];
     end
 
-    // a new entry of a line that has older entries waits behind the youngest
-    for (i = 0; i < 4; i = i + 1) begin
-        tail_onehot[i] = s2_lane_bypass[i] ? bypass_one[i] : (hit_live[i] & tail_q);
-        if (!allocate[i]) begin
-            tail_onehot[i] = {ENTRIES{1'b0}};
-        end
-        blocked_new[i] = (|tail_onehot[i]) & ~(release_valid & (|(tail_onehot[i] & release_slot)));
-    end
-
-    allocate_vector = {ENTRIES{1'b0}};
-    blocked_vector  = {ENTRIES{1'b0}};
-    link_vector     = {ENTRIES{1'b0}};
-    pending_set     = {ENTRIES{1'b0}};
-    allocate_count  = 3'd0;
+    // The link of a line's tail is written whenever a first lane names the
+    // tail. Only an allocation sets has_next, so a write without one is
+    // never read.
+    link_vector = {ENTRIES{1'b0}};
+    link_write  = {ENTRIES{1'b0}};
+    pending_set = {ENTRIES{1'b0}};
     for (i = 0; i < 4; i = i + 1) begin
         if (allocate[i]) begin
-            allocate_vector = allocate_vector | own_onehot[i];
-            allocate_count  = allocate_count + 3'd1;
+            link_vector = link_vector | tail_onehot[i];
         end
-        if (allocate[i] && blocked_new[i]) begin
-            blocked_vector = blocked_vector | own_onehot[i];
+        if (active[i] && s2_lane_first[i]) begin
+            link_write = link_write | tail_onehot[i];
         end
-        link_vector = link_vector | tail_onehot[i];
         if (active[i] && s2_lane_live[i] && s2_lane_last[i] && s2_lane_rank[2*i +: 2] != 2'd0) begin
             pending_set = pending_set | lane_onehot[i];
         end
     end
 
     for (k = 0; k < ENTRIES; k = k + 1) begin
-        link_target[k]   = 6'd0;
-        allocate_line[k] = 32'd0;
+        link_target[k] = 6'd0;
         for (i = 0; i < 4; i = i + 1) begin
-            if (tail_onehot[i][k]) begin
+            if (s2_lane_first[i] && tail_onehot[i][k]) begin
                 link_target[k] = link_target[k] | own_index[i];
-            end
-            if (allocate[i] && own_onehot[i][k]) begin
-                allocate_line[k] = allocate_line[k] | s2_lane_line[32*i +: 32];
             end
         end
     end
 
     // gather: every entry of its line, older lanes of its group included
+    gather_bypass_one = {ENTRIES{1'b0}};
+    for (k = 0; k < 4; k = k + 1) begin
+        if (s2_gather_bypass_lane[k]) begin
+            gather_bypass_one = gather_bypass_one | prev_onehot[k];
+        end
+    end
     gather_set = s2_gather_hit & valid_q;
     if (s2_gather_bypass) begin
-        gather_set = gather_set | s2_gather_bypass_onehot;
+        gather_set = gather_set | gather_bypass_one;
     end
     for (i = 0; i < 4; i = i + 1) begin
         if (active[i] && s2_gather_lane_match[i]) begin
@@ -257,18 +323,28 @@ end
 genvar lane;
 generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : entry_out
-        assign s2_lane_entry[6*lane +: 6]               = lane_index[lane];
-        assign s2_lane_onehot[ENTRIES*lane +: ENTRIES] = lane_onehot[lane];
+        assign s2_lane_entry[6*lane +: 6] = lane_index[lane];
+
+        // entries of this S2 group for the bypass of the next
+        always @(posedge clk) begin
+            if (s2_load) begin
+                prev_onehot[lane] <= lane_onehot[lane];
+                prev_index[lane]  <= lane_index[lane];
+            end
+        end
     end
 endgenerate
 
 // S2 may also merge into the entries of the last S2 group, which touch holds
+reg [ENTRIES-1:0] touch [0:3];
+reg [ENTRIES-1:0] fresh;
+
 assign s2_open_candidate = (s2_candidate | touch[0] | touch[1] | touch[2] | touch[3]) & open_now;
-assign gather_wait  = gather_set;
+assign gather_wait       = gather_set;
 
 // early copy from registered inputs alone, for the drain's choice
 assign gather_early = (s2_valid & s2_gather_valid) ?
-                      ((s2_gather_hit | s2_gather_bypass_onehot) & valid_q) :
+                      ((s2_gather_hit | gather_bypass_one) & valid_q) :
                       {ENTRIES{1'b0}};
 
 // ---------------------------------------------------------------------------
@@ -321,7 +397,6 @@ end
 
 // Entries written by each S3 lane, non-zero in its first step alone. An
 // entry allocated in S2 starts its byte mask there.
-
 always @(posedge clk) begin
     if (!rst_n) begin
         for (i = 0; i < 4; i = i + 1) begin
@@ -349,17 +424,33 @@ always @(*) begin
     end
 end
 
+// Every live head entry takes the line of its slot in each S2 cycle, used
+// or not. A head entry is free, so its tag is never read before it is
+// allocated, and the write enable stays a register decode.
+reg [31:0] spare_line [0:ENTRIES-1];
+
+always @(*) begin
+    for (k = 0; k < ENTRIES; k = k + 1) begin
+        spare_line[k] = 32'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+            if (prefetch_onehot[i][k]) begin
+                spare_line[k] = spare_line[k] | slot_line[i];
+            end
+        end
+    end
+end
+
 genvar entry;
 generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : table_row
         always @(posedge clk) begin
-            if (allocate_vector[entry]) begin
-                tag_q[32*entry +: 32] <= allocate_line[entry];
+            if (s2_valid && spare[entry]) begin
+                tag_q[32*entry +: 32] <= spare_line[entry];
             end
         end
 
         always @(posedge clk) begin
-            if (link_vector[entry]) begin
+            if (s2_valid && link_write[entry]) begin
                 next_q[entry] <= link_target[entry];
             end
         end
@@ -376,8 +467,10 @@ endgenerate
 // Age order
 // ---------------------------------------------------------------------------
 
-// older[i][j] is stored for i < j only. Entries allocated in one cycle are
-// ordered by index, since they belong to different lines.
+// older[i][j] is stored for i < j only. Every live head entry is made the
+// youngest in each S2 cycle, and head entries among themselves go by index.
+// An allocated entry is thereby younger than every entry that was valid
+// before it, and entries allocated in one cycle are ordered by index.
 genvar row;
 genvar col;
 generate
@@ -386,10 +479,8 @@ generate
         for (col = row + 1; col < ENTRIES; col = col + 1) begin : age_pair
             reg older_q;
             always @(posedge clk) begin
-                if (allocate_vector[col]) begin
-                    older_q <= 1'b1;
-                end else if (allocate_vector[row]) begin
-                    older_q <= 1'b0;
+                if (s2_valid && (spare[row] || spare[col])) begin
+                    older_q <= spare[col];
                 end
             end
             assign entry_older[ENTRIES*row + col] = older_q;
@@ -402,6 +493,9 @@ endgenerate
 // Free-entry FIFO
 // ---------------------------------------------------------------------------
 
+// The slot at the write pointer is outside the FIFO while an entry waits
+// for the channel, so the entry is written there before the channel takes
+// it and only the pointer waits for the channel's ready.
 genvar slot;
 generate
     for (slot = 0; slot < ENTRIES; slot = slot + 1) begin : free_slot
@@ -409,16 +503,17 @@ generate
         always @(posedge clk) begin
             if (!rst_n) begin
                 fifo_q[slot] <= INDEX;
-            end else if (release_valid && write_pointer == INDEX) begin
+            end else if (release_pending && write_pointer == INDEX) begin
                 fifo_q[slot] <= release_index;
             end
         end
     end
 endgenerate
 
-reg [ENTRIES-1:0] fifo_bit       [0:5];
-reg [ENTRIES-1:0] ahead_slot     [0:7];
-reg [ENTRIES-1:0] ahead_onehot   [0:7];
+reg [ENTRIES-1:0] fifo_bit   [0:5];
+reg [ENTRIES-1:0] ahead_slot [0:7];
+reg [5:0]         ahead      [0:7];
+reg [8:1]         holds;
 
 always @(*) begin
     for (i = 0; i < 6; i = i + 1) begin
@@ -431,7 +526,11 @@ always @(*) begin
         for (i = 0; i < 6; i = i + 1) begin
             ahead[k][i] = |(ahead_slot[k] & fifo_bit[i]);
         end
-        ahead_onehot[k] = decode(ahead[k]);
+    end
+
+    // holds[n]: the FIFO holds at least n entries
+    for (k = 1; k <= 8; k = k + 1) begin
+        holds[k] = (count_q >= k[6:0]);
     end
 end
 
@@ -441,18 +540,20 @@ always @(posedge clk) begin
         write_pointer <= 6'd0;
         count_q       <= ENTRY_COUNT;
         for (k = 0; k < 4; k = k + 1) begin
-            prefetch_index[k]  <= k[5:0];
-            prefetch_onehot[k] <= decode(k[5:0]);
+            prefetch_index[k] <= k[5:0];
+            prefetch_live[k]  <= (ENTRY_COUNT > k[6:0]);
         end
     end else begin
         read_pointer <= wrap({1'b0, read_pointer} + {4'd0, allocate_count});
         if (release_valid) begin
             write_pointer <= wrap({1'b0, write_pointer} + 7'd1);
+            count_q       <= count_q + 7'd1 - {4'd0, allocate_count};
+        end else begin
+            count_q       <= count_q - {4'd0, allocate_count};
         end
-        count_q <= count_q - {4'd0, allocate_count} + {6'd0, release_valid};
         for (k = 0; k < 4; k = k + 1) begin
-            prefetch_index[k]  <= ahead[allocate_count + k[2:0]];
-            prefetch_onehot[k] <= ahead_onehot[allocate_count + k[2:0]];
+            prefetch_index[k] <= ahead[allocate_count + k[2:0]];
+            prefetch_live[k]  <= holds[{1'b0, allocate_count} + k[3:0] + 4'd1];
         end
     end
 end

@@ -20,6 +20,7 @@ module swb_combine_search #(
     input  wire [3:0]             group_first,
     input  wire [7:0]             group_first_index,
     input  wire [2:0]             group_first_count,
+    input  wire [2:0]             next_first_count,
     input  wire [3:0]             group_live,
     input  wire [7:0]             group_rank,
     input  wire [3:0]             group_last,
@@ -31,7 +32,6 @@ module swb_combine_search #(
     input  wire [ENTRIES-1:0]     entry_valid,
     input  wire [ENTRIES*32-1:0]  entry_tag,
     input  wire [6:0]             free_count,
-    input  wire [4*ENTRIES-1:0]   s2_lane_onehot,
 
     output wire                   search_valid,
     output wire                   miss_valid,
@@ -51,13 +51,14 @@ module swb_combine_search #(
     output reg  [15:0]            s2_lane_merge,
     output reg  [4*ENTRIES-1:0]   s2_lane_hit,
     output reg  [3:0]             s2_lane_bypass,
-    output reg  [4*ENTRIES-1:0]   s2_lane_bypass_onehot,
+    output reg  [15:0]            s2_lane_bypass_lane,
+    output reg  [3:0]             s2_lane_gathered,
     output reg  [1:0]             s2_last_step,
     output reg                    s2_gather_valid,
     output reg  [1:0]             s2_gather_id,
     output reg  [ENTRIES-1:0]     s2_gather_hit,
     output reg                    s2_gather_bypass,
-    output reg  [ENTRIES-1:0]     s2_gather_bypass_onehot,
+    output reg  [3:0]             s2_gather_bypass_lane,
     output reg  [3:0]             s2_gather_lane_match,
     output reg  [ENTRIES-1:0]     s2_candidate,
 
@@ -108,31 +109,30 @@ endgenerate
 // Compare with the lanes in S2
 // ---------------------------------------------------------------------------
 
-// An S2 lane carries its entry, which is in the tags only from the next
-// cycle on.
-reg [3:0]         lane_bypass;
-reg [ENTRIES-1:0] lane_bypass_onehot [0:3];
-reg               gather_bypass;
-reg [ENTRIES-1:0] gather_bypass_onehot;
-reg               s2_match;
+// Only the matching S2 lanes are registered. Their entries are registered
+// by the allocation at the same edge and combined in S2, so that no S2
+// result reaches this stage.
+reg [3:0]  lane_bypass_lane [0:3];
+reg [3:0]  gather_bypass_lane;
+reg [3:0]  lane_bypass;
+reg [3:0]  lane_gathered;
+reg        gather_bypass;
+reg [31:0] s2_gather_line;
 
 always @(*) begin
     for (i = 0; i < 4; i = i + 1) begin
-        lane_bypass[i]        = 1'b0;
-        lane_bypass_onehot[i] = {ENTRIES{1'b0}};
-    end
-    gather_bypass        = 1'b0;
-    gather_bypass_onehot = {ENTRIES{1'b0}};
-    for (j = 0; j < 4; j = j + 1) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            s2_match = s2_valid & s2_lane_valid[j] & (s2_lane_line[32*j +: 32] == line[i]);
-            lane_bypass[i]        = lane_bypass[i] | s2_match;
-            lane_bypass_onehot[i] = lane_bypass_onehot[i] | ({ENTRIES{s2_match}} & s2_lane_onehot[ENTRIES*j +: ENTRIES]);
+        for (j = 0; j < 4; j = j + 1) begin
+            lane_bypass_lane[i][j] = s2_valid & s2_lane_valid[j] & (s2_lane_line[32*j +: 32] == line[i]);
         end
-        s2_match = s2_valid & s2_lane_valid[j] & (s2_lane_line[32*j +: 32] == group_gather_line);
-        gather_bypass        = gather_bypass | s2_match;
-        gather_bypass_onehot = gather_bypass_onehot | ({ENTRIES{s2_match}} & s2_lane_onehot[ENTRIES*j +: ENTRIES]);
+        lane_bypass[i] = |lane_bypass_lane[i];
+
+        // a gather in S2 closes every entry of its line
+        lane_gathered[i] = s2_valid & s2_gather_valid & (s2_gather_line == line[i]);
     end
+    for (j = 0; j < 4; j = j + 1) begin
+        gather_bypass_lane[j] = s2_valid & s2_lane_valid[j] & (s2_lane_line[32*j +: 32] == group_gather_line);
+    end
+    gather_bypass = |gather_bypass_lane;
 end
 
 // ---------------------------------------------------------------------------
@@ -141,19 +141,31 @@ end
 
 // Column conflicts hold the next group in S1 for the extra write cycles
 reg  [1:0] hold;
-reg  [2:0] s2_first_count;
-wire [3:0] entries_needed;
+reg  [3:0] entries_needed;
 wire       room;
 wire       gather_found;
 
-assign entries_needed = {1'b0, group_first_count} + (s2_valid ? {1'b0, s2_first_count} : 4'd0);
-assign room           = (free_count >= {3'd0, entries_needed});
-assign issue          = group_valid & (hold == 2'd0) & room;
+assign room  = (free_count >= {3'd0, entries_needed});
+assign issue = group_valid & (hold == 2'd0) & room;
 
 assign gather_found = (|gather_hit) | gather_bypass | (|group_gather_lane_match);
 assign search_valid = issue & group_gather_valid;
 assign miss_valid   = search_valid & ~(gather_on & gather_found);
 assign miss_id      = group_gather_id;
+
+// Entries that the group in S1 and the group in S2 may take, for the
+// next cycle
+always @(posedge clk) begin
+    if (!rst_n) begin
+        entries_needed <= 4'd0;
+    end else if (issue) begin
+        entries_needed <= {1'b0, next_first_count} + {1'b0, group_first_count};
+    end else if (group_valid) begin
+        entries_needed <= {1'b0, group_first_count};
+    end else begin
+        entries_needed <= {1'b0, next_first_count};
+    end
+end
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -205,18 +217,19 @@ always @(posedge clk) begin
         s2_lane_last           <= group_last;
         s2_lane_merge          <= group_merge;
         s2_lane_bypass         <= lane_bypass;
+        s2_lane_gathered       <= lane_gathered;
         s2_last_step           <= group_last_step;
-        s2_first_count         <= group_first_count;
         s2_gather_id           <= group_gather_id;
+        s2_gather_line         <= group_gather_line;
         s2_gather_hit          <= gather_hit;
         s2_gather_bypass       <= gather_bypass;
-        s2_gather_bypass_onehot <= gather_bypass_onehot;
+        s2_gather_bypass_lane  <= gather_bypass_lane;
         s2_gather_lane_match   <= group_gather_lane_match;
         for (i = 0; i < 4; i = i + 1) begin
             s2_lane_line[32*i +: 32]          <= line[i];
             s2_lane_column[3*i +: 3]          <= column[i];
             s2_lane_hit[ENTRIES*i +: ENTRIES] <= lane_hit[i];
-            s2_lane_bypass_onehot[ENTRIES*i +: ENTRIES] <= lane_bypass_onehot[i];
+            s2_lane_bypass_lane[4*i +: 4]     <= lane_bypass_lane[i];
         end
     end
 end

@@ -22,8 +22,10 @@ module swb_drain #(
     input  wire                       element_arrival,
 
     output reg  [ENTRIES-1:0]         closing,
+    output wire                       release_pending,
     output wire                       release_valid,
     output wire [5:0]                 release_index,
+    output wire [ENTRIES-1:0]         release_slot,
 
     output wire                       read_enable,
     output wire [5:0]                 read_address,
@@ -57,6 +59,20 @@ function [ENTRIES-1:0] index_bit;
         for (n = 0; n < ENTRIES; n = n + 1) begin
             index_bit[n] = ((n >> b) % 2) == 1;
         end
+    end
+endfunction
+
+// lowest set bit
+function [ENTRIES-1:0] first_set;
+    input [ENTRIES-1:0] vector;
+    reg   [ENTRIES-1:0] below;
+    integer n;
+    begin
+        below = {ENTRIES{1'b0}};
+        for (n = 1; n < ENTRIES; n = n + 1) begin
+            below[n] = below[n-1] | vector[n-1];
+        end
+        first_set = vector & ~below;
     end
 endfunction
 
@@ -104,36 +120,25 @@ end
 wire [ENTRIES-1:0] eligible;
 wire [ENTRIES-1:0] class_gather;
 wire [ENTRIES-1:0] class_full;
-wire [ENTRIES-1:0] class_any;
-reg  [ENTRIES-1:0] urgent_pick;
+wire               aged;
 reg  [ENTRIES-1:0] oldest;
+wire               gather_found;
 wire               urgent;
+wire [ENTRIES-1:0] urgent_pick;
 wire [ENTRIES-1:0] pick;
 
 assign eligible = entry_valid & ~entry_chosen & ~entry_blocked & ~entry_pending & ~s2_candidate;
 
 assign class_gather = eligible & gather_named;
 assign class_full   = eligible & entry_full;
-assign class_any    = (high_water | idle_expired) ? eligible : {ENTRIES{1'b0}};
-assign urgent       = (|class_gather) | (|class_full);
+assign aged         = high_water | idle_expired;
+assign gather_found = |class_gather;
+assign urgent       = gather_found | (|class_full);
 
-// Gather and full entries go in index order, gather entries first. The
-// blocked flags already keep the entries of one line in age order.
-wire [ENTRIES-1:0] urgent_class;
-reg                urgent_found;
-
-assign urgent_class = (|class_gather) ? class_gather : class_full;
-
-always @(*) begin
-    urgent_pick  = {ENTRIES{1'b0}};
-    urgent_found = 1'b0;
-    for (i = 0; i < ENTRIES; i = i + 1) begin
-        if (urgent_class[i] && !urgent_found) begin
-            urgent_pick[i] = 1'b1;
-            urgent_found   = 1'b1;
-        end
-    end
-end
+// Gather and full entries go in index order, gather entries first. Both
+// orders are found at once and the gather class selects. The blocked
+// flags already keep the entries of one line in age order.
+assign urgent_pick = gather_found ? first_set(class_gather) : first_set(class_full);
 
 // oldest entry for the high-water mark and the idle timer
 reg [ENTRIES-1:0] older_than [0:ENTRIES-1];
@@ -143,11 +148,11 @@ always @(*) begin
         for (j = 0; j < ENTRIES; j = j + 1) begin
             older_than[i][j] = entry_older[ENTRIES*j + i];
         end
-        oldest[i] = class_any[i] & ~(|(class_any & older_than[i]));
+        oldest[i] = eligible[i] & ~(|(eligible & older_than[i]));
     end
 end
 
-assign pick = urgent ? urgent_pick : oldest;
+assign pick = urgent ? urgent_pick : (aged ? oldest : {ENTRIES{1'b0}});
 
 // ---------------------------------------------------------------------------
 // D1 read and the held macro output
@@ -162,6 +167,7 @@ reg                held_valid;
 reg  [ENTRIES-1:0] held_onehot;
 reg  [5:0]         held_index;
 reg  [5:0]         d2_index;
+reg  [ENTRIES-1:0] d2_onehot;
 wire               choose_valid;
 wire               launch;
 wire               d1_load;
@@ -171,7 +177,7 @@ assign launch  = d1_valid & (~held_valid | ~ch_valid | ch_ready);
 assign d1_load = ~d1_valid | launch;
 assign take    = held_valid & (~ch_valid | ch_ready);
 
-assign choose_valid = d1_load & (urgent | (|class_any));
+assign choose_valid = d1_load & (urgent | (aged & (|eligible)));
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -181,7 +187,7 @@ always @(posedge clk) begin
         ch_valid   <= 1'b0;
     end else begin
         if (d1_load) begin
-            d1_valid <= urgent | (|class_any);
+            d1_valid <= urgent | (aged & (|eligible));
         end
         closing    <= choose_valid ? pick : {ENTRIES{1'b0}};
         held_valid <= launch | (held_valid & ~take);
@@ -189,9 +195,10 @@ always @(posedge clk) begin
     end
 end
 
-// the choice of the last cycle also closes its entry, for one cycle
+// The choice is loaded whenever D1 is free, so that the load enable does
+// not wait for the choice. Without a choice the register is not valid.
 always @(posedge clk) begin
-    if (choose_valid) begin
+    if (d1_load) begin
         d1_onehot <= pick;
     end
 end
@@ -242,14 +249,17 @@ always @(posedge clk) begin
         ch_addr  <= held_tag;
         ch_mask  <= held_mask;
         d2_index <= held_index;
+        d2_onehot <= held_onehot;
         for (i = 0; i < 64; i = i + 1) begin
             ch_data[8*i +: 8] <= read_data[8*i +: 8] & {8{held_mask[i]}};
         end
     end
 end
 
-assign release_valid = ch_valid & ch_ready;
-assign release_index = d2_index;
+assign release_pending = ch_valid;
+assign release_valid   = ch_valid & ch_ready;
+assign release_index   = d2_index;
+assign release_slot    = d2_onehot;
 
 assign busy = d1_valid | held_valid | ch_valid;
 

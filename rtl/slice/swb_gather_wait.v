@@ -15,7 +15,7 @@ module swb_gather_wait #(
     input  wire [1:0]         hit_id,
     input  wire [ENTRIES-1:0] hit_wait,
     input  wire               release_valid,
-    input  wire [5:0]         release_index,
+    input  wire [ENTRIES-1:0] release_slot,
 
     output wire [ENTRIES-1:0] named,
     output reg                resp_valid,
@@ -29,18 +29,10 @@ module swb_gather_wait #(
 localparam SLOTS = 4;
 
 integer s;
-integer n;
 
-reg  [ENTRIES-1:0] release_slot;
 wire [ENTRIES-1:0] release_onehot;
 
 // release_valid carries the channel's ready and is applied last
-always @(*) begin
-    for (n = 0; n < ENTRIES; n = n + 1) begin
-        release_slot[n] = (release_index == n[5:0]);
-    end
-end
-
 assign release_onehot = release_valid ? release_slot : {ENTRIES{1'b0}};
 
 // ---------------------------------------------------------------------------
@@ -50,6 +42,8 @@ assign release_onehot = release_valid ? release_slot : {ENTRIES{1'b0}};
 reg  [SLOTS-1:0]   slot_busy;
 reg  [1:0]         slot_id   [0:SLOTS-1];
 reg  [ENTRIES-1:0] slot_wait [0:SLOTS-1];
+reg  [SLOTS-1:0]   slot_empty;
+reg  [SLOTS-1:0]   slot_last;
 reg  [SLOTS-1:0]   slot_done;
 reg  [SLOTS-1:0]   slot_fill;
 reg  [SLOTS-1:0]   slot_answer;
@@ -59,7 +53,9 @@ reg                found;
 always @(*) begin
     // a slot is done once no entry of its wait set is left after this cycle
     for (s = 0; s < SLOTS; s = s + 1) begin
-        slot_done[s] = slot_busy[s] & (~(|slot_wait[s]) | (release_valid & ~(|(slot_wait[s] & ~release_slot))));
+        slot_empty[s] = ~(|slot_wait[s]);
+        slot_last[s]  = ~(|(slot_wait[s] & ~release_slot));
+        slot_done[s]  = slot_busy[s] & (slot_empty[s] | (release_valid & slot_last[s]));
     end
 
     slot_fill = {SLOTS{1'b0}};

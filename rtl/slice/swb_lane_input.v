@@ -29,6 +29,7 @@ module swb_lane_input (
     output wire [3:0]   group_first,
     output wire [7:0]   group_first_index,
     output wire [2:0]   group_first_count,
+    output wire [2:0]   next_first_count,
     output wire [3:0]   group_live,
     output wire [7:0]   group_rank,
     output wire [3:0]   group_last,
@@ -58,6 +59,7 @@ wire                  port_active;
 wire                  port_gather_here;
 wire [GROUP_BITS-1:0] port_group;
 reg  [GROUP_BITS-1:0] queue [0:DEPTH-1];
+reg  [ANALYSIS_BITS-1:0] queue_analysis [0:DEPTH-1];
 reg  [2:0]            head;
 reg  [2:0]            tail;
 reg  [2:0]            count;
@@ -88,24 +90,35 @@ assign take_port = advance & empty & port_active;
 assign pop       = advance & ~empty;
 assign push      = port_active & ~take_port;
 
-reg [GROUP_BITS-1:0] queue_head;
+reg [GROUP_BITS-1:0]    queue_head;
+reg [ANALYSIS_BITS-1:0] queue_head_analysis;
 
 always @(*) begin
-    queue_head = {GROUP_BITS{1'b0}};
+    queue_head          = {GROUP_BITS{1'b0}};
+    queue_head_analysis = {ANALYSIS_BITS{1'b0}};
     for (i = 0; i < DEPTH; i = i + 1) begin
         if (head == i[2:0]) begin
-            queue_head = queue_head | queue[i];
+            queue_head          = queue_head | queue[i];
+            queue_head_analysis = queue_head_analysis | queue_analysis[i];
         end
     end
 end
 
 assign next_group = empty ? port_group : queue_head;
 
-always @(posedge clk) begin
-    if (push) begin
-        queue[tail] <= port_group;
+// The tail slot is free, so every port group is written there. The write
+// enable then comes from the port and the tail alone, not from the issue.
+genvar slot;
+generate
+    for (slot = 0; slot < DEPTH; slot = slot + 1) begin : queue_slot
+        always @(posedge clk) begin
+            if (port_active && tail == slot) begin
+                queue[slot]          <= port_group;
+                queue_analysis[slot] <= port_analysis;
+            end
+        end
     end
-end
+endgenerate
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -131,45 +144,65 @@ end
 // Lane pair compares
 // ---------------------------------------------------------------------------
 
-wire [31:0] next_line   [0:3];
-wire [2:0]  next_column [0:3];
-wire [31:0] next_gather_line;
+// The compares are made on the port and queued with the group, so that
+// they do not wait for the queue read.
+wire [31:0] port_line   [0:3];
+wire [2:0]  port_column [0:3];
+wire [31:0] port_gather_line;
 
-assign next_gather_line = next_group[465:434];
+assign port_gather_line = lane_gather_addr[33:2];
 
 genvar lane;
 generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : key
-        assign next_line[lane]   = next_group[4+35*lane+34 : 4+35*lane+3];
-        assign next_column[lane] = next_group[4+35*lane+2 : 4+35*lane];
+        assign port_line[lane]   = lane_addr[35*lane+34 : 35*lane+3];
+        assign port_column[lane] = lane_addr[35*lane+2 : 35*lane];
     end
 endgenerate
 
-// Pairwise compares are registered with the group. pair_line[k] and
-// pair_column[k] cover the lane pairs (1,0) (2,0) (2,1) (3,0) (3,1) (3,2).
-reg [5:0]               next_pair_line;
-reg [5:0]               next_pair_column;
-reg [3:0]               next_gather_match;
-reg [ANALYSIS_BITS-1:0] analysis;
+// pair_line[k] and pair_column[k] cover the lane pairs (1,0) (2,0) (2,1)
+// (3,0) (3,1) (3,2)
+reg [5:0]               port_pair_line;
+reg [5:0]               port_pair_column;
+reg [3:0]               port_gather_match;
+reg [ANALYSIS_BITS-1:0] port_analysis;
+wire [ANALYSIS_BITS-1:0] analysis;
 
 always @(*) begin
-    next_pair_line[0] = (next_line[1] == next_line[0]);
-    next_pair_line[1] = (next_line[2] == next_line[0]);
-    next_pair_line[2] = (next_line[2] == next_line[1]);
-    next_pair_line[3] = (next_line[3] == next_line[0]);
-    next_pair_line[4] = (next_line[3] == next_line[1]);
-    next_pair_line[5] = (next_line[3] == next_line[2]);
-    next_pair_column[0] = (next_column[1] == next_column[0]);
-    next_pair_column[1] = (next_column[2] == next_column[0]);
-    next_pair_column[2] = (next_column[2] == next_column[1]);
-    next_pair_column[3] = (next_column[3] == next_column[0]);
-    next_pair_column[4] = (next_column[3] == next_column[1]);
-    next_pair_column[5] = (next_column[3] == next_column[2]);
+    port_pair_line[0] = (port_line[1] == port_line[0]);
+    port_pair_line[1] = (port_line[2] == port_line[0]);
+    port_pair_line[2] = (port_line[2] == port_line[1]);
+    port_pair_line[3] = (port_line[3] == port_line[0]);
+    port_pair_line[4] = (port_line[3] == port_line[1]);
+    port_pair_line[5] = (port_line[3] == port_line[2]);
+    port_pair_column[0] = (port_column[1] == port_column[0]);
+    port_pair_column[1] = (port_column[2] == port_column[0]);
+    port_pair_column[2] = (port_column[2] == port_column[1]);
+    port_pair_column[3] = (port_column[3] == port_column[0]);
+    port_pair_column[4] = (port_column[3] == port_column[1]);
+    port_pair_column[5] = (port_column[3] == port_column[2]);
     for (i = 0; i < 4; i = i + 1) begin
-        next_gather_match[i] = (next_line[i] == next_gather_line);
+        port_gather_match[i] = (port_line[i] == port_gather_line);
     end
-    analysis = {next_gather_match, next_pair_column, next_pair_line};
+    port_analysis = {port_gather_match, port_pair_column, port_pair_line};
 end
+
+assign analysis = empty ? port_analysis : queue_head_analysis;
+
+// First lanes of the next group, for the entry count that the issue needs
+wire [3:0] next_valid;
+reg  [2:0] next_count;
+
+assign next_valid = next_group[3:0];
+
+always @(*) begin
+    next_count = {2'd0, next_valid[0]};
+    next_count = next_count + {2'd0, next_valid[1] & ~(next_valid[0] & analysis[0])};
+    next_count = next_count + {2'd0, next_valid[2] & ~(next_valid[0] & analysis[1]) & ~(next_valid[1] & analysis[2])};
+    next_count = next_count + {2'd0, next_valid[3] & ~(next_valid[0] & analysis[3]) & ~(next_valid[1] & analysis[4]) & ~(next_valid[2] & analysis[5])};
+end
+
+assign next_first_count = next_count;
 
 // ---------------------------------------------------------------------------
 // Front register
@@ -177,6 +210,7 @@ end
 
 reg [GROUP_BITS-1:0]    front;
 reg [ANALYSIS_BITS-1:0] front_analysis;
+reg [2:0]               front_first_count;
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -188,8 +222,9 @@ end
 
 always @(posedge clk) begin
     if (take_port | pop) begin
-        front          <= next_group;
-        front_analysis <= analysis;
+        front             <= next_group;
+        front_analysis    <= analysis;
+        front_first_count <= next_count;
     end
 end
 
@@ -212,7 +247,6 @@ reg  [3:0] same_line [0:3];
 reg  [3:0] same_cell [0:3];
 reg  [3:0] first;
 reg  [1:0] first_index [0:3];
-reg  [2:0] first_count;
 reg  [3:0] live;
 reg  [1:0] rank [0:3];
 reg  [3:0] last;
@@ -268,11 +302,6 @@ always @(*) begin
         end
     end
 
-    first_count = 3'd0;
-    for (i = 0; i < 4; i = i + 1) begin
-        first_count = first_count + {2'd0, first[i]};
-    end
-
     // a lane merged into a later lane of its cell writes nothing itself
     for (j = 0; j < 4; j = j + 1) begin
         live[j] = group_lane_valid[j];
@@ -310,7 +339,7 @@ end
 
 assign group_first             = first;
 assign group_first_index       = {first_index[3], first_index[2], first_index[1], first_index[0]};
-assign group_first_count       = first_count;
+assign group_first_count       = front_first_count;
 assign group_live              = live;
 assign group_rank              = {rank[3], rank[2], rank[1], rank[0]};
 assign group_last              = last;

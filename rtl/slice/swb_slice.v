@@ -79,6 +79,7 @@ wire [1:0]   group_gather_id;
 wire [3:0]   group_first;
 wire [7:0]   group_first_index;
 wire [2:0]   group_first_count;
+wire [2:0]   next_first_count;
 wire [3:0]   group_live;
 wire [7:0]   group_rank;
 wire [3:0]   group_last;
@@ -111,6 +112,7 @@ swb_lane_input lane_unit (
     .group_first             (group_first),
     .group_first_index       (group_first_index),
     .group_first_count       (group_first_count),
+    .next_first_count        (next_first_count),
     .group_live              (group_live),
     .group_rank              (group_rank),
     .group_last              (group_last),
@@ -152,17 +154,17 @@ wire [3:0]            s2_lane_last;
 wire [15:0]           s2_lane_merge;
 wire [4*ENTRIES-1:0]  s2_lane_hit;
 wire [3:0]            s2_lane_bypass;
-wire [4*ENTRIES-1:0]  s2_lane_bypass_onehot;
+wire [15:0]           s2_lane_bypass_lane;
+wire [3:0]            s2_lane_gathered;
 wire [1:0]            s2_last_step;
 wire                  s2_gather_valid;
 wire [1:0]            s2_gather_id;
 wire [ENTRIES-1:0]    s2_gather_hit;
 wire                  s2_gather_bypass;
-wire [ENTRIES-1:0]    s2_gather_bypass_onehot;
+wire [3:0]            s2_gather_bypass_lane;
 wire [3:0]            s2_gather_lane_match;
 wire [ENTRIES-1:0]    s2_candidate;
 wire [23:0]           s2_lane_entry;
-wire [4*ENTRIES-1:0]  s2_lane_onehot;
 
 swb_combine_search #(
     .ENTRIES (ENTRIES)
@@ -181,6 +183,7 @@ swb_combine_search #(
     .group_first            (group_first),
     .group_first_index      (group_first_index),
     .group_first_count      (group_first_count),
+    .next_first_count       (next_first_count),
     .group_live             (group_live),
     .group_rank             (group_rank),
     .group_last             (group_last),
@@ -191,7 +194,6 @@ swb_combine_search #(
     .entry_valid            (entry_valid),
     .entry_tag              (entry_tag),
     .free_count             (free_count),
-    .s2_lane_onehot         (s2_lane_onehot),
     .search_valid           (search_valid),
     .miss_valid             (miss_valid),
     .miss_id                (miss_id),
@@ -209,13 +211,14 @@ swb_combine_search #(
     .s2_lane_merge          (s2_lane_merge),
     .s2_lane_hit            (s2_lane_hit),
     .s2_lane_bypass         (s2_lane_bypass),
-    .s2_lane_bypass_onehot  (s2_lane_bypass_onehot),
+    .s2_lane_bypass_lane    (s2_lane_bypass_lane),
+    .s2_lane_gathered       (s2_lane_gathered),
     .s2_last_step           (s2_last_step),
     .s2_gather_valid        (s2_gather_valid),
     .s2_gather_id           (s2_gather_id),
     .s2_gather_hit          (s2_gather_hit),
     .s2_gather_bypass       (s2_gather_bypass),
-    .s2_gather_bypass_onehot (s2_gather_bypass_onehot),
+    .s2_gather_bypass_lane  (s2_gather_bypass_lane),
     .s2_gather_lane_match   (s2_gather_lane_match),
     .s2_candidate           (s2_candidate),
     .busy                   (search_busy)
@@ -231,8 +234,10 @@ wire [ENTRIES-1:0] gather_early;
 wire [255:0]       s3_lane_mask_line;
 wire [ENTRIES-1:0] pending_clear;
 wire [ENTRIES-1:0] closing;
+wire               release_pending;
 wire               release_valid;
 wire [5:0]         release_index;
+wire [ENTRIES-1:0] release_slot;
 
 swb_combine_allocate #(
     .ENTRIES (ENTRIES)
@@ -240,20 +245,21 @@ swb_combine_allocate #(
     .clk                    (gated_clock),
     .rst_n                  (rst_n),
     .s2_valid               (s2_valid),
+    .s2_load                (group_valid),
     .s2_lane_valid          (s2_lane_valid),
     .s2_lane_line           (s2_lane_line),
     .s2_lane_first          (s2_lane_first),
     .s2_lane_first_index    (s2_lane_first_index),
     .s2_lane_hit            (s2_lane_hit),
     .s2_lane_bypass         (s2_lane_bypass),
-    .s2_lane_bypass_onehot  (s2_lane_bypass_onehot),
+    .s2_lane_bypass_lane    (s2_lane_bypass_lane),
+    .s2_lane_gathered       (s2_lane_gathered),
     .s2_gather_valid        (s2_gather_valid),
     .s2_gather_hit          (s2_gather_hit),
     .s2_gather_bypass       (s2_gather_bypass),
-    .s2_gather_bypass_onehot (s2_gather_bypass_onehot),
+    .s2_gather_bypass_lane  (s2_gather_bypass_lane),
     .s2_gather_lane_match   (s2_gather_lane_match),
     .s2_lane_entry          (s2_lane_entry),
-    .s2_lane_onehot         (s2_lane_onehot),
     .s2_candidate           (s2_candidate),
     .s2_open_candidate      (s2_open_candidate),
     .gather_wait            (gather_wait),
@@ -264,8 +270,10 @@ swb_combine_allocate #(
     .s3_lane_mask_line      (s3_lane_mask_line),
     .pending_clear          (pending_clear),
     .closing                (closing),
+    .release_pending        (release_pending),
     .release_valid          (release_valid),
     .release_index          (release_index),
+    .release_slot           (release_slot),
     .entry_valid            (entry_valid),
     .entry_chosen           (entry_chosen),
     .entry_blocked          (entry_blocked),
@@ -354,7 +362,7 @@ swb_gather_wait #(
     .hit_id        (s2_gather_id),
     .hit_wait      (gather_wait),
     .release_valid (release_valid),
-    .release_index (release_index),
+    .release_slot  (release_slot),
     .named         (gather_named),
     .resp_valid    (resp_valid),
     .resp_id       (gather_resp_id),
@@ -386,8 +394,10 @@ swb_drain #(
     .free_count      (free_count),
     .element_arrival (s2_valid & (|s2_lane_valid)),
     .closing         (closing),
+    .release_pending (release_pending),
     .release_valid   (release_valid),
     .release_index   (release_index),
+    .release_slot    (release_slot),
     .read_enable     (read_enable),
     .read_address    (read_address),
     .read_data       (read_data),
