@@ -1,0 +1,188 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst    Faults found in the plan and their cover
+.. ---------------------------------------------------------------------------
+
+==========================
+Shymkent-SWB design review
+==========================
+
+1. Method
+=========
+
+The plan was reviewed against the statement of work before design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own ordering hazards. Each fault below was shown with
+a failing case. The plan was then fixed, and no requirement was eased. A
+second review of the fixed plan, also by reading, gave the cases of section 3.
+Changes to the architecture get the same review.
+
+2. First review
+===============
+
+The findings of the first review are listed below with the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A gather held behind every older line waits until that line reaches
+       the slices, 12 or more stages. At quarter load a miss took 12 to 15
+       cycles against 6 and a hit 16 or more against 10.
+     - high
+     - Span record per line in flight; the gather searches at once and is
+       checked against older lines' spans, searching again only behind a
+       line that may write its DRAM line; the empty queue is bypassed.
+     - Message model; bench run ``test=gather`` (same-cycle related and
+       unrelated lines at quarter load, latency asserted)
+   * - R2
+     - A write merges into an entry after D1 has read it (close for the
+       high-water mark), or the write that fills an entry lands in S3 on the
+       edge of the D1 read: bytes are lost or stale bytes go out under a full
+       mask.
+     - high
+     - Write-pending flag per entry, set in S2 and cleared after the last S3
+       write; D0 never chooses a flagged entry; D0's close goes to S1 and S2.
+     - Pipeline model; bench run ``test=combine`` (full entry, high-water
+       drain at stride 8, column conflict then gather hit)
+   * - R3
+     - The search and allocate bypass covered one of the two cycles, so a
+       second open entry for one line could form and a later write merge into
+       the wrong one.
+     - high
+     - Searched in cycle n, allocated in n+1, in the tags from n+2; S1
+       compares with the lanes in S2; free-entry FIFO filled a cycle ahead.
+     - Pipeline model; bench run ``test=combine`` (back-to-back groups to
+       one line)
+   * - R4
+     - Root clock gates: in reset a closed gate stops synchronous resets;
+       an idle slice holding entries is never drained; port registers miss
+       an unannounced transfer; the slice gate's enable had less than a cycle.
+     - high
+     - Enable is wake, busy or reset; busy covers all state that must move;
+       port registers gated by their own valid or ungated; wake register
+       beside the gate.
+     - Four-state simulation from an all-unknown start; bench runs
+       ``test=idle`` (first transfer on each port after idle) and
+       ``test=backpressure`` (end-of-burst drain with ``ch_ready`` low, then
+       high)
+   * - R5
+     - ``llc_ready`` and ``gather_req_ready`` stayed high until the next edge
+       after ``rst_n`` fell, so a transfer was completed that the resetting
+       logic dropped.
+     - high
+     - Handshake outputs forced low by the asynchronous assertion.
+     - Bench run ``test=reset_core`` (reset asserted at several points within
+       a cycle)
+   * - R6
+     - A transfer in the first cycle after ``hresetn`` rose completed OKAY and
+       was discarded.
+     - medium
+     - Bus interface reset by ``hresetn`` directly, ERROR until both sides are
+       out of reset.
+     - Bench run ``test=reset_ahb`` (access in the first cycle after the
+       reset)
+   * - R7
+     - Contiguous regions ran below line rate: size 8 stride 8 at one line per
+       two cycles, size 4 stride 4 at one per four.
+     - medium
+     - Per-slice element queues of at least 32 elements; S3 serializes only
+       different entries in one column.
+     - Bench run ``test=contiguous``
+   * - R8
+     - Scan flops swapped in after sizing the core took utilization from 62%
+       to 64.8% before repair.
+     - medium
+     - Cores sized with every flop at scan-flop area plus the first
+       placement's tree and repair buffers.
+     - Floorplan check script; utilization in the run records
+   * - R9
+     - The first IR split (0.6% slice, 1.8% top) gave the margin to the wrong
+       level.
+     - medium
+     - 0.4% in the slice, 2.0% from the bumps to the slice pins and the top's
+       cells; bumps modelled as pad footprints on M9.
+     - Sign-off IR check at each level; the project's IR map
+
+One budget was recomputed without a fault: a one-stage multiply and add in
+the address generator takes about 930 ps at RVT, so the plan pipelines it
+over two stages.
+
+3. Second review
+================
+
+The cases of the second review are listed below. Each held for the plan as
+it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Stale miss. With channels 0 and 3 stalled and slice 3 backed up, a
+       gather for line D, accepted a cycle after line L that writes D in slice
+       0, was granted on slice 3's late miss after L's span record had ended,
+       while L's data still sat in slice 0.
+     - high
+     - The gather notes at acceptance every older line that may write its
+       line, and counts a slice's answer only if its search entered the slice
+       after all of them; otherwise it searches again.
+     - Message model (fix switched off fails); bench run ``test=gather``
+       (stale-miss case)
+   * - S2
+     - A descriptor commit changed the mapping of lines already accepted and
+       waiting in the input queue, so dirty data was dropped or written to the
+       new base.
+     - high
+     - Commits are ordered with the line stream: ``llc_ready`` held, earlier
+       lines read the old descriptor, then the table is written and the
+       command acknowledged.
+     - Bench run ``test=ahb`` (commit while lines of the region wait, channels
+       stalled)
+   * - S3
+     - Writes to one DRAM line in every cycle (stride 0, or one line written
+       back repeatedly) kept the hit entry's write-pending flag set, so it never
+       drained and the gather, and every later gather, waited.
+     - high
+     - An entry named by a gather hit closes to new merges at once; later
+       writes open a new entry.
+     - Message model; bench run ``test=gather`` (gather under a continuous
+       stream to its line)
+   * - S4
+     - A core reset during a command never ended: the AHB request waited for
+       an acknowledge and the reset release waited for the request to end.
+     - high
+     - The AHB side withdraws an open request when it sees the core in reset,
+       ends the command as failed and answers ERROR.
+     - Bench run ``test=reset_core`` (``rst_n`` in each cycle of a command's
+       handshake)
+   * - S5
+     - With the queue empty, an unrelated line accepted with a gather had its
+       span computed only in cycle 6, so the miss grant came in cycle 7 or
+       later.
+     - medium
+     - Each region's DRAM extent, rounded up to a power of two, is computed at
+       commit; right after the descriptor read the gather is released from
+       lines whose region cannot hold its line.
+     - Bench run ``test=gather`` (unrelated line of another region with the
+       gather)
+   * - S6
+     - Descriptors never written could read as valid after power-up, since the
+       SRAM has no reset.
+     - medium
+     - Valid bits in core-domain flops cleared by ``rst_n``; a core reset
+       invalidates every descriptor.
+     - Bench run ``test=ahb`` (line to an unwritten region dropped and
+       counted); gate-level simulation from random starts

@@ -1,0 +1,229 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst    Testbench, reference model and test plan
+.. ---------------------------------------------------------------------------
+
+===========================
+Shymkent-SWB verification
+===========================
+
+1. Testbench
+============
+
+The top-level testbench (``swb_tb``) drives every port of ``swb_top`` and
+checks what it sees against a reference model. It was written from the
+interface specification alone, before the RTL was read. The design stands
+once, as ``dut``, with no parameter override, and the bench reaches no signal
+inside it.
+
+``clk`` runs at the period given by ``+period_ns`` and ``hclk`` at 2.2222 ns
+unless ``+hclk_ns`` sets another period, with its first edge 0.131 ns after
+time 0 (``+hclk_phase_ns``). Inputs change 100 ps after a rising edge of
+``clk`` and 300 ps after one of ``hclk``. Outputs are sampled 10 ps before
+each rising edge, and a transfer is counted at that edge. Both resets start
+high, fall 0.2 ns into the run so that the asynchronous resets act, and are
+held for their minimum length. ``hresetn`` is always released just after a
+rising edge of ``hclk``, as AHB-Lite requires, while ``rst_n`` may rise at any
+time.
+
+The drivers are listed below.
+
+==============  ======================================================================
+Port            Driver
+==============  ======================================================================
+LLC             a queue of lines; a line is offered until it is taken, also through a reset
+channels        ready always, at random with a set probability, in long stalls, or held low
+gather          a queue of requests, each marked for the contention-free bound or not
+AHB             one master process running queued transfers back to back
+resets          ``rst_n`` and ``hresetn`` asserted at any time, also between clock edges
+==============  ======================================================================
+
+Every run ends with the traffic stopped and every channel ready. The bench
+then waits until no write is offered, every gather is granted and the model
+holds no unwritten byte, checks the counters against the model, and prints
+``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that is still going
+after 400 us of simulated time.
+
+2. Reference model
+==================
+
+The model (``swb_ref_pkg::swb_ref_model``) holds the 128 descriptors with
+their valid bits and maps each accepted line as in section 3.2 of the
+interface specification. Dropped lines are counted by kind. For every DRAM
+byte it keeps the values of the element writes in arrival order.
+
+Channel writes are checked byte by byte. For each byte the model keeps the
+range of positions in its value list on which the channel writes so far can
+end. A written value must match a later position than the lowest of these,
+which enforces section 3.3 without choosing between equal values. After the
+final drain the last value of every byte must have been written. A write to a
+line or byte with no pending element write fails, so a write repeated after
+an idle period is caught.
+
+A gather records, for every byte of its line, the position of the last
+element write from lines accepted in the same cycle or earlier. At the grant
+every such position must be covered by a channel write made at or before the
+edge that ends the previous cycle (section 5.1). Grants must come in request
+order and every gather must be granted. The latency bound of section 5.2 is
+applied only where the test states that there is no contention. The model
+then takes the bound as 10 when the line still has unwritten bytes at the
+acceptance and as 6 otherwise, and drops it when an earlier gather is
+outstanding or the line's channel is stalled during the wait.
+
+A line accepted between the CMD write of a descriptor and the STATUS read
+that shows BUSY 0 may use either descriptor (section 4.5). The model then
+adds the values of both mappings as optional, which the channel may write or
+skip, and keeps the counters as ranges.
+
+3. Test plan
+============
+
+The runs of the testbench are listed below, named by their plusargs. The
+findings R1 to R7 and the cases S1 to S6 are those of the Shymkent-SWB design
+review, sections 2 and 3. The run ``test=reset_core`` adds
+``+verilator+rand+reset+2 +verilator+seed+7`` for a random start.
+
+=========================  ==============================================================  ================
+Run                        What it checks                                                  Rule or finding
+=========================  ==============================================================  ================
+``test=workload``          Size 4 at stride 16, a line in every cycle, channels ready.     3.3, 4.4, peak
+                           Element writes per cycle over 1,200 cycles, at least 15.8.      rate, power
+                           Power window.
+``test=quarter``           Six regions of sizes 1 to 8, one line every four cycles,        3.3, 5.1, power
+                           gathers. Power window.
+``test=idle``              Burst with ``ch2_ready`` held low across a long pause, the      7, R4
+                           held write sent once. Idle window with nothing offered. Then a
+                           line, a gather and an AHB read in one cycle, and each port
+                           alone after idle, each taken in its first cycle.
+``test=contiguous``        Size 4 and size 8 at a stride equal to the size, a line per     R7
+                           cycle. Lines per cycle over 600 cycles, at least 0.99.
+``test=gather``            Misses and hits without contention (6 and 10). Gathers with an  5.1, 5.2, 6, R1,
+                           unrelated and with a related line at quarter load. Unrelated    S1, S3, S5
+                           line alone in the gather's cycle. Gather under a continuous
+                           stream to its line. Stale miss with channels 0 and 3 stalled.
+``test=combine``           Full entries by contiguous 4-byte runs. High-water drains       3.3, 6, R2, R3
+                           under interleaved 4-byte regions at stride 8. Column conflict
+                           (size 8, stride 64), then a gather hit. Back-to-back groups to
+                           one line. Stride 0 at every size.
+``test=ahb``               Reset values, every register, every ERROR case (size,           2.5, 4, 4.5, 6,
+                           alignment, unmapped, writes under BUSY). Back-to-back, idle     8.1, S2, S6
+                           and deselected transfers. Descriptor and counter reads.
+                           Dropped lines by kind. Commit while lines of the region wait.
+                           Descriptor writes in traffic. Reads do not hold traffic. A
+                           core reset invalidates the table.
+``test=backpressure``      Random ready per channel, each channel stalled for 400 cycles   2.3, 3.3
+                           in turn, periodic long stalls.
+``test=reset_core``        ``rst_n`` in traffic at five points of a ``clk`` cycle,         8.1, 8.3, R5, S4
+                           outputs falling at once. Held line and gather taken on exit
+                           within the bound. AHB answers during the reset. ``rst_n`` in
+                           each ``hclk`` cycle of a command. Both resets at their minimum
+                           length, alone and together, in four orders.
+``test=reset_ahb``         ``hresetn`` in traffic at five points of an ``hclk`` cycle      8.2, 8.3, R6
+                           with transfers in flight. Transfer in the first cycle after
+                           the reset. Register reset values. ``hresetn`` during
+                           descriptor writes. Both resets as above, with ``hclk`` at
+                           2.2311 ns.
+``test=random +seed=1``    Random regions, rates, ready patterns, gathers, commits and     all of the above
+                           counter reads, with one core and one AHB reset.
+``test=random +seed=2``    The same with another seed and ``hclk`` at 2.2113 ns.           all of the above
+=========================  ==============================================================  ================
+
+The random start state comes from the simulator's random initialisation:
+``test=reset_core`` runs with ``+verilator+rand+reset+2``, and the sign-off
+gate-level runs repeat every run from random starts and from all ones.
+
+A second, small testbench (``swb_xcheck_tb``) runs in the four-state
+simulator from an all-unknown state with every input idle. It fails when
+``llc_ready``, ``gather_req_ready``, ``gather_gnt``, ``ch0_valid`` to
+``ch3_valid``, ``ahb_hreadyout`` or ``ahb_hresp`` is unknown in both resets
+or in the 400 ``clk`` cycles after their exit. The make targets for the
+four-state simulator are in tools/, and those for Verilator in tb/bench.mk.
+
+4. Readings of the specification
+================================
+
+Where the specification leaves room, the bench takes the reading below and
+checks it.
+
+* Gather latency is counted in rising edges of ``clk``. The accepting edge
+  ends cycle 0, and a grant sampled at the edge that ends cycle n has
+  latency n.
+* A command racing a core reset may complete or fail (section 8.1). A
+  failed one must leave the staging words untouched, and a completed one must
+  be whole.
+* After ``rst_n`` falls the AHB side is given three ``hclk`` cycles to see the
+  reset. After that a write gets ERROR and STATUS.CORE_RESET reads 1.
+* A transfer in the first ``hclk`` cycle after ``hresetn`` rises may get
+  ERROR, which must change nothing, or OKAY, which must take effect. While
+  only the core is in reset a STATUS read is answered OKAY.
+* The AHB slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low in reset,
+  as AHB-Lite requires, from the second ``hclk`` edge of the reset on.
+* After ``hresetn`` STATUS.BUSY may read 1 until a command that the core
+  domain had taken ends its handshake (section 8.2); the bench polls it to 0.
+* The command bound of section 4.5 (400 ``clk`` plus 8 ``hclk`` cycles) is
+  checked only while every channel is ready.
+* A counter read in traffic lies between the model's count at the CMD write
+  and at the BUSY 0 read. LINES_OUTSIDE, LINES_INVALID and ELEMENTS count a
+  line after the input queue, so their lower bound is the previous reading.
+* A write with op 0 leaves BUSY 0 for the next STATUS read.
+
+5. Not covered
+==============
+
+The following is not checked by the testbench.
+
+* Counter wrap at 2^32.
+* Which of the two descriptors a line accepted during a commit used. Its
+  values are only required to come from one of the two mappings, in order,
+  and the unused mapping can hide a wrong value equal to one of its own.
+* The 16-cycle wait of section 3.3 is not measured, because the arrival of an
+  element write in a slice is not seen at the ports. Every line must still be
+  written within 6,000 cycles of the traffic stopping.
+* Descriptors that break the alignment rule of section 3.1, and windows that
+  cross the end of the shadow address space.
+* Scan shift (``scan_en`` and ``test_mode`` stay 0) and ``scan_out``.
+* An ``hresetn`` that falls before the core domain has taken a descriptor
+  write. In ``test=reset_ahb`` every such write was made.
+* Idle and quarter-load power, which come from the activity of the runs
+  ``test=idle`` and ``test=quarter`` between their window figures.
+
+6. Results
+==========
+
+The runs below were made with Verilator 5.046 with ``make -f tb/bench.mk
+bench`` on the RTL of the commit that added the testbench. The runs took
+16.4 s together.
+
+==========================================  ======  ==========================================================
+Run                                         Result  Figures
+==========================================  ======  ==========================================================
+``test=workload``                           pass    16.000 element writes per cycle; 2,122 cycles
+``test=quarter``                            pass    0.250 lines per cycle
+``test=idle``                               pass    miss latency after idle 6
+``test=contiguous``                         pass    1.000 lines per cycle at size 4 and at size 8
+``test=gather``                             pass    miss 6, hit 10, related line 25, line to channel 28 cycles
+``test=combine``                            pass
+``test=ahb``                                pass
+``test=backpressure``                       pass
+``test=reset_core ...``                     pass    BUSY falls 15.6 ns after a counter read's CMD write
+``test=reset_ahb ...``                      pass
+``test=random +seed=1``                     pass
+``test=random +seed=2 ...``                 pass
+==========================================  ======  ==========================================================
+
+A first version of the bench failed ``test=reset_core`` and
+``test=reset_ahb``. It read section 8.1 as requiring FAILED for a command
+still BUSY when the core reset came, and section 8.2 as clearing BUSY with
+``hresetn``. Both sections now state the outcomes that a crossing allows
+(either outcome for a command racing a core reset; BUSY held until a taken
+command ends its handshake), and the bench checks those.
+
+Two copies of the RTL, each broken on purpose, show that the model's checks
+fail on a bad design. With one data bit of ``ch0_data`` inverted,
+``test=combine`` fails on the first write to that byte (``test=workload``
+passes, since its masks never enable that byte). With the span check of the
+gather unit switched off, ``test=gather`` and ``test=quarter`` fail on grants
+given before an older write was on its channel.
+
+The four-state reset check passes on the RTL. It fails, as it must, on a copy
+whose input-queue occupancy register has lost its reset: ``llc_ready`` is
+unknown in all 400 samples.

@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# bench.mk    Verilator build and runs of the testbench
+# ---------------------------------------------------------------------------
+
+BENCH_DIR    ?= build/bench/verilator
+BENCH_JOBS   ?= 4
+DESIGN_JSON  ?= design.json
+PYTHON       ?= python3
+VERILATOR    ?= verilator
+
+DESIGN_READ  := $(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(eval(sys.argv[1]))'
+
+BENCH_FILES  := $(shell $(DESIGN_READ) '" ".join(d["files"] + d["bench"]["files"])')
+BENCH_TOP    := $(shell $(DESIGN_READ) 'd["bench"]["top"]')
+BENCH_PERIOD := $(shell $(DESIGN_READ) 'd["clocks"][0]["period_ns"]')
+BENCH_BINARY := $(BENCH_DIR)/$(BENCH_TOP)
+
+# Warnings are reported but stop nothing, as in sign-off
+BENCH_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+                --timescale 1ns/1ps -j $(BENCH_JOBS)
+
+.PHONY: bench bench-build bench-clean
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_FILES) $(DESIGN_JSON)
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR) $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	    -o ../$(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || \
+	    { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# Every run of design.json, one after the other, with its time and figures
+bench: $(BENCH_BINARY)
+	@$(PYTHON) -c 'import json; [print(p) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
+	{ passed=0; failed=0; total_start=$$(date +%s.%N); \
+	  while read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	    start=$$(date +%s.%N); \
+	    ./$(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 < /dev/null; \
+	    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	      result=pass; passed=$$((passed + 1)); \
+	    else \
+	      result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-36s %-5s %6.2f s  %s\n' "$$name" "$$result" "$$seconds" \
+	      "$$(grep '^FIGURE' $(BENCH_DIR)/$$name.log | sed 's/^FIGURE //' | tr '\n' ' ')"; \
+	  done; \
+	  printf 'total %.2f s\n' "$$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }")"; \
+	  echo "$$passed passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]; }
+
+bench-clean:
+	rm -rf $(BENCH_DIR)
