@@ -1,0 +1,274 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst    Architecture, pipeline, clocking and margins
+.. ---------------------------------------------------------------------------
+
+================================
+Shymkent-SWB design specification
+================================
+
+1. Design
+=========
+
+Shymkent-SWB is the scatter writeback unit of a memory-side remapping
+controller, built in ASAP7 for 1.35 GHz at the slow corner (SS, 0.63 V,
+100 C). Dirty shadow lines arrive from the last-level cache at one 64-byte
+line per cycle. Each line is mapped through a region descriptor into element
+writes of 1 to 8 bytes, the element writes are combined per DRAM line in four
+slices, and each slice drains combined lines to its own DRAM channel as
+512-bit masked writes. A gather engine beside the unit can ask for a DRAM
+line, and is granted once every older write to it has reached the channel.
+
+What is visible at the ports and registers is given in the Shymkent-SWB
+interface specification. This document describes how the design meets it.
+
+The design is built at two levels. The slice is hardened once and placed
+four times at the top.
+
+=======  =============  =========================  ==================================
+Level    Module         Own logic (estimate)       SRAM macros
+=======  =============  =========================  ==================================
+slice    ``swb_slice``  70,000 cells at 48 entries 8 x fakeregfile_64x64
+top      ``swb_top``    30,000 cells               9 x fakeregfile_64x64, 2 x fakeram7_128x64
+=======  =============  =========================  ==================================
+
+The number of combining entries per slice is the parameter ``ENTRIES`` of
+``swb_slice``, accepted from 16 to 56. It is not overridden at the top. Its
+value is chosen after the first synthesis of both levels, within that range,
+to bring the placed total nearest 310,000 cells; the choice and the counts are
+recorded with the runs.
+
+2. Clocks and modes
+===================
+
+The clocks and modes are listed below.
+
+=========  ====================================  ==========================================
+Name       Functional mode (``func``)            Scan shift mode (``shift``)
+=========  ====================================  ==========================================
+clk        740.7 ps (1.35 GHz)                   10 ns
+hclk       2.2222 ns (450 MHz), asynchronous     10 ns
+scan_en    0                                     1
+test_mode  0                                     1
+=========  ====================================  ==========================================
+
+Setup uncertainty is 22 ps on ``clk`` and 65 ps on ``hclk``; hold uncertainty
+is 8 ps on both. Timing is closed at SS with maximum RC for setup and at FF
+with minimum RC for hold, with 5% derates early and late on cells and nets,
+and 10% on the SRAMs, whose only view is typical.
+
+3. Top pipeline
+===============
+
+Each stage boundary of the top's core-domain pipeline is a register.
+
+=========  =================  ========================================================================
+Stage      Unit               Work
+=========  =================  ========================================================================
+I0         ``llc_ingress``    LLC port registers at the north edge; ``llc_ready`` registered
+I1         ``input_queue``    line written into the nine queue SRAMs (64 entries, circular)
+Q0 to Q2   ``input_queue``,   head line's address and region read, descriptor read by region, data
+           ``desc_table``     SRAMs read; an empty queue is bypassed from I0
+A0 to A3   ``addr_gen``       window check, first element, multiply over two stages, DRAM span,
+                              16 lane addresses and aligned element data
+X0         ``xbar``           elements written, in element order, into the element queue of their slice
+X1         ``xbar``           up to four elements a cycle per slice to the spine registers above it
+S0 to S3   ``swb_slice``      section 4
+=========  =================  ========================================================================
+
+A line of 4- or 8-byte elements takes one pass of the address generator, a
+line of 2-byte elements two passes and a line of 1-byte elements four. Each
+slice has its own element queue of at least 32 elements, so lines bound for
+different slices overlap. A contiguous region of 4- or 8-byte elements
+therefore runs at one line per cycle, since consecutive lines rotate through
+the slices and each slice takes its elements over two or four cycles.
+
+4. Slice pipeline
+=================
+
+Each slice takes up to four element writes per cycle and merges them into a
+fully associative combining buffer. An element write carries a slice-local
+line address, a column, 64 data bits and an 8-bit byte mask.
+
+=========  =================  ========================================================================
+Stage      Unit               Work
+=========  =================  ========================================================================
+S0         lane input         input registers and an 8-group queue; the top holds the credits
+S1         search             five keys (four lanes and one gather) against every tag, against the
+                              lanes in S2 and against the entry that D0 is closing
+S2         allocate           merge into the hit entry or allocate one from a free-entry FIFO that is
+                              filled a cycle ahead; tags, byte masks and age order written at the end
+                              of the cycle; lanes of one cycle to one line merge, the later winning
+S3         column write       one masked write per column SRAM per cycle; lanes merged into one entry
+                              share it; different entries in one column are written in successive
+                              cycles while the lane input is held
+D0 to D2   drain              choose an entry, read the eight column SRAMs in one cycle, register the
+                              line, mask and address at the south edge, hold them until ``ch_ready``
+=========  =================  ========================================================================
+
+Search and allocation form a two-cycle loop. A write searched in S1 in cycle
+n merges or allocates in S2 in cycle n+1, and its tag is in the tag array for
+searches in cycle n+2. A write or gather searched in cycle n+1 finds it by
+the S1 compare with the lanes in S2, which carry their hit or new entry
+number. There is never more than one open entry per DRAM line.
+
+Each entry has a write-pending flag, set in S2 and cleared when its last S3
+write has been made, deferred writes included. The drain never chooses an
+entry whose flag is set, so the SRAM read always follows the last write into
+the row. An entry closes when D0 chooses it, and D0's choice reaches S1 and
+S2 in the same cycle, so a write that hit the closing entry allocates a new
+one. An entry also closes, to new merges only, when a gather hit names it. A
+stream of writes to one line then opens a new entry instead of keeping the
+flag of the named entry set, and the gather cannot be held by writes younger
+than itself.
+
+S2 can hold its group for lack of free entries. If D0 closes the hit entry
+of a held lane during the hold, that lane becomes an allocation for the rest
+of the hold, and never falls back to its S1 hit. The ordering model found
+this case (a held write merged into a row that D1 had already read); the
+slice avoids it by never letting D0 choose an entry that the group in S2 can
+merge into.
+
+The drain chooses, in this order: an entry named by a gather hit, a full
+entry (all 64 bytes), the oldest entry while occupancy is at or above the
+high-water mark, and the oldest entry after 16 cycles without a new element.
+The entries of one line are drained in age order, so writes to one DRAM line
+reach the channel in arrival order. An entry stays searchable until the
+channel accepts its write.
+
+5. Gathers
+==========
+
+A gather request is accepted at the west edge and broadcast at once to all
+four slices, where it enters the lane input behind the elements already
+there. A slice compares it with its own lines only when the gather's DRAM
+line belongs to that slice.
+
+Each line in flight keeps a span record from its acceptance until its last
+element has entered the lane input of its slices. The record holds the
+extent of the line's region (section 6), or, before the descriptor is read,
+the whole address space. It is not narrowed to the line's own first and last
+DRAM line, which would release gathers on the same region earlier but costs
+a compare per lane in the address generator. A gather notes at acceptance every older
+line whose record may contain its DRAM line. A slice's answer counts only if
+the search entered that slice in a later cycle than every noted line's last
+element. Otherwise the gather searches that slice again, once every noted
+line has sent all its elements and the previous answer has returned, since
+answers carry no search number. A note is dropped only when the line's region
+becomes known and its extent misses the gather's line. This keeps
+a slice whose lane input is backed up from granting on a miss that was made
+before an older write arrived.
+
+When the queue is empty, a line accepted in the same cycle as a gather reads
+its descriptor early enough for the region extent to release the gather
+before the slices answer, so an unrelated line never delays a grant.
+
+The grant bounds without contention are 6 cycles on a miss and 10 cycles on
+a hit, counted from the acceptance cycle. Their stage-by-stage count is given
+in section 11.
+
+6. Descriptor table and commands
+================================
+
+The table holds 128 descriptors of 128 bits in two 128x64 single-port SRAMs,
+one half in each. The valid bit of each descriptor is held in a flop,
+cleared by the core reset, because the SRAM contents after power-up are
+random and could otherwise read as a valid descriptor. Software must
+therefore write every descriptor again after a core reset.
+
+When a descriptor is written, the core domain also computes the region's
+extent: the base-2 logarithm ``E`` of a power of two no smaller than the DRAM
+bytes that the region can touch, from the bit lengths of the window length
+and the stride. No multiplier is needed. The gather check uses the extent to
+release a gather from lines of other regions.
+
+The AHB side holds four 32-bit staging words and a command register. A
+command crosses to the core domain by a request and acknowledge handshake
+with two-flop synchronizers on both handshake bits, and the data are held
+stable while the request is open. A descriptor write is ordered with the line
+stream. The core domain holds ``llc_ready`` low from the cycle it takes the
+command, lets every earlier line read its descriptor, writes both halves in
+one cycle taken from the descriptor read stage, and then acknowledges. A
+descriptor or counter read does not hold traffic.
+
+7. Memories
+===========
+
+The 43 SRAM macros are used as follows.
+
+=========================  ==================  =====  ===========================================
+Memory                     Macro               Count  Use
+=========================  ==================  =====  ===========================================
+input queue data           fakeregfile_64x64   8      one 64-bit column of a line per macro
+input queue address        fakeregfile_64x64   1      line address, region and sequence number
+descriptor table           fakeram7_128x64     2      one 64-bit half of 128 descriptors each
+combining line data        fakeregfile_64x64   8/slice one 8-byte column per macro, row = entry
+=========================  ==================  =====  ===========================================
+
+Every macro has its enables low in any cycle without an access, so no SRAM is
+selected while idle. Macro outputs are registered next to the macro. The
+SRAM clock-to-output is 218 ps (240 ps with the 10% derate of a typical-only
+view), which leaves about 440 ps of the 740.7 ps cycle for wire and logic
+after it.
+
+8. Clock gating and idle
+========================
+
+Each clock enters at one port and has one tree per level. A root clock gate
+sits next to the clock root of each slice and of each top unit. Its enable is
+the OR of a registered wake signal, the unit's own registered busy flag and
+its domain's reset. Busy covers every state that must still move: valid
+pipeline stages, occupied queue or combining entries, a pending drain, a line
+held for ``ch_ready`` and a running idle timer. Wake rises one cycle before
+any element, gather or descriptor access reaches the unit, and its register
+sits beside the gate, because the gate's clock is one block insertion delay
+ahead of the leaf registers. Holding every gate open in reset lets the
+synchronous resets act.
+
+The LLC, gather and AHB address-phase port registers cannot be warned ahead
+of a transfer. They are gated by their own port's valid through a gate beside
+the pins, or left ungated, and they count in the idle power. Register groups
+with a load enable are gated by synthesis, so that at least 95% of flops are
+behind a clock gate. At idle, with clocks running, only the port registers,
+the wake logic, the synchronizers and the root of each tree toggle.
+
+9. Resets
+=========
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain, once the other domain's handshake bits are idle. The
+handshake outputs (``llc_ready``, ``gather_req_ready``, ``gather_gnt``,
+``ch0_valid`` to ``ch3_valid``) are forced low by the asynchronous assertion
+itself, by gating them with the synchronizer's output, and not at the next
+clock edge. Every other flop uses a synchronous reset or none, since ASAP7
+has no scan flop with an asynchronous reset.
+
+When the AHB side sees the core domain in reset, it withdraws an open command
+request without waiting for an acknowledge, ends the command as failed and
+answers ERROR until the core domain is out of reset. Without this, the core
+reset would wait for an idle request and the request for an acknowledge that
+the core in reset cannot give. The AHB bus interface is reset by ``hresetn``
+directly, because a master may start a transfer in the first cycle after
+``hresetn`` rises; it answers ERROR until both sides are out of reset.
+
+The minimum reset lengths of the interface specification, 16 ``clk`` cycles
+for ``rst_n`` and 4 ``hclk`` cycles for ``hresetn`` (each with the other
+clock's figure), cover the two-flop reset synchronizers, the distribution of
+the synchronized core reset to the slices, and one round of the handshake
+synchronizers.
+
+10. Scan
+========
+
+Scan is full scan with mux-D scan flops (SDFHx1), swapped in after the
+floorplan and stitched by location after the first global placement. Chains
+do not cross a clock domain or a slice boundary. Each slice has 16 chains on
+its own ports, the top 32 chains for ``clk`` and 2 for ``hclk``. No chain is
+longer than 1,200 flops, and no chain ends on the first stage of a
+synchronizer. Clock gates are ICG cells with their SE pin on ``scan_en``. In
+``shift`` both clocks run at 100 MHz.
+
+11. Gather latency count
+========================
+
+The counts below give the cycle in which each step happens, for a gather
+accepted in cycle 0 without contention.
