@@ -1,0 +1,111 @@
+# ---------------------------------------------------------------------------
+# flow.mk    Synthesis and layout targets of both levels
+# ---------------------------------------------------------------------------
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+KLAYOUT ?= klayout
+
+BUILD_DIR := build
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage runs again only when the checksum of its inputs changes, so that a
+# rebuild restarts from the stage whose inputs differ. $(1) is the stamp
+# file, $(2) the inputs, $(3) the command. Settings count only by the
+# sections named in $(4).
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$( { cat $(2); \
+	           $(if $(4),awk -v sections='$(4)' -f flow/settings_section.awk $(5);) } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
+	    echo "$(notdir $(1)): inputs unchanged"; \
+	else \
+	    rm -f $(1); \
+	    echo "$(notdir $(1)): running"; \
+	    $(3) && echo "$$sum" > $(1); \
+	fi
+	@test -f $(1)
+endef
+
+# RTL files of a level from its design description
+rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+# ---------------------------------------------------------------------------
+# One level
+# ---------------------------------------------------------------------------
+
+# $(1) level, $(2) short name, $(3) design description, $(4) hardened
+# blocks, $(5) the RTL files while the design description is missing
+define level_rules
+
+$(1)_DIR   := $(BUILD_DIR)/$(1)
+$(1)_RTL    = $$(or $$(call rtl_files,$(3)),$$(sort $$(wildcard $(5))))
+$(1)_SDC   := constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/swb_common.sdc
+$(1)_COMMON := flow/setup.tcl $$($(1)_SDC)
+$(1)_BLOCK_LIBS = $(foreach block,$(4),$(block)=$(BUILD_DIR)/$(block)/views/$(block)_SS.lib)
+$(1)_RUN   := SWB_LEVEL=$(1) $(LAYPNR) -exit
+
+synth-$(2): $(foreach block,$(4),views-$(block:swb_%=%))
+	@mkdir -p $$($(1)_DIR)
+	@printf '%s\n' $$($(1)_RTL) > $$($(1)_DIR)/files.f
+	$$(call stage,$$($(1)_DIR)/stamps/synth,$$($(1)_DIR)/files.f $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(foreach block,$(4),$(BUILD_DIR)/$(block)/views/$(block)_SS.lib),\
+	    $(GATESYN) tools/synth.tcl $(1) $$($(1)_DIR) constraints/$(1).func.sdc $$($(1)_DIR)/files.f $$($(1)_BLOCK_LIBS) > $$($(1)_DIR)/synth.log 2>&1)
+
+floorplan-$(2): synth-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/floorplan,$$($(1)_DIR)/synth.v $$($(1)_COMMON) flow/floorplan.tcl flow/$(1).floorplan.tcl,\
+	    $$($(1)_RUN) flow/floorplan.tcl > $$($(1)_DIR)/floorplan.log 2>&1,Libraries Floorplan,flow/$(1).settings.tcl)
+
+scan-$(2): floorplan-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/scan_replace,$$($(1)_DIR)/1_floorplan.odb $$($(1)_COMMON) flow/scan_replace.tcl,\
+	    $$($(1)_RUN) flow/scan_replace.tcl > $$($(1)_DIR)/scan_replace.log 2>&1,Libraries Scan,flow/$(1).settings.tcl)
+
+pdn-$(2): scan-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/pdn,$$($(1)_DIR)/2_scan.odb $$($(1)_COMMON) flow/pdn.tcl,\
+	    $$($(1)_RUN) flow/pdn.tcl > $$($(1)_DIR)/pdn.log 2>&1,Libraries Power grid,flow/$(1).settings.tcl)
+
+global-place-$(2): pdn-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/global_place,$$($(1)_DIR)/3_pdn.odb $$($(1)_COMMON) flow/global_place.tcl,\
+	    $$($(1)_RUN) flow/global_place.tcl > $$($(1)_DIR)/global_place.log 2>&1,Libraries Placement,flow/$(1).settings.tcl)
+
+stitch-$(2): global-place-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/scan_stitch,$$($(1)_DIR)/4_global_place.odb $$($(1)_COMMON) flow/scan_stitch.tcl,\
+	    $$($(1)_RUN) flow/scan_stitch.tcl > $$($(1)_DIR)/scan_stitch.log 2>&1,Libraries Scan,flow/$(1).settings.tcl)
+
+place-$(2): stitch-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/place,$$($(1)_DIR)/5_scan_stitch.odb $$($(1)_COMMON) flow/place.tcl,\
+	    $$($(1)_RUN) flow/place.tcl > $$($(1)_DIR)/place.log 2>&1,Libraries Placement,flow/$(1).settings.tcl)
+
+# Placed DEF for the early sign-off run, and the picture
+def-$(2): place-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/picture,$$($(1)_DIR)/placed.def flow/picture.py,\
+	    SWB_LEVEL=$(1) $(KLAYOUT) -zz -r flow/picture.py > $$($(1)_DIR)/picture.log 2>&1)
+
+check-$(2): def-$(2)
+	SWB_LEVEL=$(1) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+
+early-$(2): def-$(2)
+	$(SIGNOFF) run signoff/$(1).toml --early $$($(1)_DIR)/placed.def
+
+.PHONY: synth-$(2) floorplan-$(2) scan-$(2) pdn-$(2) global-place-$(2) stitch-$(2) place-$(2) def-$(2) check-$(2) early-$(2)
+
+endef
+
+$(eval $(call level_rules,swb_slice,slice,designs/swb_slice.json,,rtl/slice/*.v rtl/lib/*.v))
+$(eval $(call level_rules,swb_top,top,design.json,swb_slice,rtl/*/*.v))
+
+# ---------------------------------------------------------------------------
+# Slice views for the top
+# ---------------------------------------------------------------------------
+
+# Each corner's Liberty comes from a session of its own, because a session
+# with several corners loaded gives every view the slow clock-to-output.
+views-slice: place-slice
+	$(call stage,$(swb_slice_DIR)/stamps/views,$(swb_slice_DIR)/6_place.odb flow/views.tcl constraints/swb_common.sdc constraints/swb_slice.func.sdc,\
+	    for corner in SS TT FF; do SWB_LEVEL=swb_slice SWB_CORNER=$$corner $(LAYPNR) -exit flow/views.tcl > $(swb_slice_DIR)/views_$$corner.log 2>&1 || exit 1; done)
+
+.PHONY: views-slice
