@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl    Power grid
+# ---------------------------------------------------------------------------
+
+source flow/setup.tcl
+load_stage 2_scan
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Standard-cell grid
+# ---------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins $settings(pin_layers)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $settings(m5_pitch) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $settings(m6_pitch) -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Upper straps of the top. The cut pitches keep the via arrays within the
+# deck's spacing between M6 and M7 and between M8 and M9.
+if {[llength $settings(upper_straps)]} {
+    foreach {layer width pitch} $settings(upper_straps) {
+        add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
+            -pitch $pitch -offset [expr {$pitch / 4}]
+    }
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ---------------------------------------------------------------------------
+# Macro grids
+# ---------------------------------------------------------------------------
+
+# SRAMs have their supply rails on M4 under the core's M5 straps
+define_pdn_grid -name srams -voltage_domains CORE -macro \
+    -cells {fakeregfile_64x64 fakeram7_128x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# Hardened slices have their supply pins on M6, reached from the top's M7
+if {[llength $settings(blocks)]} {
+    define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $settings(blocks)
+    add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+
+write_db $build/3_pdn.odb

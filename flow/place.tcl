@@ -1,0 +1,39 @@
+# ---------------------------------------------------------------------------
+# place.tcl    Repair, detailed placement and reports
+# ---------------------------------------------------------------------------
+
+source flow/setup.tcl
+load_stage 5_scan_stitch
+set_thread_count 8
+
+estimate_parasitics -placement
+repair_design
+if {$settings(repair_timing)} {
+    repair_timing -setup -setup_margin 0 -max_utilization 90
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/6_place.odb
+write_def $build/placed.def
+
+# ---------------------------------------------------------------------------
+# Reports at the slow corner
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+file mkdir $build/reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_drv.rpt
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold [sta::worst_slack -min]
+set util [expr {[rsz::utilization] * 100}]
+set summary [format "wns_ps %.1f\ntns_ps %.1f\nhold_ps %.1f\nutilization_pct %.2f\ninstances %d\n" \
+    $wns $tns $hold $util [llength [[ord::get_db_block] getInsts]]]
+puts $summary
+set channel [open $build/reports/place_summary.txt w]
+puts -nonewline $channel $summary
+close $channel

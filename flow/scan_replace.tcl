@@ -1,0 +1,39 @@
+# ---------------------------------------------------------------------------
+# scan_replace.tcl    Swap flops for their scan twins
+# ---------------------------------------------------------------------------
+
+source flow/setup.tcl
+load_stage 1_floorplan
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+
+# The swap keeps the instance name, so the registers still pair with the
+# RTL's. The scan input stays open until the chains are stitched by
+# location after global placement. Flops with an asynchronous reset (the
+# reset synchronizers) have no scan twin and stay out of the chains.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> drive vt]} {
+        continue
+    }
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_flop findITerm $pin] connect $net
+        }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "scan_replace: $swapped flops swapped"
+
+write_db $build/2_scan.odb

@@ -1,0 +1,253 @@
+# ---------------------------------------------------------------------------
+# swb_top.floorplan.tcl    Top outline, slices, SRAMs and pins
+# ---------------------------------------------------------------------------
+
+proc microns {value} { expr {double($value) / $::dbu} }
+proc dbu_of {value} { expr {round($value * $::dbu)} }
+proc master_of {inst} { [$inst getMaster] getName }
+
+# Each slice by the number that its slice_id pins are tied to
+proc tied_value {inst prefix width} {
+    set value 0
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set net [[$inst findITerm "$prefix\[$bit\]"] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIEHI* [master_of [$iterm getInst]]]} {
+                incr value [expr {1 << $bit}]
+            }
+        }
+    }
+    return $value
+}
+
+# The LLC data port bit behind an SRAM's first write data pin, traced back
+# over at most four cells; -1 for the address SRAM
+proc llc_bit {inst} {
+    set nets [list [[$inst findITerm "wdata_in\[0\]"] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[regexp {^llc_data\[(\d+)\]$} [$bterm getName] -> bit]} {
+                    return $bit
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return -1
+}
+
+set slices {}
+set queue  {}
+set descriptors {}
+foreach inst [$block getInsts] {
+    switch [master_of $inst] {
+        swb_slice         { dict set slices [tied_value $inst slice_id 2] $inst }
+        fakeregfile_64x64 { lappend queue [list [llc_bit $inst] $inst] }
+        fakeram7_128x64   { lappend descriptors $inst }
+    }
+}
+set queue [lsort -integer -index 0 $queue]
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# The slices stand in a row along the south edge, flush with the core's west,
+# south and east edges, with equal channels between them.
+set slice_master [[dict get $slices 0] getMaster]
+set slice_width  [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set channel      $settings(slice_channel)
+set core_width   [snap [expr {4 * $slice_width + 3 * $channel}] 0.432]
+set core_height  [snap [expr {$core_area / $core_width}] 2.16]
+set margin       $settings(core_margin)
+set die_width    [expr {$core_width + 2 * $margin}]
+set die_height   [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+proc place_fixed {inst x y} {
+    $inst setOrient R0
+    $inst setLocation [dbu_of $x] [dbu_of $y]
+    $inst setPlacementStatus FIRM
+}
+
+proc keep_out {x0 y0 x1 y1} {
+    odb::dbBlockage_create [ord::get_db_block] [dbu_of $x0] [dbu_of $y0] [dbu_of $x1] [dbu_of $y1]
+}
+
+# ---------------------------------------------------------------------------
+# Slices
+# ---------------------------------------------------------------------------
+
+set slice_pitch [expr {($core_width - $slice_width) / 3}]
+set slice_span {}
+for {set index 0} {$index < 4} {incr index} {
+    set x [expr {$margin + floor($index * $slice_pitch / 0.432) * 0.432}]
+    if {$index == 3} {
+        set x [expr {$margin + $core_width - $slice_width}]
+    }
+    place_fixed [dict get $slices $index] $x $margin
+    lappend slice_span [list $x [expr {$x + $slice_width}]]
+}
+
+# The channels between slices are narrower than a tapped row, so they carry
+# wires only
+foreach {left right} [lrange [concat {*}$slice_span] 1 end-1] {
+    keep_out $left $margin $right [expr {$margin + $slice_height + $settings(macro_halo)}]
+}
+
+# Spine registers: the flops that drive a slice's north pins or take its
+# responses are held in a band right above that slice.
+proc flops_on {net direction} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [master_of $inst]
+        if {$direction eq "driver" && ![$iterm isOutputSignal]} continue
+        if {$direction eq "load" && [$iterm isOutputSignal]} continue
+        if {[regexp {^(DFF|SDF)} $master]} {
+            lappend found $inst
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set pin [expr {$direction eq "driver" ? "A" : "Y"}]
+            set next [[$inst findITerm $pin] getNet]
+            if {$next ne "NULL"} { lappend found {*}[flops_on $next $direction] }
+        }
+    }
+    return $found
+}
+set spine_height 16.2
+for {set index 0} {$index < 4} {incr index} {
+    set slice [dict get $slices $index]
+    lassign [lindex $slice_span $index] x0 x1
+    set y0 [expr {$margin + $slice_height + $settings(macro_halo)}]
+    set region [odb::dbRegion_create $block spine_$index]
+    odb::dbBox_create $region [dbu_of $x0] [dbu_of $y0] [dbu_of $x1] [dbu_of [expr {$y0 + $spine_height}]]
+    set group [odb::dbGroup_create $region spine_$index]
+    set members {}
+    foreach iterm [$slice getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set name [[$iterm getMTerm] getName]
+        if {[regexp {^(lane_|wake)} $name] && [$iterm isInputSignal]} {
+            lappend members {*}[flops_on $net driver]
+        } elseif {[regexp {^(lane_credit|gather_resp)} $name]} {
+            lappend members {*}[flops_on $net load]
+        }
+    }
+    foreach inst [lsort -unique $members] {
+        $group addInst $inst
+    }
+    puts "floorplan: [llength [lsort -unique $members]] spine registers above slice $index"
+}
+
+# ---------------------------------------------------------------------------
+# Queue SRAMs
+# ---------------------------------------------------------------------------
+
+# Flush with the north edge, each data SRAM under the 64 LLC data pins that
+# it stores, the address SRAM after the last data column.
+set queue_count [llength $queue]
+set queue_pitch [expr {$core_width / $queue_count}]
+set sram_width  [microns [[[lindex $queue 0 1] getMaster] getWidth]]
+set sram_height [microns [[[lindex $queue 0 1] getMaster] getHeight]]
+set sram_y      [expr {floor(($margin + $core_height - $sram_height) / 2.16) * 2.16}]
+set halo        $settings(macro_halo)
+set queue_span  {}
+set column 0
+set ordered [concat [lsearch -all -inline -not -index 0 $queue -1] [lsearch -all -inline -index 0 $queue -1]]
+foreach pair $ordered {
+    set inst [lindex $pair 1]
+    set x [expr {$margin + ($column + 0.5) * $queue_pitch}]
+    set x [expr {floor($x / 0.432) * 0.432}]
+    place_fixed $inst $x $sram_y
+    keep_out [expr {$x - $halo}] [expr {$sram_y - $halo}] [expr {$x + $sram_width + $halo}] [expr {$margin + $core_height}]
+    lappend queue_span [list [expr {$margin + $column * $queue_pitch}] [expr {$margin + ($column + 1) * $queue_pitch}] [lindex $pair 0]]
+    incr column
+}
+
+# ---------------------------------------------------------------------------
+# Descriptor SRAMs
+# ---------------------------------------------------------------------------
+
+# Side by side in the middle of the die, beside the address generator
+set ram_width  [microns [[[lindex $descriptors 0] getMaster] getWidth]]
+set ram_height [microns [[[lindex $descriptors 0] getMaster] getHeight]]
+set middle_y   [expr {($margin + $slice_height + $sram_y) / 2 - $ram_height / 2}]
+set middle_y   [expr {floor($middle_y / 2.16) * 2.16}]
+set x [expr {floor(($margin + $core_width / 2 - $ram_width - 8.0) / 0.432) * 0.432}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $descriptors] {
+    place_fixed $inst $x $middle_y
+    keep_out [expr {$x - $halo}] [expr {$middle_y - $halo}] [expr {$x + $ram_width + $halo}] [expr {$middle_y + $ram_height + $halo}]
+    set x [expr {$x + $ram_width + 16.0}]
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+proc bus_bits {pattern} {
+    lmap port [get_ports $pattern] {get_name $port}
+}
+
+# LLC data over its SRAMs, address and control over the address SRAM
+foreach span $queue_span {
+    lassign $span x0 x1 bit
+    if {$bit < 0} {
+        set names [concat llc_valid llc_ready [bus_bits llc_addr*] [bus_bits llc_region*]]
+    } else {
+        set first [expr {$bit / 64 * 64}]
+        set names {}
+        for {set index $first} {$index < $first + 64} {incr index} {
+            lappend names "llc_data\[$index\]"
+        }
+    }
+    set_io_pin_constraint -pin_names $names -region top:[format %.3f $x0]-[format %.3f $x1]
+}
+
+# Each channel pin right under the slice's own pin, so that the port's
+# budget is spent in the slice and not on wire. The two address bits that
+# carry the slice number are tied and go anywhere under the slice.
+proc top_port {index name} {
+    if {[regexp {^ch_addr\[(\d+)\]$} $name -> bit]} {
+        return "ch${index}_addr\[[expr {$bit + 2}]\]"
+    }
+    return "ch${index}_[string range $name 3 end]"
+}
+for {set index 0} {$index < 4} {incr index} {
+    set slice [dict get $slices $index]
+    set origin [lindex [$slice getLocation] 0]
+    foreach mterm [[$slice getMaster] getMTerms] {
+        if {![string match ch_* [$mterm getName]]} continue
+        set box [$mterm getBBox]
+        set x [microns [expr {$origin + ([$box xMin] + [$box xMax]) / 2}]]
+        place_pin -pin_name [top_port $index [$mterm getName]] -layer M5 \
+            -location [list $x 0.042] -pin_size {0.024 0.084} -force_to_die_boundary
+    }
+    lassign [lindex $slice_span $index] x0 x1
+    set_io_pin_constraint -pin_names [list ch${index}_addr\[0\] ch${index}_addr\[1\]] \
+        -region bottom:[format %.3f $x0]-[format %.3f $x1]
+}
+
+# Gather port on the west edge, AHB port and its clock and reset on the east
+set_io_pin_constraint -pin_names [bus_bits gather_*] -region left:*
+set_io_pin_constraint -pin_names [concat hclk hresetn [bus_bits ahb_*]] -region right:*
+
+# Core clock, reset and scan in the middle of the north edge
+set_io_pin_constraint -pin_names [concat clk rst_n scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]] -region top:*
+
+place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096

@@ -1,0 +1,46 @@
+# ---------------------------------------------------------------------------
+# swb_top.settings.tcl    Layout settings of the top
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+set settings(flavors)  {RVT LVT SLVT}
+set settings(blocks)   {swb_slice}
+set settings(dont_use) {DFFHQx4_* SDF* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set settings(utilization)   0.64
+set settings(growth)        0.15
+set settings(core_margin)   1.08
+set settings(macro_halo)    1.08
+set settings(slice_channel) 10.0
+set settings(signal_layers) M1-M7
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set settings(pin_layers)   {}
+set settings(m5_pitch)     2.16
+set settings(m6_pitch)     4.32
+set settings(upper_straps) {M7 0.544 10.8 M8 1.6 25.0 M9 1.6 16.68}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set settings(chains)       {clk 32 64 hclk 2 96}
+set settings(max_chain)    1200
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set settings(density)       0.70
+set settings(seed)          1
+set settings(repair_timing) 1

@@ -1,0 +1,16 @@
+# ---------------------------------------------------------------------------
+# views.tcl    Slice abstract and timing view of one corner
+# ---------------------------------------------------------------------------
+
+# The views leave the driving cell out, because the timing model would
+# count it into every arc.
+set ::swb_no_driver 1
+source flow/setup.tcl
+load_stage 6_place
+
+file mkdir $build/views
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+}
