@@ -1,0 +1,53 @@
+.. ---------------------------------------------------------------------------
+.. README.rst    Table of layout runs
+.. ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1. Table
+========
+
+Each run below went from synthesis to detailed placement at full size
+(48 combining entries). Slack is at SS with the 5% derates, the SRAMs' 10%
+derate and the setup uncertainty, with ideal clocks, from the placement's
+own parasitic estimate. Hold is reported for completeness and means little
+before the clock tree. Overflow is the global placer's final overflow. No
+run has been routed, so no DRC count exists yet. Area is the core area.
+
+======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
+Run     Level  Stage        WNS ps    TNS ps       Hold ps  Overflow  DRC   Area um2     Util%  Cells
+======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
+S1      slice  placement    -309.0    -959,409.4   -8.6     0.099     n/a   26,650       62.66  113,688
+S2      slice  placement    -66.1     -14,807.7    -5.3     0.099     n/a   23,253       62.93  89,265
+S3      slice  placement    -81.7     -9,288.8     -7.9     0.100     n/a   23,305       62.99  88,813
+S4      slice  placement    -15.3     -22.6        -5.2     0.099     n/a   23,253       61.92  88,390
+S5      slice  placement    5.9       0.0          -7.4     0.099     n/a   23,358       62.77  90,626
+S6      slice  placement    23.7      0.0          -5.3     0.098     n/a   23,988       61.29  90,272
+T1      top    placement    -871.3    -346,966.9   -5.4     0.100     n/a   200,949      64.51  104,613
+T2      top    placement    -638.0    -367,203.7   -5.4     0.100     n/a   200,949      64.49  104,818
+T3      top    placement    -552.8    -28,567.1    -5.5     0.099     n/a   181,473      64.25  110,953
+T4      top    placement    -517.3    -30,844.9    -5.5     0.099     n/a   181,473      64.25  111,606
+T5      top    placement    -475.9    -39,182.9    -5.4     0.099     n/a   181,473      64.32  113,048
+T6      top    placement    -478.2    -71,551.8    -5.5     0.100     n/a   182,250      64.30  112,572
+T7      top    placement    -204.0    -32,411.8    -5.5     0.099     n/a   187,337      64.01  113,102
+======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
+
+The RTL changed between S1 and S2, S4 and S5, S5 and S6, T2 and T3, and
+between each of T5, T6 and T7, so those pairs compare flows on different
+netlists. S6 and T7 are the latest, with the growth allowances measured
+on the earlier placements (11% in the slice, 15% at the top). Each top run used the slice views of
+the slice run before it. The records below give the causes.
+
+2. Records
+==========
+
+=========================  ==============================================================
+Record                     Subject
+=========================  ==============================================================
+``slice_placement.rst``    S1 to S4: the first slice placements and the SLVT repair
+``top_placement.rst``      T1 to T5: reset bounds, channel pins and spine regions
+``floorplan_check.rst``    the floorplan and scan check, seen to fail on a moved pin
+``early_signoff.rst``      ``signoff run --early`` on the placed slice and top
+=========================  ==============================================================
