@@ -27,12 +27,30 @@ file mkdir $build/reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_drv.rpt
+check_setup -unconstrained_endpoints > $build/reports/place_unconstrained.rpt
+set unconstrained 0
+set channel [open $build/reports/place_unconstrained.rpt]
+foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne ""} {
+        incr unconstrained
+    }
+}
+close $channel
+
+# Supplies: a break fails the stage's figure, not the session
+set grid_open 0
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net}]} {
+        incr grid_open
+    }
+}
+
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
 set util [expr {[rsz::utilization] * 100}]
-set summary [format "wns_ps %.1f\ntns_ps %.1f\nhold_ps %.1f\nutilization_pct %.2f\ninstances %d\n" \
-    $wns $tns $hold $util [llength [[ord::get_db_block] getInsts]]]
+set summary [format "wns_ps %.1f\ntns_ps %.1f\nhold_ps %.1f\nutilization_pct %.2f\ninstances %d\nunconstrained_lines %d\ngrid_open_nets %d\n" \
+    $wns $tns $hold $util [llength [[ord::get_db_block] getInsts]] $unconstrained $grid_open]
 puts $summary
 set channel [open $build/reports/place_summary.txt w]
 puts -nonewline $channel $summary

@@ -1,0 +1,52 @@
+# ---------------------------------------------------------------------------
+# Makefile    Build, test and sign-off entry points
+# ---------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+SIGNOFF_JOBS ?= 4
+
+include tools/flow.mk
+include tools/sim.mk
+include tb/bench.mk
+include model/model.mk
+
+.PHONY: help ci ci-function ci-layout flow-gate signoff
+
+help:
+	@echo "make bench       testbench, every run"
+	@echo "make ci          what continuous integration runs"
+	@echo "make signoff     every level from a clean checkout, then sign-off"
+	@echo "make model       ordering models (not in CI)"
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# The function checks and the layout run side by side
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	signoff run signoff/swb_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_slice_function
+	signoff run signoff/swb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_top_function
+
+ci-layout:
+	$(MAKE) def-slice views-slice def-top
+	$(MAKE) early-slice early-top
+	$(MAKE) check-slice check-top
+	$(MAKE) equivalence
+	$(MAKE) flow-gate
+
+flow-gate:
+	python3 flow/flow_gate.py swb_slice swb_top
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level
+# ---------------------------------------------------------------------------
+
+signoff:
+	signoff run signoff/swb_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/swb_top.toml -j $(SIGNOFF_JOBS)

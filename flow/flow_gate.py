@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# flow_gate.py    Flow figures against the pending list
+# ---------------------------------------------------------------------------
+"""Fail on a flow figure that misses its bar unless signoff/pending lists it.
+
+A pending row of the flow has a key without a colon, flow.LEVEL.ITEM,
+followed by its reason.
+"""
+
+import argparse
+import pathlib
+import sys
+
+ITEMS = (
+    ("setup", "wns_ps", lambda value: value >= 0.0, "setup slack"),
+    ("hold", "hold_ps", lambda value: value >= 0.0, "hold slack"),
+    ("unconstrained", "unconstrained_lines", lambda value: value == 0, "unconstrained endpoints"),
+    ("grid", "grid_open_nets", lambda value: value == 0, "supply nets with unconnected shapes"),
+)
+
+
+def read_pending(path):
+    keys = set()
+    if not path.exists():
+        return keys
+    for line in path.read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and not fields[0].startswith("#"):
+            keys.add(fields[0])
+    return keys
+
+
+def read_summary(path):
+    figures = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            raise ValueError(f"{path}: unreadable line '{line}'")
+        figures[fields[0]] = float(fields[1])
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("levels", nargs="+")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args()
+
+    pending = read_pending(pathlib.Path(arguments.pending))
+    used = set()
+    failed = 0
+    for level in arguments.levels:
+        summary = pathlib.Path(arguments.build) / level / "reports" / "place_summary.txt"
+        if not summary.exists():
+            print(f"FAIL  {level}: no placement summary at {summary}")
+            failed += 1
+            continue
+        try:
+            figures = read_summary(summary)
+        except ValueError as error:
+            print(f"FAIL  {error}")
+            failed += 1
+            continue
+        for item, figure, meets, what in ITEMS:
+            key = f"flow.{level}.{item}"
+            if figure not in figures:
+                print(f"FAIL  {key}: figure {figure} missing from {summary}")
+                failed += 1
+            elif meets(figures[figure]):
+                print(f"PASS  {key}: {what} {figures[figure]:g}")
+            elif key in pending:
+                used.add(key)
+                print(f"OPEN  {key}: {what} {figures[figure]:g}, listed as pending")
+            else:
+                print(f"FAIL  {key}: {what} {figures[figure]:g}")
+                failed += 1
+
+    # A pending row under which nothing fails must go
+    for key in sorted(pending):
+        level = key.split(".")[1] if key.startswith("flow.") and key.count(".") >= 2 else None
+        if level in arguments.levels and key not in used:
+            print(f"FAIL  {key}: listed as pending but nothing fails under it")
+            failed += 1
+
+    print(f"flow gate: {'FAIL' if failed else 'PASS'} ({failed} failed)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
