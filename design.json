@@ -92,7 +92,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "tools/flow.mk",
     "sdc": [
       "constraints/swb_top.func.sdc",
       "constraints/swb_top.shift.sdc"

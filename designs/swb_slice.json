@@ -79,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "tools/flow.mk",
     "sdc": [
       "constraints/swb_slice.func.sdc",
       "constraints/swb_slice.shift.sdc"
