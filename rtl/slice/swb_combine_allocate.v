@@ -187,10 +187,11 @@ always @(*) begin
         merge[i]       = active[i] & s2_lane_first[i] & ((|hit_open[i]) | bypass_open[i]);
         allocate[i]    = active[i] & s2_lane_first[i] & ~((|hit_open[i]) | bypass_open[i]);
 
-        // youngest entry of the line, which a new entry waits behind
-        tail_onehot[i]  = s2_lane_bypass[i] ? bypass_one[i] : (s2_lane_hit[ENTRIES*i +: ENTRIES] & tail_q & valid_q);
-        tail_found[i]   = s2_lane_bypass[i] | (|(s2_lane_hit[ENTRIES*i +: ENTRIES] & tail_q & valid_q));
-        tail_leaving[i] = |(tail_onehot[i] & release_slot);
+        // Youngest entry of the line, which a new entry waits behind. The
+        // entry of an S2 lane before is never at the channel.
+        tail_onehot[i]  = s2_lane_bypass[i] ? bypass_one[i] : (s2_lane_hit[ENTRIES*i +: ENTRIES] & tail_q);
+        tail_found[i]   = s2_lane_bypass[i] | (|(s2_lane_hit[ENTRIES*i +: ENTRIES] & tail_q));
+        tail_leaving[i] = ~s2_lane_bypass[i] & (|(s2_lane_hit[ENTRIES*i +: ENTRIES] & tail_q & release_slot));
         blocked_new[i]  = tail_found[i] & ~(release_valid & tail_leaving[i]);
     end
 end
@@ -205,9 +206,11 @@ reg  [1:0]         rank [0:3];
 reg  [2:0]         allocate_count;
 reg  [3:0]         slot_used;
 reg  [3:0]         slot_blocked;
+reg  [3:0]         slot_gathered;
 reg  [31:0]        slot_line [0:3];
 reg  [ENTRIES-1:0] allocate_vector;
 reg  [ENTRIES-1:0] blocked_vector;
+reg  [ENTRIES-1:0] gathered_vector;
 
 always @(*) begin
     allocate_count = 3'd0;
@@ -218,24 +221,30 @@ always @(*) begin
 
     for (k = 0; k < 4; k = k + 1) begin
         slot_used[k]    = (allocate_count > k[2:0]);
-        slot_blocked[k] = 1'b0;
-        slot_line[k]    = 32'd0;
+        slot_blocked[k]  = 1'b0;
+        slot_gathered[k] = 1'b0;
+        slot_line[k]     = 32'd0;
         for (i = 0; i < 4; i = i + 1) begin
             if (allocate[i] && rank[i] == k[1:0]) begin
-                slot_blocked[k] = slot_blocked[k] | blocked_new[i];
-                slot_line[k]    = slot_line[k] | s2_lane_line[32*i +: 32];
+                slot_blocked[k]  = slot_blocked[k] | blocked_new[i];
+                slot_gathered[k] = slot_gathered[k] | s2_gather_lane_match[i];
+                slot_line[k]     = slot_line[k] | s2_lane_line[32*i +: 32];
             end
         end
     end
 
     allocate_vector = {ENTRIES{1'b0}};
     blocked_vector  = {ENTRIES{1'b0}};
+    gathered_vector = {ENTRIES{1'b0}};
     for (k = 0; k < 4; k = k + 1) begin
         if (slot_used[k]) begin
             allocate_vector = allocate_vector | prefetch_onehot[k];
         end
         if (slot_blocked[k]) begin
             blocked_vector = blocked_vector | prefetch_onehot[k];
+        end
+        if (slot_gathered[k]) begin
+            gathered_vector = gathered_vector | prefetch_onehot[k];
         end
     end
 end
@@ -299,21 +308,18 @@ always @(*) begin
         end
     end
 
-    // gather: every entry of its line, older lanes of its group included
+    // Gather: every entry of its line, older lanes of its group included.
+    // A lane of the line that merges finds an entry that the gather's own
+    // search has found, so only the new entries are added here.
     gather_bypass_one = {ENTRIES{1'b0}};
     for (k = 0; k < 4; k = k + 1) begin
         if (s2_gather_bypass_lane[k]) begin
             gather_bypass_one = gather_bypass_one | prev_onehot[k];
         end
     end
-    gather_set = s2_gather_hit & valid_q;
+    gather_set = (s2_gather_hit & valid_q) | gathered_vector;
     if (s2_gather_bypass) begin
         gather_set = gather_set | gather_bypass_one;
-    end
-    for (i = 0; i < 4; i = i + 1) begin
-        if (active[i] && s2_gather_lane_match[i]) begin
-            gather_set = gather_set | lane_onehot[i];
-        end
     end
     if (!(s2_valid && s2_gather_valid)) begin
         gather_set = {ENTRIES{1'b0}};
@@ -386,7 +392,7 @@ always @(posedge clk) begin
         chosen_q   <= (chosen_q | closing) & ~release_onehot;
         blocked_q  <= (blocked_q & ~unblock_vector & ~allocate_vector) | blocked_vector;
         pending_q  <= (pending_q & ~pending_clear) | pending_set;
-        tail_q     <= (tail_q & ~link_vector) | allocate_vector;
+        tail_q     <= (tail_q & ~link_vector & ~release_onehot) | allocate_vector;
         has_next_q <= (has_next_q | link_vector) & ~allocate_vector;
     end
 end
@@ -397,21 +403,18 @@ end
 
 // Entries written by each S3 lane, non-zero in its first step alone. An
 // entry allocated in S2 starts its byte mask there.
+// Neither needs a reset: S2 is empty from the first reset cycle on, so both
+// are clear from the second.
 always @(posedge clk) begin
-    if (!rst_n) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            touch[i] <= {ENTRIES{1'b0}};
-        end
-        fresh <= {ENTRIES{1'b0}};
-    end else begin
-        for (i = 0; i < 4; i = i + 1) begin
-            touch[i] <= (active[i] && s2_lane_live[i]) ? lane_onehot[i] : {ENTRIES{1'b0}};
-        end
-        fresh <= allocate_vector;
+    for (i = 0; i < 4; i = i + 1) begin
+        touch[i] <= (active[i] && s2_lane_live[i]) ? lane_onehot[i] : {ENTRIES{1'b0}};
     end
+    fresh <= allocate_vector;
 end
 
-reg [63:0] mask_set [0:ENTRIES-1];
+reg [63:0]        mask_set [0:ENTRIES-1];
+reg [63:0]        mask_next [0:ENTRIES-1];
+reg [ENTRIES-1:0] full_q;
 
 always @(*) begin
     for (k = 0; k < ENTRIES; k = k + 1) begin
@@ -421,6 +424,7 @@ always @(*) begin
                 mask_set[k] = mask_set[k] | s3_lane_mask_line[64*i +: 64];
             end
         end
+        mask_next[k] = (fresh[k] ? 64'd0 : mask_q[64*k +: 64]) | mask_set[k];
     end
 end
 
@@ -455,9 +459,11 @@ generate
             end
         end
 
+        // the full flag is the AND of the mask, kept beside it for the drain
         always @(posedge clk) begin
             if (touch[0][entry] | touch[1][entry] | touch[2][entry] | touch[3][entry]) begin
-                mask_q[64*entry +: 64] <= (fresh[entry] ? 64'd0 : mask_q[64*entry +: 64]) | mask_set[entry];
+                mask_q[64*entry +: 64] <= mask_next[entry];
+                full_q[entry]          <= &mask_next[entry];
             end
         end
     end
@@ -571,7 +577,7 @@ assign entry_pending = pending_q;
 genvar row_full;
 generate
     for (row_full = 0; row_full < ENTRIES; row_full = row_full + 1) begin : fullness
-        assign entry_full[row_full] = (&mask_q[64*row_full +: 64]) & ~fresh[row_full];
+        assign entry_full[row_full] = full_q[row_full] & ~fresh[row_full];
     end
 endgenerate
 assign entry_tag     = tag_q;

@@ -17,10 +17,11 @@ module swb_combine_search #(
     input  wire                   group_gather_here,
     input  wire [31:0]            group_gather_line,
     input  wire [1:0]             group_gather_id,
+    input  wire [159:0]           group_key_copy,
+    input  wire [63:0]            group_gather_copy,
     input  wire [3:0]             group_first,
     input  wire [7:0]             group_first_index,
     input  wire [2:0]             group_first_count,
-    input  wire [2:0]             next_first_count,
     input  wire [3:0]             group_live,
     input  wire [7:0]             group_rank,
     input  wire [3:0]             group_last,
@@ -93,15 +94,23 @@ assign gather_on = group_gather_valid & group_gather_here;
 wire [ENTRIES-1:0] lane_hit [0:3];
 wire [ENTRIES-1:0] gather_hit;
 
+// The key copies share out the compares, the lane keys by halves of the
+// entries and the gather key by quarters
 genvar entry;
 generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : compare
-        wire [31:0] tag = entry_tag[32*entry+31 : 32*entry];
-        assign lane_hit[0][entry] = entry_valid[entry] & (tag == line[0]);
-        assign lane_hit[1][entry] = entry_valid[entry] & (tag == line[1]);
-        assign lane_hit[2][entry] = entry_valid[entry] & (tag == line[2]);
-        assign lane_hit[3][entry] = entry_valid[entry] & (tag == line[3]);
-        assign gather_hit[entry]  = entry_valid[entry] & (tag == group_gather_line);
+        wire [31:0]  tag = entry_tag[32*entry+31 : 32*entry];
+        wire [127:0] keys = (entry < ENTRIES / 2) ?
+                           {line[3], line[2], line[1], line[0]} : group_key_copy[127:0];
+        wire [31:0]  gather_key = (entry < ENTRIES / 4)     ? group_gather_line :
+                                  (entry < ENTRIES / 2)     ? group_gather_copy[31:0] :
+                                  (entry < 3 * ENTRIES / 4) ? group_key_copy[159:128] :
+                                                              group_gather_copy[63:32];
+        assign lane_hit[0][entry] = entry_valid[entry] & (tag == keys[31:0]);
+        assign lane_hit[1][entry] = entry_valid[entry] & (tag == keys[63:32]);
+        assign lane_hit[2][entry] = entry_valid[entry] & (tag == keys[95:64]);
+        assign lane_hit[3][entry] = entry_valid[entry] & (tag == keys[127:96]);
+        assign gather_hit[entry]  = entry_valid[entry] & (tag == gather_key);
     end
 endgenerate
 
@@ -139,33 +148,22 @@ end
 // Issue
 // ---------------------------------------------------------------------------
 
-// Column conflicts hold the next group in S1 for the extra write cycles
+// Column conflicts hold the next group in S1 for the extra write cycles.
+// Both entry counts are registers.
 reg  [1:0] hold;
-reg  [3:0] entries_needed;
+reg  [2:0] s2_first_count;
+wire [3:0] entries_needed;
 wire       room;
 wire       gather_found;
 
-assign room  = (free_count >= {3'd0, entries_needed});
-assign issue = group_valid & (hold == 2'd0) & room;
+assign entries_needed = {1'b0, group_first_count} + (s2_valid ? {1'b0, s2_first_count} : 4'd0);
+assign room           = (free_count >= {3'd0, entries_needed});
+assign issue          = group_valid & (hold == 2'd0) & room;
 
 assign gather_found = (|gather_hit) | gather_bypass | (|group_gather_lane_match);
 assign search_valid = issue & group_gather_valid;
 assign miss_valid   = search_valid & ~(gather_on & gather_found);
 assign miss_id      = group_gather_id;
-
-// Entries that the group in S1 and the group in S2 may take, for the
-// next cycle
-always @(posedge clk) begin
-    if (!rst_n) begin
-        entries_needed <= 4'd0;
-    end else if (issue) begin
-        entries_needed <= {1'b0, next_first_count} + {1'b0, group_first_count};
-    end else if (group_valid) begin
-        entries_needed <= {1'b0, group_first_count};
-    end else begin
-        entries_needed <= {1'b0, next_first_count};
-    end
-end
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -197,12 +195,15 @@ always @(posedge clk) begin
     if (!rst_n) begin
         s2_valid        <= 1'b0;
         s2_gather_valid <= 1'b0;
-        s2_candidate    <= {ENTRIES{1'b0}};
     end else begin
         s2_valid        <= issue;
         s2_gather_valid <= issue & gather_on & gather_found;
-        s2_candidate    <= issue ? candidate : {ENTRIES{1'b0}};
     end
+end
+
+// Clear from the second reset cycle on, when no group is issued
+always @(posedge clk) begin
+    s2_candidate <= issue ? candidate : {ENTRIES{1'b0}};
 end
 
 always @(posedge clk) begin
@@ -219,6 +220,7 @@ always @(posedge clk) begin
         s2_lane_bypass         <= lane_bypass;
         s2_lane_gathered       <= lane_gathered;
         s2_last_step           <= group_last_step;
+        s2_first_count         <= group_first_count;
         s2_gather_id           <= group_gather_id;
         s2_gather_line         <= group_gather_line;
         s2_gather_hit          <= gather_hit;

@@ -182,17 +182,22 @@ assign choose_valid = d1_load & (urgent | (aged & (|eligible)));
 always @(posedge clk) begin
     if (!rst_n) begin
         d1_valid   <= 1'b0;
-        closing    <= {ENTRIES{1'b0}};
         held_valid <= 1'b0;
         ch_valid   <= 1'b0;
     end else begin
         if (d1_load) begin
             d1_valid <= urgent | (aged & (|eligible));
         end
-        closing    <= choose_valid ? pick : {ENTRIES{1'b0}};
         held_valid <= launch | (held_valid & ~take);
         ch_valid   <= take | (ch_valid & ~ch_ready);
     end
+end
+
+// The choice of the last cycle also closes its entry, for one cycle. No
+// entry is valid from the first reset cycle on, so this is clear from the
+// second.
+always @(posedge clk) begin
+    closing <= choose_valid ? pick : {ENTRIES{1'b0}};
 end
 
 // The choice is loaded whenever D1 is free, so that the load enable does

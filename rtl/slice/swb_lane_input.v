@@ -25,11 +25,12 @@ module swb_lane_input (
     output wire         group_gather_here,
     output wire [31:0]  group_gather_line,
     output wire [1:0]   group_gather_id,
+    output wire [159:0] group_key_copy,
+    output wire [63:0]  group_gather_copy,
 
     output wire [3:0]   group_first,
     output wire [7:0]   group_first_index,
     output wire [2:0]   group_first_count,
-    output wire [2:0]   next_first_count,
     output wire [3:0]   group_live,
     output wire [7:0]   group_rank,
     output wire [3:0]   group_last,
@@ -202,8 +203,6 @@ always @(*) begin
     next_count = next_count + {2'd0, next_valid[3] & ~(next_valid[0] & analysis[3]) & ~(next_valid[1] & analysis[4]) & ~(next_valid[2] & analysis[5])};
 end
 
-assign next_first_count = next_count;
-
 // ---------------------------------------------------------------------------
 // Front register
 // ---------------------------------------------------------------------------
@@ -211,6 +210,9 @@ assign next_first_count = next_count;
 reg [GROUP_BITS-1:0]    front;
 reg [ANALYSIS_BITS-1:0] front_analysis;
 reg [2:0]               front_first_count;
+reg [159:0]             front_key_copy;
+reg [63:0]              front_gather_copy;
+wire [159:0]            next_key;
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -220,8 +222,17 @@ always @(posedge clk) begin
     end
 end
 
+// Second copy of the four lane lines and the gather line, for half of the
+// tag compares, and two more of the gather line. Each copy then drives
+// the keys of half the entries, or of a quarter for the gather, whose
+// miss is answered from this compare in the same cycle.
+assign next_key = {next_group[465:434],
+                   next_group[143:112], next_group[108:77], next_group[73:42], next_group[38:7]};
+
 always @(posedge clk) begin
     if (take_port | pop) begin
+        front_key_copy    <= next_key;
+        front_gather_copy <= {2{next_key[159:128]}};
         front             <= next_group;
         front_analysis    <= analysis;
         front_first_count <= next_count;
@@ -236,6 +247,8 @@ assign group_gather_valid = front[432];
 assign group_gather_here  = front[433];
 assign group_gather_line  = front[465:434];
 assign group_gather_id    = front[467:466];
+assign group_key_copy     = front_key_copy;
+assign group_gather_copy  = front_gather_copy;
 
 // ---------------------------------------------------------------------------
 // Group analysis

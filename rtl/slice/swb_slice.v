@@ -76,10 +76,11 @@ wire         group_gather_valid;
 wire         group_gather_here;
 wire [31:0]  group_gather_line;
 wire [1:0]   group_gather_id;
+wire [159:0] group_key_copy;
+wire [63:0]  group_gather_copy;
 wire [3:0]   group_first;
 wire [7:0]   group_first_index;
 wire [2:0]   group_first_count;
-wire [2:0]   next_first_count;
 wire [3:0]   group_live;
 wire [7:0]   group_rank;
 wire [3:0]   group_last;
@@ -109,10 +110,11 @@ swb_lane_input lane_unit (
     .group_gather_here  (group_gather_here),
     .group_gather_line  (group_gather_line),
     .group_gather_id    (group_gather_id),
+    .group_key_copy     (group_key_copy),
+    .group_gather_copy  (group_gather_copy),
     .group_first             (group_first),
     .group_first_index       (group_first_index),
     .group_first_count       (group_first_count),
-    .next_first_count        (next_first_count),
     .group_live              (group_live),
     .group_rank              (group_rank),
     .group_last              (group_last),
@@ -180,10 +182,11 @@ swb_combine_search #(
     .group_gather_here      (group_gather_here),
     .group_gather_line      (group_gather_line),
     .group_gather_id        (group_gather_id),
+    .group_key_copy         (group_key_copy),
+    .group_gather_copy      (group_gather_copy),
     .group_first            (group_first),
     .group_first_index      (group_first_index),
     .group_first_count      (group_first_count),
-    .next_first_count       (next_first_count),
     .group_live             (group_live),
     .group_rank             (group_rank),
     .group_last             (group_last),
