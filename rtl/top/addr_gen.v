@@ -53,16 +53,20 @@ module addr_gen (
     wire [23:0] stride        = q2_desc[117:94];
     wire [1:0]  size_log2     = q2_desc[119:118];
 
+    // The offset is taken here and compared with the length in A1, so
+    // that the subtraction and the compare do not share a cycle.
     wire [33:0] window_offset = q2_addr - window_base;
-    wire        in_window     = (window_offset[33:20] == 14'd0) & (window_offset[19:0] < window_length);
 
     reg         a1_valid;
-    reg         a1_drop;
+    reg         a1_invalid;
     reg  [7:0]  a1_seq;
-    reg  [19:0] a1_offset;
+    reg  [33:0] a1_offset;
+    reg  [19:0] a1_length;
     reg  [39:0] a1_base;
     reg  [23:0] a1_stride;
     reg  [1:0]  a1_size;
+
+    wire        a1_in_window = (a1_offset[33:20] == 14'd0) & (a1_offset[19:0] < a1_length);
 
     always @(posedge gclk) begin
         if (!rst_n) begin
@@ -71,19 +75,20 @@ module addr_gen (
             lines_invalid <= 1'b0;
         end else begin
             a1_valid      <= q2_valid;
-            lines_outside <= q2_valid & q2_desc_valid & ~in_window;
-            lines_invalid <= q2_valid & ~q2_desc_valid;
+            lines_outside <= a1_valid & ~a1_invalid & ~a1_in_window;
+            lines_invalid <= a1_valid & a1_invalid;
         end
     end
 
     always @(posedge gclk) begin
         if (q2_valid) begin
-            a1_drop   <= ~q2_desc_valid | ~in_window;
-            a1_seq    <= q2_seq;
-            a1_offset <= window_offset[19:0];
-            a1_base   <= dram_base;
-            a1_stride <= stride;
-            a1_size   <= size_log2;
+            a1_invalid <= ~q2_desc_valid;
+            a1_seq     <= q2_seq;
+            a1_offset  <= window_offset;
+            a1_length  <= window_length;
+            a1_base    <= dram_base;
+            a1_stride  <= stride;
+            a1_size    <= size_log2;
         end
     end
 
@@ -125,7 +130,7 @@ module addr_gen (
 
     always @(posedge gclk) begin
         if (a1_valid) begin
-            a2_drop    <= a1_drop;
+            a2_drop    <= a1_invalid | ~a1_in_window;
             a2_seq     <= a1_seq;
             a2_base    <= a1_base;
             a2_stride  <= a1_stride;
@@ -194,13 +199,16 @@ module addr_gen (
     wire        store_issue;
     wire        load_unissued;
 
-    wire [ENTRY_WIDTH-1:0] store_head  = fifo[read_pointer];
-    wire [ENTRY_WIDTH-1:0] store_issue_entry = fifo[issue_pointer];
+    // The entries at the read and issue pointers are kept in registers,
+    // picked a cycle ahead, which keeps the 12-way select off the lane base
+    // adders and the read enables of the data columns.
+    reg  [ENTRY_WIDTH-1:0] store_head;
+    reg                    store_issue_drop;
 
     assign load             = (~line_valid | finish) & (store_count != 4'd0);
     assign issue_from_line  = line_valid & ~line_issued;
     assign issue_from_store = ~issue_from_line & (pending_count != 4'd0);
-    assign candidate_drop   = issue_from_line ? line_drop : store_issue_entry[ENTRY_WIDTH-1];
+    assign candidate_drop   = issue_from_line ? line_drop : store_issue_drop;
     assign issue_action     = (issue_from_line | issue_from_store) & (candidate_drop | data_room);
     assign store_issue      = issue_from_store & issue_action;
     assign load_unissued    = load & (pending_count == store_count);
@@ -240,6 +248,22 @@ module addr_gen (
     always @(posedge gclk) begin
         if (a3_valid) begin
             fifo[write_pointer] <= a3_entry;
+        end
+    end
+
+    wire [3:0] read_pointer_next  = load ? next_index(read_pointer) : read_pointer;
+    wire [3:0] issue_pointer_next = (store_issue | load_unissued) ? next_index(issue_pointer) : issue_pointer;
+
+    always @(posedge gclk) begin
+        if (a3_valid & (write_pointer == read_pointer_next)) begin
+            store_head <= a3_entry;
+        end else begin
+            store_head <= fifo[read_pointer_next];
+        end
+        if (a3_valid & (write_pointer == issue_pointer_next)) begin
+            store_issue_drop <= a3_entry[ENTRY_WIDTH-1];
+        end else begin
+            store_issue_drop <= fifo[issue_pointer_next][ENTRY_WIDTH-1];
         end
     end
 

@@ -98,6 +98,7 @@ module element_queue (
     // leaves a short group per line and falls to 0.8 lines a cycle.
     reg  [3:0] credits;
     reg  [2:0] gather_count;
+    reg        credit_q;
 
     wire run_to_end = (first_lane == 4'd15) & ~run[1] |
                       (first_lane == 4'd14) & run[1] & ~run[2] |
@@ -113,14 +114,18 @@ module element_queue (
     // High in the cycle before any group can reach the slice
     assign wake = (|row_busy) | gather_waiting;
 
-    wire [3:0] credits_next = credits - {3'd0, send} + {3'd0, lane_credit};
+    // A returned credit is registered at the slice's pin first, because the
+    // slice drives it late in the cycle; it counts one cycle later.
+    wire [3:0] credits_next = credits - {3'd0, send} + {3'd0, credit_q};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             credits       <= 4'd8;
+            credit_q      <= 1'b0;
             elements_sent <= 3'd0;
         end else begin
             credits       <= credits_next;
+            credit_q      <= lane_credit;
             elements_sent <= send_lanes ? ({2'd0, run[0]} + {2'd0, run[1]} + {2'd0, run[2]} + {2'd0, run[3]}) : 3'd0;
         end
     end
@@ -212,7 +217,6 @@ module element_queue (
     generate
         for (vector = 0; vector < 5; vector = vector + 1) begin : forecast_vector
             reg  [3:0]  first;
-            reg  [15:0] short_at;
             integer     lane;
 
             always @(*) begin
@@ -224,20 +228,15 @@ module element_queue (
                 end
             end
 
-            // One run of up to four lanes starting at each lane
-            always @(*) begin
-                for (lane = 0; lane < 16; lane = lane + 1) begin
-                    short_at[lane] = candidate[vector][lane] &
-                                     ((candidate[vector] & ~((16'hf << lane) & 16'hffff)) == 16'd0) &
-                                     ((candidate[vector] >> lane) & 16'hf) != 16'h5 &
-                                     ((candidate[vector] >> lane) & 16'hf) != 16'h9 &
-                                     ((candidate[vector] >> lane) & 16'hf) != 16'hb &
-                                     ((candidate[vector] >> lane) & 16'hf) != 16'hd;
-                end
-            end
+            // One run of up to four lanes: a single run start, and no five
+            // pending lanes in a row
+            wire [15:0] value  = candidate[vector];
+            wire [15:0] starts = value & ~{value[14:0], 1'b0};
+            wire        single = ((starts & (starts - 16'd1)) == 16'd0);
+            wire        five   = |(value & (value >> 1) & (value >> 2) & (value >> 3) & (value >> 4));
 
             assign candidate_first[vector] = first;
-            assign candidate_short[vector] = |short_at;
+            assign candidate_short[vector] = (value != 16'd0) & single & ~five;
         end
     endgenerate
 
@@ -275,25 +274,36 @@ module element_queue (
     // Group read: four banks by position modulo 4, then a rotation
     // -----------------------------------------------------------------------
 
-    wire [1:0]   start_low  = start[1:0];
-    wire [2:0]   start_high = start[4:2];
+    // The bank rows and the rotation for the next cycle are registered
+    // here from the next start, one copy per bank and per output lane, so
+    // that the 107-bit selects start from flops of their own.
+    wire [4:0]   start_next = {head_row_next, next_first[head_row_next]};
+    reg  [2:0]   bank_index [0:3];
+    reg  [1:0]   rotate_select [0:3];
     wire [106:0] bank_out [0:3];
     wire [106:0] group_lane_data [0:3];
 
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : read_bank
-            wire [2:0] index = start_high + ((bank < start_low) ? 3'd1 : 3'd0);
-            wire [3:0] lane  = {index[1:0], bank[1:0]};
-            assign bank_out[bank] = row_lanes[index[2]][107*lane +: 107];
+            wire [3:0] lane = {bank_index[bank][1:0], bank[1:0]};
+
+            always @(posedge clk) begin
+                bank_index[bank] <= start_next[4:2] + ((bank < start_next[1:0]) ? 3'd1 : 3'd0);
+            end
+
+            assign bank_out[bank] = row_lanes[bank_index[bank][2]][107*lane +: 107];
         end
     endgenerate
 
     genvar out_lane;
     generate
         for (out_lane = 0; out_lane < 4; out_lane = out_lane + 1) begin : rotate
-            wire [1:0] source = start_low + out_lane[1:0];
-            assign group_lane_data[out_lane] = bank_out[source];
+            always @(posedge clk) begin
+                rotate_select[out_lane] <= start_next[1:0] + out_lane[1:0];
+            end
+
+            assign group_lane_data[out_lane] = bank_out[rotate_select[out_lane]];
         end
     endgenerate
 

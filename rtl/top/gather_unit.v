@@ -69,12 +69,17 @@ module gather_unit (
     // Port registers
     // -----------------------------------------------------------------------
 
+    // Both outcomes of the port are worked out ahead, so that the request
+    // pin only picks one.
     wire        accept = gather_req_valid & ready_q;
     reg         port_valid;
     reg  [33:0] port_addr;
     reg  [2:0]  outstanding;
     wire        grant;
-    wire [2:0]  outstanding_next = outstanding + {2'd0, accept} - {2'd0, grant};
+    wire [2:0]  outstanding_kept  = outstanding - {2'd0, grant};
+    wire [2:0]  outstanding_taken = outstanding_kept + 3'd1;
+    wire        room_kept         = (outstanding_kept < 3'd4);
+    wire        room_taken        = (outstanding_taken < 3'd4);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -84,9 +89,9 @@ module gather_unit (
             outstanding <= 3'd0;
         end else begin
             port_valid  <= accept;
-            ready_q     <= (outstanding_next < 3'd4);
+            ready_q     <= accept ? room_taken : room_kept;
             grant_q     <= grant;
-            outstanding <= outstanding_next;
+            outstanding <= accept ? outstanding_taken : outstanding_kept;
         end
     end
 
@@ -117,7 +122,7 @@ module gather_unit (
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
-        .wake    (accept | check_wake),
+        .wake    (gather_req_valid | check_wake),
         .busy    (unit_busy),
         .gclk    (gclk)
     );
@@ -251,11 +256,19 @@ module gather_unit (
         end
     end
 
-    always @(posedge gclk) begin
+    // Each slice's room is registered beside its compare and the four are
+    // joined a cycle later, so that the subtraction and the wire to the
+    // input queue do not share a cycle. Both flops run on the free clock,
+    // so that they settle on the final state when the unit gate closes.
+    reg [3:0] slice_room_q;
+
+    always @(posedge clk) begin
         if (!rst_n) begin
-            record_room <= 1'b1;
+            slice_room_q <= 4'hf;
+            record_room  <= 1'b1;
         end else begin
-            record_room <= &slice_room;
+            slice_room_q <= slice_room;
+            record_room  <= &slice_room_q;
         end
     end
 

@@ -146,6 +146,59 @@ module swb_top (
     );
 
     // -----------------------------------------------------------------------
+    // Reset copies
+    // -----------------------------------------------------------------------
+
+    // Every top unit and every element queue takes its synchronous reset
+    // from a register of its own, placed with it. The core reset net then
+    // drives a few loads, and the units leave reset together, one cycle
+    // after the reset control releases it.
+    reg         ingress_rst_n;
+    reg         queue_rst_n;
+    reg         desc_rst_n;
+    reg         addr_rst_n;
+    reg         xbar_rst_n;
+    reg  [3:0]  element_rst_n;
+    reg         gather_rst_n;
+    reg         counters_rst_n;
+
+    always @(posedge clk) begin
+        ingress_rst_n  <= core_rst_n;
+        queue_rst_n    <= core_rst_n;
+        desc_rst_n     <= core_rst_n;
+        addr_rst_n     <= core_rst_n;
+        xbar_rst_n     <= core_rst_n;
+        element_rst_n  <= {4{core_rst_n}};
+        gather_rst_n   <= core_rst_n;
+        counters_rst_n <= core_rst_n;
+    end
+
+    // Each slice has a reset synchronizer beside it for the asynchronous
+    // assertion, which gates the slice's handshake outputs, and a register
+    // that releases it with the top units.
+    wire [3:0] slice_sync_n;
+    reg  [3:0] slice_hold_n;
+    wire [3:0] slice_rst_n;
+
+    always @(posedge clk) begin
+        slice_hold_n <= {4{core_rst_n}};
+    end
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < 4; copy = copy + 1) begin : slice_reset
+            swb_reset_sync u_sync (
+                .clk         (clk),
+                .reset_n_in  (rst_n),
+                .reset_n_out (slice_sync_n[copy])
+            );
+
+            // Scan: test_mode takes the reset straight from the pin
+            assign slice_rst_n[copy] = test_mode ? rst_n : (slice_sync_n[copy] & slice_hold_n[copy]);
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
     // I0: LLC port
     // -----------------------------------------------------------------------
 
@@ -162,7 +215,7 @@ module swb_top (
 
     llc_ingress u_llc_ingress (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (ingress_rst_n),
         .scan_en      (scan_en),
         .llc_valid    (llc_valid),
         .llc_addr     (llc_addr),
@@ -204,7 +257,7 @@ module swb_top (
 
     unit_clock_gate u_queue_gate (
         .clk     (clk),
-        .rst_n   (core_rst_n),
+        .rst_n   (queue_rst_n),
         .scan_en (scan_en),
         .wake    (llc_accept),
         .busy    (queue_busy),
@@ -213,7 +266,7 @@ module swb_top (
 
     input_queue u_input_queue (
         .clk           (queue_clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (queue_rst_n),
         .line_valid    (line_valid),
         .line_addr     (line_addr),
         .line_region   (line_region),
@@ -256,7 +309,7 @@ module swb_top (
 
     unit_clock_gate u_desc_gate (
         .clk     (clk),
-        .rst_n   (core_rst_n),
+        .rst_n   (desc_rst_n),
         .scan_en (scan_en),
         .wake    (llc_accept | meta_pending | core_wake),
         .busy    (desc_busy),
@@ -265,7 +318,7 @@ module swb_top (
 
     desc_table u_desc_table (
         .clk            (desc_clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (desc_rst_n),
         .select_valid   (select_valid),
         .select_addr    (select_addr),
         .select_region  (select_region),
@@ -310,7 +363,7 @@ module swb_top (
 
     unit_clock_gate u_addr_gate (
         .clk     (clk),
-        .rst_n   (core_rst_n),
+        .rst_n   (addr_rst_n),
         .scan_en (scan_en),
         .wake    (q1_valid),
         .busy    (addr_busy),
@@ -320,7 +373,7 @@ module swb_top (
     addr_gen u_addr_gen (
         .clk           (clk),
         .gclk          (addr_clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (addr_rst_n),
         .select_valid  (select_valid),
         .q2_valid      (q2_valid),
         .q2_addr       (q2_addr),
@@ -369,7 +422,8 @@ module swb_top (
 
     xbar u_xbar (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (xbar_rst_n),
+        .queue_rst_n       (element_rst_n),
         .scan_en           (scan_en),
         .x0_valid          (x0_valid),
         .x0_last           (x0_last),
@@ -407,7 +461,7 @@ module swb_top (
 
     gather_unit u_gather_unit (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (gather_rst_n),
         .scan_en          (scan_en),
         .gather_req_valid (gather_req_valid),
         .ready_q          (gather_ready_q),
@@ -446,7 +500,7 @@ module swb_top (
         for (slice = 0; slice < 4; slice = slice + 1) begin : slices
             swb_slice u_slice (
                 .clk               (clk),
-                .rst_n             (core_rst_n),
+                .rst_n             (slice_rst_n[slice]),
                 .scan_en           (scan_en),
                 .test_mode         (test_mode),
                 .scan_in           (scan_in[16*slice +: 16]),
@@ -480,14 +534,25 @@ module swb_top (
     // Counters
     // -----------------------------------------------------------------------
 
+    // The channel ready pins lie under the slices, so each is tapped by one
+    // flop alone and the transfer is formed a cycle later, away from the
+    // slice's own ready path.
+    reg [3:0] channel_valid_q;
+    reg [3:0] channel_ready_q;
+
+    always @(posedge clk) begin
+        channel_valid_q <= slice_ch_valid;
+        channel_ready_q <= slice_ch_ready;
+    end
+
     status_counters u_status_counters (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (counters_rst_n),
         .line_accepted  (line_valid),
         .line_outside   (lines_outside),
         .line_invalid   (lines_invalid),
         .elements       (elements_sent),
-        .channel_writes (slice_ch_valid & slice_ch_ready),
+        .channel_writes (channel_valid_q & channel_ready_q),
         .gather_granted (gather_grant_q),
         .read_index     (core_cmd_index),
         .read_value     (counter_value)
@@ -498,14 +563,17 @@ module swb_top (
     // -----------------------------------------------------------------------
 
     // Handshake outputs fall with the asynchronous assertion of the reset,
-    // not at the next clock edge
-    assign llc_ready        = llc_ready_q & core_rst_n;
-    assign gather_req_ready = gather_ready_q & core_rst_n;
-    assign gather_gnt       = gather_grant_q & core_rst_n;
-    assign ch0_valid        = slice_ch_valid[0] & core_rst_n;
-    assign ch1_valid        = slice_ch_valid[1] & core_rst_n;
-    assign ch2_valid        = slice_ch_valid[2] & core_rst_n;
-    assign ch3_valid        = slice_ch_valid[3] & core_rst_n;
+    // not at the next clock edge. The registers behind them stay clear until
+    // the units leave reset, so the pin itself can gate them, which keeps
+    // the synchronizer and its wire off these paths. The slices gate their
+    // channel valid with their own reset.
+    assign llc_ready        = llc_ready_q & rst_n;
+    assign gather_req_ready = gather_ready_q & rst_n;
+    assign gather_gnt       = gather_grant_q & rst_n;
+    assign ch0_valid        = slice_ch_valid[0];
+    assign ch1_valid        = slice_ch_valid[1];
+    assign ch2_valid        = slice_ch_valid[2];
+    assign ch3_valid        = slice_ch_valid[3];
 
     assign ch0_addr = {slice_ch_addr[31:0],   2'd0};
     assign ch1_addr = {slice_ch_addr[63:32],  2'd1};

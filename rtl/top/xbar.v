@@ -5,6 +5,7 @@
 module xbar (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire [3:0]    queue_rst_n,
     input  wire          scan_en,
 
     // Pass from the address generator (X0)
@@ -87,7 +88,7 @@ module xbar (
         for (slice = 0; slice < 4; slice = slice + 1) begin : queue
             element_queue u_queue (
                 .clk               (clk),
-                .rst_n             (rst_n),
+                .rst_n             (queue_rst_n[slice]),
                 .scan_en           (scan_en),
                 .wake_in           (head_ready | x0_valid),
                 .write_pending     (write_pending[slice]),
