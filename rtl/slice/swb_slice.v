@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module swb_slice #(
-    parameter ENTRIES = 48
+    parameter ENTRIES = 20
 ) (
     input  wire         clk,
     input  wire         rst_n,
