@@ -1855,7 +1855,8 @@ module swb_tb;
       desc_write(46, old_desc);
       for (int k = 0; k < 4; k++)
         ch_stop[k] = 1;
-      for (int i = 0; i < 180; i++)
+      // Enough lines ahead to back up the slices, few enough that region 46 gets in
+      for (int i = 0; i < 40; i++)
         send_line(make_line(44, 1000 + i));
       for (int i = 0; i < 90; i++)
         send_line(make_line(46, i));
