@@ -171,6 +171,12 @@ checks it.
 
 The following is not checked by the testbench.
 
+* A difference between simulation and synthesis semantics in the RTL. A
+  static function called from two places simulated correctly but became a
+  net with two drivers in the netlist that the sign-off tool reads, and the
+  bench failed only there. Every function is now declared ``automatic``;
+  no check of the project's own looks for such nets.
+
 * Counter wrap at 2^32.
 * Which of the two descriptors a line accepted during a commit used. Its
   values are only required to come from one of the two mappings, in order,

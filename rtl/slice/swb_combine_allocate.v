@@ -59,7 +59,7 @@ localparam [6:0] ENTRY_COUNT = ENTRIES;
 integer i;
 integer k;
 
-function [ENTRIES-1:0] decode;
+function automatic [ENTRIES-1:0] decode;
     input [5:0] index;
     integer n;
     begin
@@ -70,7 +70,7 @@ function [ENTRIES-1:0] decode;
 endfunction
 
 // entries whose number has bit b set
-function [ENTRIES-1:0] index_bit;
+function automatic [ENTRIES-1:0] index_bit;
     input [2:0] b;
     integer n;
     begin
@@ -80,7 +80,7 @@ function [ENTRIES-1:0] index_bit;
     end
 endfunction
 
-function [5:0] encode;
+function automatic [5:0] encode;
     input [ENTRIES-1:0] onehot;
     reg [2:0] b;
     begin
@@ -91,7 +91,7 @@ function [5:0] encode;
     end
 endfunction
 
-function [5:0] wrap;
+function automatic [5:0] wrap;
     input [6:0] position;
     begin
         if (position >= ENTRY_COUNT) begin

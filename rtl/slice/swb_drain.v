@@ -52,7 +52,7 @@ integer i;
 integer j;
 
 // entries whose number has bit b set
-function [ENTRIES-1:0] index_bit;
+function automatic [ENTRIES-1:0] index_bit;
     input [2:0] b;
     integer n;
     begin
@@ -63,7 +63,7 @@ function [ENTRIES-1:0] index_bit;
 endfunction
 
 // lowest set bit
-function [ENTRIES-1:0] first_set;
+function automatic [ENTRIES-1:0] first_set;
     input [ENTRIES-1:0] vector;
     reg   [ENTRIES-1:0] below;
     integer n;
@@ -76,7 +76,7 @@ function [ENTRIES-1:0] first_set;
     end
 endfunction
 
-function [5:0] encode;
+function automatic [5:0] encode;
     input [ENTRIES-1:0] onehot;
     reg [2:0] b;
     begin

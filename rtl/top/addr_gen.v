@@ -216,7 +216,7 @@ module addr_gen (
     assign data_issue = issue_action & ~candidate_drop;
     assign data_skip  = issue_action & candidate_drop;
 
-    function [3:0] next_index;
+    function automatic [3:0] next_index;
         input [3:0] index;
         begin
             next_index = (index == FIFO_DEPTH - 1) ? 4'd0 : index + 4'd1;

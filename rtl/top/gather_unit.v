@@ -55,7 +55,7 @@ module gather_unit (
 
     // Sequence numbers are compared modulo 256; the lines in flight past the
     // check are held to fewer than 32, well inside half the range.
-    function seq_le;
+    function automatic seq_le;
         input [7:0] older;
         input [7:0] newer;
         reg   [7:0] difference;

@@ -126,7 +126,7 @@ module input_queue (
                          (meta_pointer == tail) & line_valid;
     assign meta_read   = (meta_pointer != tail) & ({1'b0, meta_count} + {2'd0, meta_inflight} <= 3'd2);
 
-    function [1:0] next_slot;
+    function automatic [1:0] next_slot;
         input [1:0] slot;
         begin
             next_slot = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
