@@ -238,8 +238,10 @@ Each reset is asserted asynchronously and released through a synchronizer in
 its own domain, once the other domain's handshake bits are idle. The
 handshake outputs (``llc_ready``, ``gather_req_ready``, ``gather_gnt``,
 ``ch0_valid`` to ``ch3_valid``) are forced low by the asynchronous assertion
-itself, by gating them with the synchronizer's output, and not at the next
-clock edge. Every other flop uses a synchronous reset or none, since ASAP7
+itself and not at the next clock edge. ``llc_ready``, ``gather_req_ready`` and
+``gather_gnt`` are gated by the ``rst_n`` pin beside their ports, and each
+slice gates ``ch_valid`` with its own ``rst_n``, which comes from a reset
+synchronizer of its own in the top, asserted asynchronously. Every other flop uses a synchronous reset or none, since ASAP7
 has no scan flop with an asynchronous reset.
 
 When the AHB side sees the core domain in reset, it withdraws an open command
@@ -272,3 +274,23 @@ synchronizer. Clock gates are ICG cells with their SE pin on ``scan_en``. In
 
 The counts below give the cycle in which each step happens, for a gather
 accepted in cycle 0 without contention.
+
+==========  ===========================================================  =================================================
+Cycle       Gather                                                       Line accepted in the same cycle
+==========  ===========================================================  =================================================
+0           accepted; port registers load                                accepted; port registers load
+1           search sent to the four spines; slot set up; record scan      descriptor read straight from I0 (queue empty)
+2           slices capture the search (S0)                               descriptor in the Q2 register
+3           slices search (S1); a hit entry is reported                  region extent crosses to the west edge
+4           slices answer; answers registered at the west edge           line checked against the gather, released
+5           grant decided                                                 
+6           ``gather_gnt`` high (miss)                                                                                    
+==========  ===========================================================  =================================================
+
+On a hit, the entry named by the search is drained at once (gather hits
+come first in the drain's order), and the slice answers in the cycle after
+the channel has accepted the entry's write. The grant is then high in cycle
+8 with an idle drain and ``ch_ready`` high, and the testbench measures at
+most 10 over its cases. It asserts both bounds in ``test=gather`` and
+``test=idle``.
+
