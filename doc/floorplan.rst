@@ -108,18 +108,19 @@ slices counted at their full outline.
 =========================================  ===================
 Item                                       Value
 =========================================  ===================
-synthesized cells of the top's own logic   76,025
-flops                                      27,491
-cell area with scan flops                  15,745.7 um2
+synthesized cells of the top's own logic   75,990
+flops                                      27,483
+cell area with scan flops                  15,740.7 um2
 clock tree and repair buffers              15%
-slices, 4 x 196.992 x 125.280 um           98,716 um2
+slices, 4 x 181.440 x 86.400 um            62,705 um2
 queue and descriptor SRAMs                 2,829 um2
-core                                       818.208 x 228.960 um
-die (1.08 um margin)                       820.368 x 231.120 um
+core                                       756.000 x 174.960 um
+die (1.08 um margin)                       758.160 x 177.120 um
 =========================================  ===================
 
 The growth of the top's own cells was measured at 15% on the first
-placement, and the placed utilization came out at 64.0%.
+placement, and the placed utilization came out at 63.5% at 20 combining
+entries.
 
 2.2 Placement of the blocks
 ---------------------------
@@ -131,8 +132,36 @@ them are 10.08 um wide, under the 12 um limit. A channel is narrower than
 a tapped row, so it carries wires only and has a placement keep-out over
 its full height.
 
-The flops that drive a slice's north pins, or take its responses, are
-grouped in a region 16.2 um high right above that slice (471 flops each).
+The flops that drive a slice's north pins, or take its credit and
+responses, are grouped in a region 16.2 um high right above that slice
+(469 flops each). The gather unit's response registers (``resp_q``,
+``resp_id_q``) also load the slices' ``gather_resp`` pins but are left
+out of these groups, so they are placed with the gather unit. Two boxes
+of 10.8 x 4.32 um are cut out of the bottom of each band and hold cells of
+their own, as listed below.
+
+=====================  ==============================================  ==========================
+Region                 Cells                                           Place
+=====================  ==============================================  ==========================
+``slice_reset_K``      the slice's reset synchronizer and the gate     centered over the slice's
+                       that drives its ``rst_n``                       ``rst_n`` pin
+``channel_taps_K``     ``channel_ready_q`` and ``channel_valid_q``     centered over the slice's
+                       of the channel                                  ``ch_ready`` pin
+``spine_K_C``          the spine registers whose slice pin lies        column C of eight equal
+                       under column C                                  columns of the rest of the
+                                                                       band
+=====================  ==============================================  ==========================
+
+The slice's lane budget leaves room for a register's clock-to-output and
+one buffer, so each spine register is held over its own slice pin, within
+a column of 22.68 um.
+
+The flops keep their groups through the swap for their scan twins. The
+buffers that repair inserts join their driver's group, and they are taken
+out of every group before legalization so that they stay on the nets they
+buffer. The gather unit has no region. A region at the west edge, beside
+its pins, was tried and lost more on the unit's paths to the spine bands
+than it gained on its port paths (Top floorplan, section 2).
 
 The nine queue SRAMs stand in one row flush with the core's north edge,
 each at the middle of a ninth of the width. Each data SRAM is identified
@@ -153,10 +182,11 @@ Edge      Ports
 ========  ====================================================================
 north     ``llc_data``, 64 bits over each data SRAM; ``llc_valid``,
           ``llc_ready``, ``llc_addr``, ``llc_region`` over the address SRAM;
-          ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-          ``scan_out``
+          ``rst_n`` in the middle, over the channel between slices 1 and 2;
+          ``clk``, ``scan_en``, ``test_mode``; ``scan_in`` and ``scan_out``
+          of each chain over the chain's first and last flop
 south     ``chK_*``, each pin right under the matching pin of slice K
-west      ``gather_*``
+west      ``gather_*``, between the spine bands and the queue's keep-out
 east      ``ahb_*``, ``hclk``, ``hresetn``
 ========  ====================================================================
 
@@ -211,9 +241,11 @@ top        clk     32             64 to 95             853 to 854
 top        hclk    2              96 and 97            77 and 78
 =========  ======  =============  ===================  =================
 
-No chain is longer than 1,200 flops. The reset synchronizers keep their
-flops with an asynchronous reset, which have no scan twin, and stay out
-of the chains.
+At the top, each chain's scan pins are moved over its first and last
+flop after stitching, because the functional mode still times them and a
+chain ends at the south of its strip. No chain is longer than 1,200
+flops. The reset synchronizers keep their flops with an asynchronous
+reset, which have no scan twin, and stay out of the chains.
 
 5. Checks
 =========

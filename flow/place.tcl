@@ -11,6 +11,22 @@ repair_design
 if {$settings(repair_timing)} {
     repair_timing -setup -setup_margin 0 -max_utilization 90
 }
+
+# Repair puts each new buffer in its driver's region group, and the
+# legalizer then pulls it back into that region, hundreds of um away from
+# the net it buffers. Buffers and inverters leave the groups before
+# legalization.
+set released 0
+foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            $group removeInst $inst
+            incr released
+        }
+    }
+}
+puts "place: $released buffers and inverters taken out of region groups"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -37,10 +53,14 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# Supplies: a break fails the stage's figure, not the session
+# Supplies: a break fails the stage's figure, not the session. The top has
+# no supply pins, because its bumps feed the M9 straps directly, so its
+# grid is checked for connection without terminals.
 set grid_open 0
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net}]} {
+    set terminals [llength [[[ord::get_db_block] findNet $net] getBTerms]]
+    set options [expr {$terminals > 0 ? {} : {-dont_require_terminals}}]
+    if {[catch {check_power_grid -net $net {*}$options}]} {
         incr grid_open
     }
 }

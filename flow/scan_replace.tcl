@@ -10,10 +10,13 @@ set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
 # The swap keeps the instance name, so the registers still pair with the
-# RTL's. The scan input stays open until the chains are stitched by
-# location after global placement. Flops with an asynchronous reset (the
-# reset synchronizers) have no scan twin and stay out of the chains.
+# RTL's. Destroying a flop also takes it out of its region's group, so the
+# scan flop is added to that group again. The scan input stays open until
+# the chains are stitched by location after global placement. Flops with an
+# asynchronous reset (the reset synchronizers) have no scan twin and stay
+# out of the chains.
 set swapped 0
+set grouped 0
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> drive vt]} {
         continue
@@ -24,8 +27,13 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+        incr grouped
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$scan_flop findITerm $pin] connect $net
@@ -34,6 +42,6 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped
 }
-puts "scan_replace: $swapped flops swapped"
+puts "scan_replace: $swapped flops swapped, $grouped of them kept in their region"
 
 write_db $build/2_scan.odb

@@ -124,6 +124,7 @@ proc port_net {port} {
 # scan ports are, in rows of 10 um that alternate in direction.
 set row_pitch [expr {10.0 * $dbu}]
 set report {}
+set ends {}
 foreach {domain count first_bit} $settings(chains) {
     set members [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} [dict get $flops $domain]]
     set total [llength $members]
@@ -164,7 +165,28 @@ foreach {domain count first_bit} $settings(chains) {
             set previous [output_net $inst]
         }
         drive_port "scan_out\[$bit\]" $previous
+        dict set ends $bit [list [inst_x [lindex $order 0]] [inst_x [lindex $order end]]]
         lappend report [list $domain $bit [llength $order] [[lindex $order end] getName]]
+    }
+}
+
+# The functional mode still times the scan ports, and a chain ends at the
+# south of its strip. Where the level asks for it, each chain's scan_in and
+# scan_out pins move on the north edge over its first and last flop, on
+# M5 tracks of their own.
+if {[info exists settings(pins_at_ends)] && $settings(pins_at_ends)} {
+    set top  [[$block getDieArea] yMax]
+    set used {}
+    dict for {bit pair} $ends {
+        foreach port [list "scan_in\[$bit\]" "scan_out\[$bit\]"] x $pair {
+            set track [expr {round(double($x) / $dbu / 0.144)}]
+            while {[dict exists $used $track]} {
+                incr track 2
+            }
+            dict set used $track 1
+            place_pin -pin_name $port -layer M5 -location [list [expr {$track * 0.144}] [expr {double($top) / $dbu - 0.042}]] \
+                -pin_size {0.024 0.084} -force_to_die_boundary
+        }
     }
 }
 

@@ -130,29 +130,137 @@ proc flops_on {net direction} {
     }
     return $found
 }
+
+# A region of its own for each set of cells, as boxes of x0 y0 x1 y1 in um
+proc hold_in {name boxes insts} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [dbu_of $x0] [dbu_of $y0] [dbu_of $x1] [dbu_of $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [lsort -unique $insts] {
+        $group addInst $inst
+    }
+    puts "floorplan: [llength [lsort -unique $insts]] cells in $name"
+}
+
+# The cell that drives a net, looked up behind buffers and inverters
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [master_of $inst]]} {
+            return [driver_of [[$inst findITerm A] getNet]]
+        }
+        return $inst
+    }
+    return {}
+}
+
+proc pin_x {slice name} {
+    set box [[[$slice getMaster] findMTerm $name] getBBox]
+    microns [expr {[lindex [$slice getLocation] 0] + ([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Each slice's reset synchronizer and the gate that drives its rst_n stand
+# right above the slice's rst_n pin, because the raw reset must reach
+# ch_valid through them within one cycle. The channel taps of the write
+# counter stand above the ch_ready pin. Both boxes are cut out of the
+# bottom of the spine band.
 set spine_height 16.2
+set port_box     10.8
 for {set index 0} {$index < 4} {incr index} {
     set slice [dict get $slices $index]
     lassign [lindex $slice_span $index] x0 x1
     set y0 [expr {$margin + $slice_height + $settings(macro_halo)}]
-    set region [odb::dbRegion_create $block spine_$index]
-    odb::dbBox_create $region [dbu_of $x0] [dbu_of $y0] [dbu_of $x1] [dbu_of [expr {$y0 + $spine_height}]]
-    set group [odb::dbGroup_create $region spine_$index]
-    set members {}
+    set y1 [expr {$y0 + $spine_height}]
+
+    set reset_x [pin_x $slice rst_n]
+    set ready_x [pin_x $slice ch_ready]
+    set ready_x [expr {max($x0 + $port_box / 2, $ready_x)}]
+    set reset_box [list [expr {$reset_x - $port_box / 2}] $y0 [expr {$reset_x + $port_box / 2}] [expr {$y0 + 4.32}]]
+    set ready_box [list [expr {$ready_x - $port_box / 2}] $y0 [expr {$ready_x + $port_box / 2}] [expr {$y0 + 4.32}]]
+
+    set reset_cells [list [driver_of [[$slice findITerm rst_n] getNet]]]
+    foreach inst [$block getInsts] {
+        if {[regexp "^slice_reset\\\\?\\\[$index\\\\?\\\]\\.u_sync\\." [$inst getName]]} {
+            lappend reset_cells $inst
+        }
+    }
+    hold_in slice_reset_$index [list $reset_box] $reset_cells
+
+    set taps {}
+    foreach port [list ch${index}_ready ch${index}_valid] {
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            if {[string match channel_*_q* [[$iterm getInst] getName]]} {
+                lappend taps [$iterm getInst]
+            }
+        }
+    }
+    hold_in channel_taps_$index [list $ready_box] $taps
+
+    # Spine registers: the flops that drive the slice's north pins, or take
+    # its credit and responses. The gather unit's response registers also
+    # load gather_resp but stay with the gather unit.
+    set pin_of {}
     foreach iterm [$slice getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set name [[$iterm getMTerm] getName]
         if {[regexp {^(lane_|wake)} $name] && [$iterm isInputSignal]} {
-            lappend members {*}[flops_on $net driver]
+            set found [flops_on $net driver]
         } elseif {[regexp {^(lane_credit|gather_resp)} $name]} {
-            lappend members {*}[flops_on $net load]
+            set found [flops_on $net load]
+        } else {
+            continue
+        }
+        foreach inst $found {
+            if {![string match u_gather_unit.* [$inst getName]] && ![dict exists $pin_of $inst]} {
+                dict set pin_of $inst [pin_x $slice $name]
+            }
         }
     }
-    foreach inst [lsort -unique $members] {
-        $group addInst $inst
+
+    # Band around the two boxes
+    set boxes {}
+    set left $x0
+    set cuts [lsort -real [list [lindex $reset_box 0] [lindex $reset_box 2] [lindex $ready_box 0] [lindex $ready_box 2]]]
+    foreach {cut_left cut_right} $cuts {
+        if {$cut_left > $left} {
+            lappend boxes [list $left $y0 $cut_left $y1]
+        }
+        lappend boxes [list $cut_left [expr {$y0 + 4.32}] $cut_right $y1]
+        set left $cut_right
     }
-    puts "floorplan: [llength [lsort -unique $members]] spine registers above slice $index"
+    lappend boxes [list $left $y0 $x1 $y1]
+
+    # Each spine register is held in the column of the band over the slice
+    # pin that it drives or takes, because the slice's lane budget leaves
+    # room for clock-to-output and one buffer only.
+    set columns $settings(spine_columns)
+    set pitch [expr {($x1 - $x0) / $columns}]
+    for {set column 0} {$column < $columns} {incr column} {
+        set left  [expr {$x0 + $column * $pitch}]
+        set right [expr {$left + $pitch}]
+        set parts {}
+        foreach box $boxes {
+            lassign $box box_x0 box_y0 box_x1 box_y1
+            set box_x0 [expr {max($box_x0, $left)}]
+            set box_x1 [expr {min($box_x1, $right)}]
+            if {$box_x1 > $box_x0} {
+                lappend parts [list $box_x0 $box_y0 $box_x1 $box_y1]
+            }
+        }
+        set cells {}
+        dict for {inst x} $pin_of {
+            if {min($columns - 1, int(($x - $x0) / $pitch)) == $column} {
+                lappend cells $inst
+            }
+        }
+        hold_in spine_${index}_$column $parts $cells
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -243,11 +351,25 @@ for {set index 0} {$index < 4} {incr index} {
         -region bottom:[format %.3f $x0]-[format %.3f $x1]
 }
 
-# Gather port on the west edge, AHB port and its clock and reset on the east
-set_io_pin_constraint -pin_names [bus_bits gather_*] -region left:*
+# Gather port on the west edge between the spine band and the queue's
+# keep-out, where cells can stand beside it. AHB port and its clock and
+# reset on the east edge.
+set gather_y0 [expr {$margin + $slice_height + $halo + $spine_height}]
+set gather_y1 [expr {$sram_y - $halo}]
+set_io_pin_constraint -pin_names [bus_bits gather_*] -region left:[format %.3f $gather_y0]-[format %.3f $gather_y1]
 set_io_pin_constraint -pin_names [concat hclk hresetn [bus_bits ahb_*]] -region right:*
 
-# Core clock, reset and scan in the middle of the north edge
-set_io_pin_constraint -pin_names [concat clk rst_n scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]] -region top:*
+# The raw reset enters in the middle of the north edge, over the channel
+# between slices 1 and 2, halfway between the outer slices' rst_n pins and
+# nearer the gather and LLC handshake pins than the south edge would be.
+lassign [lindex $slice_span 1] - channel_left
+lassign [lindex $slice_span 2] channel_right -
+place_pin -pin_name rst_n -layer M5 \
+    -location [list [expr {($channel_left + $channel_right) / 2}] [expr {$die_height - 0.042}]] \
+    -pin_size {0.024 0.084} -force_to_die_boundary
+
+# Core clock and scan on the north edge, the scan pins moved over their
+# chains once the chains are stitched
+set_io_pin_constraint -pin_names [concat clk scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]] -region top:*
 
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096

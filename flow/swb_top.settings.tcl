@@ -19,6 +19,7 @@ set settings(growth)        0.15
 set settings(core_margin)   1.08
 set settings(macro_halo)    1.08
 set settings(slice_channel) 10.0
+set settings(spine_columns) 8
 set settings(signal_layers) M1-M7
 
 # ---------------------------------------------------------------------------
@@ -36,6 +37,7 @@ set settings(upper_straps) {M7 0.544 10.8 M8 1.6 25.0 M9 1.6 16.68}
 
 set settings(chains)       {clk 32 64 hclk 2 96}
 set settings(max_chain)    1200
+set settings(pins_at_ends) 1
 
 # ---------------------------------------------------------------------------
 # Placement

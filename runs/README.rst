@@ -10,10 +10,10 @@ Runs
 ========
 
 Each run below went from synthesis to detailed placement at full size
-(48 combining entries). Slack is at SS with the 5% derates, the SRAMs' 10%
-derate and the setup uncertainty, with ideal clocks, from the placement's
-own parasitic estimate. Hold is reported for completeness and means little
-before the clock tree. Overflow is the global placer's final overflow. No
+(48 combining entries, 20 in T8 and T9). Slack is at SS with the 5%
+derates, the SRAMs' 10% derate and the setup uncertainty, with ideal
+clocks, from the placement's own parasitic estimate. Hold is reported for
+completeness and means little before the clock tree. Overflow is the global placer's final overflow. No
 run has been routed, so no DRC count exists yet. Area is the core area.
 
 ======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
@@ -32,13 +32,19 @@ T4      top    placement    -517.3    -30,844.9    -5.5     0.099     n/a   181,
 T5      top    placement    -475.9    -39,182.9    -5.4     0.099     n/a   181,473      64.32  113,048
 T6      top    placement    -478.2    -71,551.8    -5.5     0.100     n/a   182,250      64.30  112,572
 T7      top    placement    -204.0    -32,411.8    -5.5     0.099     n/a   187,337      64.01  113,102
+T8      top    placement    -404.6    -87,170.8    -5.5     0.099     n/a   132,270      63.87  116,643
+T9      top    placement    -177.3    -41,177.5    -9.7     0.091     n/a   132,270      63.47  111,475
 ======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, T2 and T3, and
 between each of T5, T6 and T7, so those pairs compare flows on different
-netlists. S6 and T7 are the latest, with the growth allowances measured
-on the earlier placements (11% in the slice, 15% at the top). Each top run used the slice views of
-the slice run before it. The records below give the causes.
+netlists. S6 and T7 are the latest slice and the last top before 20
+combining entries, with the growth allowances measured on the earlier
+placements (11% in the slice, 15% at the top). T8 and T9 were placed at
+20 entries, from one top netlist and the views of one 20-entry slice
+placement that has no row here, so they compare the floorplans alone.
+Each top run used the slice views of the slice run before it. The
+records below give the causes.
 
 2. Records
 ==========
@@ -48,6 +54,7 @@ Record                     Subject
 =========================  ==============================================================
 ``slice_placement.rst``    S1 to S4: the first slice placements and the SLVT repair
 ``top_placement.rst``      T1 to T5: reset bounds, channel pins and spine regions
+``top_floorplan.rst``      T8 and T9: region groups through the scan swap, reset pin
 ``floorplan_check.rst``    the floorplan and scan check, seen to fail on a moved pin
 ``early_signoff.rst``      ``signoff run --early`` on the placed slice and top
 =========================  ==============================================================
