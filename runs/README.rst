@@ -25,6 +25,7 @@ S3      slice  placement    -81.7     -9,288.8     -7.9     0.100     n/a   23,3
 S4      slice  placement    -15.3     -22.6        -5.2     0.099     n/a   23,253       61.92  88,390
 S5      slice  placement    5.9       0.0          -7.4     0.099     n/a   23,358       62.77  90,626
 S6      slice  placement    23.7      0.0          -5.3     0.098     n/a   23,988       61.29  90,272
+S7      slice  placement    16.2      0.0          -5.5     n/a       n/a   15,103       60.99  49,566
 T1      top    placement    -871.3    -346,966.9   -5.4     0.100     n/a   200,949      64.51  104,613
 T2      top    placement    -638.0    -367,203.7   -5.4     0.100     n/a   200,949      64.49  104,818
 T3      top    placement    -552.8    -28,567.1    -5.5     0.099     n/a   181,473      64.25  110,953
@@ -41,8 +42,11 @@ between each of T5, T6 and T7, so those pairs compare flows on different
 netlists. S6 and T7 are the latest slice and the last top before 20
 combining entries, with the growth allowances measured on the earlier
 placements (11% in the slice, 15% at the top). T8 and T9 were placed at
-20 entries, from one top netlist and the views of one 20-entry slice
-placement that has no row here, so they compare the floorplans alone.
+20 entries, from one top netlist and the views of the 20-entry slice
+placement S7, so they compare the floorplans alone. At 20 entries the
+slice core is 179.3 x 84.2 um, 2.1 to 1, because the row of eight column
+SRAMs with a tapped channel each sets its width; the plan's 1.6 to 1 is
+not met.
 Each top run used the slice views of the slice run before it. The
 records below give the causes.
 
@@ -57,4 +61,5 @@ Record                     Subject
 ``top_floorplan.rst``      T8 and T9: region groups through the scan swap, reset pin
 ``floorplan_check.rst``    the floorplan and scan check, seen to fail on a moved pin
 ``early_signoff.rst``      ``signoff run --early`` on the placed slice and top
+``sizing.rst``             S6 and S7: the choice of 20 combining entries
 =========================  ==============================================================
