@@ -35,7 +35,9 @@ entries the total was 4 x 90,272 + 113,102 = 474,190 placed instances.
 =========
 
 At 20 entries the slice placed at 49,566 instances, which gives
-4 x 49,566 + 113,102 = 311,366 in all, 0.4% over 310,000. At 16 entries
+4 x 49,566 + 113,102 = 311,366 in all, 0.4% over 310,000. The top placed
+on the 20-entry slice views with its reworked floorplan (T9) at 111,475,
+which gives 309,739. At 16 entries
 the slice would place at about 44,000 (from the synthesized ratio of
 placed to synthesized cells, 1.29 at 48 entries), or about 289,000 in
 all, so 20 is the nearer. The instance counts include well taps, which
