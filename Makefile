@@ -12,6 +12,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
+include tools/equivalence.mk
 
 .PHONY: help ci ci-function ci-layout flow-gate signoff
 
