@@ -2,9 +2,9 @@
 .. specification.rst    Architecture, pipeline, clocking and margins
 .. ---------------------------------------------------------------------------
 
-================================
+=================================
 Shymkent-SWB design specification
-================================
+=================================
 
 1. Design
 =========
@@ -24,12 +24,12 @@ interface specification. This document describes how the design meets it.
 The design is built at two levels. The slice is hardened once and placed
 four times at the top.
 
-=======  =============  =========================  ==================================
-Level    Module         Own logic (estimate)       SRAM macros
-=======  =============  =========================  ==================================
-slice    ``swb_slice``  70,000 cells at 48 entries 8 x fakeregfile_64x64
-top      ``swb_top``    30,000 cells               9 x fakeregfile_64x64, 2 x fakeram7_128x64
-=======  =============  =========================  ==================================
+=======  =============  ===========================  ==========================================
+Level    Module         Own logic (estimate)         SRAM macros
+=======  =============  ===========================  ==========================================
+slice    ``swb_slice``  70,000 cells at 48 entries   8 x fakeregfile_64x64
+top      ``swb_top``    30,000 cells                 9 x fakeregfile_64x64, 2 x fakeram7_128x64
+=======  =============  ===========================  ==========================================
 
 The number of combining entries per slice is the parameter ``ENTRIES`` of
 ``swb_slice``, accepted from 16 to 56. It is not overridden at the top. Its
@@ -195,14 +195,14 @@ descriptor or counter read does not hold traffic.
 
 The 43 SRAM macros are used as follows.
 
-=========================  ==================  =====  ===========================================
-Memory                     Macro               Count  Use
-=========================  ==================  =====  ===========================================
-input queue data           fakeregfile_64x64   8      one 64-bit column of a line per macro
-input queue address        fakeregfile_64x64   1      line address, region and sequence number
-descriptor table           fakeram7_128x64     2      one 64-bit half of 128 descriptors each
-combining line data        fakeregfile_64x64   8/slice one 8-byte column per macro, row = entry
-=========================  ==================  =====  ===========================================
+=========================  ==================  ==========  ===========================================
+Memory                     Macro               Count       Use
+=========================  ==================  ==========  ===========================================
+input queue data           fakeregfile_64x64   8           one 64-bit column of a line per macro
+input queue address        fakeregfile_64x64   1           line address, region and sequence number
+descriptor table           fakeram7_128x64     2           one 64-bit half of 128 descriptors each
+combining line data        fakeregfile_64x64   8 a slice   one 8-byte column per macro, row = entry
+=========================  ==================  ==========  ===========================================
 
 Every macro has its enables low in any cycle without an access, so no SRAM is
 selected while idle. Macro outputs are registered next to the macro. The
