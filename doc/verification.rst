@@ -99,11 +99,24 @@ Run                        What it checks                                       
 ``test=gather``            Misses and hits without contention (6 and 10). Gathers with an  5.1, 5.2, 6, R1,
                            unrelated and with a related line at quarter load. Unrelated    S1, S3, S5
                            line alone in the gather's cycle. Gather under a continuous
-                           stream to its line. Stale miss with channels 0 and 3 stalled.
+                           stream to its line. On slice 0, a gather 0 to 13 cycles behind
+                           a line to its DRAM line, for every element of the line, with
+                           ``ch0_ready`` held low for 60 cycles (no grant allowed) and
+                           with it high. A gather 12 to 32 cycles after a one-entry line,
+                           420 times, so that every delay meets every entry. Stale miss
+                           with channels 0 and 3 stalled.
 ``test=combine``           Full entries by contiguous 4-byte runs. High-water drains       3.3, 6, R2, R3
                            under interleaved 4-byte regions at stride 8. Column conflict
                            (size 8, stride 64), then a gather hit. Back-to-back groups to
-                           one line. Stride 0 at every size.
+                           one line. Stride 0 at every size. On slice 0 with
+                           ``ch0_ready`` held low, all 20 entries in use by lines and by
+                           twins that differ in DRAM address bit 29, then rewritten.
+                           Chains of up to six entries of one line, closed by gathers,
+                           drained in arrival order, and chains made by rewrites 24
+                           cycles apart. A gather to each of 20 entries as they drain.
+                           Gathers to one of 16 entries while the older ones drain.
+                           Random slice 0 traffic with
+                           ``ch0_ready`` stopped, in long stalls, at 15% and always high.
 ``test=ahb``               Reset values, every register, every ERROR case (size,           2.5, 4, 4.5, 6,
                            alignment, unmapped, writes under BUSY). Back-to-back, idle     8.1, S2, S6
                            and deselected transfers. Descriptor and counter reads.
@@ -116,7 +129,10 @@ Run                        What it checks                                       
                            outputs falling at once. Held line and gather taken on exit
                            within the bound. AHB answers during the reset. ``rst_n`` in
                            each ``hclk`` cycle of a command. Both resets at their minimum
-                           length, alone and together, in four orders.
+                           length, alone and together, in four orders. ``rst_n`` while
+                           slice 0 holds entries behind a stopped ``ch0_ready`` with
+                           gathers waiting, then new slice 0 traffic that must drain,
+                           have every gather granted and leave the ports idle.
 ``test=reset_ahb``         ``hresetn`` in traffic at five points of an ``hclk`` cycle      8.2, 8.3, R6
                            with transfers in flight. Transfer in the first cycle after
                            the reset. Register reset values. ``hresetn`` during
@@ -197,7 +213,10 @@ The following is not checked by the testbench.
 
 The runs below were made with Verilator 5.046 with ``make -f tb/bench.mk
 bench`` on the RTL of the commit that added the testbench. The runs took
-16.4 s together.
+16.4 s together. With the slice 0 cases of section 3 added, all twelve runs
+pass again on the current RTL and take 11.4 s together, of which
+``test=gather`` takes 2.8 s. Their figures are those of the table, apart
+from the cycle counts.
 
 ==========================================  ======  ==========================================================
 Run                                         Result  Figures
@@ -233,3 +252,68 @@ given before an older write was on its channel.
 The four-state reset check passes on the RTL. It fails, as it must, on a copy
 whose input-queue occupancy register has lost its reset: ``llc_ready`` is
 unknown in all 400 samples.
+
+6.1 Mutant check
+----------------
+
+The sign-off mutant check was run on the slice, whose mutants sit in the
+instance of slice 0, and on the top, with the default draw of 30 mutants over all modules and 20
+in control logic. The slice check was repeated after each round of new
+cases. The top check was run once, with the bench as it stood after the
+second round, so it lacks the gathers to all 20 entries and the timed
+chains. The counts are given below.
+
+==========================  =====  ==========  ==========  ===============
+Bench                       Level  All caught  Equivalent  Control caught
+==========================  =====  ==========  ==========  ===============
+before the slice 0 cases    slice  20 of 30    3           17 of 20
+first round                 slice  22 of 30    3           19 of 20
+second and third round      slice  23 of 30    3           19 of 20
+second round                top    20 of 30    0           16 of 20
+==========================  =====  ==========  ==========  ===============
+
+The bar is 26 caught for all modules and 14 for control logic, and a hung
+run counts as caught.
+
+The first round (full buffer, chains closed by gathers, gathers behind
+their line, resets with entries pending) caught 13 (tail of a line), 21
+(pending flags reset), 93 and 103 (filling a gather wait slot). In the
+second round the twins of region 44 caught 22, a tag compare on lane 0 of
+entry 11, because only lane 0 of a group reaches that compare. The gathers
+12 to 32 cycles after a one-entry line caught nothing more, and neither did
+the gathers to all 20 entries and the timed chains of the third round.
+Neither level meets its bar for all modules, and the control draws pass at
+both.
+
+The slice survivors still open are listed below. None has been shown
+unreachable.
+
+=======  ========================================================  =====================================================
+Mutant   Place                                                     Why no test reaches it yet
+=======  ========================================================  =====================================================
+3        gather_named[13] stuck at 1 (drain)                       entries drain in arrival order in every case run, so
+                                                                   a false gather mark on entry 13 changes no write
+4        group_gather_line bit 3 in the S2 gather bypass           the gather sweeps on slice 0 did not place a gather
+                                                                   in the group right behind the allocating lane of the
+                                                                   one mutated compare
+7        busy flag of the slice clock kept over reset              it keeps the slice clock running, which no port shows
+17       link_vector bit 13 inverted                               chains of up to five entries did not release entry 13
+                                                                   with a younger entry of its line behind it
+23       drain order bit 7 of the free-entry FIFO stuck at 1       as 17, for entry 7
+27       slot_wait bit 13 kept at a release (gather wait)          a waiting gather was not seen to meet the release of
+                                                                   entry 13 while its slot was busy
+31       touch[2] bit 8 stuck at 0 (merge with the last S2 group)  a lost merge opens a second entry of the line, which
+                                                                   still writes every byte in order
+91       s3_valid set in reset (combine data)                      the write it adds lands in an entry whose mask is
+                                                                   cleared when it is next allocated
+=======  ========================================================  =====================================================
+
+At the top 10 mutants over all modules and 4 in control logic survived.
+Five of the ten (3, 4, 25, 27 and 28) and control mutant 106 sit in slices
+1 to 3 or in their reset synchronizers, which the slice 0 cases do not
+reach, so these cases must be repeated on the other slices. The rest sit in
+the element queues of the crossbar (0, 91, 96, 108), the scan enable of a
+row clock gate (8), the reset value of the gather response register (15),
+the command wake (21) and the AHB hold of the reset control (22). These
+were not analysed, and the top check has not been repeated since.
+

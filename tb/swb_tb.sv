@@ -1516,6 +1516,14 @@ module swb_tb;
                        grants_seen - grants_before));
       drain(2000);
 
+      // Gathers close behind their line on slice 0
+      setup_slice0_regions();
+      slice0_gather_behind(43, 1);
+      slice0_gather_behind(43, 0);
+      slice0_gather_behind(40, 1);
+      slice0_gather_behind(40, 0);
+      slice0_release_race(420);
+
       // Stale miss: an older line to the gathered line waits behind a backed-up slice
       ch_stop[0] = 1;
       ch_stop[3] = 1;
@@ -1643,7 +1651,310 @@ module swb_tb;
           send_gather(targets[0], 1'b0);
         end
       end
+      drain(2000);
+
+      // Slice 0: full buffer, chains of one line, hits among many open entries
+      setup_slice0_regions();
+      for (int first = 0; first < 48; first += 12)
+        slice0_full(first);
+      for (int first = 0; first < 16; first += 5)
+        slice0_twins(first);
+      slice0_chains();
+      slice0_timed_chains();
+      slice0_gather_all(0);
+      slice0_gather_all(1);
+      slice0_open_hits(16);
+      slice0_mix(8, 150, 20);
+      slice0_mix(12, 100, 60, 70);
       finish_run(1);
+    endtask
+
+    // =========================================================================
+    // Slice 0 cases: chains of one line, every entry in use, resets
+    // =========================================================================
+
+    // Every region here writes slice 0 only. Regions 41 and 44 write the DRAM
+    // lines of regions 40 and 43 with address bit 29 set, so that a tag
+    // compare that ignores one bit merges the two.
+    task automatic setup_slice0_regions();
+      set_region(40, 34'h0040_0000, 64, 40'h50_0000_0000, 256, 3);
+      set_region(41, 34'h0041_0000, 64, 40'h50_2000_0000, 256, 3);
+      set_region(42, 34'h0042_0000, 16, 40'h52_0000_0000,   0, 3);
+      set_region(43, 34'h0043_0000, 64, 40'h53_0000_0000,   8, 3);
+      set_region(44, 34'h0044_0000, 64, 40'h53_2000_0000,   8, 3);
+    endtask
+
+    // Four whole DRAM lines of region 43 that every line rewrites
+    function automatic line_t hot_line();
+      return make_line(43, 4 * random_below(4));
+    endfunction
+
+    task automatic send_gather_for(line_t line, bit bounded);
+      bit [33:0] targets[$];
+      model.line_targets(line.addr, line.region, targets);
+      if (targets.size() > 0)
+        send_gather(targets[random_below(targets.size())], bounded);
+    endtask
+
+    function automatic void channel0_pattern(int pattern);
+      ch_stop[0]     = (pattern == 0);
+      ready_mode[0]  = (pattern == 1) ? 2 : (pattern == 2) ? 1 : 0;
+      ready_pct[0]   = 15;
+      stall_low[0]   = 30;
+      stall_high[0]  = 6;
+      stall_phase[0] = 0;
+    endfunction
+
+    // Random lines and gathers on slice 0 while channel 0 cycles through
+    // stopped, long stalls, sparse ready and always ready
+    task automatic slice0_mix(input int rounds, input int length, input int gather_pct, input int hot_pct = 35);
+      line_t line;
+      int    recent[$];
+      int    pick;
+      int    index;
+      for (int round = 0; round < rounds; round++) begin
+        channel0_pattern(round % 4);
+        for (int i = 0; i < length; i++) begin
+          @(core_tick);
+          if (llc_queue.size() >= 2)
+            continue;
+          pick = random_below(100);
+          if (pick < hot_pct)
+            line = hot_line();
+          else if (pick < hot_pct + 10)
+            line = make_line(42, random_below(16));
+          else if ((pick < hot_pct + 10 + (90 - hot_pct) / 2) || (recent.size() == 0)) begin
+            index = random_below(64);
+            line  = make_line(40, index);
+            recent.push_back(index);
+            if (recent.size() > 8)
+              void'(recent.pop_front());
+          end
+          else
+            line = make_line(41, recent[random_below(recent.size())]);
+          send_line(line);
+          if ((gather_queue.size() == 0) && (random_below(100) < gather_pct))
+            send_gather_for(line, 1'b0);
+        end
+      end
+      channel0_pattern(3);
+    endtask
+
+    // Lines of region 40 and their twins in region 41 with channel 0 stopped,
+    // then the same lines again, so that every lane meets a full buffer
+    task automatic slice0_full(input int first);
+      ch_stop[0] = 1;
+      send_line(make_line(40, first));
+      send_line(make_line(41, first));
+      for (int h = 0; h < 4; h++)
+        send_line(make_line(43, 4 * h));
+      send_line(make_line(40, first));
+      send_line(make_line(41, first));
+      send_line(make_line(40, first + 1));
+      send_line(make_line(41, first + 1));
+      wait_cycles(150);
+      ch_stop[0] = 0;
+      drain(2000);
+    endtask
+
+    // Whole DRAM lines of region 43, each followed by its twin in region 44,
+    // twice, so that every lane position meets every open entry's twin
+    task automatic slice0_twins(input int first);
+      ch_stop[0] = 1;
+      for (int pass = 0; pass < 2; pass++)
+        for (int i = 0; i < 10; i++) begin
+          send_line(make_line(43, 4 * (first + i)));
+          send_line(make_line(44, 4 * (first + i)));
+          wait_llc_idle();
+        end
+      wait_cycles(100);
+      ch_stop[0] = 0;
+      drain(2000);
+    endtask
+
+    // A gather 12 to 32 cycles after a one-entry line, so that its search
+    // meets the drain taking that entry. The step of 21 against 20 entries
+    // sweeps every delay over every entry.
+    task automatic slice0_release_race(input int trials);
+      line_t  line;
+      longint count_before;
+      longint grants_before;
+      for (int trial = 0; trial < trials; trial++) begin
+        line          = make_line(43, 4 * (trial % 16));
+        count_before  = lines_taken;
+        grants_before = grants_seen;
+        send_line(line);
+        wait_line_taken(count_before, 100);
+        wait_cycles(12 + trial % 21);
+        send_gather_for(line, 1'b0);
+        wait_grant(grants_before, 400);
+        wait_cycles(4);
+      end
+      drain(1000);
+    endtask
+
+    // Twenty one-entry lines behind a stopped channel 0, then a gather to
+    // each in arrival order while the channel accepts one write in four, so
+    // that gathers wait on every entry as it drains
+    task automatic slice0_gather_all(input bit reverse);
+      line_t lines[$];
+      ch_stop[0] = 1;
+      for (int i = 0; i < 20; i++) begin
+        lines.push_back(make_line((i < 16) ? 43 : 44, 4 * (i % 16)));
+        send_line(lines[i]);
+        wait_llc_idle();
+      end
+      wait_cycles(40);
+      for (int i = 0; i < 20; i++)
+        send_gather_for(lines[reverse ? 19 - i : i], 1'b0);
+      wait_cycles(20);
+      ready_mode[0] = 1;
+      ready_pct[0]  = 25;
+      ch_stop[0]    = 0;
+      for (int i = 0; i < 3000; i++) begin
+        if (gather_queue.size() == 0)
+          break;
+        @(core_tick);
+      end
+      drain(3000);
+    endtask
+
+    // Rewrites of four whole lines 24 cycles apart behind a stopped channel
+    // 0, so that each line holds a chain of up to five entries, then more
+    // rewrites while the chains drain
+    task automatic slice0_timed_chains();
+      line_t line;
+      ch_stop[0] = 1;
+      for (int step = 0; step < 5; step++) begin
+        for (int h = 0; h < 4; h++)
+          send_line(make_line(43, 4 * h));
+        wait_llc_idle();
+        wait_cycles(24);
+      end
+      ready_mode[0] = 1;
+      ready_pct[0]  = 30;
+      ch_stop[0]    = 0;
+      for (int i = 0; i < 400; i++) begin
+        @(core_tick);
+        if ((llc_queue.size() < 2) && ((i % 6) == 0)) begin
+          line = hot_line();
+          send_line(line);
+          if ((gather_queue.size() == 0) && ((i % 30) == 0))
+            send_gather_for(line, 1'b0);
+        end
+      end
+      drain(3000);
+    endtask
+
+    // Writes to one line keep arriving while gathers close its entries, with
+    // channel 0 stopped, so that each line forms a chain of entries
+    task automatic slice0_chains();
+      line_t line;
+      ch_stop[0] = 1;
+      for (int step = 0; step < 6; step++)
+        for (int h = 0; h < 4; h++) begin
+          line = make_line(43, 4 * h);
+          send_line(line);
+          send_line(make_line(42, random_below(16)));
+          wait_llc_idle();
+          wait_cycles(2);
+          if (step < 4)
+            send_gather_for(line, 1'b0);
+        end
+      wait_cycles(100);
+      ch_stop[0] = 0;
+      for (int i = 0; i < 60; i++) begin
+        @(core_tick);
+        if (llc_queue.size() < 2) begin
+          line = hot_line();
+          send_line(line);
+          if ((gather_queue.size() == 0) && ((i % 5) == 0))
+            send_gather_for(line, 1'b0);
+        end
+      end
+      drain(3000);
+    endtask
+
+    // A gather to one of sixteen entries, taken 4 to 19 cycles after their
+    // lines, while the older entries time out and drain ahead of it
+    task automatic slice0_open_hits(input int trials);
+      line_t     lines[2];
+      longint    count_before;
+      longint    grants_before;
+      for (int trial = 0; trial < trials; trial++) begin
+        lines[0] = make_line(40, 2 * trial);
+        lines[1] = make_line(40, 2 * trial + 1);
+        count_before = lines_taken;
+        send_line(lines[0]);
+        send_line(lines[1]);
+        wait_line_taken(count_before + 1, 100);
+        wait_cycles(4 + trial);
+        grants_before = grants_seen;
+        send_gather_for(lines[trial % 2], 1'b0);
+        wait_grant(grants_before, 400);
+        drain(1000);
+      end
+    endtask
+
+    // A gather taken a few cycles behind a line to its DRAM line, with
+    // channel 0 stopped until well after, or always ready
+    task automatic slice0_gather_behind(input int region, input bit held);
+      line_t  line;
+      longint count_before;
+      longint grants_before;
+      for (int step = 0; step < ((region == 43) ? 15 : 120); step++) begin
+        int d;
+        d             = step % 15 - 1;
+        line          = make_line(region, (region == 43) ? 4 * (d & 15) : step % 64);
+        count_before  = lines_taken;
+        grants_before = grants_seen;
+        ch_stop[0]    = held;
+        send_line(line);
+        if (d >= 0) begin
+          wait_line_taken(count_before, 100);
+          wait_cycles(d);
+        end
+        if (region == 43)
+          send_gather_for(line, 1'b0);
+        else begin
+          bit [33:0] targets[$];
+          model.line_targets(line.addr, line.region, targets);
+          send_gather(targets[(step / 15) % targets.size()], 1'b0);
+        end
+        if (held) begin
+          wait_cycles(60);
+          if (grants_seen != grants_before)
+            fail($sformatf("gather %0d cycles behind its line granted with channel 0 stopped", d));
+          ch_stop[0] = 0;
+        end
+        wait_grant(grants_before, 400);
+        drain(1000);
+      end
+    endtask
+
+    // Core reset with slice 0 entries pending and gathers outstanding; new
+    // traffic afterwards must drain, every gather must be granted, and the
+    // ports must then stay idle
+    task automatic slice0_reset(input real point);
+      string what;
+      what = $sformatf("core reset with slice 0 entries pending at %0.1f of a clk cycle", point);
+      setup_slice0_regions();
+      set_ready(0, 100);
+      fork
+        slice0_mix(1, 120, 30);
+        begin
+          wait_cycles(100);
+          core_reset_at(point, reset_min_ns());
+        end
+      join
+      ch_stop[0] = 0;
+      wait_core_ready(what);
+      wait_bus_ready(what);
+      setup_slice0_regions();
+      slice0_mix(4, 80, 25);
+      drain(3000);
+      idle_window(200, 0);
+      check_counters(what);
     endtask
 
     // =========================================================================
@@ -2239,6 +2550,9 @@ module swb_tb;
       reset_command_sweep();
       setup_typical_regions();
       reset_pairs();
+      slice0_reset(0.3);
+      slice0_reset(0.8);
+      setup_typical_regions();
       typical_traffic(1, 4);
       set_ready(1, 80);
       wait_cycles(300);
