@@ -47,7 +47,11 @@ placement S7, so they compare the floorplans alone. At 20 entries the
 slice core is 179.3 x 84.2 um, 2.1 to 1, because the row of eight column
 SRAMs with a tapped channel each sets its width; the plan's 1.6 to 1 is
 not met.
-Each top run used the slice views of the slice run before it. The
+Each top run used the slice views of the slice run before it. A run of
+``make ci`` on a clean clone of the commit that reworked the top floorplan
+reproduced S7 and T9 to the figure, since the thread counts are pinned;
+the layout part of it took 21 minutes and both placed netlists proved
+equal to the RTL. The
 records below give the causes.
 
 2. Records
