@@ -26,6 +26,7 @@ module swb_slice #(
     output wire         gather_resp_valid,
     output wire [1:0]   gather_resp_id,
     output wire         gather_resp_hit,
+    output reg          channel_write,
 
     output wire         ch_valid,
     input  wire         ch_ready,
@@ -36,6 +37,22 @@ module swb_slice #(
 
 // Chains are stitched after placement
 assign scan_out = 16'd0;
+
+// ---------------------------------------------------------------------------
+// Reset stages
+// ---------------------------------------------------------------------------
+
+// The slice's logic takes its synchronous reset two registers after the
+// rst_n pin, on the free-running clock. The channel valid, gated by the pin
+// itself, therefore has two cycles to fall before any register behind it is
+// cleared.
+reg reset_stage_n;
+reg slice_reset_n;
+
+always @(posedge clk) begin
+    reset_stage_n <= rst_n;
+    slice_reset_n <= reset_stage_n;
+end
 
 // ---------------------------------------------------------------------------
 // Root clock gate
@@ -54,7 +71,7 @@ assign port_busy = (|lane_valid) | lane_gather_valid;
 
 swb_slice_clock clock_unit (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (slice_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .wake        (wake),
@@ -91,7 +108,7 @@ wire         credit;
 
 swb_lane_input lane_unit (
     .clk                (gated_clock),
-    .rst_n              (rst_n),
+    .rst_n              (slice_reset_n),
     .slice_id           (slice_id),
     .lane_valid         (lane_valid),
     .lane_addr          (lane_addr),
@@ -172,7 +189,7 @@ swb_combine_search #(
     .ENTRIES (ENTRIES)
 ) search_unit (
     .clk                    (gated_clock),
-    .rst_n                  (rst_n),
+    .rst_n                  (slice_reset_n),
     .group_valid            (group_valid),
     .group_lane_valid       (group_lane_valid),
     .group_lane_addr        (group_lane_addr),
@@ -246,7 +263,7 @@ swb_combine_allocate #(
     .ENTRIES (ENTRIES)
 ) allocate_unit (
     .clk                    (gated_clock),
-    .rst_n                  (rst_n),
+    .rst_n                  (slice_reset_n),
     .s2_valid               (s2_valid),
     .s2_load                (group_valid),
     .s2_lane_valid          (s2_lane_valid),
@@ -302,7 +319,7 @@ swb_combine_data #(
     .ENTRIES (ENTRIES)
 ) data_unit (
     .clk            (gated_clock),
-    .rst_n          (rst_n),
+    .rst_n          (slice_reset_n),
     .s2_valid       (s2_valid),
     .s2_lane_live   (s2_lane_live),
     .s2_lane_column (s2_lane_column),
@@ -357,7 +374,7 @@ swb_gather_wait #(
     .ENTRIES (ENTRIES)
 ) gather_unit (
     .clk           (gated_clock),
-    .rst_n         (rst_n),
+    .rst_n         (slice_reset_n),
     .search_valid  (search_valid),
     .miss_valid    (miss_valid),
     .miss_id       (miss_id),
@@ -383,7 +400,7 @@ swb_drain #(
     .ENTRIES (ENTRIES)
 ) drain_unit (
     .clk             (gated_clock),
-    .rst_n           (rst_n),
+    .rst_n           (slice_reset_n),
     .entry_valid     (entry_valid),
     .entry_chosen    (entry_chosen),
     .entry_blocked   (entry_blocked),
@@ -416,9 +433,16 @@ swb_drain #(
 // Handshake outputs
 // ---------------------------------------------------------------------------
 
-// Reset forces these low at once, ahead of the next clock edge
+// The reset pin forces the channel valid low at once, ahead of the next
+// clock edge. The spine outputs follow the slice's own reset.
 assign ch_valid          = d2_valid & rst_n;
-assign gather_resp_valid = resp_valid & rst_n;
-assign lane_credit       = credit & rst_n;
+assign gather_resp_valid = resp_valid & slice_reset_n;
+assign lane_credit       = credit & slice_reset_n;
+
+// One pulse for each line that the channel takes, for the top's counters.
+// It runs on the free clock so that a gated clock cannot hold it high.
+always @(posedge clk) begin
+    channel_write <= release_valid & slice_reset_n;
+end
 
 endmodule

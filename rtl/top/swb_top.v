@@ -150,9 +150,14 @@ module swb_top (
     // -----------------------------------------------------------------------
 
     // Every top unit and every element queue takes its synchronous reset
-    // from a register of its own, placed with it. The core reset net then
-    // drives a few loads, and the units leave reset together, one cycle
-    // after the reset control releases it.
+    // from a register of its own, placed with it, behind two shared stages.
+    // No register behind a handshake port is cleared in the first two
+    // cycles after rst_n falls, which leaves the pin's gates on the
+    // handshake outputs two cycles to act. The units leave reset together,
+    // three cycles after the reset control releases the core reset, in the
+    // same cycle as the slices.
+    reg         reset_stage_n;
+    reg         reset_late_n;
     reg         ingress_rst_n;
     reg         queue_rst_n;
     reg         desc_rst_n;
@@ -163,19 +168,22 @@ module swb_top (
     reg         counters_rst_n;
 
     always @(posedge clk) begin
-        ingress_rst_n  <= core_rst_n;
-        queue_rst_n    <= core_rst_n;
-        desc_rst_n     <= core_rst_n;
-        addr_rst_n     <= core_rst_n;
-        xbar_rst_n     <= core_rst_n;
-        element_rst_n  <= {4{core_rst_n}};
-        gather_rst_n   <= core_rst_n;
-        counters_rst_n <= core_rst_n;
+        reset_stage_n  <= core_rst_n;
+        reset_late_n   <= reset_stage_n;
+        ingress_rst_n  <= reset_late_n;
+        queue_rst_n    <= reset_late_n;
+        desc_rst_n     <= reset_late_n;
+        addr_rst_n     <= reset_late_n;
+        xbar_rst_n     <= reset_late_n;
+        element_rst_n  <= {4{reset_late_n}};
+        gather_rst_n   <= reset_late_n;
+        counters_rst_n <= reset_late_n;
     end
 
     // Each slice has a reset synchronizer beside it for the asynchronous
-    // assertion, which gates the slice's handshake outputs, and a register
-    // that releases it with the top units.
+    // assertion, which gates the slice's channel valid, and a register that
+    // releases it one cycle after the core reset. The slice adds two stages
+    // of its own.
     wire [3:0] slice_sync_n;
     reg  [3:0] slice_hold_n;
     wire [3:0] slice_rst_n;
@@ -490,6 +498,7 @@ module swb_top (
     // -----------------------------------------------------------------------
 
     wire [3:0]    slice_ch_valid;
+    wire [3:0]    slice_channel_write;
     wire [3:0]    slice_ch_ready = {ch3_ready, ch2_ready, ch1_ready, ch0_ready};
     wire [127:0]  slice_ch_addr;
     wire [2047:0] slice_ch_data;
@@ -518,6 +527,7 @@ module swb_top (
                 .gather_resp_valid (resp_valid[slice]),
                 .gather_resp_id    (resp_id[2*slice +: 2]),
                 .gather_resp_hit   (resp_hit[slice]),
+                .channel_write     (slice_channel_write[slice]),
                 .ch_valid          (slice_ch_valid[slice]),
                 .ch_ready          (slice_ch_ready[slice]),
                 .ch_addr           (slice_ch_addr[32*slice +: 32]),
@@ -534,15 +544,13 @@ module swb_top (
     // Counters
     // -----------------------------------------------------------------------
 
-    // The channel ready pins lie under the slices, so each is tapped by one
-    // flop alone and the transfer is formed a cycle later, away from the
-    // slice's own ready path.
-    reg [3:0] channel_valid_q;
-    reg [3:0] channel_ready_q;
+    // Each slice reports the lines that its channel took, so the channel
+    // ports drive nothing but their slice. A register above each slice
+    // takes the pulse across the die.
+    reg [3:0] channel_write_q;
 
     always @(posedge clk) begin
-        channel_valid_q <= slice_ch_valid;
-        channel_ready_q <= slice_ch_ready;
+        channel_write_q <= slice_channel_write;
     end
 
     status_counters u_status_counters (
@@ -552,7 +560,7 @@ module swb_top (
         .line_outside   (lines_outside),
         .line_invalid   (lines_invalid),
         .elements       (elements_sent),
-        .channel_writes (channel_valid_q & channel_ready_q),
+        .channel_writes (channel_write_q),
         .gather_granted (gather_grant_q),
         .read_index     (core_cmd_index),
         .read_value     (counter_value)
@@ -564,9 +572,8 @@ module swb_top (
 
     // Handshake outputs fall with the asynchronous assertion of the reset,
     // not at the next clock edge. The registers behind them stay clear until
-    // the units leave reset, so the pin itself can gate them, which keeps
-    // the synchronizer and its wire off these paths. The slices gate their
-    // channel valid with their own reset.
+    // the units leave reset, so the pin itself can gate them. The slices
+    // gate their channel valid with their own rst_n pin.
     assign llc_ready        = llc_ready_q & rst_n;
     assign gather_req_ready = gather_ready_q & rst_n;
     assign gather_gnt       = gather_grant_q & rst_n;
