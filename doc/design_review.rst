@@ -186,3 +186,33 @@ it then stood.
        invalidates every descriptor.
      - Bench run ``test=ahb`` (line to an unwritten region dropped and
        counted); gate-level simulation from random starts
+
+The architecture change that followed the first placements is reviewed in
+the same way below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S7
+     - The fix of R5 bounded the path from the ``rst_n`` pin to the seven
+       handshake outputs by one cycle. With the input budget (185 ps) and the
+       output budgets (296 to 370 ps), 185 to 260 ps remain for the wire,
+       while the pins lie on three edges up to 600 um apart. The top placed
+       at -177 ps on these paths (run T9), and no pin position reaches
+       ``gather_gnt`` at the west edge and ``ch3_valid`` under slice 3 in time.
+     - high
+     - Two plain register stages after the reset synchronizers, in the top
+       and in each slice, so that no register behind a handshake port is
+       cleared at the first or second edge after ``rst_n`` falls. The pin's
+       gates keep forcing the outputs low at once, and the constraints bound
+       the path by two cycles.
+     - Constraint ``set_max_delay`` of two cycles from ``rst_n`` to every
+       output; bench assertion that the reset of the port logic stays high
+       over the first two edges after ``rst_n`` falls, at every phase of
+       ``test=reset_core``

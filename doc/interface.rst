@@ -390,7 +390,11 @@ or are not gated.
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and 4 ``hclk``
 cycles. Its assertion forces ``llc_ready``, ``gather_req_ready``,
 ``gather_gnt`` and ``ch0_valid`` to ``ch3_valid`` low at once, without waiting
-for a clock edge, and they stay low until the core domain leaves reset.
+for a clock edge, and they stay low until the core domain leaves reset. They
+fall within two ``clk`` cycles of the assertion, output budget included. The
+logic behind each port is cleared no earlier than the third rising edge of
+``clk`` after the assertion, so a transfer that completes before the output
+has fallen is taken, and is then lost with the rest of the block's contents.
 It clears the input queue, the element queues, the combining buffers, the
 outstanding gathers (which are never granted), the descriptor valid bits (so
 every descriptor must be written again) and the counters. Lines and element
@@ -466,6 +470,7 @@ lane_gather_valid   in     1      a gather search is offered with this group
 lane_gather_addr    in     34     DRAM line of the gather (full address)
 lane_gather_id      in     2      gather tag
 lane_credit         out    1      one group slot of the lane input queue was freed
+channel_write       out    1      registered pulse for each line that the channel took
 gather_resp_valid   out    1      a gather search is answered
 gather_resp_id      out    2      its tag
 gather_resp_hit     out    1      the slice held writes to the line, and they are now written

@@ -241,8 +241,22 @@ handshake outputs (``llc_ready``, ``gather_req_ready``, ``gather_gnt``,
 itself and not at the next clock edge. ``llc_ready``, ``gather_req_ready`` and
 ``gather_gnt`` are gated by the ``rst_n`` pin beside their ports, and each
 slice gates ``ch_valid`` with its own ``rst_n``, which comes from a reset
-synchronizer of its own in the top, asserted asynchronously. Every other flop uses a synchronous reset or none, since ASAP7
-has no scan flop with an asynchronous reset.
+synchronizer of its own in the top, asserted asynchronously. Every other flop
+uses a synchronous reset or none, since ASAP7 has no scan flop with an
+asynchronous reset.
+
+The synchronous resets reach the logic through two plain register stages
+after the synchronizers, in the top and in each slice, so no register behind
+a handshake port is cleared at the first or second clock edge after ``rst_n``
+falls. A transfer that completes at one of those edges is taken by logic
+that is not yet in reset, and is then discarded with the rest of the block's
+contents. The gates on the handshake outputs therefore have two ``clk``
+cycles, and not one, to act. One cycle is out of reach on this floorplan,
+because the seven handshake pins lie up to 600 um from each other on three
+edges of the die, while a single cycle leaves about 190 ps after the input
+and output budgets (design review finding S7). The constraints bound the path
+from the ``rst_n`` pin to every output by two cycles, and the testbench
+asserts that the reset of the port logic stays high over the first two edges.
 
 When the AHB side sees the core domain in reset, it withdraws an open command
 request without waiting for an acknowledge, ends the command as failed and
@@ -254,9 +268,10 @@ directly, because a master may start a transfer in the first cycle after
 
 The minimum reset lengths of the interface specification, 16 ``clk`` cycles
 for ``rst_n`` and 4 ``hclk`` cycles for ``hresetn`` (each with the other
-clock's figure), cover the two-flop reset synchronizers, the distribution of
-the synchronized core reset to the slices, and one round of the handshake
-synchronizers.
+clock's figure), cover the two-flop reset synchronizers, the two reset stages
+and the unit registers that distribute the synchronized core reset (four
+``clk`` cycles from the assertion to the last unit), and one round of the
+handshake synchronizers.
 
 10. Scan
 ========
