@@ -223,6 +223,15 @@ module addr_gen (
         end
     endfunction
 
+    // Pointers never pass the last entry; reading entry 0 above it keeps
+    // the read free of x
+    function automatic [3:0] in_range;
+        input [3:0] index;
+        begin
+            in_range = (index < FIFO_DEPTH) ? index : 4'd0;
+        end
+    endfunction
+
     always @(posedge gclk) begin
         if (!rst_n) begin
             write_pointer <= 4'd0;
@@ -258,12 +267,12 @@ module addr_gen (
         if (a3_valid & (write_pointer == read_pointer_next)) begin
             store_head <= a3_entry;
         end else begin
-            store_head <= fifo[read_pointer_next];
+            store_head <= fifo[in_range(read_pointer_next)];
         end
         if (a3_valid & (write_pointer == issue_pointer_next)) begin
             store_issue_drop <= a3_entry[ENTRY_WIDTH-1];
         end else begin
-            store_issue_drop <= fifo[issue_pointer_next][ENTRY_WIDTH-1];
+            store_issue_drop <= fifo[in_range(issue_pointer_next)][ENTRY_WIDTH-1];
         end
     end
 

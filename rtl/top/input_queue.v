@@ -120,7 +120,8 @@ module input_queue (
     end
 
     assign meta_allow  = credit_ok & record_room_q & ~port_claim;
-    assign buffer_head = meta_buffer[meta_read_slot];
+    // Slot 3 does not exist; reading slot 0 there keeps the read free of x
+    assign buffer_head = meta_buffer[(meta_read_slot == 2'd3) ? 2'd0 : meta_read_slot];
     assign take_buffer = meta_allow & (meta_count != 2'd0);
     assign bypass      = meta_allow & (meta_count == 2'd0) & ~meta_inflight &
                          (meta_pointer == tail) & line_valid;
@@ -204,7 +205,7 @@ module input_queue (
 
     assign data_room  = ({1'b0, landing_count} + {2'd0, data_inflight} <= 3'd2);
     assign data_avail = (landing_count != 2'd0);
-    assign data_head  = landing[landing_read_slot];
+    assign data_head  = landing[(landing_read_slot == 2'd3) ? 2'd0 : landing_read_slot];
 
     always @(posedge clk) begin
         if (!rst_n) begin
