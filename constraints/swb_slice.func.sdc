@@ -25,11 +25,15 @@ source constraints/swb_common.sdc
 # Spine (north edge)
 # ---------------------------------------------------------------------------
 
-# The spine registers stand right above the slice's pins. Their clock-to-output,
-# a buffer and the wire across the channel take 100 ps, and the top's
-# response registers need 150 ps after the slice's outputs.
-swb_port_delay in  clk 0 100 [get_ports {wake lane_valid* lane_addr* lane_data* lane_mask* lane_gather_* slice_id}]
-swb_port_delay out clk 0 150 [get_ports {lane_credit gather_resp_*}]
+# The spine registers of the search keys and valids stand right above the
+# slice's pins. Their clock-to-output, a buffer and the wire across the
+# channel take 100 ps. Lane data and masks go only into the skid registers
+# and the column writes, so their spine registers may stand nearer the
+# crossbar, with 250 ps to reach the pins. The top's response registers
+# need 150 ps after the slice's outputs.
+swb_port_delay in  clk 0 100 [get_ports {wake lane_valid* lane_addr* lane_gather_* slice_id}]
+swb_port_delay in  clk 0 250 [get_ports {lane_data* lane_mask*}]
+swb_port_delay out clk 0 150 [get_ports {lane_credit gather_resp_* channel_write}]
 
 # ---------------------------------------------------------------------------
 # Channel (south edge)

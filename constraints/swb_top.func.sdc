@@ -77,9 +77,10 @@ set_max_delay 2962.8 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 8888.8 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
-# The core handshake outputs are forced low by the assertion itself, within
-# one clk cycle
-set_max_delay 740.7  -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
+# The core handshake outputs are forced low by the assertion itself. No
+# register behind them is cleared before the third clk edge after the
+# assertion, which the testbench asserts, so they have two cycles.
+set_max_delay 1481.4 -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
 
 # ---------------------------------------------------------------------------
 # Crossings between clk and hclk

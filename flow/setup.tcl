@@ -51,4 +51,10 @@ proc load_stage {name} {
     read_sdc constraints/$level.func.sdc
     source $::platform/setRC.tcl
     set_dont_use $::settings(dont_use)
+
+    # Once the flops are scan flops, repair may size them and change their
+    # threshold voltage within the scan flop family
+    if {$name ne "1_floorplan"} {
+        unset_dont_use [get_lib_cells */SDFH*]
+    }
 }

@@ -165,10 +165,9 @@ proc pin_x {slice name} {
 }
 
 # Each slice's reset synchronizer and the gate that drives its rst_n stand
-# right above the slice's rst_n pin, because the raw reset must reach
-# ch_valid through them within one cycle. The channel taps of the write
-# counter stand above the ch_ready pin. Both boxes are cut out of the
-# bottom of the spine band.
+# right above the slice's rst_n pin, because the slice's input budget on
+# that pin leaves room for one short wire. The box is cut out of the bottom
+# of the spine band.
 set spine_height 16.2
 set port_box     10.8
 for {set index 0} {$index < 4} {incr index} {
@@ -178,10 +177,7 @@ for {set index 0} {$index < 4} {incr index} {
     set y1 [expr {$y0 + $spine_height}]
 
     set reset_x [pin_x $slice rst_n]
-    set ready_x [pin_x $slice ch_ready]
-    set ready_x [expr {max($x0 + $port_box / 2, $ready_x)}]
     set reset_box [list [expr {$reset_x - $port_box / 2}] $y0 [expr {$reset_x + $port_box / 2}] [expr {$y0 + 4.32}]]
-    set ready_box [list [expr {$ready_x - $port_box / 2}] $y0 [expr {$ready_x + $port_box / 2}] [expr {$y0 + 4.32}]]
 
     set reset_cells [list [driver_of [[$slice findITerm rst_n] getNet]]]
     foreach inst [$block getInsts] {
@@ -191,27 +187,20 @@ for {set index 0} {$index < 4} {incr index} {
     }
     hold_in slice_reset_$index [list $reset_box] $reset_cells
 
-    set taps {}
-    foreach port [list ch${index}_ready ch${index}_valid] {
-        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-            if {[string match channel_*_q* [[$iterm getInst] getName]]} {
-                lappend taps [$iterm getInst]
-            }
-        }
-    }
-    hold_in channel_taps_$index [list $ready_box] $taps
-
-    # Spine registers: the flops that drive the slice's north pins, or take
-    # its credit and responses. The gather unit's response registers also
-    # load gather_resp but stay with the gather unit.
+    # Spine registers: the flops that drive the slice's valid, address and
+    # gather pins, or take its credit, responses and channel writes. Lane
+    # data and masks have a longer budget at the slice and stay free, so
+    # that their registers stand between the crossbar and the pins. The
+    # gather unit's response registers also load gather_resp but stay with
+    # the gather unit.
     set pin_of {}
     foreach iterm [$slice getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set name [[$iterm getMTerm] getName]
-        if {[regexp {^(lane_|wake)} $name] && [$iterm isInputSignal]} {
+        if {[regexp {^(lane_valid|lane_addr|lane_gather|wake)} $name] && [$iterm isInputSignal]} {
             set found [flops_on $net driver]
-        } elseif {[regexp {^(lane_credit|gather_resp)} $name]} {
+        } elseif {[regexp {^(lane_credit|gather_resp|channel_write)} $name]} {
             set found [flops_on $net load]
         } else {
             continue
@@ -223,18 +212,16 @@ for {set index 0} {$index < 4} {incr index} {
         }
     }
 
-    # Band around the two boxes
+    # Band around the reset box
+    lassign $reset_box cut_left - cut_right -
     set boxes {}
-    set left $x0
-    set cuts [lsort -real [list [lindex $reset_box 0] [lindex $reset_box 2] [lindex $ready_box 0] [lindex $ready_box 2]]]
-    foreach {cut_left cut_right} $cuts {
-        if {$cut_left > $left} {
-            lappend boxes [list $left $y0 $cut_left $y1]
-        }
-        lappend boxes [list $cut_left [expr {$y0 + 4.32}] $cut_right $y1]
-        set left $cut_right
+    if {$cut_left > $x0} {
+        lappend boxes [list $x0 $y0 $cut_left $y1]
     }
-    lappend boxes [list $left $y0 $x1 $y1]
+    lappend boxes [list $cut_left [expr {$y0 + 4.32}] $cut_right $y1]
+    if {$cut_right < $x1} {
+        lappend boxes [list $cut_right $y0 $x1 $y1]
+    }
 
     # Each spine register is held in the column of the band over the slice
     # pin that it drives or takes, because the slice's lane budget leaves

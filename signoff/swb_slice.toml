@@ -38,6 +38,16 @@ input_ns  = [0.0, 0.330]
 output_ns = [0.0, 0.330]
 
 [[timing.port]]
+name      = "lane_data*"
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+
+[[timing.port]]
+name      = "lane_mask*"
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+
+[[timing.port]]
 name      = "lane_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.100]
@@ -45,6 +55,11 @@ output_ns = [0.0, 0.150]
 
 [[timing.port]]
 name      = "gather_resp_*"
+modes     = ["func"]
+output_ns = [0.0, 0.150]
+
+[[timing.port]]
+name      = "channel_write"
 modes     = ["func"]
 output_ns = [0.0, 0.150]
 
