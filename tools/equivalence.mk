@@ -20,11 +20,9 @@ equivalence: equivalence-slice equivalence-top
 equivalence-slice: place-slice
 	$(EQUIVALENCE_RUN) swb_slice designs/swb_slice.json $(swb_slice_DIR) $(EQUIVALENCE_DIR)/swb_slice/equivalence
 
-# The slices are compared at their pins, by their slow view. Reads past the
-# end of the top's short arrays are x in the RTL and any value in the
-# netlist, so an x of the RTL is taken as a don't-care there.
+# The slices are compared at their pins, by their slow view
 equivalence-top: place-top
-	EQUIVALENCE_GOLDEN_X=dont_care $(EQUIVALENCE_RUN) swb_top design.json $(swb_top_DIR) $(EQUIVALENCE_DIR)/swb_top/equivalence \
+	$(EQUIVALENCE_RUN) swb_top design.json $(swb_top_DIR) $(EQUIVALENCE_DIR)/swb_top/equivalence \
 	    $(swb_slice_DIR)/views/swb_slice_SS.lib
 
 # The same proof must fail on a netlist with one gate changed
