@@ -44,4 +44,27 @@ foreach inst [$block getInsts] {
 }
 puts "scan_replace: $swapped flops swapped, $grouped of them kept in their region"
 
+# Synthesis ties the test enable of the clock gates that it infers low. In
+# shift mode those gates must pass the clock, so their SE pin moves to
+# scan_en.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq "NULL"} continue
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied} {
+        $enable disconnect
+        $enable connect $scan_enable
+        incr opened
+    }
+}
+puts "scan_replace: $opened clock gates take their test enable from scan_en"
+
 write_db $build/2_scan.odb
