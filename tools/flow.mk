@@ -57,7 +57,7 @@ synth-$(2): $(foreach block,$(4),views-$(block:swb_%=%))
 	    $(GATESYN) tools/synth.tcl $(1) $$($(1)_DIR) constraints/$(1).func.sdc $$($(1)_DIR)/files.f $$($(1)_BLOCK_LIBS) > $$($(1)_DIR)/synth.log 2>&1)
 
 floorplan-$(2): synth-$(2)
-	$$(call stage,$$($(1)_DIR)/stamps/floorplan,$$($(1)_DIR)/synth.v $$($(1)_COMMON) flow/floorplan.tcl flow/$(1).floorplan.tcl,\
+	$$(call stage,$$($(1)_DIR)/stamps/floorplan,$$($(1)_DIR)/synth.v $$($(1)_COMMON) flow/floorplan.tcl flow/$(1).floorplan.tcl $(foreach block,$(4),$(BUILD_DIR)/$(block)/views/$(block).lef),\
 	    $$($(1)_RUN) flow/floorplan.tcl > $$($(1)_DIR)/floorplan.log 2>&1,Libraries Floorplan,flow/$(1).settings.tcl)
 
 scan-$(2): floorplan-$(2)
