@@ -26,6 +26,9 @@ S4      slice  placement    -15.3     -22.6        -5.2     0.099     n/a   23,2
 S5      slice  placement    5.9       0.0          -7.4     0.099     n/a   23,358       62.77  90,626
 S6      slice  placement    23.7      0.0          -5.3     0.098     n/a   23,988       61.29  90,272
 S7      slice  placement    16.2      0.0          -5.5     n/a       n/a   15,103       60.99  49,566
+S8      slice  placement    9.1       0.0          -4.8     n/a       n/a   15,103       60.61  48,485
+S9      slice  placement    -1.5      -1.5         -3.3     n/a       n/a   15,103       60.69  48,610
+S10     slice  placement    8.6       0.0          -3.1     0.099     n/a   15,103       60.64  48,660
 T1      top    placement    -871.3    -346,966.9   -5.4     0.100     n/a   200,949      64.51  104,613
 T2      top    placement    -638.0    -367,203.7   -5.4     0.100     n/a   200,949      64.49  104,818
 T3      top    placement    -552.8    -28,567.1    -5.5     0.099     n/a   181,473      64.25  110,953
@@ -35,11 +38,15 @@ T6      top    placement    -478.2    -71,551.8    -5.5     0.100     n/a   182,
 T7      top    placement    -204.0    -32,411.8    -5.5     0.099     n/a   187,337      64.01  113,102
 T8      top    placement    -404.6    -87,170.8    -5.5     0.099     n/a   132,270      63.87  116,643
 T9      top    placement    -177.3    -41,177.5    -9.7     0.091     n/a   132,270      63.47  111,475
+T10     top    placement    -36.8     -578.4       -9.5     n/a       n/a   132,270      64.40  112,881
+T11     top    placement    -23.6     -164.3       -9.6     0.096     n/a   132,270      63.43  110,972
 ======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
 
-The RTL changed between S1 and S2, S4 and S5, S5 and S6, T2 and T3, and
-between each of T5, T6 and T7, so those pairs compare flows on different
-netlists. S6 and T7 are the latest slice and the last top before 20
+The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
+and T3, between each of T5, T6 and T7, and between T9, T10 and T11, so
+those pairs compare flows on different netlists. S8 to S10 and T10 and T11
+follow the reset stages of design review finding S7 (record
+``reset_stages``). S6 and T7 are the latest slice and the last top before 20
 combining entries, with the growth allowances measured on the earlier
 placements (11% in the slice, 15% at the top). T8 and T9 were placed at
 20 entries, from one top netlist and the views of the 20-entry slice
@@ -66,4 +73,5 @@ Record                     Subject
 ``floorplan_check.rst``    the floorplan and scan check, seen to fail on a moved pin
 ``early_signoff.rst``      ``signoff run --early`` on the placed slice and top
 ``sizing.rst``             S6 and S7: the choice of 20 combining entries
+``reset_stages.rst``       S8 to S10, T10 and T11: reset stages, lane budgets, scan flop sizing
 =========================  ==============================================================
