@@ -13,6 +13,7 @@ include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
 include tools/equivalence.mk
+include tools/checks.mk
 
 .PHONY: help ci ci-function ci-layout flow-gate signoff
 
@@ -21,6 +22,7 @@ help:
 	@echo "make ci          what continuous integration runs"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
 	@echo "make model       ordering models (not in CI)"
+	@echo "make checks      scan shift, flat timing and layout figures"
 
 # ---------------------------------------------------------------------------
 # Continuous integration

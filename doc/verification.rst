@@ -202,7 +202,8 @@ The following is not checked by the testbench.
   written within 6,000 cycles of the traffic stopping.
 * Descriptors that break the alignment rule of section 3.1, and windows that
   cross the end of the shadow address space.
-* Scan shift (``scan_en`` and ``test_mode`` stay 0) and ``scan_out``.
+* Scan shift (``scan_en`` and ``test_mode`` stay 0) and ``scan_out``, which
+  section 7 covers on the placed netlists.
 * An ``hresetn`` that falls before the core domain has taken a descriptor
   write. In ``test=reset_ahb`` every such write was made.
 * Idle and quarter-load power, which come from the activity of the runs
@@ -317,3 +318,191 @@ row clock gate (8), the reset value of the gather response register (15),
 the command wake (21) and the AHB hold of the reset control (22). These
 were not analysed, and the top check has not been repeated since.
 
+
+7. Scan shift simulation
+========================
+
+Every chain of each level is shifted on the level's placed netlist in the
+four-state simulator, with the kit's cell models. The top is simulated with
+the slice netlist in each of its four slice instances, so the 64 slice
+chains are shifted through the top's own scan ports.
+
+``checks/scan_chains.tcl`` reads the chains from the layout. It follows
+each ``scan_in`` port through buffers and inverters to the next scan input,
+and at the top through a slice from its ``scan_in`` pin to the same bit of
+its ``scan_out``, up to a scan output port. It writes each chain's flops,
+the parity of its inversions (every SDFHx1 inverts, as it has only QN), the
+clock ports behind its flops and its last flop. ``checks/scan_bench.py``
+turns these tables into the bench inputs: the kit's RVT cell models, also
+under the LVT and SLVT names, a wrapper that holds every other input of the
+level at 0, and each chain's length and polarity. ``tb/swb_scan_tb.sv``
+then holds ``scan_en`` and ``test_mode`` at 1 and both resets inactive, runs
+``clk`` and ``hclk`` at 10 ns, shifts 96 random bits into every chain and
+samples every ``scan_out`` between the rising edges.
+
+A chain passes when all of the following hold:
+
+* its 96 bits come out after exactly its length in cycles, inverted when
+  the count of its flops and inverters is odd;
+* it ends on the scan output of its own bit;
+* its flops belong to one clock (``clk`` or ``hclk``);
+* it lies wholly in the top or wholly in one slice;
+* it has at most 1,200 flops;
+* its last flop is no synchronizer's first stage, by name (``*sync*first_q*``)
+  or by a data input from a flop of the other clock.
+
+A failed chain fails ``scan-shift-slice`` or ``scan-shift-top`` unless
+``scan.LEVEL.shift`` stands in ``signoff/pending``, which makes it open. A
+simulation that ends without its verdict line, reports fewer chains than
+the layout holds, or runs past the time-out fails in any case. The results
+of each level are written to ``build/LEVEL/scan/bench/scan_shift.txt``.
+
+7.1 Results
+-----------
+
+The runs below were made on the placed slice (S7) and top (T9). The
+second line of each level comes from ``SCAN_OPEN_GATES=1``, which joins to
+``scan_en`` in a copy of the netlists every clock gate whose SE pin a tie
+cell holds low, directly or through buffers.
+
+=====================  ======  ==================================  ============  ========
+Netlist                Chains  Flops per chain                     Chains pass   Run time
+=====================  ======  ==================================  ============  ========
+slice as placed        16      566 (15 chains), 567                0             10 s
+slice, gates joined    16      566 (15 chains), 567                16            2 s
+top as placed          98      566 or 567 (64), 854 (32), 77, 78   1 (bit 96)    51 s
+top, gates joined      98      566 or 567 (64), 854 (32), 77, 78   98            30 s
+=====================  ======  ==================================  ============  ========
+
+Every chain meets the structural rules at both levels. The shift fails
+because synthesis ties the SE pin of each clock gate that it infers for a
+load enable (1,451 in the slice, 4,209 at the top) low, and the scan swap
+joins only the flops' SE pins to ``scan_en``. In shift mode a gated flop
+then gets a clock only where its functional enable is high, and from an
+unknown start every such chain shows an unknown output. The root and port
+gates do see ``scan_en``, and chain 96 passes because none of its 77 flops
+is gated (chain 97 fails on 3 gated flops). Once those pins are joined to
+``scan_en`` every chain of both levels shifts after exactly its length
+with the expected polarity, so the stitching itself is sound. Both misses stand in ``signoff/pending`` until the flow
+joins the pins.
+
+``make scan-shift-broken`` runs the slice with the gates joined and the
+scan inputs of flops 284 and 285 of chain 5 exchanged, which shortens that
+chain by one flop and flips its polarity. It must fail on chain 5 alone.
+It did, with chain 5 seen after 565 cycles, inverted, and 15 of 16 chains
+passing. A run with the simulator missing failed with exit 127 and no
+verdict line, although the slice's miss is listed as pending.
+
+The bench checks shift only. Capture, the timing of the shift paths (the
+cells run without delays) and the structural rules on a bad input were not
+checked. No chain in either layout breaks a structural rule, so those
+verdicts have not yet been seen to fail. The cell models are the kit's
+typical RVT models, used for all three flavors.
+
+8. Flat timing
+==============
+
+The whole die is timed flat by ``checks/flat_timing.tcl`` with OpenROAD's
+commands. Each session reads the top's netlist and the slice netlist,
+links the top with the slice netlist (never with the slice's Liberty view),
+reads the top's parasitics and the slice's once for each of the four
+instances (``read_spef -path slices[K].u_slice``), and then the top's SDC of
+one mode. Setup is reported at SS and hold at FF. Each session loads the
+libraries of one corner only, because with several corners loaded the
+latencies and views mix the slow and fast figures. Four sessions cover
+``func`` and ``shift`` at both corners.
+
+Until the levels are routed the parasitics are the placement estimate of
+each placed level, written by ``checks/placed_views.tcl`` together with
+its netlist, and every report says so. The estimate uses the platform's
+layer values, so the same files serve both corners. With
+``CHECK_STAGE=final`` the checks read ``final.v`` and ``final.spef``, and
+``FLAT_TOP_SPEF`` and ``FLAT_SLICE_SPEF`` may name one file a corner with
+the word ``CORNER`` in its name. ``FLAT_CLOCK_TREE=1`` then propagates the
+clocks.
+
+``checks/flat_summary.py`` writes ``build/flat/summary.txt`` and fails on a
+negative worst slack unless its key (``flat.func.setup``,
+``flat.func.hold``, ``flat.shift.setup``, ``flat.shift.hold``) stands in
+``signoff/pending``. A session that fails or leaves no result fails the
+check, and so does a pending key under which nothing fails.
+
+8.1 Results
+-----------
+
+The sessions on the placed slice (S7) and top (T9), with ideal clocks, gave
+the results below.
+
+======  ======  =====  ==========  ============  =========  =========
+Mode    Corner  Check  Worst ps    Total ps      Violating  Endpoints
+======  ======  =====  ==========  ============  =========  =========
+func    SS      setup  -177.6      -87,982.6     1,946      145,445
+func    FF      hold   -10.7       -2,828.8      752        145,445
+shift   SS      setup  4,164.5     0.0           0          145,449
+shift   FF      hold   -10.7       -2,828.8      752        145,449
+======  ======  =====  ==========  ============  =========  =========
+
+The worst setup path is the one-cycle bound from ``rst_n`` to
+``ch0_valid``, as in the top's own placement report (-177.3 ps there). The
+worst hold paths run from the top's ``scan_in`` ports into the first flops
+of its chains, and are left to the hold repair after the clock tree. Paths
+through the slice pins have at least 34.7 ps of hold. These three misses
+stand in ``signoff/pending``. Each session took about 10 s.
+
+Apart from tie cells, 196 drivers have no parasitics. They drive nets
+without loads: unused macro outputs and the 16 cells in each slice that
+still drive the nets once tied to ``scan_out`` before the chains were
+stitched.
+
+``make flat-timing-broken`` repeats the sessions with every capacitance of
+the slice's parasitics a thousand times too large. It must fail on
+``flat.shift.setup``, which is not pending. It did, at -1,748,489 ps, which
+also shows that the slice parasitics reach all four instances. A run with
+the timing tool missing failed on all four keys.
+
+9. Layout figures
+=================
+
+The figures below are not measured by the sign-off command. The floorplan
+check (``flow/check_floorplan.tcl``) measures them on each level's layout
+and writes them to ``build/figures/LEVEL.txt``, and ``checks/figures.py``
+judges them against the specification's targets in
+``build/figures/figures.txt``. A target that is missed fails ``make
+figures`` unless its key (``figures.LEVEL.ITEM``) stands in
+``signoff/pending``. A missing or unreadable figure fails the check.
+
+The items are judged as follows.
+
+===============  ===========================================================  ======================
+Item             Measure                                                      Target
+===============  ===========================================================  ======================
+``cells``        standard cells without fill and decap, taps included         reported
+``slvt``         SLVT cells over standard cells without taps                  at most 25%
+``gating``       flops whose clock comes through buffers from a clock gate    at least 95%
+``utilization``  cells and macros, slices included, over the core, no fill    rounds to 62% or 64%
+``layers``       highest metal of signal pins and wires, and of supplies      M6 and M6, M7 and M9
+``channels``     gaps between neighbouring slices at the top                  at most 12 um
+===============  ===========================================================  ======================
+
+On the placed slice (S7) and top (T9) the check gave the figures below.
+
+============  ============  ==========  ======  ===========  ===========  ================
+Level         Cells         SLVT        Gated   Utilization  Layers       Channels
+============  ============  ==========  ======  ===========  ===========  ================
+swb_slice     49,558        12.9%       100.0%  60.99%       M6, M6       n/a
+swb_top       111,460       16.7%       98.2%   63.47%       M6, M9       9.94, 9.94, 10.37
+all           309,692       n/a         n/a     n/a          n/a          n/a
+============  ============  ==========  ======  ===========  ===========  ================
+
+The total counts the top's own cells and four times the slice's. Both
+utilizations are below their targets before the clock tree and hold
+buffers are placed, and stand in ``signoff/pending``. No signal is routed
+yet, so the layers are those of the pins. In the slice every flop but one
+is behind the root gate, so its gating figure says little about the gates
+of the load enables.
+
+``make figures-broken`` measures a copy of the top's layout with the east
+slice moved 10 um further east. It must fail on
+``figures.swb_top.channels``. It did, with the last channel at 20.37 um.
+A run with ``CHECK_STAGE=final``, whose files do not exist yet, stopped at
+the missing ``final.def``.

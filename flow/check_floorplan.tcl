@@ -69,6 +69,7 @@ set core   [odb::Rect core_box [expr {[$die xMin] + $margin}] [expr {[$die yMin]
 set used 0.0
 set cells 0
 set slvt 0
+set taps 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -79,6 +80,7 @@ foreach inst [$block getInsts] {
     } else {
         incr cells
         if {[string match *_SL [$master getName]]} { incr slvt }
+        if {[string match TAPCELL* [$master getName]]} { incr taps }
     }
 }
 set utilization [expr {100.0 * $used / [area_of $core]}]
@@ -221,6 +223,33 @@ foreach net [$block getNets] {
 verdict [expr {[llength $high_pins] == 0 && $high_wires == 0}] \
     "signal pins and wires within [dict get $target layers] (pins above: $high_pins, wire shapes above: $high_wires)"
 
+# Highest metal of signal pins and wires, and of the supply shapes
+proc metal_number {layer} {
+    expr {[regexp {^M(\d+)$} [$layer getName] -> number] ? $number : 0}
+}
+set signal_top 0
+dict for {layer _} $layers_used {
+    if {[regexp {^M(\d+)$} $layer -> number]} { set signal_top [expr {max($signal_top, $number)}] }
+}
+set signal_wires 0
+set supply_top 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} { set supply_top [expr {max($supply_top, [metal_number [$shape getTechLayer]])}] }
+            }
+        }
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr signal_wires
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia]} { set signal_top [expr {max($signal_top, [metal_number [$shape getTechLayer]])}] }
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
@@ -350,6 +379,38 @@ foreach bterm [$block getBTerms] {
 set wanted [dict get $target chains]
 verdict [expr {$chains eq $wanted}] "chains by domain: $chains, wanted $wanted"
 verdict [expr {$chain_faults == 0}] "each chain in one domain, at most $max_chain flops, ends on its own scan output and not on a synchronizer's first stage ($chain_faults faults)"
+
+# ---------------------------------------------------------------------------
+# Figures for the sign-off targets
+# ---------------------------------------------------------------------------
+
+# Gaps between neighbouring hardened blocks, west to east
+set blocks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap macro $macros {expr {[[$macro getMaster] getName] in $settings(blocks) ? $macro : [continue]}}]]
+set channels {}
+foreach west [lrange $blocks 0 end-1] east [lrange $blocks 1 end] {
+    lappend channels [format %.3f [expr {double([[$east getBBox] xMin] - [[$west getBBox] xMax]) / $dbu}]]
+}
+
+# Written for the figures check, which judges them against the targets
+if {[info exists ::env(SWB_FIGURES)]} {
+    set channel [open $::env(SWB_FIGURES) w]
+    puts $channel "level               $level"
+    puts $channel "layout              $def_file"
+    puts $channel "cells               $cells"
+    puts $channel "taps                $taps"
+    puts $channel "slvt_cells          $slvt"
+    puts $channel "flops               $flops"
+    puts $channel "flops_gated         $behind_gate"
+    puts $channel "macros              [llength $macros]"
+    puts $channel "blocks              [llength $blocks]"
+    puts $channel [format "utilization_pct     %.2f" $utilization]
+    puts $channel "channels_um         [expr {[llength $channels] ? [join $channels ,] : "-"}]"
+    puts $channel "signal_wired_nets   $signal_wires"
+    puts $channel "signal_top_metal    $signal_top"
+    puts $channel "supply_top_metal    $supply_top"
+    close $channel
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
