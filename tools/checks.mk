@@ -1,0 +1,182 @@
+# ---------------------------------------------------------------------------
+# checks.mk    Scan shift, flat timing and layout figures
+# ---------------------------------------------------------------------------
+
+# The layout that the checks read: placed until the router writes
+# final.def, final.v and its parasitics
+CHECK_STAGE     ?= placed
+CHECK_THREADS   ?= 4
+CHECK_TIMEOUT   ?= 1800
+CHECK_PENDING   ?= signoff/pending
+
+check_def     = $(BUILD_DIR)/$(1)/$(CHECK_STAGE).def
+check_netlist = $(BUILD_DIR)/$(1)/$(CHECK_STAGE).v
+check_spef    = $(BUILD_DIR)/$(1)/$(CHECK_STAGE).spef
+
+CHECK_RUN = timeout $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -no_init -exit
+
+.PHONY: checks scan-shift scan-shift-slice scan-shift-top scan-shift-broken \
+        flat-timing flat-timing-broken figures figures-broken
+
+# Every check runs, and the target fails after the last if any failed
+checks:
+	status=0; \
+	for target in scan-shift-slice scan-shift-top flat-timing figures; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Netlist and parasitics of a placed level
+# ---------------------------------------------------------------------------
+
+# The placement estimate stands in for extraction until a level is routed
+$(BUILD_DIR)/%/placed.v $(BUILD_DIR)/%/placed.spef: $(BUILD_DIR)/%/placed.def checks/placed_views.tcl
+	SWB_LEVEL=$* CHECK_DEF=$< CHECK_NETLIST=$(BUILD_DIR)/$*/placed.v CHECK_SPEF=$(BUILD_DIR)/$*/placed.spef \
+	    $(CHECK_RUN) checks/placed_views.tcl > $(BUILD_DIR)/$*/placed_views.log 2>&1 || \
+	    { tail -20 $(BUILD_DIR)/$*/placed_views.log; rm -f $(BUILD_DIR)/$*/placed.v $(BUILD_DIR)/$*/placed.spef; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+SCAN_SEED       ?= 1
+SCAN_SWAP_CHAIN ?= 5
+
+# With SCAN_OPEN_GATES=1 the netlist copies have every clock gate's scan
+# enable that a tie cell holds low joined to scan_en, and the results go to
+# scan/open. This shows whether the chains shift once the gates open.
+SCAN_OPEN_GATES ?= 0
+scan_variant = $(if $(filter 1,$(SCAN_OPEN_GATES)),open,bench)
+scan_bench   = $(if $(filter 1,$(SCAN_OPEN_GATES)),--open-tied-gates)
+scan_verdict = $(if $(filter 1,$(SCAN_OPEN_GATES)),--pending /dev/null)
+
+# Chain table of a level from its layout. $(1) level.
+define scan_chains
+	mkdir -p $(BUILD_DIR)/$(1)/scan
+	SWB_LEVEL=$(1) CHECK_DEF=$(call check_def,$(1)) SCAN_DIR=$(BUILD_DIR)/$(1)/scan \
+	    $(CHECK_RUN) checks/scan_chains.tcl > $(BUILD_DIR)/$(1)/scan/chains.log 2>&1 || \
+	    { tail -20 $(BUILD_DIR)/$(1)/scan/chains.log; exit 1; }
+endef
+
+# Bench inputs, simulation and verdict. $(1) level, $(2) folder, $(3)
+# options of the bench inputs, $(4) options of the verdict, $(5) a '!'
+# where the verdict must fail.
+define scan_shift
+	rm -rf $(2)
+	$(PYTHON) checks/scan_bench.py prepare --level $(1) --chains $(BUILD_DIR)/$(1)/scan/chains.txt \
+	    --flops $(BUILD_DIR)/$(1)/scan/flops.txt --netlist $(call check_netlist,$(1)) --out $(2) $(3)
+	status=0; \
+	timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(2)/files.f --top swb_scan_tb --seed $(SCAN_SEED) \
+	    --threads $(CHECK_THREADS) -nospecify --timescale 1ns/1ps --cache $(2)/cache \
+	    > $(2)/sim.log 2>&1 || status=$$?; \
+	$(5) $(PYTHON) checks/scan_bench.py judge --level $(1) --out $(2) --log $(2)/sim.log --status $$status \
+	    --pending $(CHECK_PENDING) $(4)
+endef
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(call check_def,swb_slice) $(call check_netlist,swb_slice)
+	$(call scan_chains,swb_slice)
+	$(call scan_shift,swb_slice,$(BUILD_DIR)/swb_slice/scan/$(scan_variant),$(scan_bench),$(scan_verdict))
+
+# The slices' chains are simulated inside the top, from the slice netlist
+scan-shift-top: $(call check_def,swb_top) $(call check_netlist,swb_top) $(call check_def,swb_slice) $(call check_netlist,swb_slice)
+	$(call scan_chains,swb_slice)
+	$(call scan_chains,swb_top)
+	$(call scan_shift,swb_top,$(BUILD_DIR)/swb_top/scan/$(scan_variant),--block-chains $(BUILD_DIR)/swb_slice/scan/chains.txt \
+	    --block-netlist $(call check_netlist,swb_slice) $(scan_bench),$(scan_verdict))
+
+# Must fail: the slice with its gates opened and the scan inputs of two
+# neighbouring flops in one chain swapped, which shortens that chain by one
+# and flips its polarity. Only that chain may fail.
+SCAN_BROKEN_DIR := $(BUILD_DIR)/swb_slice/scan/broken
+scan-shift-broken: $(call check_def,swb_slice) $(call check_netlist,swb_slice)
+	$(call scan_chains,swb_slice)
+	$(call scan_shift,swb_slice,$(SCAN_BROKEN_DIR),--open-tied-gates --swap $(SCAN_SWAP_CHAIN),--pending /dev/null,!)
+	grep -Eq '^ +$(SCAN_SWAP_CHAIN) .* FAIL$$' $(SCAN_BROKEN_DIR)/scan_shift.txt
+	test "$$(grep -cE '^ +[0-9]+ .* FAIL$$' $(SCAN_BROKEN_DIR)/scan_shift.txt)" = 1
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+
+# After the clock tree, set FLAT_CLOCK_TREE=1 for propagated clocks, and
+# FLAT_PARASITICS to the name of the parasitics' source. The word CORNER in
+# a parasitics file name stands for SS or FF, for extraction by corner.
+FLAT_DIR        ?= $(BUILD_DIR)/flat
+FLAT_CLOCK_TREE ?= 0
+FLAT_PARASITICS ?= placement estimate
+FLAT_TOP_SPEF   ?= $(call check_spef,swb_top)
+FLAT_SLICE_SPEF ?= $(call check_spef,swb_slice)
+FLAT_INPUTS      = $(call check_netlist,swb_top) $(call check_netlist,swb_slice) \
+                   $(subst CORNER,SS,$(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)) \
+                   $(subst CORNER,FF,$(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
+
+# One session for each mode and corner. $(1) folder, $(2) slice parasitics.
+define flat_sessions
+	mkdir -p $(1)
+	rm -f $(1)/flat_*.txt
+	for session in func:SS func:FF shift:SS shift:FF; do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(1) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	    FLAT_PARASITICS="$(FLAT_PARASITICS)" \
+	    FLAT_TOP_NETLIST=$(call check_netlist,swb_top) FLAT_SLICE_NETLIST=$(call check_netlist,swb_slice) \
+	    FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(subst CORNER,$$corner,$(2)) \
+	        $(CHECK_RUN) checks/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || \
+	        { tail -5 $(1)/$${mode}_$$corner.log; echo "flat timing: session $$mode $$corner failed"; }; \
+	done
+endef
+
+flat-timing: $(FLAT_INPUTS)
+	$(call flat_sessions,$(FLAT_DIR),$(FLAT_SLICE_SPEF))
+	$(PYTHON) checks/flat_summary.py --dir $(FLAT_DIR) --pending $(CHECK_PENDING)
+
+# Must fail: the slice's parasitics with every capacitance a thousand times
+# too large, which breaks setup in shift mode too
+FLAT_BROKEN_DIR := $(BUILD_DIR)/flat_broken
+flat-timing-broken: $(FLAT_INPUTS)
+	mkdir -p $(FLAT_BROKEN_DIR)
+	awk '/^\*CAP/ { scaled = 1; print; next } /^\*(RES|CONN|END|D_NET)/ { scaled = 0 } \
+	     scaled && NF >= 3 { $$NF = $$NF * 1000 } { print }' $(subst CORNER,SS,$(FLAT_SLICE_SPEF)) > $(FLAT_BROKEN_DIR)/slice.spef
+	$(call flat_sessions,$(FLAT_BROKEN_DIR),$(FLAT_BROKEN_DIR)/slice.spef)
+	! $(PYTHON) checks/flat_summary.py --dir $(FLAT_BROKEN_DIR) --pending $(CHECK_PENDING)
+	grep -q '^FAIL  flat.shift.setup ' $(FLAT_BROKEN_DIR)/summary.txt
+
+# ---------------------------------------------------------------------------
+# Layout figures
+# ---------------------------------------------------------------------------
+
+FIGURES_DIR ?= $(BUILD_DIR)/figures
+
+# The floorplan check measures each level and writes its figures. Its own
+# verdicts at placement tolerance are not judged here. $(1) level, $(2)
+# layout, $(3) figures file.
+define measure
+	mkdir -p $(dir $(3))
+	rm -f $(3)
+	SWB_LEVEL=$(1) SWB_DEF=$(2) SWB_FIGURES=$(3) \
+	    timeout $(CHECK_TIMEOUT) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -exit flow/check_floorplan.tcl \
+	    > $(basename $(3)).log 2>&1 || echo "floorplan check of $(1) failed a verdict, see $(basename $(3)).log"
+	test -s $(3) || { tail -20 $(basename $(3)).log; exit 1; }
+endef
+
+figures: $(call check_def,swb_slice) $(call check_def,swb_top)
+	$(call measure,swb_slice,$(call check_def,swb_slice),$(FIGURES_DIR)/swb_slice.txt)
+	$(call measure,swb_top,$(call check_def,swb_top),$(FIGURES_DIR)/swb_top.txt)
+	$(PYTHON) checks/figures.py --slice $(FIGURES_DIR)/swb_slice.txt --top $(FIGURES_DIR)/swb_top.txt \
+	    --pending $(CHECK_PENDING) --out $(FIGURES_DIR)/figures.txt
+
+# Must fail: the top's layout with the east slice moved 10 um further east,
+# which widens its channel beyond 12 um
+FIGURES_BROKEN_DIR := $(FIGURES_DIR)/broken
+figures-broken: $(call check_def,swb_slice) $(call check_def,swb_top)
+	mkdir -p $(FIGURES_BROKEN_DIR)
+	awk '$$1 == "-" && $$2 == "slices\\[3\\].u_slice" && $$5 == "FIXED" { $$7 = $$7 + 10000 } { print }' \
+	    $(call check_def,swb_top) > $(FIGURES_BROKEN_DIR)/swb_top.def
+	! cmp -s $(call check_def,swb_top) $(FIGURES_BROKEN_DIR)/swb_top.def
+	$(call measure,swb_slice,$(call check_def,swb_slice),$(FIGURES_BROKEN_DIR)/swb_slice.txt)
+	$(call measure,swb_top,$(FIGURES_BROKEN_DIR)/swb_top.def,$(FIGURES_BROKEN_DIR)/swb_top.txt)
+	! $(PYTHON) checks/figures.py --slice $(FIGURES_BROKEN_DIR)/swb_slice.txt --top $(FIGURES_BROKEN_DIR)/swb_top.txt \
+	    --pending $(CHECK_PENDING) --out $(FIGURES_BROKEN_DIR)/figures.txt
+	grep -q '^FAIL  figures.swb_top.channels ' $(FIGURES_BROKEN_DIR)/figures.txt
