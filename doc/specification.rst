@@ -158,6 +158,12 @@ becomes known and its extent misses the gather's line. This keeps
 a slice whose lane input is backed up from granting on a miss that was made
 before an older write arrived.
 
+Notes are kept by record index, and there are 32 records. A newer line can
+take over the record index of a noted line before the gather has searched
+again, which would erase the note. The gather is then held for one more
+search of its home slice. The older line has sent all its elements by the
+time its index is reused, so that search covers it.
+
 When the queue is empty, a line accepted in the same cycle as a gather reads
 its descriptor early enough for the region extent to release the gather
 before the slices answer, so an unrelated line never delays a grant.

@@ -283,6 +283,7 @@ module gather_unit (
     reg  [3:0]  slot_scanned;
     reg  [31:0] slot_overlap [0:3];
     reg  [31:0] slot_entry_live [0:3];
+    reg  [3:0]  slot_stale;
     reg  [3:0]  slot_answered [0:3];
     reg  [1:0]  head;
     reg  [1:0]  tail;
@@ -444,7 +445,8 @@ module gather_unit (
             wire [3:0] answered;
             wire       settled    = slot_busy[slot_number] & (&answered) &
                                     slot_scanned[slot_number] & slot_checked[slot_number];
-            wire       blocked    = |(slot_overlap[slot_number] & slot_entry_live[slot_number]);
+            wire       blocked    = (|(slot_overlap[slot_number] & slot_entry_live[slot_number])) |
+                                    slot_stale[slot_number];
             wire       still_live = |(slot_overlap[slot_number] & live[home]);
 
             // An answer counts in the cycle after it arrives, from its input register
@@ -487,6 +489,7 @@ module gather_unit (
     integer    number;
     integer    source;
     reg [31:0] overlap_next [0:3];
+    reg [3:0]  stale_next;
 
     // Overlap: scanner hits, then the line at the check, which replaces an
     // older record at its index
@@ -507,6 +510,37 @@ module gather_unit (
                     overlap_next[number][line_index] = line_hit[number];
                 end
             end
+        end
+    end
+
+    // A line that takes over the index of a noted line that the last search
+    // did not cover would erase that note. The older line has passed S2 in
+    // every slice by then, so the slot is held for one more search instead,
+    // which the first search to enter the home slice from now on settles.
+    always @(*) begin
+        for (number = 0; number < 4; number = number + 1) begin
+            stale_next[number] = slot_stale[number];
+            for (source = 0; source < 4; source = source + 1) begin
+                if (entry_q[source] & (entry_id_q[2*source +: 2] == number[1:0]) &
+                    (slot_addr[number][1:0] == source[1:0])) begin
+                    stale_next[number] = 1'b0;
+                end
+            end
+            if (slot_busy[number] & line_valid & slot_overlap[number][line_index] &
+                slot_entry_live[number][line_index]) begin
+                stale_next[number] = 1'b1;
+            end
+            if (allocate & (tail == number[1:0])) begin
+                stale_next[number] = 1'b0;
+            end
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (!rst_n) begin
+            slot_stale <= 4'd0;
+        end else begin
+            slot_stale <= stale_next;
         end
     end
 
