@@ -90,33 +90,48 @@ Run                        What it checks                                       
                            Power window.
 ``test=quarter``           Six regions of sizes 1 to 8, one line every four cycles,        3.3, 5.1, power
                            gathers. Power window.
-``test=idle``              Burst with ``ch2_ready`` held low across a long pause, the      7, R4
+``test=idle``              Burst with ``ch2_ready`` held low across a long pause, the      4.5, 7, R4
                            held write sent once. Idle window with nothing offered. Then a
                            line, a gather and an AHB read in one cycle, and each port
-                           alone after idle, each taken in its first cycle.
-``test=contiguous``        Size 4 and size 8 at a stride equal to the size, a line per     R7
-                           cycle. Lines per cycle over 600 cycles, at least 0.99.
-``test=gather``            Misses and hits without contention (6 and 10). Gathers with an  5.1, 5.2, 6, R1,
-                           unrelated and with a related line at quarter load. Unrelated    S1, S3, S5
+                           alone after idle, each taken in its first cycle. A counter
+                           read, a descriptor read and a descriptor write, each alone
+                           after idle, within the command bound.
+``test=contiguous``        Size 4 and size 8 at a stride equal to the size, a line per     3.3, R7
+                           cycle, with line-aligned bases and with bases 4, 8, 32 and 56
+                           bytes into a DRAM line, where each line splits over two
+                           slices. Lines per cycle over 600 cycles, at least 0.99.
+``test=gather``            Misses and hits without contention (6 and 10). Gathers with an  3.3, 5.1, 5.2, 6,
+                           unrelated and with a related line at quarter load. Unrelated    R1, S1, S3, S5
                            line alone in the gather's cycle. Gather under a continuous
-                           stream to its line. On slice 0, a gather 0 to 13 cycles behind
-                           a line to its DRAM line, for every element of the line, with
-                           ``ch0_ready`` held low for 60 cycles (no grant allowed) and
-                           with it high. A gather 12 to 32 cycles after a one-entry line,
-                           420 times, so that every delay meets every entry. Stale miss
-                           with channels 0 and 3 stalled.
+                           stream to its line. On each slice, a lone line while an
+                           unrelated gather arrives every 8 cycles, written within 60
+                           cycles. On each slice, a gather 0 to 13 cycles behind a line
+                           to its DRAM line, with the channel held low for 60 cycles (no
+                           grant allowed) and with it high, and on slice 0 the same for
+                           every element of a line of eight entries. On each slice, a
+                           gather 0 to 14 cycles behind a line that allocates four
+                           entries in each of two groups, for each line of the second
+                           group. A gather 12 to 32 cycles after a one-entry line, 420
+                           times on slice 0 and 63 times on the others. Stale miss with
+                           channels 0 and 3 stalled.
 ``test=combine``           Full entries by contiguous 4-byte runs. High-water drains       3.3, 6, R2, R3
                            under interleaved 4-byte regions at stride 8. Column conflict
                            (size 8, stride 64), then a gather hit. Back-to-back groups to
-                           one line. Stride 0 at every size. On slice 0 with
-                           ``ch0_ready`` held low, all 20 entries in use by lines and by
-                           twins that differ in DRAM address bit 29, then rewritten.
-                           Chains of up to six entries of one line, closed by gathers,
-                           drained in arrival order, and chains made by rewrites 24
-                           cycles apart. A gather to each of 20 entries as they drain.
-                           Gathers to one of 16 entries while the older ones drain.
-                           Random slice 0 traffic with
-                           ``ch0_ready`` stopped, in long stalls, at 15% and always high.
+                           one line. Stride 0 at every size. Then on each slice in turn,
+                           with its channel held low: all 20 entries in use by lines and
+                           by twins that differ in DRAM address bit 29, then rewritten;
+                           chains of up to six entries of one line closed by gathers and
+                           drained in arrival order; chains made by rewrites 24 cycles
+                           apart; a gather to each of 20 entries as they drain, in and
+                           against arrival order; 24 chains of three entries, each with
+                           two gathers waiting on several entries and four allocations
+                           of another line in one group between the second and third
+                           entry; four groups of four allocations back to back from
+                           each position of the free list; a line rewritten while its
+                           first entry waits at the channel, with the channel released 0
+                           to 20 cycles later; gathers to one of 16 entries while the
+                           older ones drain; random traffic with the channel stopped, in
+                           long stalls, at 15% and always high.
 ``test=ahb``               Reset values, every register, every ERROR case (size,           2.5, 4, 4.5, 6,
                            alignment, unmapped, writes under BUSY). Back-to-back, idle     8.1, S2, S6
                            and deselected transfers. Descriptor and counter reads.
@@ -129,19 +144,29 @@ Run                        What it checks                                       
                            outputs falling at once. Held line and gather taken on exit
                            within the bound. AHB answers during the reset. ``rst_n`` in
                            each ``hclk`` cycle of a command. Both resets at their minimum
-                           length, alone and together, in four orders. ``rst_n`` while
-                           slice 0 holds entries behind a stopped ``ch0_ready`` with
-                           gathers waiting, then new slice 0 traffic that must drain,
-                           have every gather granted and leave the ports idle.
+                           length, alone and together, in four orders. On each slice,
+                           ``rst_n`` at two points of a cycle while the slice holds
+                           entries behind its stopped channel with gathers waiting, then
+                           new traffic that must drain, have every gather granted and
+                           leave the ports idle.
 ``test=reset_ahb``         ``hresetn`` in traffic at five points of an ``hclk`` cycle      8.2, 8.3, R6
                            with transfers in flight. Transfer in the first cycle after
                            the reset. Register reset values. ``hresetn`` during
-                           descriptor writes. Both resets as above, with ``hclk`` at
-                           2.2311 ns.
+                           descriptor writes. ``hresetn`` 0 to 6 ns after the CMD write
+                           of a descriptor read, in 40 steps, then a descriptor read as
+                           the first command, which must return its own descriptor.
+                           Both resets as above, with ``hclk`` at 2.2311 ns.
 ``test=random +seed=1``    Random regions, rates, ready patterns, gathers, commits and     all of the above
                            counter reads, with one core and one AHB reset.
 ``test=random +seed=2``    The same with another seed and ``hclk`` at 2.2113 ns.           all of the above
 =========================  ==============================================================  ================
+
+A lone line in an otherwise empty block is given 60 cycles from its
+acceptance to its channel write: the pipeline depth of the design
+specification, sections 3 and 4, plus the 16-cycle wait of section 3.3 of the
+interface specification. The runs measure 28 and 29 cycles. A run ends with
+``BENCH FAIL`` at its 41st mismatch, so that a broken design does not run on
+to the watchdog.
 
 The random start state comes from the simulator's random initialisation:
 ``test=reset_core`` runs with ``+verilator+rand+reset+2``, and the sign-off
@@ -214,9 +239,9 @@ The following is not checked by the testbench.
 
 The runs below were made with Verilator 5.046 with ``make -f tb/bench.mk
 bench`` on the RTL of the commit that added the testbench. The runs took
-16.4 s together. With the slice 0 cases of section 3 added, all twelve runs
-pass again on the current RTL and take 11.4 s together, of which
-``test=gather`` takes 2.8 s. Their figures are those of the table, apart
+16.4 s together. With the slice cases of section 3 on every slice, all
+twelve runs pass on the current RTL and take 10.8 s together, of which
+``test=combine`` takes 2.7 s. Their figures are those of the table, apart
 from the cycle counts.
 
 ==========================================  ======  ==========================================================
@@ -242,6 +267,15 @@ still BUSY when the core reset came, and section 8.2 as clearing BUSY with
 ``hresetn``. Both sections now state the outcomes that a crossing allows
 (either outcome for a command racing a core reset; BUSY held until a taken
 command ends its handshake), and the bench checks those.
+
+The slice reset cases on slices 1 to 3 first failed ``test=reset_core`` in
+the traffic that follows them: a gather was granted 15 cycles before an
+older write to its DRAM line reached channel 1. The gather unit keeps its
+notes of older lines by record index, and a newer line that reused the index
+of a noted line, before the gather had searched again, erased the note. The
+gather unit now holds such a gather for one more search (specification,
+section 5), and the run passes with the miss and hit bounds unchanged. Ten
+further seeds of ``test=random`` pass on the fixed RTL.
 
 Two copies of the RTL, each broken on purpose, show that the model's checks
 fail on a bad design. With one data bit of ``ch0_data`` inverted,

@@ -216,8 +216,11 @@ package swb_ref_pkg;
       errors++;
       if (errors <= 40)
         $display("%0t ns MISMATCH %s", $realtime, message);
-      else if (errors == 41)
+      else if (errors == 41) begin
         $display("%0t ns MISMATCH further mismatches not printed", $realtime);
+        $display("BENCH FAIL %0d mismatches", errors);
+        $finish;
+      end
     endfunction
 
     function void clear_counters();

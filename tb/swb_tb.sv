@@ -19,6 +19,9 @@ module swb_tb;
   localparam bit [7:0] CMD    = 8'h10;
   localparam bit [7:0] STATUS = 8'h14;
 
+  // Pipeline depth from the LLC port to a channel, 16-cycle wait included
+  localparam int  LONE_LINE_CYCLES = 60;
+
   localparam real CORE_DRIVE_NS  = 0.100;
   localparam real BUS_DRIVE_NS   = 0.300;
   localparam real SAMPLE_SKEW_NS = 0.010;
@@ -191,6 +194,10 @@ module swb_tb;
   longint     grants_seen;
   longint     last_grant_edge;
   longint     channel_writes_seen;
+
+  // Slice that the slice cases drive
+  int         focus;
+  int         lone_line_max;
 
   // Channel ready patterns: 0 always, 1 random, 2 long stalls
   int         ready_mode  [4];
@@ -1271,6 +1278,7 @@ module swb_tb;
     endtask
 
     task automatic test_idle();
+      bit [127:0] words;
       line_t     line;
       longint    pushed;
       longint    lines_before;
@@ -1343,6 +1351,15 @@ module swb_tb;
       counter_read(LINES_ACCEPTED, value);
       model.check_counter(LINES_ACCEPTED, value, "first command after idle");
 
+      // Descriptor commands after idle, each alone, within the command bound
+      idle_window(600, 0);
+      desc_read(2, words);
+      idle_window(600, 0);
+      set_region(7, 34'h0007_0000, 16, 40'h07_0000_0040, 8, 3);
+      idle_window(600, 0);
+      send_line(make_line(7, 3));
+      drain(2000);
+
       // A held write released after idle goes out once
       ch_stop[1] = 1;
       send_line(make_line(2, 33));
@@ -1385,6 +1402,17 @@ module swb_tb;
       set_ready(0, 100);
       contiguous_rate(10, "contiguous4_lines_per_cycle");
       contiguous_rate(11, "contiguous8_lines_per_cycle");
+
+      // Bases inside a DRAM line: each line splits over two slices, and the
+      // element queues must join the short runs to keep the line rate
+      set_region(12, 34'h0012_0000, 4096, 40'h22_0000_0020, 4, 2);
+      set_region(13, 34'h0013_0000, 4096, 40'h23_0000_0004, 4, 2);
+      set_region(14, 34'h0014_0000, 4096, 40'h24_0000_0038, 8, 3);
+      set_region(15, 34'h0015_0000, 4096, 40'h25_0000_0008, 8, 3);
+      contiguous_rate(12, "contiguous4_offset32_lines_per_cycle");
+      contiguous_rate(13, "contiguous4_offset4_lines_per_cycle");
+      contiguous_rate(14, "contiguous8_offset56_lines_per_cycle");
+      contiguous_rate(15, "contiguous8_offset8_lines_per_cycle");
       finish_run(1);
     endtask
 
@@ -1516,13 +1544,30 @@ module swb_tb;
                        grants_seen - grants_before));
       drain(2000);
 
-      // Gathers close behind their line on slice 0
-      setup_slice0_regions();
-      slice0_gather_behind(43, 1);
-      slice0_gather_behind(43, 0);
-      slice0_gather_behind(40, 1);
-      slice0_gather_behind(40, 0);
-      slice0_release_race(420);
+      // A lone line on each slice while unrelated gathers keep arriving.
+      // Gather searches carry no element, so the line must still go out. At
+      // stride 0 the line fills eight bytes of one entry, which then waits
+      // for the idle drain.
+      lone_line_max = 0;
+      for (int s = 0; s < 4; s++) begin
+        set_region(25 + s, 34'h0025_0000 + 34'(s << 8), 16, 40'h35_0000_0000 + 40'(64 * s), 0, 3);
+        line_under_gathers(25 + s, s, 160);
+      end
+      figure_int("lone_line_under_gathers_cycles", lone_line_max);
+
+      // Gathers close behind their line, on every slice. The sweeps over the
+      // eight entries of a region 40 line run on slice 0 alone, for time.
+      for (int s = 0; s < 4; s++) begin
+        setup_slice_regions(s);
+        slice_gather_behind(43, 1);
+        slice_gather_behind(43, 0);
+        if (s == 0) begin
+          slice_gather_behind(40, 1);
+          slice_gather_behind(40, 0);
+        end
+        slice_bypass_sweep();
+        slice_release_race((s == 0) ? 420 : 63);
+      end
 
       // Stale miss: an older line to the gathered line waits behind a backed-up slice
       ch_stop[0] = 1;
@@ -1558,6 +1603,35 @@ module swb_tb;
       ch_stop[0] = 0;
       wait_grant(grants_before, 1000);
       finish_run(1);
+    endtask
+
+    // One line, then an unrelated gather every eight cycles. The line is
+    // alone in the block, so its write must be offered within the pipeline
+    // depth plus the 16-cycle wait of the combining buffer.
+    task automatic line_under_gathers(input int region, input int index, input int length);
+      line_t     line;
+      bit [33:0] targets[$];
+      longint    count_before;
+      longint    accepted;
+      line = make_line(region, index);
+      model.line_targets(line.addr, line.region, targets);
+      watch_line   = targets[0];
+      watch_edge   = -1;
+      count_before = lines_taken;
+      send_line(line);
+      wait_line_taken(count_before, 100);
+      accepted = last_line_edge;
+      for (int i = 0; i < length; i++) begin
+        @(core_tick);
+        if (((i % 8) == 0) && (gather_queue.size() == 0))
+          send_gather(unrelated_line(), 1'b0);
+      end
+      if ((watch_edge >= 0) && (watch_edge - accepted > lone_line_max))
+        lone_line_max = int'(watch_edge - accepted);
+      if ((watch_edge < 0) || (watch_edge - accepted > LONE_LINE_CYCLES))
+        fail($sformatf("lone line to %h under unrelated gathers: channel write %0d cycles after acceptance, bound %0d",
+                       targets[0], (watch_edge < 0) ? cycle - accepted : watch_edge - accepted, LONE_LINE_CYCLES));
+      drain(1000);
     endtask
 
     // =========================================================================
@@ -1653,35 +1727,47 @@ module swb_tb;
       end
       drain(2000);
 
-      // Slice 0: full buffer, chains of one line, hits among many open entries
-      setup_slice0_regions();
-      for (int first = 0; first < 48; first += 12)
-        slice0_full(first);
-      for (int first = 0; first < 16; first += 5)
-        slice0_twins(first);
-      slice0_chains();
-      slice0_timed_chains();
-      slice0_gather_all(0);
-      slice0_gather_all(1);
-      slice0_open_hits(16);
-      slice0_mix(8, 150, 20);
-      slice0_mix(12, 100, 60, 70);
+      // Every slice: full buffer, chains of one line, hits among many open entries
+      for (int s = 0; s < 4; s++) begin
+        setup_slice_regions(s);
+        for (int first = 0; first < 48; first += 12)
+          slice_full(first);
+        for (int first = 0; first < 16; first += 5)
+          slice_twins(first);
+        slice_chains();
+        slice_timed_chains();
+        slice_gather_all(0);
+        slice_gather_all(1);
+        slice_gather_chains(24);
+        slice_fifo_burst();
+        slice_release_rewrite(43);
+        slice_release_rewrite(45);
+        slice_open_hits(16);
+        slice_mix(8, 150, 20);
+        slice_mix(12, 100, 60, 70);
+      end
       finish_run(1);
     endtask
 
     // =========================================================================
-    // Slice 0 cases: chains of one line, every entry in use, resets
+    // Slice cases: chains of one line, every entry in use, resets
     // =========================================================================
 
-    // Every region here writes slice 0 only. Regions 41 and 44 write the DRAM
-    // lines of regions 40 and 43 with address bit 29 set, so that a tag
-    // compare that ignores one bit merges the two.
-    task automatic setup_slice0_regions();
-      set_region(40, 34'h0040_0000, 64, 40'h50_0000_0000, 256, 3);
-      set_region(41, 34'h0041_0000, 64, 40'h50_2000_0000, 256, 3);
-      set_region(42, 34'h0042_0000, 16, 40'h52_0000_0000,   0, 3);
-      set_region(43, 34'h0043_0000, 64, 40'h53_0000_0000,   8, 3);
-      set_region(44, 34'h0044_0000, 64, 40'h53_2000_0000,   8, 3);
+    // Every region here writes the slice under test (focus) only. Regions 41
+    // and 44 write the DRAM lines of regions 40 and 43 with address bit 29
+    // set, so that a tag compare that ignores one bit merges the two. Region
+    // 45 writes eight lines in eight different columns from each line, so
+    // that a group of four lanes allocates four entries with no column stall.
+    task automatic setup_slice_regions(input int slice);
+      bit [39:0] offset;
+      focus  = slice;
+      offset = 40'(64 * slice);
+      set_region(40, 34'h0040_0000,  64, 40'h50_0000_0000 + offset, 256, 3);
+      set_region(41, 34'h0041_0000,  64, 40'h50_2000_0000 + offset, 256, 3);
+      set_region(42, 34'h0042_0000,  16, 40'h52_0000_0000 + offset,   0, 3);
+      set_region(43, 34'h0043_0000,  64, 40'h53_0000_0000 + offset,   8, 3);
+      set_region(44, 34'h0044_0000,  64, 40'h53_2000_0000 + offset,   8, 3);
+      set_region(45, 34'h0045_0000, 256, 40'h55_0000_0000 + offset, 264, 3);
     endtask
 
     // Four whole DRAM lines of region 43 that every line rewrites
@@ -1696,24 +1782,24 @@ module swb_tb;
         send_gather(targets[random_below(targets.size())], bounded);
     endtask
 
-    function automatic void channel0_pattern(int pattern);
-      ch_stop[0]     = (pattern == 0);
-      ready_mode[0]  = (pattern == 1) ? 2 : (pattern == 2) ? 1 : 0;
-      ready_pct[0]   = 15;
-      stall_low[0]   = 30;
-      stall_high[0]  = 6;
-      stall_phase[0] = 0;
+    function automatic void channel_pattern(int pattern);
+      ch_stop[focus]     = (pattern == 0);
+      ready_mode[focus]  = (pattern == 1) ? 2 : (pattern == 2) ? 1 : 0;
+      ready_pct[focus]   = 15;
+      stall_low[focus]   = 30;
+      stall_high[focus]  = 6;
+      stall_phase[focus] = 0;
     endfunction
 
-    // Random lines and gathers on slice 0 while channel 0 cycles through
+    // Random lines and gathers on the slice while its channel cycles through
     // stopped, long stalls, sparse ready and always ready
-    task automatic slice0_mix(input int rounds, input int length, input int gather_pct, input int hot_pct = 35);
+    task automatic slice_mix(input int rounds, input int length, input int gather_pct, input int hot_pct = 35);
       line_t line;
       int    recent[$];
       int    pick;
       int    index;
       for (int round = 0; round < rounds; round++) begin
-        channel0_pattern(round % 4);
+        channel_pattern(round % 4);
         for (int i = 0; i < length; i++) begin
           @(core_tick);
           if (llc_queue.size() >= 2)
@@ -1737,13 +1823,13 @@ module swb_tb;
             send_gather_for(line, 1'b0);
         end
       end
-      channel0_pattern(3);
+      channel_pattern(3);
     endtask
 
-    // Lines of region 40 and their twins in region 41 with channel 0 stopped,
+    // Lines of region 40 and their twins in region 41 with the channel stopped,
     // then the same lines again, so that every lane meets a full buffer
-    task automatic slice0_full(input int first);
-      ch_stop[0] = 1;
+    task automatic slice_full(input int first);
+      ch_stop[focus] = 1;
       send_line(make_line(40, first));
       send_line(make_line(41, first));
       for (int h = 0; h < 4; h++)
@@ -1753,14 +1839,14 @@ module swb_tb;
       send_line(make_line(40, first + 1));
       send_line(make_line(41, first + 1));
       wait_cycles(150);
-      ch_stop[0] = 0;
+      ch_stop[focus] = 0;
       drain(2000);
     endtask
 
     // Whole DRAM lines of region 43, each followed by its twin in region 44,
     // twice, so that every lane position meets every open entry's twin
-    task automatic slice0_twins(input int first);
-      ch_stop[0] = 1;
+    task automatic slice_twins(input int first);
+      ch_stop[focus] = 1;
       for (int pass = 0; pass < 2; pass++)
         for (int i = 0; i < 10; i++) begin
           send_line(make_line(43, 4 * (first + i)));
@@ -1768,14 +1854,14 @@ module swb_tb;
           wait_llc_idle();
         end
       wait_cycles(100);
-      ch_stop[0] = 0;
+      ch_stop[focus] = 0;
       drain(2000);
     endtask
 
     // A gather 12 to 32 cycles after a one-entry line, so that its search
     // meets the drain taking that entry. The step of 21 against 20 entries
     // sweeps every delay over every entry.
-    task automatic slice0_release_race(input int trials);
+    task automatic slice_release_race(input int trials);
       line_t  line;
       longint count_before;
       longint grants_before;
@@ -1793,12 +1879,12 @@ module swb_tb;
       drain(1000);
     endtask
 
-    // Twenty one-entry lines behind a stopped channel 0, then a gather to
+    // Twenty one-entry lines behind a stopped channel, then a gather to
     // each in arrival order while the channel accepts one write in four, so
     // that gathers wait on every entry as it drains
-    task automatic slice0_gather_all(input bit reverse);
+    task automatic slice_gather_all(input bit reverse);
       line_t lines[$];
-      ch_stop[0] = 1;
+      ch_stop[focus] = 1;
       for (int i = 0; i < 20; i++) begin
         lines.push_back(make_line((i < 16) ? 43 : 44, 4 * (i % 16)));
         send_line(lines[i]);
@@ -1808,9 +1894,9 @@ module swb_tb;
       for (int i = 0; i < 20; i++)
         send_gather_for(lines[reverse ? 19 - i : i], 1'b0);
       wait_cycles(20);
-      ready_mode[0] = 1;
-      ready_pct[0]  = 25;
-      ch_stop[0]    = 0;
+      ready_mode[focus] = 1;
+      ready_pct[focus]  = 25;
+      ch_stop[focus]    = 0;
       for (int i = 0; i < 3000; i++) begin
         if (gather_queue.size() == 0)
           break;
@@ -1819,21 +1905,21 @@ module swb_tb;
       drain(3000);
     endtask
 
-    // Rewrites of four whole lines 24 cycles apart behind a stopped channel
-    // 0, so that each line holds a chain of up to five entries, then more
+    // Rewrites of four whole lines 24 cycles apart behind a stopped channel,
+    // so that each line holds a chain of up to five entries, then more
     // rewrites while the chains drain
-    task automatic slice0_timed_chains();
+    task automatic slice_timed_chains();
       line_t line;
-      ch_stop[0] = 1;
+      ch_stop[focus] = 1;
       for (int step = 0; step < 5; step++) begin
         for (int h = 0; h < 4; h++)
           send_line(make_line(43, 4 * h));
         wait_llc_idle();
         wait_cycles(24);
       end
-      ready_mode[0] = 1;
-      ready_pct[0]  = 30;
-      ch_stop[0]    = 0;
+      ready_mode[focus] = 1;
+      ready_pct[focus]  = 30;
+      ch_stop[focus]    = 0;
       for (int i = 0; i < 400; i++) begin
         @(core_tick);
         if ((llc_queue.size() < 2) && ((i % 6) == 0)) begin
@@ -1847,10 +1933,10 @@ module swb_tb;
     endtask
 
     // Writes to one line keep arriving while gathers close its entries, with
-    // channel 0 stopped, so that each line forms a chain of entries
-    task automatic slice0_chains();
+    // the channel stopped, so that each line forms a chain of entries
+    task automatic slice_chains();
       line_t line;
-      ch_stop[0] = 1;
+      ch_stop[focus] = 1;
       for (int step = 0; step < 6; step++)
         for (int h = 0; h < 4; h++) begin
           line = make_line(43, 4 * h);
@@ -1862,7 +1948,7 @@ module swb_tb;
             send_gather_for(line, 1'b0);
         end
       wait_cycles(100);
-      ch_stop[0] = 0;
+      ch_stop[focus] = 0;
       for (int i = 0; i < 60; i++) begin
         @(core_tick);
         if (llc_queue.size() < 2) begin
@@ -1877,7 +1963,7 @@ module swb_tb;
 
     // A gather to one of sixteen entries, taken 4 to 19 cycles after their
     // lines, while the older entries time out and drain ahead of it
-    task automatic slice0_open_hits(input int trials);
+    task automatic slice_open_hits(input int trials);
       line_t     lines[2];
       longint    count_before;
       longint    grants_before;
@@ -1897,8 +1983,8 @@ module swb_tb;
     endtask
 
     // A gather taken a few cycles behind a line to its DRAM line, with
-    // channel 0 stopped until well after, or always ready
-    task automatic slice0_gather_behind(input int region, input bit held);
+    // the channel stopped until well after, or always ready
+    task automatic slice_gather_behind(input int region, input bit held);
       line_t  line;
       longint count_before;
       longint grants_before;
@@ -1908,7 +1994,7 @@ module swb_tb;
         line          = make_line(region, (region == 43) ? 4 * (d & 15) : step % 64);
         count_before  = lines_taken;
         grants_before = grants_seen;
-        ch_stop[0]    = held;
+        ch_stop[focus]    = held;
         send_line(line);
         if (d >= 0) begin
           wait_line_taken(count_before, 100);
@@ -1924,34 +2010,154 @@ module swb_tb;
         if (held) begin
           wait_cycles(60);
           if (grants_seen != grants_before)
-            fail($sformatf("gather %0d cycles behind its line granted with channel 0 stopped", d));
-          ch_stop[0] = 0;
+            fail($sformatf("gather %0d cycles behind its line granted with its channel stopped", d));
+          ch_stop[focus] = 0;
         end
         wait_grant(grants_before, 400);
         drain(1000);
       end
     endtask
 
-    // Core reset with slice 0 entries pending and gathers outstanding; new
-    // traffic afterwards must drain, every gather must be granted, and the
-    // ports must then stay idle
-    task automatic slice0_reset(input real point);
+    // A gather for each of the last four lines of a region 45 line, taken 0
+    // to 14 cycles after it, so that one delay puts the gather's search right
+    // behind the group that allocates the line's entry, when only the S2
+    // compare with that lane can find it
+    task automatic slice_bypass_sweep();
+      line_t     line;
+      bit [33:0] targets[$];
+      longint    count_before;
+      longint    grants_before;
+      int        trial;
+      trial = 0;
+      for (int element = 4; element < 8; element++)
+        for (int delay = 0; delay < 15; delay++) begin
+          line = make_line(45, 4 * (trial % 64));
+          model.line_targets(line.addr, line.region, targets);
+          count_before  = lines_taken;
+          grants_before = grants_seen;
+          send_line(line);
+          wait_line_taken(count_before, 100);
+          wait_cycles(delay);
+          send_gather(targets[element], 1'b0);
+          wait_grant(grants_before, 400);
+          drain(1000);
+          trial++;
+        end
+    endtask
+
+    // With the channel stopped, zero to three one-entry lines, then two
+    // region 45 lines back to back: four groups that each allocate four
+    // entries in consecutive cycles, from every position of the free list
+    task automatic slice_fifo_burst();
+      for (int round = 0; round < 8; round++) begin
+        ch_stop[focus] = 1;
+        for (int i = 0; i < round % 4; i++)
+          send_line(make_line(43, 4 * i));
+        send_line(make_line(45, 8 * round));
+        send_line(make_line(45, 8 * round + 4));
+        wait_llc_idle();
+        wait_cycles(60);
+        ch_stop[focus] = 0;
+        drain(2000);
+      end
+    endtask
+
+    // Chains of three entries of one line behind a stopped channel. The
+    // first entry waits at the channel and the second is closed by a gather.
+    // A region 40 line then allocates four entries in one group, and the
+    // third entry of the chain is closed by another gather at once, ahead of
+    // the idle drain. Each gather waits on several entries and sees the older
+    // ones leave first, and the third entry must wait behind the second.
+    // Eleven entries a trial move the chain through the free list.
+    task automatic slice_gather_chains(input int trials);
+      line_t     line;
+      bit [33:0] targets[$];
+      longint    count_before;
+      longint    gathers_before;
+      longint    grants_before;
+      for (int trial = 0; trial < trials; trial++) begin
+        ch_stop[focus] = 1;
+        grants_before  = grants_seen;
+        line           = make_line(43, 4 * (trial % 16));
+        model.line_targets(line.addr, line.region, targets);
+
+        // First entry, taken by the drain and held at the channel
+        count_before = lines_taken;
+        send_line(line);
+        wait_line_taken(count_before, 100);
+        wait_cycles(40);
+
+        // Second entry, closed by a gather
+        count_before = lines_taken;
+        send_line(make_line(43, 4 * (trial % 16)));
+        wait_line_taken(count_before, 100);
+        wait_cycles(14);
+        gathers_before = gathers_taken;
+        send_gather(targets[0], 1'b0);
+        wait_gather_taken(gathers_before, 100);
+        wait_cycles(4);
+
+        // Four allocations in one group, then the third entry and its gather
+        send_line(make_line(40, trial % 64));
+        count_before = lines_taken + 1;
+        send_line(make_line(43, 4 * (trial % 16)));
+        wait_line_taken(count_before, 100);
+        wait_cycles(2);
+        gathers_before = gathers_taken;
+        send_gather(targets[0], 1'b0);
+        wait_gather_taken(gathers_before, 100);
+
+        wait_cycles(30);
+        if (grants_seen != grants_before)
+          fail("gather on a chain granted with its channel stopped");
+        ch_stop[focus] = 0;
+        wait_grant(grants_before + 1, 400);
+        drain(1000);
+      end
+    endtask
+
+    // A line rewritten while its first entry waits for the stopped channel,
+    // with the channel released 0 to 20 cycles later, so that one release
+    // meets the allocation of the new entry behind it
+    task automatic slice_release_rewrite(input int region);
+      line_t  line;
+      longint count_before;
+      for (int delay = 0; delay < 21; delay++) begin
+        ch_stop[focus] = 1;
+        line           = make_line(region, 4 * (delay % 16));
+        count_before   = lines_taken;
+        send_line(line);
+        wait_line_taken(count_before, 100);
+        wait_cycles(40);
+        count_before = lines_taken;
+        send_line(make_line(region, 4 * (delay % 16)));
+        wait_line_taken(count_before, 100);
+        wait_cycles(delay);
+        ch_stop[focus] = 0;
+        drain(1000);
+      end
+    endtask
+
+    // Core reset with entries pending in one slice and gathers outstanding;
+    // new traffic afterwards must drain, every gather must be granted, and
+    // the ports must then stay idle
+    task automatic slice_reset(input int slice, input real point);
       string what;
-      what = $sformatf("core reset with slice 0 entries pending at %0.1f of a clk cycle", point);
-      setup_slice0_regions();
+      what = $sformatf("core reset with slice %0d entries pending at %0.1f of a clk cycle", slice, point);
+      setup_slice_regions(slice);
       set_ready(0, 100);
       fork
-        slice0_mix(1, 120, 30);
+        slice_mix(1, 120, 30);
         begin
           wait_cycles(100);
           core_reset_at(point, reset_min_ns());
         end
       join
-      ch_stop[0] = 0;
+      ch_stop[focus] = 0;
       wait_core_ready(what);
       wait_bus_ready(what);
-      setup_slice0_regions();
-      slice0_mix(4, 80, 25);
+      setup_slice_regions(slice);
+      slice_mix(4, 80, 25);
       drain(3000);
       idle_window(200, 0);
       check_counters(what);
@@ -2550,13 +2756,77 @@ module swb_tb;
       reset_command_sweep();
       setup_typical_regions();
       reset_pairs();
-      slice0_reset(0.3);
-      slice0_reset(0.8);
+      for (int s = 0; s < 4; s++) begin
+        slice_reset(s, 0.3);
+        slice_reset(s, 0.8);
+      end
       setup_typical_regions();
       typical_traffic(1, 4);
       set_ready(1, 80);
       wait_cycles(300);
       finish_run(1);
+    endtask
+
+    // hresetn asserted 0 to 6 ns after the CMD write of a read of descriptor
+    // 2, at its minimum length, so that its release meets every phase of
+    // the acknowledge; then a read of descriptor 1 as the first command. CMD
+    // writes get ERROR until the AHB side is out of reset and the old
+    // handshake has ended, and the first one answered OKAY must return
+    // descriptor 1.
+    task automatic reset_after_command();
+      ahb_op      ops[$];
+      ahb_op      op;
+      bit [127:0] words;
+      bit [31:0]  status;
+      bit [31:0]  value;
+      bit         err;
+      bit         done;
+      real        cmd_end;
+      int         tries;
+      for (int step = 0; step < 40; step++) begin
+        op = new(1'b1, CMD, {17'd0, 7'd2, 6'd0, 2'd2}, 3'd2, 2'd2, 1'b1);
+        ops.delete();
+        ops.push_back(op);
+        ahb_run(ops);
+        if (op.err) begin
+          fail("descriptor read refused before the AHB reset");
+          continue;
+        end
+        #(0.15 * step);
+        hresetn = 1'b0;
+        bus_idle();
+        #(reset_min_ns());
+        @(bus_tick);
+        hresetn = 1'b1;
+        bus_reset_rise_ns = $realtime;
+        for (int i = 0; i < 4; i++)
+          staging[i] = '0;
+        cmd_value = '0;
+
+        value = {17'd0, 7'd1, 6'd0, 2'd2};
+        tries = 0;
+        do begin
+          ahb_write(CMD, value, err);
+          tries++;
+        end while (err && (tries < 200));
+        if (err) begin
+          fail($sformatf("AHB reset %0.2f ns after a command: CMD write still refused after %0d tries",
+                         0.15 * step, tries));
+          continue;
+        end
+        cmd_value = value;
+        ahb_read(STATUS, status, err);
+        cmd_end = $realtime;
+        poll_busy(cmd_end, 1'b0, 40000.0 * clk_ns, status, done);
+        if (status[1])
+          fail($sformatf("AHB reset %0.2f ns after a command: the next command reported FAILED", 0.15 * step));
+        read_staging(words);
+        for (int i = 0; i < 4; i++)
+          staging[i] = words[32*i +: 32];
+        if ((words[120] != model.desc_valid[1]) || (model.desc_written[1] && (words != model.desc[1])))
+          fail($sformatf("AHB reset %0.2f ns after a command: descriptor 1 read as %h, expected %h",
+                         0.15 * step, words, model.desc[1]));
+      end
     endtask
 
     task automatic test_reset_ahb();
@@ -2662,6 +2932,7 @@ module swb_tb;
 
       traffic_on = 0;
       drain(3000);
+      reset_after_command();
       reset_pairs();
       finish_run(1);
     endtask
@@ -2766,6 +3037,7 @@ module swb_tb;
     grants_seen         = 0;
     last_grant_edge     = -1;
     channel_writes_seen = 0;
+    focus               = 0;
     watch_line          = '0;
     watch_edge          = -1;
     llc_stall_cycles    = 0;
