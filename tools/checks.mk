@@ -2,9 +2,9 @@
 # checks.mk    Scan shift, flat timing and layout figures
 # ---------------------------------------------------------------------------
 
-# The layout that the checks read: placed until the router writes
-# final.def, final.v and its parasitics
-CHECK_STAGE     ?= placed
+# The layout that the checks read: the routed one, or placed (the
+# placement estimate) with CHECK_STAGE=placed
+CHECK_STAGE     ?= final
 CHECK_THREADS   ?= 4
 CHECK_TIMEOUT   ?= 1800
 CHECK_PENDING   ?= signoff/pending

@@ -64,7 +64,7 @@ mapfile -t rtl < "$source_dir/files.f"
     --threads "$threads" --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}" \
     > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-EQUIVALENCE_DB="$source_dir/6_place.odb" EQUIVALENCE_NETLIST="$work/in/placed.v" \
+EQUIVALENCE_DB="$source_dir/${EQUIVALENCE_STAGE:-final}.odb" EQUIVALENCE_NETLIST="$work/in/placed.v" \
     "$laypnr" -exit "$(dirname "$0")/placed_netlist.tcl" > "$work/placed_netlist.log" 2>&1 \
     || { tail -20 "$work/placed_netlist.log"; exit 1; }
 test -s "$work/in/placed.v"

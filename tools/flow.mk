@@ -7,6 +7,7 @@ LAYPNR  ?= laypnr
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 KLAYOUT ?= klayout
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 BUILD_DIR := build
 
@@ -80,6 +81,35 @@ place-$(2): stitch-$(2)
 	$$(call stage,$$($(1)_DIR)/stamps/place,$$($(1)_DIR)/5_scan_stitch.odb $$($(1)_COMMON) flow/place.tcl,\
 	    $$($(1)_RUN) flow/place.tcl > $$($(1)_DIR)/place.log 2>&1,Libraries Placement,flow/$(1).settings.tcl)
 
+cts-$(2): place-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/cts,$$($(1)_DIR)/6_place.odb $$($(1)_COMMON) flow/cts.tcl,\
+	    $$($(1)_RUN) flow/cts.tcl > $$($(1)_DIR)/cts.log 2>&1,Machine Libraries Clock tree Timing repair,flow/$(1).settings.tcl)
+
+global-route-$(2): cts-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/global_route,$$($(1)_DIR)/7_cts.odb $$($(1)_COMMON) flow/global_route.tcl,\
+	    $$($(1)_RUN) flow/global_route.tcl > $$($(1)_DIR)/global_route.log 2>&1,Machine Libraries Floorplan Timing repair Routing,flow/$(1).settings.tcl)
+
+# laypnr's repair on extracted wires is sourced as a hook, since OpenROAD
+# lacks it
+route-$(2): global-route-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/route,$$($(1)_DIR)/8_global_route.odb $$($(1)_DIR)/8_global_route.guide $$($(1)_COMMON) flow/route.tcl tools/route_repair.tcl,\
+	    SWB_ROUTE_REPAIR=tools/route_repair.tcl $$($(1)_RUN) flow/route.tcl > $$($(1)_DIR)/route.log 2>&1,Machine Libraries Floorplan Timing repair Routing,flow/$(1).settings.tcl)
+
+# laypnr's wiring check is sourced as a hook, since OpenROAD lacks it
+finish-$(2): route-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/finish,$$($(1)_DIR)/9_route.odb $$($(1)_COMMON) flow/finish.tcl tools/finish_checks.tcl,\
+	    SWB_FINISH_CHECKS=tools/finish_checks.tcl $$($(1)_RUN) flow/finish.tcl > $$($(1)_DIR)/finish.log 2>&1,Machine Libraries Finish,flow/$(1).settings.tcl)
+
+# Kit files are read from the platform at run time, never copied
+gds-$(2): finish-$(2) $(foreach block,$(4),views-$(block:swb_%=%))
+	$$(call stage,$$($(1)_DIR)/stamps/gds,$$($(1)_DIR)/final.def flow/merge_gds.py $(foreach block,$(4),$(BUILD_DIR)/$(block)/views/$(block).gds),\
+	    SWB_LEVEL=$(1) $(PYTHON_EXE) flow/merge_gds.py > $$($(1)_DIR)/gds.log 2>&1)
+
+# Picture of the routed level
+picture-$(2): finish-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/picture_final,$$($(1)_DIR)/final.def flow/picture.py,\
+	    SWB_LEVEL=$(1) SWB_STAGE=final $(KLAYOUT) -zz -r flow/picture.py > $$($(1)_DIR)/picture_final.log 2>&1)
+
 # Placed DEF for the early sign-off run, and the picture
 def-$(2): place-$(2)
 	$$(call stage,$$($(1)_DIR)/stamps/picture,$$($(1)_DIR)/placed.def flow/picture.py,\
@@ -92,6 +122,7 @@ early-$(2): def-$(2)
 	$(SIGNOFF) run signoff/$(1).toml --early $$($(1)_DIR)/placed.def
 
 .PHONY: synth-$(2) floorplan-$(2) scan-$(2) pdn-$(2) global-place-$(2) stitch-$(2) place-$(2) def-$(2) check-$(2) early-$(2)
+.PHONY: cts-$(2) global-route-$(2) route-$(2) finish-$(2) gds-$(2) picture-$(2)
 
 endef
 
@@ -104,8 +135,9 @@ $(eval $(call level_rules,swb_top,top,design.json,swb_slice,rtl/*/*.v))
 
 # Each corner's Liberty comes from a session of its own, because a session
 # with several corners loaded gives every view the slow clock-to-output.
-views-slice: place-slice
-	$(call stage,$(swb_slice_DIR)/stamps/views,$(swb_slice_DIR)/6_place.odb flow/views.tcl constraints/swb_common.sdc constraints/swb_slice.func.sdc,\
-	    for corner in SS TT FF; do SWB_LEVEL=swb_slice SWB_CORNER=$$corner $(LAYPNR) -exit flow/views.tcl > $(swb_slice_DIR)/views_$$corner.log 2>&1 || exit 1; done)
+views-slice: finish-slice gds-slice
+	$(call stage,$(swb_slice_DIR)/stamps/views,$(swb_slice_DIR)/final.odb $(swb_slice_DIR)/final.spef $(swb_slice_DIR)/final.gds flow/setup.tcl flow/views.tcl constraints/swb_common.sdc constraints/swb_slice.func.sdc,\
+	    for corner in SS TT FF; do SWB_LEVEL=swb_slice SWB_CORNER=$$corner $(LAYPNR) -exit flow/views.tcl > $(swb_slice_DIR)/views_$$corner.log 2>&1 || exit 1; done && \
+	    cp $(swb_slice_DIR)/final.gds $(swb_slice_DIR)/views/swb_slice.gds)
 
 .PHONY: views-slice
