@@ -37,7 +37,8 @@ ci-function:
 	signoff run signoff/swb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_top_function
 
 ci-layout:
-	$(MAKE) def-slice views-slice def-top
+	$(MAKE) def-slice gds-slice views-slice picture-slice
+	$(MAKE) def-top gds-top picture-top
 	$(MAKE) early-slice early-top
 	$(MAKE) check-slice check-top
 	$(MAKE) equivalence

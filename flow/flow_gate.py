@@ -19,6 +19,14 @@ ITEMS = (
     ("grid", "grid_open_nets", lambda value: value == 0, "supply nets with unconnected shapes"),
 )
 
+# Routed figures, judged once the finish stage has run
+ROUTED_ITEMS = (
+    ("drc", "drc_count", lambda value: value == 0, "router DRC violations"),
+    ("antenna", "antenna_nets", lambda value: value == 0, "nets over the antenna ratio"),
+    ("wiring", "wiring_faults", lambda value: value == 0, "opens and dangling wires"),
+    ("limits", "limit_pins", lambda value: value == 0, "pins over a slew, capacitance or fanout limit"),
+)
+
 
 def read_pending(path):
     keys = set()
@@ -46,15 +54,17 @@ def main():
     parser.add_argument("levels", nargs="+")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="finish", choices=("place", "finish"))
     arguments = parser.parse_args()
 
     pending = read_pending(pathlib.Path(arguments.pending))
     used = set()
     failed = 0
     for level in arguments.levels:
-        summary = pathlib.Path(arguments.build) / level / "reports" / "place_summary.txt"
+        summary = pathlib.Path(arguments.build) / level / "reports" / f"{arguments.stage}_summary.txt"
+        items = ITEMS + (ROUTED_ITEMS if arguments.stage == "finish" else ())
         if not summary.exists():
-            print(f"FAIL  {level}: no placement summary at {summary}")
+            print(f"FAIL  {level}: no {arguments.stage} summary at {summary}")
             failed += 1
             continue
         try:
@@ -63,7 +73,7 @@ def main():
             print(f"FAIL  {error}")
             failed += 1
             continue
-        for item, figure, meets, what in ITEMS:
+        for item, figure, meets, what in items:
             key = f"flow.{level}.{item}"
             if figure not in figures:
                 print(f"FAIL  {key}: figure {figure} missing from {summary}")

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# picture.py    Layout picture of the placed level
+# picture.py    Layout picture of a placed or routed level
 # ---------------------------------------------------------------------------
 
 import os
@@ -9,6 +9,7 @@ import klayout.lay as lay
 
 level = os.environ["SWB_LEVEL"]
 build = os.environ.get("SWB_BUILD", "build/" + level)
+stage = os.environ.get("SWB_STAGE", "placed")
 platform = "/opt/orfs/flow/platforms/asap7"
 
 options = db.LoadLayoutOptions()
@@ -26,8 +27,9 @@ if level == "swb_top":
 lefdef.macro_resolution_mode = 1
 
 view = lay.LayoutView()
-view.load_layout(build + "/placed.def", options, True)
+view.load_layout(f"{build}/{stage}.def", options, True)
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(build + "/" + level + ".png", 1600, 900)
+suffix = "" if stage == "placed" else "_" + stage
+view.save_image(f"{build}/{level}{suffix}.png", 1600, 900)

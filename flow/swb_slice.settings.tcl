@@ -3,6 +3,12 @@
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------------------
+# Machine
+# ---------------------------------------------------------------------------
+
+set settings(threads)  8
+
+# ---------------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------------
 
@@ -16,7 +22,7 @@ set settings(dont_use) {DFFHQx4_* SDF* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_AS
 
 set settings(utilization)  0.62
 set settings(aspect)       1.6
-set settings(growth)       0.11
+set settings(growth)       0.15
 set settings(core_margin)  1.08
 set settings(macro_halo)   1.08
 set settings(drain_band)   10.8
@@ -45,3 +51,41 @@ set settings(max_chain)    1200
 set settings(density)      0.70
 set settings(seed)         1
 set settings(repair_timing) 1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set settings(cts_max_skew)  30
+set settings(cts_max_slew)  60
+set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+set settings(scan_mode_ports)     {scan_en test_mode}
+set settings(setup_margin)        0
+set settings(hold_margin)         5
+set settings(hold_buffer_percent) 10
+set settings(hold_cells)          {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+# Detours in detailed routing took two SRAM inputs 23% over the slew limit
+# that the global routes had met
+set settings(slew_margin)         25
+set settings(cap_margin)          10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set settings(route_adjustment) 0.25
+set settings(route_seed)       0
+set settings(routed_hold_margin) 2
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -3,6 +3,12 @@
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------------------
+# Machine
+# ---------------------------------------------------------------------------
+
+set settings(threads)  8
+
+# ---------------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------------
 
@@ -46,3 +52,38 @@ set settings(pins_at_ends) 1
 set settings(density)       0.70
 set settings(seed)          1
 set settings(repair_timing) 1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set settings(cts_max_skew)  30
+set settings(cts_max_slew)  60
+set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+set settings(scan_mode_ports)     {scan_en test_mode}
+set settings(setup_margin)        0
+set settings(hold_margin)         5
+set settings(hold_buffer_percent) 10
+set settings(hold_cells)          {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+set settings(slew_margin)         25
+set settings(cap_margin)          10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set settings(route_adjustment)   0.25
+set settings(route_seed)         0
+set settings(routed_hold_margin) 2
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -7,7 +7,8 @@ design  = "designs/swb_slice.json"
 
 [files]
 synth = "build/swb_slice/synth.v"
-def   = "build/swb_slice/placed.def"
+def   = "build/swb_slice/final.def"
+gds   = "build/swb_slice/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

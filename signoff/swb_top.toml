@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/swb_top/synth.v"
-def   = "build/swb_top/placed.def"
+def   = "build/swb_top/final.def"
+gds   = "build/swb_top/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
