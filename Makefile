@@ -33,6 +33,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
+	$(MAKE) reset-proof
 	signoff run signoff/swb_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_slice_function
 	signoff run signoff/swb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_top_function
 

@@ -62,7 +62,6 @@
       "tb/models/fakeram7_128x64.v",
       "tb/models/fakeregfile_64x64.v",
       "tb/swb_ref_model.sv",
-      "tb/swb_reset_check.sv",
       "tb/swb_tb.sv"
     ],
     "inc": [],

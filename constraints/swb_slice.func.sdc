@@ -57,6 +57,6 @@ swb_port_delay out clk 0 186 [get_ports scan_out*]
 # The channel valid is gated by the rst_n pin itself, so that the assertion
 # forces it low at once. Its release meets a D2 stage cleared by the reset,
 # so only the assertion travels this path. No register behind the port is
-# cleared before the third clk edge after the assertion, which the
-# testbench asserts, so the assertion has two cycles.
+# cleared before the third clk edge after the assertion, which a proof
+# shows (checks/reset_stages.sv), so the assertion has two cycles.
 set_max_delay 1481.4 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports ch_valid]

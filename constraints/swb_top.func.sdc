@@ -79,7 +79,8 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # The core handshake outputs are forced low by the assertion itself. No
 # register behind them is cleared before the third clk edge after the
-# assertion, which the testbench asserts, so they have two cycles.
+# assertion, which a proof shows (checks/reset_stages.sv), so they have
+# two cycles.
 set_max_delay 1481.4 -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
 
 # ---------------------------------------------------------------------------

@@ -213,6 +213,5 @@ the same way below.
        gates keep forcing the outputs low at once, and the constraints bound
        the path by two cycles.
      - Constraint ``set_max_delay`` of two cycles from ``rst_n`` to every
-       output; bench assertion that the reset of the port logic stays high
-       over the first two edges after ``rst_n`` falls, at every phase of
-       ``test=reset_core``
+       output; proof (``make reset-proof``) that no unit reset of the top or
+       the slice falls at the first or second edge after ``rst_n`` falls

@@ -261,8 +261,8 @@ cycles, and not one, to act. One cycle is out of reach on this floorplan,
 because the seven handshake pins lie up to 600 um from each other on three
 edges of the die, while a single cycle leaves about 190 ps after the input
 and output budgets (design review finding S7). The constraints bound the path
-from the ``rst_n`` pin to every output by two cycles, and the testbench
-asserts that the reset of the port logic stays high over the first two edges.
+from the ``rst_n`` pin to every output by two cycles, and a proof shows that
+the reset of the port logic stays high over the first two edges.
 
 When the AHB side sees the core domain in reset, it withdraws an open command
 request without waiting for an acknowledge, ends the command as failed and

@@ -540,3 +540,25 @@ slice moved 10 um further east. It must fail on
 ``figures.swb_top.channels``. It did, with the last channel at 20.37 um.
 A run with ``CHECK_STAGE=final``, whose files do not exist yet, stopped at
 the missing ``final.def``.
+
+10. Reset stage proof
+=====================
+
+The two-cycle bound from ``rst_n`` to the handshake outputs rests on the
+reset stages of the top and of each slice: no register behind a port is
+cleared at the first or second ``clk`` edge after ``rst_n`` is asserted.
+``checks/reset_stages.sv`` states this for the eleven unit resets of the top
+and for the slice's own reset, and ``make reset-proof`` proves it with
+SymbiYosys (IC3 on the design read by Yosys). Each step of the proof is one
+``clk`` edge, with ``scan_en`` and ``test_mode`` held low and ``rst_n`` low
+for the first two edges, so that every state searched is one that a reset
+reaches. Every unit other than the reset logic is cut loose with free
+outputs, which can only add behaviour. Both proofs passed, in about 6 s
+together. ``make reset-proof-broken`` repeats the proof on a copy of the
+slice whose reset skips its first stage, and passes only if the slice's
+proof fails, which it did.
+
+A bench checker bound into the design stated the same property before, and
+was replaced because sign-off's design check does not let the bench reach
+inside the design.
+

@@ -36,9 +36,12 @@ T11    top     as T10, views of S10, scan flop sizing, x-free array reads       
 With the reset stages, no register behind a handshake port is cleared at
 the first two edges after the assertion, so the bound became two cycles
 (1481.4 ps) and the reset paths left the failing list. A checker bound
-into the top and every slice asserts the stages in every bench run. It
+into the top and every slice asserted the stages in every bench run. It
 failed at edge 2 of ``test=reset_core`` on a copy of the RTL with one top
-stage removed.
+stage removed. Sign-off's design check then failed the bench for reaching
+inside the design, so a proof (``checks/reset_stages.sv``, ``make
+reset-proof``) replaced the checker. It proves both levels in about 6 s
+and fails on a copy of the slice with one stage removed.
 
 In T10 the worst paths were the spine registers of the search keys into
 the slices' ``lane_addr`` pins (-36.8 ps). The spine flop was an SDFHx1

@@ -61,6 +61,7 @@ wire                  port_gather_here;
 wire [GROUP_BITS-1:0] port_group;
 reg  [GROUP_BITS-1:0] queue [0:DEPTH-1];
 reg  [ANALYSIS_BITS-1:0] queue_analysis [0:DEPTH-1];
+reg  [ANALYSIS_BITS-1:0] port_analysis;
 reg  [2:0]            head;
 reg  [2:0]            tail;
 reg  [2:0]            count;
@@ -166,7 +167,6 @@ endgenerate
 reg [5:0]               port_pair_line;
 reg [5:0]               port_pair_column;
 reg [3:0]               port_gather_match;
-reg [ANALYSIS_BITS-1:0] port_analysis;
 wire [ANALYSIS_BITS-1:0] analysis;
 
 always @(*) begin
