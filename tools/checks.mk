@@ -15,16 +15,28 @@ check_spef    = $(BUILD_DIR)/$(1)/$(CHECK_STAGE).spef
 
 CHECK_RUN = timeout $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -no_init -exit
 
-.PHONY: checks scan-shift scan-shift-slice scan-shift-top scan-shift-broken \
+.PHONY: checks reset-proof reset-proof-broken scan-shift scan-shift-slice scan-shift-top scan-shift-broken \
         flat-timing flat-timing-broken figures figures-broken
 
 # Every check runs, and the target fails after the last if any failed
 checks:
 	status=0; \
-	for target in scan-shift-slice scan-shift-top flat-timing figures; do \
+	for target in reset-proof scan-shift-slice scan-shift-top flat-timing figures; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Reset stages
+# ---------------------------------------------------------------------------
+
+# The two-cycle bound on rst_n to the handshake outputs rests on this proof
+reset-proof:
+	checks/reset_proof.sh $(BUILD_DIR)/reset_proof
+
+# The same proof on a slice with one reset stage removed must fail
+reset-proof-broken:
+	! RESET_PROOF_BREAK=1 checks/reset_proof.sh $(BUILD_DIR)/reset_proof_broken
 
 # ---------------------------------------------------------------------------
 # Netlist and parasitics of a placed level
