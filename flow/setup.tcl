@@ -75,9 +75,11 @@ proc load_stage {name} {
     }
 }
 
-# Scan enable and test mode are free while timing is repaired, so that the
-# shift paths of the chains get hold repair too. Sign-off holds them in
-# each mode by case analysis.
+# Scan enable is free while timing is repaired, so that the shift paths of
+# the chains get hold repair too. Test mode stays held: it bypasses the
+# reset synchronizers, and left free it put the reset tree on paths of a
+# whole cycle that repair then spent the top's buffers on. Sign-off holds
+# both in each mode by case analysis.
 proc release_scan_ports {} {
     unset_case_analysis [get_ports $::settings(scan_mode_ports)]
 }

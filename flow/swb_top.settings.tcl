@@ -65,7 +65,7 @@ set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
 # Timing repair
 # ---------------------------------------------------------------------------
 
-set settings(scan_mode_ports)     {scan_en test_mode}
+set settings(scan_mode_ports)     {scan_en}
 set settings(setup_margin)        0
 set settings(hold_margin)         5
 set settings(hold_buffer_percent) 10
