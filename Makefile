@@ -34,8 +34,8 @@ ci:
 
 ci-function:
 	$(MAKE) reset-proof
-	signoff run signoff/swb_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_slice_function
-	signoff run signoff/swb_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_top_function
+	signoff run signoff/swb_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_slice_function
+	signoff run signoff/swb_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_top_function
 
 ci-layout:
 	$(MAKE) def-slice gds-slice views-slice picture-slice
@@ -52,6 +52,14 @@ flow-gate:
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 
+# Each level is built to GDS first. The two sign-off runs go one after the
+# other, since each needs most of the memory. The project's own checks run
+# after them, and the target fails at the end if anything failed.
 signoff:
-	signoff run signoff/swb_slice.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/swb_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) gds-slice views-slice picture-slice
+	$(MAKE) gds-top picture-top
+	status=0; \
+	signoff run signoff/swb_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/swb_slice || status=1; \
+	signoff run signoff/swb_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/swb_top || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

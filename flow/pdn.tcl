@@ -39,10 +39,15 @@ if {[llength $settings(upper_straps)]} {
 # Macro grids
 # ---------------------------------------------------------------------------
 
-# SRAMs have their supply rails on M4 under the core's M5 straps
+# SRAMs have their supply rails on M4. Each draws 2.5 mW from 8.4 um of
+# width, where the core's thin M5 straps and their vias to M4 dropped 0.6%
+# of the supply against the slice's 0.4%, so the SRAMs get M5 straps of
+# their own at twice the core's density and width.
 define_pdn_grid -name srams -voltage_domains CORE -macro \
     -cells {fakeregfile_64x64 fakeram7_128x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.27
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 # Hardened slices have their supply pins on M6, reached from the top's M7
 if {[llength $settings(blocks)]} {
