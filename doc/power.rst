@@ -1,0 +1,392 @@
+.. ---------------------------------------------------------------------------
+.. power.rst    Power and static IR drop of both levels
+.. ---------------------------------------------------------------------------
+
+==============================
+Shymkent-SWB power and IR drop
+==============================
+
+1. Method
+=========
+
+Power is measured on the netlist of each level's layout, with the activity
+of every net taken from a simulation of that netlist under the testbench's
+power runs. The placed or routed DEF of each level is written out as a
+netlist, and the top's netlist with the four slice netlists inside it runs
+each workload in the simulator with the kit's cell models. The dump covers
+the run's steady-state window, and every cell pin of a level takes the
+activity of its net. Nothing is propagated or estimated from the RTL.
+
+The slice (``swb_slice``) is analysed once for each of its four instances,
+each with the activity of its own instance, and the top (``swb_top``) for
+its own cells. The unit is the top plus the four slices. Standard-cell power
+is judged against the full-load figure of the same level, and the static IR
+drop of each rail at 1.25 times full-load power. The requirements are listed
+below.
+
+==============================  ============================================  ===========================
+Requirement                     Limit                                         Judged by
+==============================  ============================================  ===========================
+idle standard-cell power        at most 15% of full load, each level and all  ``make power``
+quarter-load standard-cell      at most 40% of full load, each level and all  ``make power``
+power
+SRAM selects while idle         none of the 43 macros selected                ``make power``
+static IR drop, slice           0.4% of the supply on each rail               ``make ir``
+static IR drop, top             2.0% of the supply on each rail               ``make ir``
+==============================  ============================================  ===========================
+
+The IR limits are read from the sign-off limits of each level. They are the
+specification's 3% at the derated load, shared out between the levels as
+``doc/floorplan.rst`` derives.
+
+2. Workloads
+============
+
+The three power runs of the testbench are listed below with the load that
+they put on the design over their windows. Element writes are the duty of
+the slices' ``lane_valid`` inputs, and the drain figure is the duty of
+``ch0_valid`` to ``ch3_valid``.
+
+=====================  ===========  =========  ==============  ====================  ================
+Run                    Window ns    Lines per  Element writes  Drain duty,           Address
+                                    cycle      per cycle       slices 0 to 3         generator busy
+=====================  ===========  =========  ==============  ====================  ================
+``+test=workload``     888.0        1.000      16.00           1.00 each             1.00
+``+test=quarter``      888.0        0.250      6.24            0.45, 0.13, 0.12,     0.43
+                                                               0.14
+``+test=idle``         1,110.0      0          0               0                     0
+=====================  ===========  =========  ==============  ====================  ================
+
+Each run must pass on the netlists before its window is dumped. The dump
+run then stops at the window end. The simulator runs the clock at 740 ps,
+since its time step is 1 ps, so rates are 0.1% above those at 740.7 ps.
+The simulation has no delays, so glitches are not counted. Registers that
+no reset reaches and no load has written stay unknown, which counts as no
+activity. That is 143 nets of the slice and 1,362 of the top over the
+quarter window.
+
+3. Standard-cell power
+======================
+
+Power is computed at TT (0.70 V, 25 C), the power corner of sign-off. The
+slice is the routed layout with its extracted parasitics (``final.def`` and
+``final.spef``). The top is the placed layout, with no clock tree and with
+wires estimated from the placement, so every top figure is an estimate. SRAM
+and slice views are left out of the standard-cell figure. The results in mW
+are listed below.
+
+===================  ===========  ===========  ===========  ============  ==============
+Level                Full load    Quarter      Idle         Idle / full   Quarter / full
+===================  ===========  ===========  ===========  ============  ==============
+top (estimate)       86.00        42.00        1.19         1.4%          48.8%
+slice 0              24.15        17.80        0.13         0.5%          73.7%
+slice 1              24.19        15.07        0.13         0.5%          62.3%
+slice 2              24.17        14.50        0.13         0.5%          60.0%
+slice 3              24.17        14.58        0.13         0.5%          60.3%
+in all (estimate)    182.68       103.95       1.72         0.9%          56.9%
+===================  ===========  ===========  ===========  ============  ==============
+
+The idle budget is met at each level and in all. The quarter-load budget is
+missed at each level and in all. The 43 SRAMs add 107.5 mW at 2.5 mW each,
+an estimate, which gives 290.2 mW for the unit at full load and 2.13 W/mm2
+over the top's die (758.16 um by 179.28 um).
+
+No SRAM enable (``ren_in`` and ``wen_in`` of the register files, ``ce_in``
+and ``we_in`` of the descriptor RAMs) is high, unknown or toggling in the
+idle window, in any of the 43 macros.
+
+4. Quarter-load power
+=====================
+
+4.1 Load of the quarter run
+---------------------------
+
+The quarter run is the one that ``doc/verification.rst`` defines: lines
+from six regions of element sizes 1 to 8 at random addresses, one line
+every four cycles, and a gather with every eighth line. It carries 25% of
+the full-load line rate, as measured. Its load on the datapath is higher,
+for three reasons.
+
+* A line of 1-byte elements gives 64 element writes and one of 2-byte
+  elements 32, against 16 in the full-load run. The run makes 6.24 element
+  writes a cycle, 39% of full load.
+* Those lines take four and two passes of the address generator, which is
+  busy in 43% of cycles.
+* Region 5 (8-byte elements at a stride of 512 bytes) sends each of its
+  elements to a different DRAM line of slice 0, so nothing combines. Slice 0
+  drains in 45% of cycles, against 12% to 14% in the other slices, and is
+  the slice furthest over the budget.
+
+Power that follows the load exactly would therefore sit at about 39% of
+full load in the slices and the crossbar, which leaves almost no room for
+power that does not follow it. The specification does not define typical
+traffic beyond this run. If the budget is meant for a quarter of the
+full-load traffic, the run's mix should be fixed in the specification
+first, since it alone sets most of the headroom.
+
+4.2 Where the power goes
+------------------------
+
+The clock network of each level is split below into the part that runs
+whenever a root gate is open and the part behind the synthesis gates. The
+slice rows are the sum of the four slices.
+
+=======  =====================================  =======  =========  =========  =========
+Level    Clock network stage                    Cells    Full mW    Quarter    Quarter /
+                                                                    mW         full
+=======  =====================================  =======  =========  =========  =========
+slice    tree from the pin to the gates         430      22.20      22.08      99.5%
+slice    gate cells                             1,451    8.34       6.10       73.1%
+slice    trees behind the gates                 849      8.49       3.51       41.3%
+top      gates on the clock port, with nets     216      6.93       5.83       84.2%
+top      gate cells                             4,003    9.80       4.19       42.8%
+=======  =====================================  =======  =========  =========  =========
+
+The slice's root gate stays open in 99.5% of the quarter window, because
+its busy flag covers every occupied combining entry and a running idle
+timer, and at quarter load a slice always holds an entry. The root tree
+therefore costs as much as at full load. It is large because its leaves are
+1,451 ICGx1 gates of six registers each (2.19 fF of clock pin each), which
+synthesis split from only 144 distinct enables, plus 530 registers with no
+gate of their own and the 16 SRAM clock pins. The gate cells themselves
+draw their clock pin's internal power in every cycle that the root is open.
+
+Power by unit, with the quarter-load power above 40% of full load as the
+excess, is listed below for the units that carry most of the miss. Cells
+that synthesis named afresh count to the unit of the registers that they
+feed, and the clock root is kept apart. The top's figures here and in the
+table above are estimates on its placed layout.
+
+=======  =================  =========  =========  =========  ==========
+Level    Unit               Full mW    Quarter    Quarter /  Excess mW
+                                       mW         full
+=======  =================  =========  =========  =========  ==========
+slice    clock root         22.22      22.10      99.5%      13.21
+slice    ``lane_unit``      23.59      12.60      53.4%      3.17
+slice    ``allocate_unit``  14.46      8.74       60.5%      2.96
+slice    ``search_unit``    11.15      6.29       56.4%      1.83
+slice    ``data_unit``      9.12       5.21       57.2%      1.57
+slice    ``drain_unit``     9.59       3.04       31.7%      -0.80
+slice    all                96.66      61.96      64.1%      23.30
+top      clock root         6.93       5.83       84.2%      3.06
+top      ``u_addr_gen``     12.57      7.47       59.4%      2.44
+top      ``u_gather_unit``  2.64       2.67       101.0%     1.61
+top      ``u_xbar``         49.20      20.20      41.1%      0.52
+top      ``u_input_queue``  5.47       1.66       30.3%      -0.53
+top      all                86.07      41.99      48.8%      7.57
+=======  =================  =========  =========  =========  ==========
+
+Registers follow the load well (49.9% of full load in the slices, 38.8% at
+the top). The exceptions are registers clocked in every cycle while their
+contents rarely change.
+
+* In each slice, 530 registers sit behind the root gate alone: the age
+  matrix (``allocate_unit.age_row[*].age_pair[*].older_q``, 190 bits), the
+  S3 write map ``touch`` (80 bits) and the per-entry state vectors
+  ``valid_q``, ``open_q``, ``chosen_q``, ``blocked_q``, ``pending_q``,
+  ``tail_q``, ``has_next_q``, ``fresh``, ``prefetch_index``, ``count_q``,
+  ``s2_candidate``, ``closing`` and ``d1_onehot``. They are rewritten in
+  every cycle, so synthesis finds no enable. The age matrix changes in 14.7%
+  of quarter-load cycles, and a bit of the entry state in about 2%.
+* The gather copies in the lane and search stages (``front_gather_copy``,
+  ``s2_gather_line``) load with every lane group, though gathers are rare
+  and the full-load run has none.
+* At the top, the gather unit's span-record scan (``scan_distance``,
+  ``scan_code``, ``scan_eligible``, and the slot masks ``slot_overlap`` and
+  ``slot_entry_live`` with their kin, 1,011 registers) is loaded in every
+  cycle at both loads. ``scan_distance`` changes in 18% of quarter-load
+  cycles and never at full load, which has no gathers.
+
+The make target ``power-breakdown`` lists every register group with its
+clock edges and output changes per cycle, and with the share of cycles in
+which any register of the group changes, from an RTL simulation of the same
+window. A clock edge costs 1.71 uW a register, the median over registers
+that never change.
+
+4.3 Activity mapping
+--------------------
+
+The earlier figures mapped the RTL activity onto the registers, SRAMs and
+instantiated gates of the netlist and propagated it through the cell
+functions to the rest, the inferred clock gates included. The two ways are
+compared below on the placed slice 0 under the quarter run, with the same
+power analysis and the same layout.
+
+=====================================  =============  ============  ===========  ==========
+Activity                               Registers mW   Clock mW      Combina-     Total mW
+                                                                    tional mW
+=====================================  =============  ============  ===========  ==========
+RTL mapped, rest propagated            3.19           2.97          3.49         9.65
+netlist simulated                      5.44           4.44          3.10         12.98
+=====================================  =============  ============  ===========  ==========
+
+The register outputs agree exactly (0.374 mW of output switching in both).
+The gated clocks do not. Propagation, which takes the inputs of each cell as
+independent, gave the gated clocks about a quarter of their simulated
+activity. The gated clock nets then drew 0.15 mW against 0.60 mW, the gate
+cells 0.28 mW against 1.30 mW and the registers' clock pins 2.81 mW against
+5.06 mW. Propagation also put combinational power 13% high. The mapped
+figures were therefore low at both loads, and most of all in the clock,
+which is the part that does not follow the load. The earlier figures also
+came from another power analysis, which prices clock nets lower
+(``tools/README.rst``).
+
+4.4 Proposed changes
+--------------------
+
+The changes below are proposed for the RTL and for clock gating in
+synthesis. None was made. Each saving is an estimate from the breakdown,
+for the four slices together or for the top.
+
+===  =====================================================  =========  =========  =========
+No.  Change                                                 Level      Full mW    Quarter
+                                                                                  mW
+===  =====================================================  =========  =========  =========
+1    One clock gate per enable instead of an ICGx1 for      slices     12.4       16.3
+     every six registers, with the clock tree built         top        4.4        5.6
+     behind each gate
+2    Age matrix written only in S2 cycles that allocate,    slices     0.0        3.1
+     behind a gate of its own, and one gate, opened by
+     S2 valid, a D0 choice or a release, for ``touch``
+     and the per-entry state vectors
+3    ``front_gather_copy`` and ``s2_gather_line`` loaded    slices     0.7        0.3
+     only with a gather valid
+4    Scanner registers loaded only while a scan is          top        1.4        1.3
+     active, and each slot's masks only while the slot
+     is busy
+===  =====================================================  =========  =========  =========
+
+Change 1 is derived as follows. The root tree's power is taken in
+proportion to the pin capacitance of its leaves (3.83 pF in each slice, of
+which the gates' clock pins are 3.18 pF). Merging 1,451 gates into 144
+moves 74.7% of that capacitance behind the gates, where it runs at the
+gates' mean duty (41.1% at full load and 17.4% at quarter load in the
+slices, 51.2% and 14.1% at the top), and removes the clock pin power of
+1,307 gate cells in each slice (0.51 uW each). The top's placed figures
+hold no tree, so its saving will grow once its tree is built. Changes 2 to
+4 are taken from the register groups at 1.71 uW an edge. The age matrix's
+gate is taken open in the 14.7% of cycles in which it changes, and the
+shared gate in 55% of quarter-load cycles and in every full-load cycle.
+Change 2 includes 0.9 mW at quarter load from the 530 registers that leave
+the root tree. Moving the allocation onto the age matrix's enable puts S2
+logic on a path that is now a register decode, so its timing must be
+checked.
+
+With all four, the estimate is 51% of full load for the slices (83.6 mW and
+42.3 mW), 44% for the top (80.3 mW and 35.1 mW) and 47% in all. The quarter
+budget is still missed. The remaining gap is the quarter run's own load of
+39% to 45% of full load (section 4.1) and combinational power at 56% of full
+load, of which the address generator's datapath (72%) and the crossbar
+carry most. Changes 3 and 4 save more at full load than at quarter load, so
+they lower power but not the ratio.
+
+5. Static IR drop
+=================
+
+Each instance draws 1.25 times its full-load power from section 3, each
+SRAM 1.25 times 2.5 mW (an estimate), and at the top each slice 1.25 times
+its own standard-cell power plus its eight SRAMs. The drop is solved on
+each level's grid at 0.70 V. The slice is fed at its M6 pins. The top is fed
+by bumps at 50 um pitch over the whole die, each with a 16 um pad over the
+M9 straps of its net, VSS offset from VDD by half a pitch in both
+directions (45 VDD and 60 VSS bumps on this die). M8 and M9 have no
+resistance in the kit and are given 0.01 ohm per um at minimum width. The
+results are listed below. Every figure rests on the SRAM estimate and is an
+estimate, and the top's also rests on its placed layout.
+
+=========  ======  ========  ========  ========  ========  =========  ==================
+Level      Rail    Worst mV  Worst %   Limit %   Median    99th       Instances over
+                                                 mV        perc. mV   the limit
+=========  ======  ========  ========  ========  ========  =========  ==================
+slice      VDD     4.73      0.68      0.4       0.11      0.80       38 of 239,700
+slice      VSS     4.78      0.68      0.4       0.11      0.78       18 of 239,700
+top        VDD     71.48     10.21     2.0       9.64      20.03      23,186 of 109,161
+top        VSS     70.01     10.00     2.0       8.31      17.40      12,253 of 109,161
+=========  ======  ========  ========  ========  ========  =========  ==================
+
+Both levels miss their limits. In the slice, every instance over the limit
+lies along the north edge of the SRAM row (y 38.3 um to 39.4 um), mostly at
+the SRAM clock buffers (``clkbuf_sram*``), where the cell rows end at the
+macros' halo. Of the slice's cells, 99.9% stay below 1.5 mV. At the top, the
+worst points are the root gates of the crossbar's element queues, which in
+the placed layout carry the whole switching of their clock nets in one cell.
+Apart from them the drop is broad. The median is 1.4% of the supply, and
+the top-level logic north of the last VDD bump row (y 139.6 um) is over the
+limit in the middle of the die, from x 200 um to 520 um, over the crossbar's
+element queues.
+
+The maps below are drawn with red at the level's limit and white above it.
+On the top's maps each slice is a single point, the node of its block.
+
+.. image:: images/ir_swb_slice_VDD.png
+   :alt: IR drop of the slice's VDD rail at 1.25 times full load
+
+.. image:: images/ir_swb_slice_VSS.png
+   :alt: IR drop of the slice's VSS rail at 1.25 times full load
+
+.. image:: images/ir_swb_top_VDD.png
+   :alt: IR drop of the top's VDD rail at 1.25 times full load, placed layout
+
+.. image:: images/ir_swb_top_VSS.png
+   :alt: IR drop of the top's VSS rail at 1.25 times full load, placed layout
+
+6. Caveats
+==========
+
+* The top is placed, not routed. Its figures have no clock tree, no hold
+  buffers and estimated wires, so they are estimates, and the top's IR drop
+  has its clock power in the root gates and no signal wires on the grid's
+  tracks. The idle figures miss the top's tree above the unit root gates,
+  which at idle is most of what switches.
+* The slice's figures come from the routed layout with extracted
+  parasitics, before any sign-off repair.
+* SRAM power is the estimate of 2.5 mW each, from a typical-only model, in
+  the IR drop and in the unit's total. It is left out of the budgets.
+* The activity has no glitches, since the simulation has no delays.
+* The savings of section 4.4 are estimates from the breakdown, not
+  measurements of changed designs.
+* The IR drop is static and checks no current density.
+
+7. Running the checks
+=====================
+
+The make variables below select the inputs.
+
+=======================  ===================  ===================================================
+Variable                 Default              Use
+=======================  ===================  ===================================================
+``POWER_STAGE``          ``placed``           layout of both levels, ``build/LEVEL/STAGE.def``
+``POWER_STAGE_SLICE``    ``POWER_STAGE``      layout of the slice alone
+``POWER_STAGE_TOP``      ``POWER_STAGE``      layout of the top alone
+``POWER_JOBS``           4                    sessions side by side, one thread each
+``IR_BUMP_PITCH``        50.0                 bump pitch of each rail at the top, um
+``IR_BUMP_PAD``          16.0                 bump pad size, um
+=======================  ===================  ===================================================
+
+Where ``build/LEVEL/STAGE.spef`` exists, its parasitics replace the
+estimate from the placement. A change of stage rebuilds everything from the
+netlists on. The figures above come from ``make POWER_STAGE_SLICE=final``.
+
+The targets are listed below.
+
+=======================  ===================================================================
+Target                   Result
+=======================  ===================================================================
+``power``                ``build/power/power.txt``, fails on a missed budget, an SRAM
+                         selected while idle or a missing run
+``power-breakdown``      ``build/power/breakdown.txt``, power by unit, kind, clock stage
+                         and register group
+``ir``                   ``build/power/ir.txt`` and the maps, fails on a missed limit or a
+                         missing rail
+``power-broken``         passes only if the checks fail on bad inputs: the SRAM check on
+                         the full-load window, the budgets with full load in place of idle,
+                         a power run on a missing layout, an IR run without its loads and
+                         the IR table without a slice rail
+=======================  ===================================================================
+
+The tools that run each step are listed in ``tools/README.rst``. A miss
+listed in ``signoff/pending`` under the key that the report prints
+(``power.idle``, ``power.quarter``, ``power.srams``, ``ir.swb_slice``,
+``ir.swb_top``) is reported as open and does not fail. ``make power``
+takes about two minutes from a clean build folder, ``power-breakdown`` half
+a minute and ``ir`` half a minute.
