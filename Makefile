@@ -14,6 +14,7 @@ include tb/bench.mk
 include model/model.mk
 include tools/equivalence.mk
 include tools/checks.mk
+include tools/power.mk
 
 .PHONY: help ci ci-function ci-layout flow-gate signoff
 
@@ -23,6 +24,9 @@ help:
 	@echo "make signoff     every level from a clean checkout, then sign-off"
 	@echo "make model       ordering models (not in CI)"
 	@echo "make checks      scan shift, flat timing and layout figures"
+	@echo "make power       power of every workload against the budgets"
+	@echo "make ir          static IR drop of both levels and their maps"
+	@echo "make power-breakdown  power by unit, kind and register group"
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -21,7 +21,7 @@ CHECK_RUN = timeout $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -no_ini
 # Every check runs, and the target fails after the last if any failed
 checks:
 	status=0; \
-	for target in reset-proof scan-shift-slice scan-shift-top flat-timing figures; do \
+	for target in reset-proof scan-shift-slice scan-shift-top flat-timing figures power ir; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
