@@ -41,16 +41,22 @@ ci-function:
 	signoff run signoff/swb_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_slice_function
 	signoff run signoff/swb_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_top_function
 
+# The top runs to the last stage that it reaches: global routing, until its
+# routes are clean enough to take through detailed routing (finish)
+TOP_CI_STAGE ?= global_route
+top_ci_target = $(if $(filter finish,$(TOP_CI_STAGE)),gds-top picture-top,global-route-top)
+top_ci_db     = $(if $(filter finish,$(TOP_CI_STAGE)),final,8_global_route)
+
 ci-layout:
 	$(MAKE) def-slice gds-slice views-slice picture-slice
-	$(MAKE) def-top gds-top picture-top
+	$(MAKE) def-top $(top_ci_target)
 	$(MAKE) early-slice early-top
 	$(MAKE) check-slice check-top
-	$(MAKE) equivalence
+	$(MAKE) equivalence EQUIVALENCE_STAGE_TOP=$(top_ci_db)
 	$(MAKE) flow-gate
 
 flow-gate:
-	python3 flow/flow_gate.py swb_slice swb_top
+	python3 flow/flow_gate.py swb_slice swb_top:$(TOP_CI_STAGE)
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level

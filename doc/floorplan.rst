@@ -18,25 +18,25 @@ DFFHQNx1), the clock tree and repair buffers of the first placement are
 added, and the sum with the SRAMs is divided by the utilization target of
 62%. The width is then set for an aspect of 1.6 to 1, and never below eight
 SRAMs with a tapped channel each. The figures below come from the
-synthesis and placement recorded in ``runs/``.
+synthesis and routing recorded in ``runs/`` (S13, 20 combining entries).
 
 =========================================  ===================
 Item                                       Value
 =========================================  ===================
-synthesized cells (48 entries)             70,148
-flops                                      13,887
-cell area with scan flops                  11,527.3 um2
-clock tree and repair buffers              11%
+synthesized cells (20 entries)             37,350
+flops                                      9,060
+cell area with scan flops                  6,590.4 um2
+clock tree and repair buffers              15%
 column SRAMs, 8 x fakeregfile_64x64        1,872.6 um2
-core                                       194.832 x 123.120 um
-die (1.08 um margin)                       196.992 x 125.280 um
+core                                       179.280 x 86.400 um
+die (1.08 um margin)                       181.440 x 88.560 um
 =========================================  ===================
 
-The growth allowance was measured at 11% on an earlier placement and at
-10.4% on the latest, which placed at 61.3%. The
-utilization that the core is sized for is judged on the placed design
-within 2 points, because the clock tree and hold buffers still add about
-one point before routing.
+The growth allowance is measured on the routed slice. The cells grew
+14.7% from synthesis to routing in S11, which routed at 63.66%, so the
+allowance became 15%, and S12 and S13 routed at 62.16% and 62.03%. The
+eight SRAMs with a tapped channel each set the width, so the aspect is 2.1
+to 1 and not the plan's 1.6 to 1.
 
 1.2 Column SRAMs
 ----------------
@@ -202,7 +202,8 @@ Layer  Width um    Pitch um    Levels     Role
 =====  ==========  ==========  =========  ==========================
 M1     0.018       0.54        both       rails on the cell rows
 M2     0.018       0.54        both       rails on the cell rows
-M5     0.120       2.16        both       straps, over the SRAMs' M4 rails
+M5     0.120       2.16        both       straps
+M5     0.216       1.08        both       straps over each SRAM, onto its M4 rails
 M6     0.288       4.32        both       straps; the slice's pins
 M7     0.544       10.80       top        straps over the slices
 M8     1.600       25.00       top        straps
@@ -220,8 +221,14 @@ Static IR drop is limited to 3% of the supply at 1.25 times full-load
 power, which is 2.4% at full load. The drop of the slice and the drop from
 the bumps to the slice pins add, so the limit is shared out as 0.4% inside
 the slice and 2.0% at the top, most of the drop lying between the bumps
-and the blocks. The SRAMs count as 2.5 mW each, an estimate. The drop has
-not yet been analysed on either level.
+and the blocks. The SRAMs count as 2.5 mW each, an estimate.
+
+Each SRAM draws its 2.5 mW through 18 M4 rails per net across 8.4 um. With
+only the core's M5 straps over them, sign-off read 0.60% of drop at the
+column SRAMs of the routed slice (run S12), all of it in the M5 straps and
+their vias to M4. The SRAMs therefore have straps of their own, at twice the
+core's density and width, which cut the SRAM drop to a fifth in a solve of
+the grid alone.
 
 4. Scan
 =======

@@ -73,7 +73,15 @@ puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 # tree runs on M5
 set_wire_rc -clock -layer M5
 
-clock_tree_synthesis -max_skew $settings(cts_max_skew) -max_slew $settings(cts_max_slew)
+set cts_options [list -max_skew $settings(cts_max_skew) -max_slew $settings(cts_max_slew)]
+if {[llength $settings(cts_buffers)]} {
+    lappend cts_options -buf_list $settings(cts_buffers) -root_buf [lindex $settings(cts_buffers) end]
+}
+if {[llength $settings(cts_clusters)]} {
+    lassign $settings(cts_clusters) size diameter
+    lappend cts_options -sink_clustering_enable -sink_clustering_size $size -sink_clustering_max_diameter $diameter
+}
+clock_tree_synthesis {*}$cts_options
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins onto the register tree

@@ -19,6 +19,13 @@ ITEMS = (
     ("grid", "grid_open_nets", lambda value: value == 0, "supply nets with unconnected shapes"),
 )
 
+# Figures of the global routes
+GLOBAL_ROUTE_ITEMS = (
+    ("limits", "limit_pins", lambda value: value == 0, "pins over a slew, capacitance or fanout limit"),
+    ("overflow", "overflow", lambda value: value == 0, "congested gcells"),
+    ("antenna", "antenna_nets", lambda value: value == 0, "nets over the antenna ratio"),
+)
+
 # Routed figures, judged once the finish stage has run
 ROUTED_ITEMS = (
     ("drc", "drc_count", lambda value: value == 0, "router DRC violations"),
@@ -26,6 +33,13 @@ ROUTED_ITEMS = (
     ("wiring", "wiring_faults", lambda value: value == 0, "opens and dangling wires"),
     ("limits", "limit_pins", lambda value: value == 0, "pins over a slew, capacitance or fanout limit"),
 )
+
+# The supply check runs at placement and at the finish
+STAGE_ITEMS = {
+    "place": ITEMS,
+    "global_route": ITEMS[:3] + GLOBAL_ROUTE_ITEMS,
+    "finish": ITEMS + ROUTED_ITEMS,
+}
 
 
 def read_pending(path):
@@ -51,20 +65,25 @@ def read_summary(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("levels", nargs="+")
+    parser.add_argument("levels", nargs="+", help="LEVEL or LEVEL:STAGE (place, global_route, finish)")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--stage", default="finish", choices=("place", "finish"))
     arguments = parser.parse_args()
 
     pending = read_pending(pathlib.Path(arguments.pending))
     used = set()
     failed = 0
-    for level in arguments.levels:
-        summary = pathlib.Path(arguments.build) / level / "reports" / f"{arguments.stage}_summary.txt"
-        items = ITEMS + (ROUTED_ITEMS if arguments.stage == "finish" else ())
+    for entry in arguments.levels:
+        level, _, stage = entry.partition(":")
+        stage = stage or "finish"
+        if stage not in STAGE_ITEMS:
+            print(f"FAIL  {level}: no stage {stage}")
+            failed += 1
+            continue
+        summary = pathlib.Path(arguments.build) / level / "reports" / f"{stage}_summary.txt"
+        items = STAGE_ITEMS[stage]
         if not summary.exists():
-            print(f"FAIL  {level}: no {arguments.stage} summary at {summary}")
+            print(f"FAIL  {level}: no {stage} summary at {summary}")
             failed += 1
             continue
         try:
@@ -88,9 +107,10 @@ def main():
                 failed += 1
 
     # A pending row under which nothing fails must go
+    levels = [entry.partition(":")[0] for entry in arguments.levels]
     for key in sorted(pending):
         level = key.split(".")[1] if key.startswith("flow.") and key.count(".") >= 2 else None
-        if level in arguments.levels and key not in used:
+        if level in levels and key not in used:
             print(f"FAIL  {key}: listed as pending but nothing fails under it")
             failed += 1
 

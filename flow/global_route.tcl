@@ -13,9 +13,11 @@ set_thread_count $settings(threads)
 # ---------------------------------------------------------------------------
 
 file mkdir $build/reports
-set_routing_layers -signal $settings(signal_layers)
-set_global_routing_layer_adjustment $settings(signal_layers) $settings(route_adjustment)
-global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
+set_routing_layers -signal $settings(route_layers)
+set_global_routing_layer_adjustment $settings(route_layers) $settings(route_adjustment)
+# A congested result is written and reported rather than stopped, so that
+# its overflow stands in the figures of the stage
+global_route -congestion_report_file $build/reports/global_route_congestion.rpt -allow_congestion -verbose
 
 # ---------------------------------------------------------------------------
 # Repair on the global routes
@@ -40,7 +42,7 @@ repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $set
 set_dont_use $settings(hold_cells)
 hold_scan_ports
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion.rpt -allow_congestion
 
 check_placement -verbose
 

@@ -13,7 +13,7 @@ set_thread_count $settings(threads)
 # ---------------------------------------------------------------------------
 
 file mkdir $build/reports
-set_routing_layers -signal $settings(signal_layers)
+set_routing_layers -signal $settings(route_layers)
 read_guides $build/8_global_route.guide
 detailed_route -output_drc $build/reports/route_drc.rpt -or_seed $settings(route_seed) -verbose 1
 

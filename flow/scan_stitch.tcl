@@ -177,6 +177,20 @@ foreach {domain count first_bit} $settings(chains) {
 if {[info exists settings(pins_at_ends)] && $settings(pins_at_ends)} {
     set top  [[$block getDieArea] yMax]
     set used {}
+
+    # Tracks next to the other pins of the north edge stay free
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box yMax] < $top} continue
+                set track [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu / 0.144)}]
+                foreach near [list [expr {$track - 1}] $track [expr {$track + 1}]] {
+                    dict set used $near 1
+                }
+            }
+        }
+    }
     dict for {bit pair} $ends {
         foreach port [list "scan_in\[$bit\]" "scan_out\[$bit\]"] x $pair {
             set track [expr {round(double($x) / $dbu / 0.144)}]

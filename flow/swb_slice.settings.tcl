@@ -59,6 +59,8 @@ set settings(repair_timing) 1
 set settings(cts_max_skew)  30
 set settings(cts_max_slew)  60
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
+set settings(cts_buffers)  {}
+set settings(cts_clusters) {}
 
 # ---------------------------------------------------------------------------
 # Timing repair
@@ -79,6 +81,9 @@ set settings(cap_margin)          10
 # Routing
 # ---------------------------------------------------------------------------
 
+# The router leaves M1 to the cells' pins: its patches on M1 pins broke the
+# rule that a V0 cut matches the width of its M1 (V0.M1.AUX.3)
+set settings(route_layers)     M2-M6
 set settings(route_adjustment) 0.25
 set settings(route_seed)       0
 set settings(routed_hold_margin) 2

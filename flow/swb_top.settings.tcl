@@ -58,8 +58,16 @@ set settings(repair_timing) 1
 # ---------------------------------------------------------------------------
 
 set settings(cts_max_skew)  30
-set settings(cts_max_slew)  60
+set settings(cts_max_slew)  85
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
+
+# The top's tree must reach the slices' own 331 ps of insertion at SS, so
+# it runs on LVT buffers, which cost no SLVT share, in clusters of 30
+# registers within 60 um. The slew bound is at SS, where 85 ps gives about
+# 55 ps at the typical corner that sign-off judges.
+set settings(cts_buffers)  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                            BUFx24_ASAP7_75t_L}
+set settings(cts_clusters) {30 60}
 
 # ---------------------------------------------------------------------------
 # Timing repair
@@ -68,7 +76,7 @@ set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
 set settings(scan_mode_ports)     {scan_en}
 set settings(setup_margin)        0
 set settings(hold_margin)         5
-set settings(hold_buffer_percent) 10
+set settings(hold_buffer_percent) 30
 set settings(hold_cells)          {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set settings(slew_margin)         25
 set settings(cap_margin)          10
@@ -77,6 +85,9 @@ set settings(cap_margin)          10
 # Routing
 # ---------------------------------------------------------------------------
 
+# The router leaves M1 to the cells' pins: its patches on M1 pins broke the
+# rule that a V0 cut matches the width of its M1 (V0.M1.AUX.3)
+set settings(route_layers)     M2-M7
 set settings(route_adjustment)   0.25
 set settings(route_seed)         0
 set settings(routed_hold_margin) 2

@@ -9,12 +9,15 @@ Runs
 1. Table
 ========
 
-Each run below went from synthesis to detailed placement at full size
-(48 combining entries, 20 in T8 and T9). Slack is at SS with the 5%
-derates, the SRAMs' 10% derate and the setup uncertainty, with ideal
-clocks, from the placement's own parasitic estimate. Hold is reported for
-completeness and means little before the clock tree. Overflow is the global placer's final overflow. No
-run has been routed, so no DRC count exists yet. Area is the core area.
+Each run below went from synthesis at full size (48 combining entries
+up to S6 and T7, 20 from then on) to the stage named. Slack is at SS with
+the 5% derates, the SRAMs' 10% derate and the setup uncertainty. At
+placement the clocks are ideal and the parasitics the placement's own
+estimate, and hold means little. From the clock tree on, clocks are
+propagated, hold is at FF, and the routed figures use extracted
+parasitics. Overflow is the global placer's final overflow at placement,
+and the count of congested gcells in the global router's report at the
+routing stages. Area is the core area.
 
 ======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
 Run     Level  Stage        WNS ps    TNS ps       Hold ps  Overflow  DRC   Area um2     Util%  Cells
@@ -29,6 +32,9 @@ S7      slice  placement    16.2      0.0          -5.5     n/a       n/a   15,1
 S8      slice  placement    9.1       0.0          -4.8     n/a       n/a   15,103       60.61  48,485
 S9      slice  placement    -1.5      -1.5         -3.3     n/a       n/a   15,103       60.69  48,610
 S10     slice  placement    8.6       0.0          -3.1     0.099     n/a   15,103       60.64  48,660
+S11     slice  route        -31.5     -31.5        8.9      574       0     15,103       63.66  53,401
+S12     slice  finish       24.7      0.0          8.6      296       0     15,490       62.16  52,906
+S13     slice  finish       0.8       0.0          8.3      748       0     15,490       62.03  53,010
 T1      top    placement    -871.3    -346,966.9   -5.4     0.100     n/a   200,949      64.51  104,613
 T2      top    placement    -638.0    -367,203.7   -5.4     0.100     n/a   200,949      64.49  104,818
 T3      top    placement    -552.8    -28,567.1    -5.5     0.099     n/a   181,473      64.25  110,953
@@ -40,6 +46,8 @@ T8      top    placement    -404.6    -87,170.8    -5.5     0.099     n/a   132,
 T9      top    placement    -177.3    -41,177.5    -9.7     0.091     n/a   132,270      63.47  111,475
 T10     top    placement    -36.8     -578.4       -9.5     n/a       n/a   132,270      64.40  112,881
 T11     top    placement    -23.6     -164.3       -9.6     0.096     n/a   132,270      63.43  110,972
+T12     top    placement    18.1      0.0          -10.1    n/a       n/a   132,270      63.21  106,069
+T13     top    placement    -21.7     -94.0        -9.7     n/a       n/a   133,906      63.96  109,161
 ======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -74,4 +82,5 @@ Record                     Subject
 ``early_signoff.rst``      ``signoff run --early`` on the placed slice and top
 ``sizing.rst``             S6 and S7: the choice of 20 combining entries
 ``reset_stages.rst``       S8 to S10, T10 and T11: reset stages, lane budgets, scan flop sizing
+``slice_route.rst``        S11 and S12: the first routed slices, reset bound, growth allowance
 =========================  ==============================================================

@@ -1,0 +1,85 @@
+.. ---------------------------------------------------------------------------
+.. top_clock_tree.rst    First clock trees of the top, T13
+.. ---------------------------------------------------------------------------
+
+======================
+Top clock tree, first
+======================
+
+1. Failed run
+=============
+
+T13 placed the top with the views of the routed slice S12 (-21.7 ps at
+SS with ideal clocks) and stopped in its clock tree stage. Hold repair ran
+out of buffers:
+
+::
+
+    [INFO RSZ-0046] Found 11450 endpoints with hold violations.
+        final |  19 | 12077 | ... | -118.622 | -64866.019 | ...row_pending[1][5]/SI
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Two causes were found, one in the flow and one in the tree.
+
+The flow released ``scan_en`` and ``test_mode`` together during repair, so
+that shift paths would get hold repair. At the top ``test_mode`` bypasses
+the reset synchronizers, so with it free the reset tree became a path of a
+whole cycle into every unit. Setup repair chased it to -1,071 ps, removed
+38,735 buffers and resized 236,960 cells. From then on only ``scan_en`` is
+released.
+
+The tree itself spread the registers' clocks from 500 to 874 ps, with 17
+levels. Each unit's root gate stands at the clock pin on the north edge, and
+the tree under it spans the die to reach that unit's registers and, below
+them, the clock gates that synthesis inferred. The path of one scan hold
+failure shows two such trees in a row:
+
+::
+
+    clk -> 5 trunk buffers (370.2) -> u_xbar.queue[0] row gate
+        -> 6 buffers -> clockgate$_842 -> 1 buffer -> row_lanes[0][1662] 776.5
+    clk -> 5 trunk buffers (423.2) -> u_addr_gate
+        -> 8 buffers -> clockgate$_3740 -> issue_pointer[3]      912.2
+    hold slack -140.7
+
+The slices also set a floor. Their views carry 331 ps of insertion delay at
+SS, and the tree builder balances them by it, so the top's registers
+cannot be clocked before about 331 ps plus the delay to a slice pin.
+
+2. Trials at the clock tree stage
+=================================
+
+The tree was rebuilt on the placed database of T13 with the settings
+below, judged by the latency range that the tree builder reports and by
+the worst slack before repair (ports and the reset tree included).
+
+=====  =============================================================  ==============  ========  ========
+Trial  Tree settings                                                  Latency ps      WNS ps    Hold ps
+=====  =============================================================  ==============  ========  ========
+a      RVT buffers, slew 60 ps at SS (the slice's settings)           551 to 932      -728.3    -160.2
+c2     LVT buffers, slew 85 ps at SS                                  422 to 781      -561.5    -137.2
+c1     as c2, clusters of 30 registers within 60 um                   315 to 689      -460.3    -134.7
+=====  =============================================================  ==============  ========  ========
+
+In c1 the top's own registers lie between 652 and 724 ps, the slices'
+pins at 331 to 348 ps (their registers at about 670 ps), and only the
+input queue's SRAM clock buffers reach 788 ps. The slew bound of 85 ps at
+SS corresponds to about 55 ps at the typical corner, where sign-off holds
+the 60 ps limit (the routed slice read 86.2 ps at SS and 55.4 ps at TT).
+The c1 settings went into the top's flow, with room for hold buffers of
+30% of the cells.
+
+With them the clock tree stage completes (trial c3, the whole stage): hold
+is repaired to +0.5 ps, but setup ends at -459.5 ps and -219,794 ps of
+TNS, and utilization at 66.18% against 64%. The failing paths are the
+reset paths into the handshake outputs, the channel outputs of the slices,
+whose port buffers stand above the slices 180 um from their pins, and the
+element queues' lane registers.
+
+3. Open
+=======
+
+The tree's depth and the paths above are open, and are the next work on
+the top: gates placed by their loads rather than by the clock pin, a root
+gate copied per region for units that spread over the die, and port
+buffers beside the slices' channel pins.
