@@ -210,15 +210,33 @@ set high_pins {}
 dict for {layer _} $layers_used {
     if {[regexp {M(\d+)} $layer -> number] && $number > $highest} { lappend high_pins $layer }
 }
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[regexp {M(\d+)} [[$shape getTechLayer] getName] -> number] && $number > $highest} { incr high_wires }
+# Signal wires are read from the DEF's NETS section, whose routed segments
+# name their layer
+proc def_wire_layers {path} {
+    set layers {}
+    set wired 0
+    set inside 0
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        if {!$inside} {
+            if {[regexp {^NETS } $line]} { set inside 1 }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*- } $line]} { set counted 0 }
+        foreach {- layer} [regexp -all -inline {(?:ROUTED|NEW) (M\d+)} $line] {
+            dict incr layers $layer
+            if {!$counted} { incr wired; set counted 1 }
+        }
     }
+    close $channel
+    return [list $layers $wired]
+}
+
+lassign [def_wire_layers $def_file] wire_layers signal_wires
+set high_wires 0
+dict for {layer count} $wire_layers {
+    if {[regexp {M(\d+)} $layer -> number] && $number > $highest} { incr high_wires $count }
 }
 verdict [expr {[llength $high_pins] == 0 && $high_wires == 0}] \
     "signal pins and wires within [dict get $target layers] (pins above: $high_pins, wire shapes above: $high_wires)"
@@ -231,23 +249,17 @@ set signal_top 0
 dict for {layer _} $layers_used {
     if {[regexp {^M(\d+)$} $layer -> number]} { set signal_top [expr {max($signal_top, $number)}] }
 }
-set signal_wires 0
 set supply_top 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        foreach swire [$net getSWires] {
-            foreach shape [$swire getWires] {
-                if {![$shape isVia]} { set supply_top [expr {max($supply_top, [metal_number [$shape getTechLayer]])}] }
-            }
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} { set supply_top [expr {max($supply_top, [metal_number [$shape getTechLayer]])}] }
         }
-        continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    incr signal_wires
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia]} { set signal_top [expr {max($signal_top, [metal_number [$shape getTechLayer]])}] }
-    }
+}
+dict for {layer _} $wire_layers {
+    if {[regexp {^M(\d+)$} $layer -> number]} { set signal_top [expr {max($signal_top, $number)}] }
 }
 
 # ---------------------------------------------------------------------------

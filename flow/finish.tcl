@@ -66,7 +66,14 @@ foreach net [$block getNets] {
 # Written before extraction, which drops the router's patches
 write_db      $build/final.odb
 write_def     $build/final.def
-write_verilog $build/final.v
+# The netlist leaves out the cells without logic, which have no simulation
+# or timing model
+set physical [lsort -unique [lmap inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+    set master
+}]]
+write_verilog -remove_cells $physical $build/final.v
 
 # The kit has one set of extraction rules, so one SPEF serves every corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
