@@ -5,13 +5,16 @@
 # The layout that the checks read: the routed one, or placed (the
 # placement estimate) with CHECK_STAGE=placed
 CHECK_STAGE     ?= final
+CHECK_STAGE_SLICE ?= $(CHECK_STAGE)
+CHECK_STAGE_TOP ?= $(CHECK_STAGE)
 CHECK_THREADS   ?= 4
 CHECK_TIMEOUT   ?= 1800
 CHECK_PENDING   ?= signoff/pending
 
-check_def     = $(BUILD_DIR)/$(1)/$(CHECK_STAGE).def
-check_netlist = $(BUILD_DIR)/$(1)/$(CHECK_STAGE).v
-check_spef    = $(BUILD_DIR)/$(1)/$(CHECK_STAGE).spef
+check_stage   = $(if $(filter swb_slice,$(1)),$(CHECK_STAGE_SLICE),$(CHECK_STAGE_TOP))
+check_def     = $(BUILD_DIR)/$(1)/$(call check_stage,$(1)).def
+check_netlist = $(BUILD_DIR)/$(1)/$(call check_stage,$(1)).v
+check_spef    = $(BUILD_DIR)/$(1)/$(call check_stage,$(1)).spef
 
 CHECK_RUN = timeout $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -no_init -exit
 
