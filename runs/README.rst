@@ -35,6 +35,7 @@ S10     slice  placement    8.6       0.0          -3.1     0.099     n/a   15,1
 S11     slice  route        -31.5     -31.5        8.9      574       0     15,103       63.66  53,401
 S12     slice  finish       24.7      0.0          8.6      296       0     15,490       62.16  52,906
 S13     slice  finish       0.8       0.0          8.3      748       0     15,490       62.03  53,010
+S14     slice  finish       24.0      0.0          5.8      293       0     15,490       62.03  52,661
 T1      top    placement    -871.3    -346,966.9   -5.4     0.100     n/a   200,949      64.51  104,613
 T2      top    placement    -638.0    -367,203.7   -5.4     0.100     n/a   200,949      64.49  104,818
 T3      top    placement    -552.8    -28,567.1    -5.5     0.099     n/a   181,473      64.25  110,953
@@ -48,6 +49,9 @@ T10     top    placement    -36.8     -578.4       -9.5     n/a       n/a   132,
 T11     top    placement    -23.6     -164.3       -9.6     0.096     n/a   132,270      63.43  110,972
 T12     top    placement    18.1      0.0          -10.1    n/a       n/a   132,270      63.21  106,069
 T13     top    placement    -21.7     -94.0        -9.7     n/a       n/a   133,906      63.96  109,161
+T14     top    placement    -28.5     -118.9       -9.6     n/a       n/a   133,906      63.64  105,757
+T14     top    clock tree   -594.9    -256,660.9   -3.5     n/a       n/a   133,906      66.34  140,026
+T14     top    global rte   -672.0    -1,090,989.7 -127.0   13,085    n/a   133,906      69.36  181,151
 ======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -62,6 +66,16 @@ placement S7, so they compare the floorplans alone. At 20 entries the
 slice core is 179.3 x 84.2 um, 2.1 to 1, because the row of eight column
 SRAMs with a tapped channel each sets its width; the plan's 1.6 to 1 is
 not met.
+S11 to S14 are the first slices taken through the clock tree and routing
+(record ``slice_route``): S13 added the SRAMs' own M5 straps for IR drop,
+S14 routes from M2 so that the router leaves the cells' M1 alone. T12 is
+T11's netlist with the scan enable of the inferred clock gates on
+``scan_en``, with the placed slice views; T13 and T14 use the views of the
+routed slices S12 and S14, whose clock pins carry 331 ps of insertion
+delay, which the placement with ideal clocks counts against the top's
+paths into and out of the slices. T13 stopped in its clock tree stage and
+T14 reached global routing with the settings of record
+``top_clock_tree``.
 Each top run used the slice views of the slice run before it. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
 reproduced S7 and T9 to the figure, since the thread counts are pinned;
@@ -83,4 +97,6 @@ Record                     Subject
 ``sizing.rst``             S6 and S7: the choice of 20 combining entries
 ``reset_stages.rst``       S8 to S10, T10 and T11: reset stages, lane budgets, scan flop sizing
 ``slice_route.rst``        S11 and S12: the first routed slices, reset bound, growth allowance
+``top_clock_tree.rst``     T13 and T14: the top's first clock trees and global routes
+``signoff_slice.rst``      S12 to S14: whole sign-off runs of the slice and their verdicts
 =========================  ==============================================================

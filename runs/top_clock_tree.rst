@@ -76,7 +76,31 @@ reset paths into the handshake outputs, the channel outputs of the slices,
 whose port buffers stand above the slices 180 um from their pins, and the
 element queues' lane registers.
 
-3. Open
+3. T14 to global routing
+========================
+
+T14 repeated the flow from synthesis with the views of the routed slice
+S14 and the settings of trial c3, and reached global routing. The figures
+of its stages are listed below.
+
+=============  ========  ============  =======  =========  =====  =======
+Stage          WNS ps    TNS ps        Hold ps  Congested  Util%  Cells
+                                                gcells
+=============  ========  ============  =======  =========  =====  =======
+placement      -28.5     -118.9        -9.6     n/a        63.64  105,757
+clock tree     -594.9    -256,660.9    -3.5     n/a        66.34  140,026
+global route   -672.0    -1,090,989.7  -127.0   13,085     69.36  181,151
+=============  ========  ============  =======  =========  =====  =======
+
+The congestion lies in two places. Along the south edge, each slice's
+channel outputs run to port buffers that stand above the slice, since no
+row lies between a slice and the die edge, so every channel bit takes about
+180 um of wire up and back and its edge reaches 496 ps against the 150 ps
+limit. Above the slices, the channel between slices 1 and 2 under the
+address generator carries the lanes of all four slices. Repair on the
+global routes added 41,000 cells without mending either.
+
+4. Open
 =======
 
 The tree's depth and the paths above are open, and are the next work on
