@@ -100,10 +100,56 @@ limit. Above the slices, the channel between slices 1 and 2 under the
 address generator carries the lanes of all four slices. Repair on the
 global routes added 41,000 cells without mending either.
 
-4. Open
+4. Gate copies
+==============
+
+The depth came from the spread of each root gate's registers. The LLC port
+gate stood at the north-east corner while its registers ran from x = 39 to
+711 um, and the clock path to the far-west ones was 1,092 um, against under
+500 um for nearly every other register. The tree builder matched every
+branch to that one by detours (one trunk ran 259, 483, 373 and 169 um).
+Moving the gates beside the clock pin did not help. Neighbours on a scan
+chain differed by under 21 ps at the 99th percentile, so hold failed from
+the 5% derates on about 880 ps of unshared clock path, not from skew.
+
+The clock tree stage therefore copies each root gate whose registers
+spread over more than 150 um into each of eight core columns that hold its
+registers, on the same enable, places each copy at its registers, moves
+inferred gates placed more than 40 um from their registers back to them,
+and removes the buffers of ports wired to slice pins (2,457 ports). The
+gains at the clock tree stage, on the placement of T13, are listed below.
+
+==========================================  ==============  ==============  ============
+Change                                      Mean latency    Hold endpoints  Worst hold
+                                            ps, SS          failing         ps
+==========================================  ==============  ==============  ============
+none (RVT buffers)                          898             10,872          -141
+LVT buffers                                 758             7,986
+gate copies, inferred gates moved           680             4,289
+port buffers removed, RVT at the clusters                   5,705
+after repair                                650 to 716                      -30
+==========================================  ==============  ==============  ============
+
+After repair the stage ended at -288 ps of WNS and -52,900 ps of TNS with
+9,768 hold buffers (7.8% of the cells). Global routing then read -552 ps
+before repair and -448 ps after it, with 10,022 congested gcells, of which
+4,552 are there in a bare global route of the placement.
+
+5. Open
 =======
 
-The tree's depth and the paths above are open, and are the next work on
-the top: gates placed by their loads rather than by the clock pin, a root
-gate copied per region for units that spread over the die, and port
-buffers beside the slices' channel pins.
+The paths that stay open, with what each needs:
+
+* ``rst_n`` to the handshake outputs and the slices' ``rst_n`` (-288 ps):
+  the input delay counts from the mean arrival through a reference pin,
+  which the two-cycle bound with ``-ignore_clock_latency`` does not remove,
+  so the bound loses the whole tree latency. This is a constraint question.
+* ``llc_valid`` into the LLC port gates (-276 ps): the valid enters at
+  x = 673 um and must reach registers 630 um west in 407 ps. It needs a
+  registered valid, ungated port registers or the pin in the middle.
+* About 500 lane and bank index endpoints of the element queues (-175 ps),
+  logic paths of about 800 ps across the die.
+* Channel output hold at FF (-30 ps): the slices' trees keep 55% of their
+  SS delay at FF against 66% for the top, and no row exists for a delay
+  buffer between a slice and its pins.
+* Congestion at global routing, which the placement already shows.
