@@ -148,7 +148,11 @@ Run                        What it checks                                       
                            ``rst_n`` at two points of a cycle while the slice holds
                            entries behind its stopped channel with gathers waiting, then
                            new traffic that must drain, have every gather granted and
-                           leave the ports idle.
+                           leave the ports idle. ``rst_n`` at idle after 80 lines, at
+                           two points of a cycle, with a lone gather as the first
+                           transfer after it (miss bound 6). Then a gather behind a
+                           line whose descriptor read waits behind 20 lines of 1-byte
+                           elements, granted only after that line's write.
 ``test=reset_ahb``         ``hresetn`` in traffic at five points of an ``hclk`` cycle      8.2, 8.3, R6
                            with transfers in flight. Transfer in the first cycle after
                            the reset. Register reset values. ``hresetn`` during
@@ -292,66 +296,122 @@ unknown in all 400 samples.
 ----------------
 
 The sign-off mutant check was run on the slice, whose mutants sit in the
-instance of slice 0, and on the top, with the default draw of 30 mutants over all modules and 20
-in control logic. The slice check was repeated after each round of new
-cases. The top check was run once, with the bench as it stood after the
-second round, so it lacks the gathers to all 20 entries and the timed
-chains. The counts are given below.
+instance of slice 0, and on the top, with the default draw of 30 mutants
+over all modules and 20 in control logic. The bar is 26 caught over all
+modules and 14 in control logic, and a hung run counts as caught. The counts
+of each round are given below. The last four rows come from the runs
+``build/signoff/top_mutants_before``, ``slice_mutants_before``,
+``top_mutants_after`` and ``slice_mutants_after``, each made with
+``--only mutants -j 4``.
 
-==========================  =====  ==========  ==========  ===============
-Bench                       Level  All caught  Equivalent  Control caught
-==========================  =====  ==========  ==========  ===============
-before the slice 0 cases    slice  20 of 30    3           17 of 20
-first round                 slice  22 of 30    3           19 of 20
-second and third round      slice  23 of 30    3           19 of 20
-second round                top    20 of 30    0           16 of 20
-==========================  =====  ==========  ==========  ===============
-
-The bar is 26 caught for all modules and 14 for control logic, and a hung
-run counts as caught.
+==============================  =====  ==========  ==========  ===============
+Bench                           Level  All caught  Equivalent  Control caught
+==============================  =====  ==========  ==========  ===============
+before the slice 0 cases        slice  20 of 30    3           17 of 20
+first round                     slice  22 of 30    3           19 of 20
+second and third round          slice  23 of 30    3           19 of 20
+second round                    top    20 of 30    0           16 of 20
+slice cases on every slice      top    23 of 30    0           16 of 20
+slice cases on every slice      slice  27 of 30    3           19 of 20
+core reset at idle              top    23 of 30    0           17 of 20
+core reset at idle              slice  27 of 30    3           19 of 20
+==============================  =====  ==========  ==========  ===============
 
 The first round (full buffer, chains closed by gathers, gathers behind
 their line, resets with entries pending) caught 13 (tail of a line), 21
 (pending flags reset), 93 and 103 (filling a gather wait slot). In the
 second round the twins of region 44 caught 22, a tag compare on lane 0 of
-entry 11, because only lane 0 of a group reaches that compare. The gathers
-12 to 32 cycles after a one-entry line caught nothing more, and neither did
-the gathers to all 20 entries and the timed chains of the third round.
-Neither level meets its bar for all modules, and the control draws pass at
-both.
+entry 11, because only lane 0 of a group reaches that compare. With the
+slice cases on every slice, the offset contiguous regions and the lone line
+under gathers, the earlier slice survivors 4, 17, 23 and 27 are caught in
+``test=combine`` and ``test=reset_ahb``, and the slice meets both bars. Its
+row in ``signoff/pending`` was removed, and the slice check then passes
+(run ``build/signoff/slice_mutants_final``).
 
-The slice survivors still open are listed below. None has been shown
-unreachable.
+The case of ``rst_n`` at idle in ``test=reset_core`` catches control mutant
+100, which keeps the gather unit's clock gate shut in reset. The unit then
+leaves reset with the sequence numbers of the lines before it, and the lone
+gather after the reset is held far past its bound::
 
-=======  ========================================================  =====================================================
-Mutant   Place                                                     Why no test reaches it yet
-=======  ========================================================  =====================================================
-3        gather_named[13] stuck at 1 (drain)                       entries drain in arrival order in every case run, so
-                                                                   a false gather mark on entry 13 changes no write
-4        group_gather_line bit 3 in the S2 gather bypass           the gather sweeps on slice 0 did not place a gather
-                                                                   in the group right behind the allocating lane of the
-                                                                   one mutated compare
-7        busy flag of the slice clock kept over reset              it keeps the slice clock running, which no port shows
-17       link_vector bit 13 inverted                               chains of up to five entries did not release entry 13
-                                                                   with a younger entry of its line behind it
-23       drain order bit 7 of the free-entry FIFO stuck at 1       as 17, for entry 7
-27       slot_wait bit 13 kept at a release (gather wait)          a waiting gather was not seen to meet the release of
-                                                                   entry 13 while its slot was busy
-31       touch[2] bit 8 stuck at 0 (merge with the last S2 group)  a lost merge opens a second entry of the line, which
-                                                                   still writes every byte in order
-91       s3_valid set in reset (combine data)                      the write it adds lands in an entry whose mask is
-                                                                   cleared when it is next allocated
-=======  ========================================================  =====================================================
+    25679.950 ns MISMATCH gather not granted within 100 cycles
+    25700.560 ns MISMATCH gather miss for 1fd8a19cf accepted at edge 34604 granted in cycle 127, bound 6
 
-At the top 10 mutants over all modules and 4 in control logic survived.
-Five of the ten (3, 4, 25, 27 and 28) and control mutant 106 sit in slices
-1 to 3 or in their reset synchronizers, which the slice 0 cases do not
-reach, so these cases must be repeated on the other slices. The rest sit in
-the element queues of the crossbar (0, 91, 96, 108), the scan enable of a
-row clock gate (8), the reset value of the gather response register (15),
-the command wake (21) and the AHB hold of the reset control (22). These
-were not analysed, and the top check has not been repeated since.
+The top stays below its bar over all modules. Its report notes that
+"survivors were not tried for differences that no output uses: the design
+is too large", so a mutant that no input can expose counts there as a
+survivor and is not replaced. Each survivor of both levels was therefore
+run in all twelve runs on the mutant netlist of its check, with the mutant
+on and off, in a copy of the bench that records every output at every
+rising edge of ``clk`` and ``hclk``, and the two records were compared. That
+copy is not part of the project. The survivors at the top are listed below.
 
+=======  ==================================================  ===========================================================
+Mutant   Change                                              Why the bench cannot catch it
+=======  ==================================================  ===========================================================
+8        SE of the input queue's root gate inverted, so      The queue sees extra edges while idle, on which every
+         the gate stays open                                 register keeps its value or takes a newer copy of the
+                                                             record room. No output differs in any run.
+15       bit 2 of the gather response register set by reset  The register is overwritten at the first edge of the unit
+                                                             clock after reset, when no gather slot is busy, and a slot
+                                                             clears its answers when it is allocated. No output differs.
+21       core wake register takes the inverse of its next    The wake toggles in every cycle out of reset, which only
+         value                                               opens the descriptor table's gate while idle, and a
+                                                             descriptor command after idle reaches the table one cycle
+                                                             later. ``llc_ready`` then stays low one cycle longer in a
+                                                             descriptor write (375 samples over the runs), and in three
+                                                             runs the channel writes that follow move by a few cycles.
+                                                             Section 4.5 bounds neither.
+22       AHB hold flop cleared instead of set in reset       The AHB side leaves reset two ``hclk`` edges after
+                                                             ``hresetn`` rises instead of three, and does not wait for
+                                                             the acknowledge to fall. Section 8.2 bounds the exit from
+                                                             above only, and a CMD write still gets ERROR while the
+                                                             acknowledge is seen. No output differs.
+25       first stage of slice 3's reset synchronizer stuck   The slice reset is the AND of the synchronizer and a flop
+         at 1                                                that follows the core reset and rises after the unmutated
+                                                             synchronizer, so the slice leaves reset at the same edge.
+                                                             No output differs.
+27       accumulated write mask of slice 2, column 0, bit 1  Live lanes of one column always write in different steps,
+         of a byte, stuck at 0                               so the mutated input is 0 whenever it is used. Lanes 1 to 3
+                                                             wrote that column in about 3,900 cycles of the runs, two in
+                                                             one step only in reset from the random start. No output
+                                                             differs.
+28       step 3 read as 0 in slice 3's last-step select      After a four-step group S3 stays valid with no step set
+                                                             until the next group, which keeps the slice clock running
+                                                             and writes nothing. Slice 3 ends such a group 670 times in
+                                                             the runs. No output differs.
+91       run-on hold of element queue 2 never set            A run that ends at lane 15 is sent short. The queue falls
+                                                             one group behind and later runs join the next row without
+                                                             the hold, so every contiguous rate stays at 1.000.
+96       five-lane test of queue 0's forecast inverted for   The wrong forecast only applies when the written row
+         a newly written row                                 becomes the head, and the other row is then free, so
+                                                             neither the row-free flag nor the hold changes. No output
+                                                             differs.
+108      every single-lane group of queue 2 held for a run   The group waits one cycle while a pass for the slice stands
+         on                                                  in X0, which costs no line rate in any run.
+=======  ==================================================  ===========================================================
+
+The slice survivors are listed below. Mutants 7, 31 and 91 change no output
+in any run, and 3 changes the time of channel writes in 11 runs.
+
+=======  ==================================================  ===========================================================
+Mutant   Change                                              Why the bench does not catch it
+=======  ==================================================  ===========================================================
+3        gather mark of entry 13 stuck at 1 (drain)          Entry 13 is drained as soon as it is eligible. Entries of
+                                                             one line still drain in age order, so writes only come
+                                                             earlier or in more parts, which section 3.3 allows.
+7        busy flag of the slice clock not reset              The flag follows the slice's busy, which is 0 after the
+                                                             first reset edge, and the gate is open in reset anyway.
+31       touch[2] bit 8 stuck at 0 (merge with the last S2   The drain would have to choose an entry that lane 2 of the
+         group)                                              last group has just allocated while S2 holds a group that
+                                                             merges into it. Such an entry is the youngest and cannot be
+                                                             full, and a gather that names it also closes it to merges,
+                                                             so no case has reached it.
+91       ``s3_valid`` set in reset (control)                 The write it adds lands in an entry whose mask is cleared
+                                                             when it is next allocated.
+=======  ==================================================  ===========================================================
+
+With the new case the twelve runs take 13.6 s together on a loaded machine,
+of which ``test=reset_core`` takes 1.7 s, against 12.3 s and 1.3 s before it.
 
 7. Scan shift simulation
 ========================

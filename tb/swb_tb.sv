@@ -2745,6 +2745,47 @@ module swb_tb;
       reset_pair("overlapping resets", 1, 0.8 * length, length, 1, 0.0, length);
     endtask
 
+    // rst_n at idle after 80 lines, with a lone gather as the first
+    // transfer after it. Lines of 1-byte elements then hold back the
+    // descriptor read of a line of region 1, so a gather sent behind that
+    // line has its first answers long before the line's write.
+    task automatic idle_reset_gather(input real point);
+      string     what;
+      line_t     line;
+      longint    lines_before;
+      longint    grants_before;
+      bit [33:0] targets[$];
+      what = $sformatf("core reset at idle at %0.1f of a clk cycle", point);
+      setup_typical_regions();
+      set_ready(0, 100);
+      for (int i = 0; i < 80; i++)
+        send_line(make_line(1 + i % 6, i));
+      drain(3000);
+      idle_window(100, 0);
+      core_reset_at(point, reset_min_ns());
+      wait_core_ready(what);
+      wait_bus_ready(what);
+      setup_typical_regions();
+
+      grants_before = grants_seen;
+      send_gather(unrelated_line(), 1'b1);
+      wait_grant(grants_before, 100);
+      wait_cycles(20);
+
+      lines_before  = lines_taken;
+      grants_before = grants_seen;
+      for (int i = 0; i < 20; i++)
+        send_line(make_line(4, i));
+      line = make_line(1, 9);
+      send_line(line);
+      wait_line_taken(lines_before + 20, 200);
+      model.line_targets(line.addr, line.region, targets);
+      send_gather(targets[0], 1'b0);
+      wait_grant(grants_before, 600);
+      drain(3000);
+      check_counters(what);
+    endtask
+
     task automatic test_reset_core();
       real points[5];
       points = '{0.1, 0.3, 0.5, 0.7, 0.9};
@@ -2760,6 +2801,8 @@ module swb_tb;
         slice_reset(s, 0.3);
         slice_reset(s, 0.8);
       end
+      idle_reset_gather(0.2);
+      idle_reset_gather(0.6);
       setup_typical_regions();
       typical_traffic(1, 4);
       set_ready(1, 80);
