@@ -83,6 +83,11 @@ the layout part of it took 21 minutes and both placed netlists proved
 equal to the RTL. The
 records below give the causes.
 
+The RTL was frozen after S14 and T14, with line and branch coverage
+passing at both levels and run in CI from then on. Every RTL change after
+the freeze must name the report, review finding or failing test that calls
+for it, in a record below.
+
 2. Records
 ==========
 
