@@ -115,8 +115,10 @@ def-$(2): place-$(2)
 	$$(call stage,$$($(1)_DIR)/stamps/picture,$$($(1)_DIR)/placed.def flow/picture.py,\
 	    SWB_LEVEL=$(1) $(KLAYOUT) -zz -r flow/picture.py > $$($(1)_DIR)/picture.log 2>&1)
 
-check-$(2): def-$(2)
-	SWB_LEVEL=$(1) $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
+# The floorplan and scan check reads the level's last layout: the routed
+# one once the level is taken to the finish in CI, else the placed one
+check-$(2): $$(if $$(filter final,$$(FLOORPLAN_CHECK_$(2))),finish-$(2),def-$(2))
+	SWB_LEVEL=$(1) SWB_DEF=$$($(1)_DIR)/$$(FLOORPLAN_CHECK_$(2)).def $(OPENROAD) -no_init -exit flow/check_floorplan.tcl
 
 early-$(2): def-$(2)
 	$(SIGNOFF) run signoff/$(1).toml --early $$($(1)_DIR)/placed.def
@@ -125,6 +127,9 @@ early-$(2): def-$(2)
 .PHONY: cts-$(2) global-route-$(2) route-$(2) finish-$(2) gds-$(2) picture-$(2)
 
 endef
+
+FLOORPLAN_CHECK_slice ?= final
+FLOORPLAN_CHECK_top   ?= placed
 
 $(eval $(call level_rules,swb_slice,slice,designs/swb_slice.json,,rtl/slice/*.v rtl/lib/*.v))
 $(eval $(call level_rules,swb_top,top,design.json,swb_slice,rtl/*/*.v))
