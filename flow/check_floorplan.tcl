@@ -12,9 +12,9 @@ source flow/$level.settings.tcl
 # Targets
 # ---------------------------------------------------------------------------
 
-# Utilization is judged within 2 points at placement: the core is sized
-# from the first placement's growth, and clock tree and hold buffers
-# still add about one point before routing.
+# Utilization is judged within 2 points: the core is sized for the growth
+# measured from synthesis to routing, and a placed layout still lacks the
+# clock tree and hold buffers.
 set targets(swb_slice) {utilization 62.0 tolerance 2.0 layers M1-M6 chains {clk 16} halo 1.0}
 set targets(swb_top)   {utilization 64.0 tolerance 2.0 layers M1-M7 chains {clk 32 hclk 2} halo 1.0}
 set target [dict create {*}$targets($level)]
