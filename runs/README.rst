@@ -104,4 +104,5 @@ Record                     Subject
 ``slice_route.rst``        S11 and S12: the first routed slices, reset bound, growth allowance
 ``top_clock_tree.rst``     T13 and T14: the top's first clock trees and global routes
 ``signoff_slice.rst``      S12 to S14: whole sign-off runs of the slice and their verdicts
+``signoff.csv``            figures of the recorded sign-off runs, written by ``signoff run --record``
 =========================  ==============================================================

@@ -2,7 +2,7 @@
 .. signoff_slice.rst    Whole sign-off runs of the slice
 .. ---------------------------------------------------------------------------
 
-==========================
+===========================
 Slice sign-off, S12 to S14
 ==========================
 
@@ -77,7 +77,56 @@ hold slack over both modes and the SS, TT and FF corners, 81.3 mW of power
 in sign-off's own estimate, 0.29% of static drop, and 27 of 30 mutants
 caught over all modules (19 of 20 in control logic).
 
-3. Unchecked
+3. Recorded run of S14
+======================
+
+With the obsolete pending row removed, the same layout was run again with
+``--record``, which wrote the run's 31 main figures to ``runs/signoff.csv``
+(that file is written by the sign-off command, not by hand). It ended in
+SIGNOFF PASS:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    6 of 6 items passed, 33 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  crossings    2 of 2 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 164 s
+    PASS  lvs          7 of 7 items passed, 178 s
+    PASS  rtl          6 of 6 items passed, 390 s
+    PASS  grid         7 of 7 items passed, 408 s
+    PASS  coverage     3 of 3 items passed, 637 s
+    PASS  parasitics   3 of 3 items passed, 726 s
+    PASS  electrical   19 of 19 items passed, 726 s
+    PASS  corners      11 of 11 items passed, 727 s
+    PASS  slack        36 of 36 items passed, 728 s
+    PASS  routing      6 of 6 items passed, 868 s
+    PASS  bench        15 of 15 items passed, 869 s
+    PASS  macros       7 of 7 items passed, 885 s
+    PASS  power        3 of 3 items passed, 1074 s
+    PASS  ir           2 of 2 items passed, 1233 s
+    PASS  exceptions   3 of 3 items passed, 1700 s
+    PASS  constrained  19 of 19 items passed, 1700 s
+    PASS  clocks       10 of 10 items passed, 1700 s
+    PASS  sdc          20 of 20 items passed, 1701 s
+    PASS  drc          3 of 3 items passed, 1742 s
+    PASS  gatesim      24 of 24 items passed, 2008 s
+    PASS  mutants      2 of 2 items passed, 2136 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS swb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Later runs of the slice are held within 2% of those figures by the record
+check.
+
+4. Unchecked
 ============
 
 The DRC deck ran on 36 of the slice's 171 windows, as the command draws
