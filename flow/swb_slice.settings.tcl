@@ -59,6 +59,8 @@ set settings(repair_timing) 1
 set settings(cts_max_skew)  30
 set settings(cts_max_slew)  60
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
+set settings(cts_buffers)  {}
+set settings(cts_clusters) {}
 
 # ---------------------------------------------------------------------------
 # Timing repair

@@ -57,24 +57,17 @@ set settings(repair_timing) 1
 # Clock tree
 # ---------------------------------------------------------------------------
 
-set settings(cts_max_skew)      30
-set settings(cts_max_slew)      60
+set settings(cts_max_skew)  30
+set settings(cts_max_slew)  85
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
 
-# LVT in the trunk, RVT at the sink clusters, so that the leaves follow the
-# slices' own RVT trees from SS to FF
-set settings(cts_buffers)       {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-                                 BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set settings(cts_root_buffer)   BUFx24_ASAP7_75t_L
-set settings(cts_leaf_buffers)  {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-
-# Inferred gates farther than this from their registers go back to them
-set settings(leaf_gate_reach)   40.0
-
-# A root gate whose registers spread wider than this gets a copy in each of
-# the core's columns that holds its registers
-set settings(gate_columns)      8
-set settings(gate_split_spread) 150.0
+# The top's tree must reach the slices' own 331 ps of insertion at SS, so
+# it runs on LVT buffers, which cost no SLVT share, in clusters of 30
+# registers within 60 um. The slew bound is at SS, where 85 ps gives about
+# 55 ps at the typical corner that sign-off judges.
+set settings(cts_buffers)  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                            BUFx24_ASAP7_75t_L}
+set settings(cts_clusters) {30 60}
 
 # ---------------------------------------------------------------------------
 # Timing repair

@@ -52,6 +52,9 @@ T13     top    placement    -21.7     -94.0        -9.7     n/a       n/a   133,
 T14     top    placement    -28.5     -118.9       -9.6     n/a       n/a   133,906      63.64  105,757
 T14     top    clock tree   -594.9    -256,660.9   -3.5     n/a       n/a   133,906      66.34  140,026
 T14     top    global rte   -672.0    -1,090,989.7 -127.0   13,085    n/a   133,906      69.36  181,151
+T15     top    global rte   -670.1    -1,410,294.4 -178.0   11,707    n/a   133,906      69.06  176,585
+T16     top    global rte   -1,858.2  -7,078,355.5 -286.7   14,638    n/a   133,906      68.84  175,993
+T17     top    global rte   -672.0    -1,090,989.7 -127.0   13,085    n/a   133,906      69.36  181,151
 ======  =====  ===========  ========  ===========  =======  ========  ====  ===========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -75,7 +78,9 @@ routed slices S12 and S14, whose clock pins carry 331 ps of insertion
 delay, which the placement with ideal clocks counts against the top's
 paths into and out of the slices. T13 stopped in its clock tree stage and
 T14 reached global routing with the settings of record
-``top_clock_tree``.
+``top_clock_tree``. T15 and T16 tried root gate copies per core column and
+were dropped for the equivalence proof, and T17 repeated T14 with the SRAM
+clock hookup fixed, to the same figures.
 Each top run used the slice views of the slice run before it. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
 reproduced S7 and T9 to the figure, since the thread counts are pinned;

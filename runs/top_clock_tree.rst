@@ -112,12 +112,13 @@ Moving the gates beside the clock pin did not help. Neighbours on a scan
 chain differed by under 21 ps at the 99th percentile, so hold failed from
 the 5% derates on about 880 ps of unshared clock path, not from skew.
 
-The clock tree stage therefore copies each root gate whose registers
-spread over more than 150 um into each of eight core columns that hold its
-registers, on the same enable, places each copy at its registers, moves
-inferred gates placed more than 40 um from their registers back to them,
-and removes the buffers of ports wired to slice pins (2,457 ports). The
-gains at the clock tree stage, on the placement of T13, are listed below.
+T15 and T16 therefore tried a clock tree stage that copies each root gate
+whose registers spread over more than 150 um into each of eight core
+columns that hold its registers, on the same enable, places each copy at
+its registers, moves inferred gates placed more than 40 um from their
+registers back to them, and removes the buffers of ports wired to slice
+pins (2,457 ports). The gains at the clock tree stage, on the placement of
+T13, are listed below.
 
 ==========================================  ==============  ==============  ============
 Change                                      Mean latency    Hold endpoints  Worst hold
@@ -134,6 +135,25 @@ After repair the stage ended at -288 ps of WNS and -52,900 ps of TNS with
 9,768 hold buffers (7.8% of the cells). Global routing then read -552 ps
 before repair and -448 ps after it, with 10,022 congested gcells, of which
 4,552 are there in a bare global route of the placement.
+
+The copies did not stay. The equivalence proof of T15's global routes found
+the SRAM clock of ``u_input_queue.data_column[6]`` different: the SRAM
+hookup took the net into the leaf's driver as its feed, and where a gate
+copy drove the leaf itself that net was the clock ahead of the gate, so the
+SRAM ran ungated. The hookup now feeds such an SRAM from the gated leaf.
+With that fix, T16's proof ended without an answer after its 600 s budget
+(no relation found between the registers), and its global routes read
+-1,858 ps after repair, which detoured the clock nets (clock slew 94 to
+308 ps). T17 therefore returned to the tree of T14, with the hookup fix.
+
+==========  ==========  ==========  ==========  ==========  =========  ===========
+Run         Tree        Tree WNS    Route WNS   Route hold  Congested  Equivalence
+                        ps          ps          ps          gcells
+==========  ==========  ==========  ==========  ==========  =========  ===========
+T14         c3          -594.9      -672.0      -127.0      13,085     equivalent
+T15         copies      -287.0      -670.1      -178.0      11,707     different
+T16         copies, fix -264.0      -1,858.2    -286.7      14,638     no answer
+==========  ==========  ==========  ==========  ==========  =========  ===========
 
 5. Open
 =======
