@@ -468,7 +468,7 @@ top as placed          98      566 or 567 (64), 854 (32), 77, 78   1 (bit 96)   
 top, gates joined      98      566 or 567 (64), 854 (32), 77, 78   98            30 s
 =====================  ======  ==================================  ============  ========
 
-Every chain meets the structural rules at both levels. The shift fails
+Every chain meets the structural rules at both levels. The shift failed
 because synthesis ties the SE pin of each clock gate that it infers for a
 load enable (1,451 in the slice, 4,209 at the top) low, and the scan swap
 joins only the flops' SE pins to ``scan_en``. In shift mode a gated flop
@@ -477,8 +477,11 @@ unknown start every such chain shows an unknown output. The root and port
 gates do see ``scan_en``, and chain 96 passes because none of its 77 flops
 is gated (chain 97 fails on 3 gated flops). Once those pins are joined to
 ``scan_en`` every chain of both levels shifts after exactly its length
-with the expected polarity, so the stitching itself is sound. Both misses stand in ``signoff/pending`` until the flow
-joins the pins.
+with the expected polarity, so the stitching itself is sound. The scan
+swap now joins those pins to ``scan_en``. On the routed slice (S14) and the
+placed top (T14) with the routed slice netlist inside, all 16 slice chains
+and all 98 top chains shift, each after exactly its length with the
+expected polarity, with the netlists as the flow wrote them.
 
 ``make scan-shift-broken`` runs the slice with the gates joined and the
 scan inputs of flops 284 and 285 of chain 5 exchanged, which shortens that
@@ -548,6 +551,24 @@ without loads: unused macro outputs and the 16 cells in each slice that
 still drive the nets once tied to ``scan_out`` before the chains were
 stitched.
 
+The sessions were repeated on the routed slice (S14, its netlist and
+extracted parasitics in each of the four instances) inside the placed top
+(T14, ideal clocks and the placement estimate), which is as far as the top
+has been taken with a netlist written out. They gave the results below.
+
+======  ======  =====  ==========  ============  =========  =========
+Mode    Corner  Check  Worst ps    Total ps      Violating  Endpoints
+======  ======  =====  ==========  ============  =========  =========
+func    SS      setup  -28.4       -156.9        8          145,455
+func    FF      hold   -10.7       -2,819.8      762        145,455
+shift   SS      setup  4,172.0     0.0           0          145,459
+shift   FF      hold   -10.7       -2,819.8      762        145,459
+======  ======  =====  ==========  ============  =========  =========
+
+The setup misses are those of the placed top alone, and the hold misses
+are again the scan inputs into the top's chains. The flat timing of the
+routed die, with the top's clock tree, is open until the top is routed.
+
 ``make flat-timing-broken`` repeats the sessions with every capacitance of
 the slice's parasitics a thousand times too large. It must fail on
 ``flat.shift.setup``, which is not pending. It did, at -1,748,489 ps, which
@@ -589,9 +610,20 @@ all           309,692       n/a         n/a     n/a          n/a          n/a
 ============  ============  ==========  ======  ===========  ===========  ================
 
 The total counts the top's own cells and four times the slice's. Both
-utilizations are below their targets before the clock tree and hold
-buffers are placed, and stand in ``signoff/pending``. No signal is routed
-yet, so the layers are those of the pins. In the slice every flop but one
+utilizations were below their targets before the clock tree and hold
+buffers were placed. On the routed slice (S14) and the placed top (T14)
+the figures were as follows, and every verdict passed.
+
+============  ============  ==========  ======  ===========  ===========  ================
+Level         Cells         SLVT        Gated   Utilization  Layers       Channels
+============  ============  ==========  ======  ===========  ===========  ================
+swb_slice     52,653        8.5%        100.0%  62.03%       M6, M6       n/a
+swb_top       105,742       14.3%       98.2%   63.64%       M6, M9       9.94, 9.94, 10.37
+all           316,354       n/a         n/a     n/a          n/a          n/a
+============  ============  ==========  ======  ===========  ===========  ================
+
+The slice's layers are those of its routed wires, the top's those of its
+pins, since the top is not routed. In the slice every flop but one
 is behind the root gate, so its gating figure says little about the gates
 of the load enables.
 
