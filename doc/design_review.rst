@@ -215,3 +215,17 @@ the same way below.
      - Constraint ``set_max_delay`` of two cycles from ``rst_n`` to every
        output; proof (``make reset-proof``) that no unit reset of the top or
        the slice falls at the first or second edge after ``rst_n`` falls
+   * - S8
+     - A gather notes an older line whose region is known late (a backlog in
+       the queue). That line drains and frees its record, and a newer line
+       takes the same record index before the gather searches again. The
+       newer line's miss overwrites the note, so the gather is granted on
+       its first answer, 15 cycles before the older line's write to its DRAM
+       line reaches channel 1 (slice reset case on slice 1, then typical
+       traffic).
+     - high
+     - The gather unit holds such a gather for one more search of its home
+       slice, which covers the older line, since that line has sent all its
+       elements by the time its index is reused (specification, section 5).
+     - Bench run ``test=reset_core`` (slice reset cases on every slice and
+       the traffic after them); ten further seeds of ``test=random``
