@@ -70,7 +70,7 @@ quarter window.
 
 Power is computed at TT (0.70 V, 25 C), the power corner of sign-off. The
 slice is the routed layout with its extracted parasitics (``final.def`` and
-``final.spef``). The top is the placed layout, with no clock tree and with
+``final.spef``, run S14). The top is the placed layout (run T14), with no clock tree and with
 wires estimated from the placement, so every top figure is an estimate. SRAM
 and slice views are left out of the standard-cell figure. The results in mW
 are listed below.
@@ -78,17 +78,17 @@ are listed below.
 ===================  ===========  ===========  ===========  ============  ==============
 Level                Full load    Quarter      Idle         Idle / full   Quarter / full
 ===================  ===========  ===========  ===========  ============  ==============
-top (estimate)       86.00        42.00        1.19         1.4%          48.8%
-slice 0              24.15        17.80        0.13         0.5%          73.7%
-slice 1              24.19        15.07        0.13         0.5%          62.3%
-slice 2              24.17        14.50        0.13         0.5%          60.0%
-slice 3              24.17        14.58        0.13         0.5%          60.3%
-in all (estimate)    182.68       103.95       1.72         0.9%          56.9%
+top (estimate)       91.00        44.00        1.16         1.3%          48.4%
+slice 0              24.11        17.76        0.12         0.5%          73.7%
+slice 1              24.13        15.04        0.12         0.5%          62.3%
+slice 2              24.11        14.47        0.12         0.5%          60.0%
+slice 3              24.11        14.55        0.12         0.5%          60.3%
+in all (estimate)    187.46       105.82       1.64         0.9%          56.4%
 ===================  ===========  ===========  ===========  ============  ==============
 
 The idle budget is met at each level and in all. The quarter-load budget is
 missed at each level and in all. The 43 SRAMs add 107.5 mW at 2.5 mW each,
-an estimate, which gives 290.2 mW for the unit at full load and 2.13 W/mm2
+an estimate, which gives 294.96 mW for the unit at full load and 2.17 W/mm2
 over the top's die (758.16 um by 179.28 um).
 
 No SRAM enable (``ren_in`` and ``wen_in`` of the register files, ``ce_in``
@@ -300,9 +300,14 @@ Level      Rail    Worst mV  Worst %   Limit %   Median    99th       Instances 
 =========  ======  ========  ========  ========  ========  =========  ==================
 slice      VDD     4.73      0.68      0.4       0.11      0.80       38 of 239,700
 slice      VSS     4.78      0.68      0.4       0.11      0.78       18 of 239,700
-top        VDD     71.48     10.21     2.0       9.64      20.03      23,186 of 109,161
-top        VSS     70.01     10.00     2.0       8.31      17.40      12,253 of 109,161
+top        VDD     77.25     11.04     2.0       n/a       n/a        n/a
+top        VSS     78.17     11.17     2.0       n/a       n/a        n/a
 =========  ======  ========  ========  ========  ========  =========  ==================
+
+The slice rows come from the routed slice of run S14 and the top rows from
+the placed top of run T14. The top's median, percentile and count were not
+read on T14; on the placed top of T13 they were 9.64 mV, 20.03 mV and
+23,186 instances on VDD.
 
 Both levels miss their limits. In the slice, every instance over the limit
 lies along the north edge of the SRAM row (y 38.3 um to 39.4 um), mostly at
