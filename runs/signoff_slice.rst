@@ -2,7 +2,7 @@
 .. signoff_slice.rst    Whole sign-off runs of the slice
 .. ---------------------------------------------------------------------------
 
-===========================
+==========================
 Slice sign-off, S12 to S14
 ==========================
 
@@ -12,16 +12,17 @@ Slice sign-off, S12 to S14
 The whole sign-off command was run on three routed slices, one at a time
 with four jobs, each in about 40 minutes. The results are listed below.
 
-=====  ===================================================================  ===============================
-Run    Failed checks                                                        Change that followed
-=====  ===================================================================  ===============================
-S12    design (the reset checker bound into the design), ir (0.60% on       reset proof in place of the
-       VDD at the column SRAMs against 0.4%), drc (V0.M1.AUX.3, one         checker; SRAM M5 straps
-       marker), mutants (could not build once the checker was removed)
-S13    drc (V0.M1.AUX.3, one marker at an AOI21x1 pin)                      routing from M2
-S14    mutants (the pending row had to go: the slice now catches enough),  row removed; --record run
-       record (no row in ``runs/signoff.csv`` yet)
-=====  ===================================================================  ===============================
+=====  ============================================================  ====================================
+Run    Failed checks                                                 Change that followed
+=====  ============================================================  ====================================
+S12    design (the reset checker bound into the design), ir (0.60%   reset proof in place of the checker,
+       on VDD at the column SRAMs against 0.4%), drc (V0.M1.AUX.3,   SRAM M5 straps
+       one marker), mutants (could not build once the checker was
+       removed)
+S13    drc (V0.M1.AUX.3, one marker at an AOI21x1 pin)               routing from M2
+S14    mutants (the pending row had to go: the slice now catches     row removed, run with ``--record``
+       enough), record (no row in ``runs/signoff.csv`` yet)
+=====  ============================================================  ====================================
 
 The DRC marker in S12 and S13 sat where the router had widened a cell's
 M1 pin, so that the cell's own V0 cut no longer matched the M1 width. With

@@ -145,15 +145,16 @@ With that fix, T16's proof ended without an answer after its 600 s budget
 (no relation found between the registers), and its global routes read
 -1,858 ps after repair, which detoured the clock nets (clock slew 94 to
 308 ps). T17 therefore returned to the tree of T14, with the hookup fix.
+The three runs compare as below.
 
-==========  ==========  ==========  ==========  ==========  =========  ===========
-Run         Tree        Tree WNS    Route WNS   Route hold  Congested  Equivalence
-                        ps          ps          ps          gcells
-==========  ==========  ==========  ==========  ==========  =========  ===========
-T14         c3          -594.9      -672.0      -127.0      13,085     equivalent
-T15         copies      -287.0      -670.1      -178.0      11,707     different
-T16         copies, fix -264.0      -1,858.2    -286.7      14,638     no answer
-==========  ==========  ==========  ==========  ==========  =========  ===========
+=====  =================  ========  =========  ==========  =========  ===========
+Run    Tree               Tree WNS  Route WNS  Route hold  Congested  Equivalence
+                          ps        ps         ps          gcells
+=====  =================  ========  =========  ==========  =========  ===========
+T14    c3                 -594.9    -672.0     -127.0      13,085     equivalent
+T15    copies             -287.0    -670.1     -178.0      11,707     different
+T16    copies, SRAM fix   -264.0    -1,858.2   -286.7      14,638     no answer
+=====  =================  ========  =========  ==========  =========  ===========
 
 5. Open
 =======
