@@ -23,114 +23,34 @@ synthesis and routing recorded in ``runs/`` (S13, 20 combining entries).
 =========================================  ===================
 Item                                       Value
 =========================================  ===================
-synthesized cells (20 entries)             37,350
-flops                                      9,060
-cell area with scan flops                  6,590.4 um2
+synthesized cells of the top's own logic   76,016
+flops                                      27,485
+cell area with scan flops                  15,753.8 um2
 clock tree and repair buffers              15%
-column SRAMs, 8 x fakeregfile_64x64        1,872.6 um2
-core                                       179.280 x 86.400 um
-die (1.08 um margin)                       181.440 x 88.560 um
-=========================================  ===================
-
-The growth allowance is measured on the routed slice. The cells grew
-14.7% from synthesis to routing in S11, which routed at 63.66%, so the
-allowance became 15%, and S12 and S13 routed at 62.16% and 62.03%. The
-eight SRAMs with a tapped channel each set the width, so the aspect is 2.1
-to 1 and not the plan's 1.6 to 1.
-
-1.2 Column SRAMs
-----------------
-
-The eight column SRAMs stand in one row near the south edge, in the order
-of the line's bytes from west to east, all with orientation R0 so that
-their pins face west. The row starts 11.88 um above the core's south edge
-(12.96 um in die coordinates, a multiple of 2.16 um so that the macro pins
-lie on M4 tracks and rows). The band below holds the drain's output
-registers between the SRAMs and the channel pins.
-
-The core width is split into eight equal pitches of 24.35 um. Each SRAM
-(8.36 um wide) is placed at the east end of its pitch, which leaves a
-channel of 15.99 um on its pin side. The channel is wider than 14 um, so
-its rows get taps, and it holds the read registers and the hold buffers of
-the SRAM inputs. The last SRAM is flush with the core's east edge. Every
-SRAM has a placement keep-out of 1.08 um on all sides.
-
-1.3 Pins
---------
-
-The pins are placed by interface as follows. Pins are on M5 on both edges.
-
-========  ===========================================================  =======
-Edge      Ports                                                        Pins
-========  ===========================================================  =======
-south     ``ch_*``, data and mask bytes of column c under SRAM c,      610
-          address and handshake under column 0
-north     ``lane_*``, ``lane_gather_*``, ``lane_credit``,              513
-          ``gather_resp_*``, ``wake``, ``slice_id``, ``clk``,
-          ``rst_n``, ``scan_*``, ``test_mode``
-========  ===========================================================  =======
-
-1.4 Port budgets
-----------------
-
-The slice's port delays follow from the top's floorplan. The spine
-registers of each slice stand in a band right above its north pins, and
-the channel pins of the top lie directly below its south pins. The
-budgets below are relative to the mean clock arrival at the slice's
-registers.
-
-===============================  ======  ======  ==============================================
-Ports                            In ps   Out ps  Derivation
-===============================  ======  ======  ==============================================
-``lane_*``, ``wake``,            100             spine register clock-to-output (about 80 ps
-``slice_id``                                     at SS) and one buffer across the 1.1 um margin
-``lane_credit``,                         150     top register setup (about 40 ps), the wire
-``gather_resp_*``                                into the spine band and one buffer
-``ch_ready``, ``ch_*`` outputs   330     330     the top's channel budget of 296 ps plus 34 ps
-                                                 for the top's reset gate on the valid and the
-                                                 pin-to-pin wire
-``rst_n``                        250             the synchronized reset released on ``clk``
-                                                 and distributed from the top's synchronizer
-``scan_*``, ``test_mode``        185     185     a quarter of the period
-every port in ``shift``          2500    2500    a quarter of the 10 ns shift period
-===============================  ======  ======  ==============================================
-
-2. Top
-======
-
-2.1 Outline
------------
-
-The four slices set the width of the core: four slice dies and three
-channels. The height follows from the area at 64% utilization, the
-slices counted at their full outline.
-
-=========================================  ===================
-Item                                       Value
-=========================================  ===================
-synthesized cells of the top's own logic   75,990
-flops                                      27,483
-cell area with scan flops                  15,740.7 um2
-clock tree and repair buffers              15%
-slices, 4 x 181.440 x 86.400 um            62,705 um2
-queue and descriptor SRAMs                 2,829 um2
-core                                       756.000 x 174.960 um
-die (1.08 um margin)                       758.160 x 177.120 um
+slices, 4 x 181.440 x 88.560 um            64,272 um2
+queue and descriptor SRAMs                 2,830 um2
+core                                       756.000 x 177.120 um
+die (1.08 um margin)                       758.160 x 179.280 um
 =========================================  ===================
 
 The growth of the top's own cells was measured at 15% on the first
-placement, and the placed utilization came out at 63.5% at 20 combining
-entries.
+placement, and the placed utilization came out at 63.8% (T19).
 
 2.2 Placement of the blocks
 ---------------------------
 
-The slices stand in a row flush with the core's south edge, slice 0 at
-the west and slice 3 flush with the east edge. Each slice is found by the
-value that its ``slice_id`` pins are tied to. The three channels between
-them are 10.08 um wide, under the 12 um limit. A channel is narrower than
-a tapped row, so it carries wires only and has a placement keep-out over
-its full height.
+The slices stand in a row 3.24 um above the core's south edge, slice 0
+at the west and slice 3 at the east edge. Each slice is found by the
+value that its ``slice_id`` pins are tied to. The strip of rows under
+them holds the buffers and hold cells of the channel ports, so that each
+channel bit runs straight down from its slice pin to its die pin; eight
+of its twelve rows lie outside the slices' keep-out. A slice's pins stand
+on its own M5 tracks, so each slice origin is a whole number of M5
+pitches (0.048 um) from the die's origin, which puts slices 0 to 2 0.024 um
+east and slice 3 0.024 um west of the core grid. The three channels
+between them are 9.94, 9.94 and 10.32 um wide, under the 12 um limit. A
+channel is narrower than a tapped row, so it carries wires only and has a
+placement keep-out over its full height.
 
 The flops that drive a slice's north pins, or take its credit and
 responses, are grouped in a region 16.2 um high right above that slice
@@ -167,9 +87,13 @@ The nine queue SRAMs stand in one row flush with the core's north edge,
 each at the middle of a ninth of the width. Each data SRAM is identified
 by tracing its write data back to the LLC data port, and stands under the
 64 data pins that it stores, in bit order from west to east. The address
-SRAM takes the east end. The two descriptor SRAMs stand side by side in
-the middle of the die, halfway between the slices and the queue, beside
-the address generator. All SRAMs are R0 with a keep-out of 1.08 um.
+SRAM takes the east end. The two descriptor SRAMs stand one above the
+other against the north edge, in the gap between the SRAMs of data
+columns 6 and 7, where the address generator and the table's write logic
+are placed, with their pins facing west into open rows. In the middle of
+the die, side by side, they blocked the lower layers where the lane buses
+cross to the far slices (record ``top_route``). All SRAMs are R0 with a
+keep-out of 1.08 um.
 
 2.3 Pins
 --------
@@ -180,11 +104,12 @@ edges and on M6 along the west and east edges.
 ========  ====================================================================
 Edge      Ports
 ========  ====================================================================
-north     ``llc_data``, 64 bits over each data SRAM; ``llc_valid``,
-          ``llc_ready``, ``llc_addr``, ``llc_region`` over the address SRAM;
-          ``rst_n`` in the middle, over the channel between slices 1 and 2;
-          ``clk``, ``scan_en``, ``test_mode``; ``scan_in`` and ``scan_out``
-          of each chain over the chain's first and last flop
+north     ``llc_data``, 64 bits over each data SRAM; ``llc_addr`` and
+          ``llc_region`` over the address SRAM; ``llc_valid`` and
+          ``llc_ready`` within 10.8 um of the middle; ``rst_n`` in the
+          middle, over the channel between slices 1 and 2; ``clk`` 21.6 um
+          west of the middle; ``scan_en``, ``test_mode``; ``scan_in`` and
+          ``scan_out`` of each chain over the chain's first and last flop
 south     ``chK_*``, each pin right under the matching pin of slice K
 west      ``gather_*``, between the spine bands and the queue's keep-out
 east      ``ahb_*``, ``hclk``, ``hresetn``

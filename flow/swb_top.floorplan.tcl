@@ -62,8 +62,10 @@ set queue [lsort -integer -index 0 $queue]
 # Outline
 # ---------------------------------------------------------------------------
 
-# The slices stand in a row along the south edge, flush with the core's west,
-# south and east edges, with equal channels between them.
+# The slices stand in a row along the south edge, flush with the core's west
+# and east edges, with equal channels between them. Under them runs a strip
+# of rows for the channel ports' buffers and hold cells, so that a channel
+# bit goes straight down from its slice pin to its die pin.
 set slice_master [[dict get $slices 0] getMaster]
 set slice_width  [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
@@ -71,6 +73,7 @@ set channel      $settings(slice_channel)
 set core_width   [snap [expr {4 * $slice_width + 3 * $channel}] 0.432]
 set core_height  [snap [expr {$core_area / $core_width}] 2.16]
 set margin       $settings(core_margin)
+set slice_y      [expr {$margin + $settings(port_strip)}]
 set die_width    [expr {$core_width + 2 * $margin}]
 set die_height   [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
@@ -94,21 +97,27 @@ proc keep_out {x0 y0 x1 y1} {
 # Slices
 # ---------------------------------------------------------------------------
 
+# A slice's pins lie on its own M5 tracks, so its origin must be a whole
+# number of M5 pitches (0.048 um) from the die's, or the router finds no
+# access to them. The core margin is not, so each slice moves inward by
+# half a pitch.
 set slice_pitch [expr {($core_width - $slice_width) / 3}]
 set slice_span {}
 for {set index 0} {$index < 4} {incr index} {
     set x [expr {$margin + floor($index * $slice_pitch / 0.432) * 0.432}]
+    set x [expr {ceil($x / 0.048 - 1e-9) * 0.048}]
     if {$index == 3} {
         set x [expr {$margin + $core_width - $slice_width}]
+        set x [expr {floor($x / 0.048 + 1e-9) * 0.048}]
     }
-    place_fixed [dict get $slices $index] $x $margin
+    place_fixed [dict get $slices $index] $x $slice_y
     lappend slice_span [list $x [expr {$x + $slice_width}]]
 }
 
 # The channels between slices are narrower than a tapped row, so they carry
 # wires only
 foreach {left right} [lrange [concat {*}$slice_span] 1 end-1] {
-    keep_out $left $margin $right [expr {$margin + $slice_height + $settings(macro_halo)}]
+    keep_out $left $slice_y $right [expr {$slice_y + $slice_height + $settings(macro_halo)}]
 }
 
 # Spine registers: the flops that drive a slice's north pins or take its
@@ -173,7 +182,7 @@ set port_box     10.8
 for {set index 0} {$index < 4} {incr index} {
     set slice [dict get $slices $index]
     lassign [lindex $slice_span $index] x0 x1
-    set y0 [expr {$margin + $slice_height + $settings(macro_halo)}]
+    set y0 [expr {$slice_y + $slice_height + $settings(macro_halo)}]
     set y1 [expr {$y0 + $spine_height}]
 
     set reset_x [pin_x $slice rst_n]
@@ -279,16 +288,23 @@ foreach pair $ordered {
 # Descriptor SRAMs
 # ---------------------------------------------------------------------------
 
-# Side by side in the middle of the die, beside the address generator
+# One above the other against the north edge, in the gap between two queue
+# SRAMs east of the middle, where the address generator and the table's
+# write logic lie. Side by side in the middle of the die, with the second
+# one's pins facing the first across a 16 um gap, they blocked the lower
+# layers where every lane crosses to the far slices, and most of the
+# router's violations lay around them (T18).
 set ram_width  [microns [[[lindex $descriptors 0] getMaster] getWidth]]
 set ram_height [microns [[[lindex $descriptors 0] getMaster] getHeight]]
-set middle_y   [expr {($margin + $slice_height + $sram_y) / 2 - $ram_height / 2}]
-set middle_y   [expr {floor($middle_y / 2.16) * 2.16}]
-set x [expr {floor(($margin + $core_width / 2 - $ram_width - 8.0) / 0.432) * 0.432}]
+lassign [lindex $queue_span $settings(descriptor_column)] - boundary
+set gap_left   [expr {$boundary - $queue_pitch / 2 + $sram_width + $halo}]
+set gap_right  [expr {$boundary + $queue_pitch / 2 - $halo}]
+set x [expr {floor((($gap_left + $gap_right) / 2 - $ram_width / 2) / 0.432) * 0.432}]
+set y [expr {floor(($margin + $core_height - $halo - $ram_height) / 2.16) * 2.16}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $descriptors] {
-    place_fixed $inst $x $middle_y
-    keep_out [expr {$x - $halo}] [expr {$middle_y - $halo}] [expr {$x + $ram_width + $halo}] [expr {$middle_y + $ram_height + $halo}]
-    set x [expr {$x + $ram_width + 16.0}]
+    place_fixed $inst $x $y
+    keep_out [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $ram_width + $halo}] [expr {$y + $ram_height + $halo}]
+    set y [expr {floor(($y - $ram_height - 2 * $halo) / 2.16) * 2.16}]
 }
 
 # ---------------------------------------------------------------------------
@@ -299,11 +315,11 @@ proc bus_bits {pattern} {
     lmap port [get_ports $pattern] {get_name $port}
 }
 
-# LLC data over its SRAMs, address and control over the address SRAM
+# LLC data over its SRAMs, address and region over the address SRAM
 foreach span $queue_span {
     lassign $span x0 x1 bit
     if {$bit < 0} {
-        set names [concat llc_valid llc_ready [bus_bits llc_addr*] [bus_bits llc_region*]]
+        set names [concat [bus_bits llc_addr*] [bus_bits llc_region*]]
     } else {
         set first [expr {$bit / 64 * 64}]
         set names {}
@@ -313,6 +329,13 @@ foreach span $queue_span {
     }
     set_io_pin_constraint -pin_names $names -region top:[format %.3f $x0]-[format %.3f $x1]
 }
+
+# The valid enables the port gate of registers along the whole north edge,
+# and the ready comes from the same credit logic, so both enter in the
+# middle of the edge.
+set middle [expr {$margin + $core_width / 2}]
+set_io_pin_constraint -pin_names {llc_valid llc_ready} \
+    -region top:[format %.3f [expr {$middle - 10.8}]]-[format %.3f [expr {$middle + 10.8}]]
 
 # Each channel pin right under the slice's own pin, so that the port's
 # budget is spent in the slice and not on wire. The two address bits that
@@ -341,7 +364,7 @@ for {set index 0} {$index < 4} {incr index} {
 # Gather port on the west edge between the spine band and the queue's
 # keep-out, where cells can stand beside it. AHB port and its clock and
 # reset on the east edge.
-set gather_y0 [expr {$margin + $slice_height + $halo + $spine_height}]
+set gather_y0 [expr {$slice_y + $slice_height + $halo + $spine_height}]
 set gather_y1 [expr {$sram_y - $halo}]
 set_io_pin_constraint -pin_names [bus_bits gather_*] -region left:[format %.3f $gather_y0]-[format %.3f $gather_y1]
 set_io_pin_constraint -pin_names [concat hclk hresetn [bus_bits ahb_*]] -region right:*
@@ -355,8 +378,14 @@ place_pin -pin_name rst_n -layer M5 \
     -location [list [expr {($channel_left + $channel_right) / 2}] [expr {$die_height - 0.042}]] \
     -pin_size {0.024 0.084} -force_to_die_boundary
 
-# Core clock and scan on the north edge, the scan pins moved over their
-# chains once the chains are stitched
-set_io_pin_constraint -pin_names [concat clk scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]] -region top:*
+# Core clock in the middle of the north edge, so that no branch of the
+# tree crosses more than half the die
+place_pin -pin_name clk -layer M5 \
+    -location [list [expr {$middle - 21.6}] [expr {$die_height - 0.042}]] \
+    -pin_size {0.024 0.084} -force_to_die_boundary
+
+# Scan on the north edge, the scan pins moved over their chains once the
+# chains are stitched
+set_io_pin_constraint -pin_names [concat scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]] -region top:*
 
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096

@@ -25,6 +25,8 @@ set settings(growth)        0.15
 set settings(core_margin)   1.08
 set settings(macro_halo)    1.08
 set settings(slice_channel) 10.0
+set settings(port_strip)    3.24
+set settings(descriptor_column) 6
 set settings(spine_columns) 8
 set settings(signal_layers) M1-M7
 
@@ -49,7 +51,11 @@ set settings(pins_at_ends) 1
 # Placement
 # ---------------------------------------------------------------------------
 
-set settings(density)       0.70
+# The top's own cells fill about a third of the rows above the slices.
+# At a density of 0.70 they packed the middle of the die and left its
+# east and west thirds empty, and a tenth of the die asked for more tracks
+# than detailed routing can fill.
+set settings(density)       0.50
 set settings(seed)          1
 set settings(repair_timing) 1
 
@@ -89,6 +95,7 @@ set settings(cap_margin)          10
 # rule that a V0 cut matches the width of its M1 (V0.M1.AUX.3)
 set settings(route_layers)     M2-M7
 set settings(route_adjustment)   0.25
+
 set settings(route_seed)         0
 set settings(routed_hold_margin) 2
 
