@@ -77,11 +77,18 @@ set_max_delay 2962.8 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 8888.8 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
+# Mean clock arrival at the registers, the latest of the corners loaded
+if {[catch {mean_clock_arrival clk} reset_reference]} {
+    set reset_reference [tcl::mathfunc::max {*}[lmap corner {SS FF} {mean_clock_arrival clk $corner}]]
+}
+
 # The core handshake outputs are forced low by the assertion itself. No
 # register behind them is cleared before the third clk edge after the
 # assertion, which a proof shows (checks/reset_stages.sv), so they have
-# two cycles.
-set_max_delay 1481.4 -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
+# two cycles. The input delay of rst_n counts from the mean clock arrival,
+# which -ignore_clock_latency keeps at the start of these paths but not at
+# their end, so the bound adds that arrival back.
+set_max_delay [expr {1481.4 + $reset_reference}] -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs]
 
 # ---------------------------------------------------------------------------
 # Crossings between clk and hclk
