@@ -90,15 +90,16 @@ global-route-$(2): cts-$(2)
 	    $$($(1)_RUN) flow/global_route.tcl > $$($(1)_DIR)/global_route.log 2>&1,Machine Libraries Floorplan Timing repair Routing,flow/$(1).settings.tcl)
 
 # laypnr's repair on extracted wires is sourced as a hook, since OpenROAD
-# lacks it
+# lacks it, and so is its extraction, which needs an option of its own on a
+# layout with router markers
 route-$(2): global-route-$(2)
-	$$(call stage,$$($(1)_DIR)/stamps/route,$$($(1)_DIR)/8_global_route.odb $$($(1)_DIR)/8_global_route.guide $$($(1)_COMMON) flow/route.tcl tools/route_repair.tcl,\
-	    SWB_ROUTE_REPAIR=tools/route_repair.tcl $$($(1)_RUN) flow/route.tcl > $$($(1)_DIR)/route.log 2>&1,Machine Libraries Floorplan Timing repair Routing,flow/$(1).settings.tcl)
+	$$(call stage,$$($(1)_DIR)/stamps/route,$$($(1)_DIR)/8_global_route.odb $$($(1)_DIR)/8_global_route.guide $$($(1)_COMMON) flow/route.tcl tools/route_repair.tcl tools/extract.tcl,\
+	    SWB_ROUTE_REPAIR=tools/route_repair.tcl SWB_EXTRACT=tools/extract.tcl $$($(1)_RUN) flow/route.tcl > $$($(1)_DIR)/route.log 2>&1,Machine Libraries Floorplan Timing repair Routing,flow/$(1).settings.tcl)
 
 # laypnr's wiring check is sourced as a hook, since OpenROAD lacks it
 finish-$(2): route-$(2)
-	$$(call stage,$$($(1)_DIR)/stamps/finish,$$($(1)_DIR)/9_route.odb $$($(1)_COMMON) flow/finish.tcl tools/finish_checks.tcl,\
-	    SWB_FINISH_CHECKS=tools/finish_checks.tcl $$($(1)_RUN) flow/finish.tcl > $$($(1)_DIR)/finish.log 2>&1,Machine Libraries Finish,flow/$(1).settings.tcl)
+	$$(call stage,$$($(1)_DIR)/stamps/finish,$$($(1)_DIR)/9_route.odb $$($(1)_COMMON) flow/finish.tcl tools/finish_checks.tcl tools/extract.tcl,\
+	    SWB_FINISH_CHECKS=tools/finish_checks.tcl SWB_EXTRACT=tools/extract.tcl $$($(1)_RUN) flow/finish.tcl > $$($(1)_DIR)/finish.log 2>&1,Machine Libraries Finish,flow/$(1).settings.tcl)
 
 # Kit files are read from the platform at run time, never copied
 gds-$(2): finish-$(2) $(foreach block,$(4),views-$(block:swb_%=%))
