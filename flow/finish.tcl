@@ -38,9 +38,12 @@ set channel [open $build/reports/finish_drc.rpt]
 set drc_count [regexp -all -line {^violation type} [read $channel]]
 close $channel
 
+# The top has no supply pins of its own, since its bumps feed the M9 straps
 set grid_open 0
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net}]} {
+    set terminals [llength [[[ord::get_db_block] findNet $net] getBTerms]]
+    set options [expr {$terminals > 0 ? {} : {-dont_require_terminals}}]
+    if {[catch {check_power_grid -net $net {*}$options}]} {
         incr grid_open
     }
 }
@@ -75,8 +78,14 @@ set physical [lsort -unique [lmap inst [$block getInsts] {
 }]]
 write_verilog -remove_cells $physical $build/final.v
 
-# The kit has one set of extraction rules, so one SPEF serves every corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The kit has one set of extraction rules, so one SPEF serves every
+# corner. The router's own extraction, where the make include names it,
+# decides what to do with a layout that still has markers.
+if {[info exists ::env(SWB_EXTRACT)]} {
+    source $::env(SWB_EXTRACT)
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 write_spef $build/final.spef
 read_spef $build/final.spef
 

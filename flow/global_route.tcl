@@ -13,7 +13,13 @@ set_thread_count $settings(threads)
 # ---------------------------------------------------------------------------
 
 file mkdir $build/reports
-set_routing_layers -signal $settings(route_layers)
+# Where a level names them, clock nets keep to the upper layers whose
+# resistance the tree was built for
+set layers [list -signal $settings(route_layers)]
+if {[info exists settings(clock_route_layers)]} {
+    lappend layers -clock $settings(clock_route_layers)
+}
+set_routing_layers {*}$layers
 set_global_routing_layer_adjustment $settings(route_layers) $settings(route_adjustment)
 # A congested result is written and reported rather than stopped, so that
 # its overflow stands in the figures of the stage
@@ -36,10 +42,13 @@ repair_timing -setup -setup_margin $settings(setup_margin)
 repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
 
 # Delay cells, barred elsewhere, serve hold repair alone: they give about
-# twice a small buffer's delay for their area
-unset_dont_use $settings(hold_cells)
-repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
-set_dont_use $settings(hold_cells)
+# twice a small buffer's delay for their area. A level that names it leaves
+# hold to the clock tree stage and to the repair on extracted wires.
+if {![info exists settings(route_hold_repair)] || $settings(route_hold_repair)} {
+    unset_dont_use $settings(hold_cells)
+    repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
+    set_dont_use $settings(hold_cells)
+}
 hold_scan_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion.rpt -allow_congestion

@@ -13,7 +13,11 @@ set_thread_count $settings(threads)
 # ---------------------------------------------------------------------------
 
 file mkdir $build/reports
-set_routing_layers -signal $settings(route_layers)
+set layers [list -signal $settings(route_layers)]
+if {[info exists settings(clock_route_layers)]} {
+    lappend layers -clock $settings(clock_route_layers)
+}
+set_routing_layers {*}$layers
 read_guides $build/8_global_route.guide
 detailed_route -output_drc $build/reports/route_drc.rpt -or_seed $settings(route_seed) -verbose 1
 
@@ -49,7 +53,13 @@ write_db $build/9_route.odb
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The router's own extraction, where the make include names it, decides
+# what to do with a layout that still has markers
+if {[info exists ::env(SWB_EXTRACT)]} {
+    source $::env(SWB_EXTRACT)
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 write_spef $build/9_route.spef
 read_spef $build/9_route.spef
 stage_reports route [list drc_count $drc_count antenna_nets $antennas]

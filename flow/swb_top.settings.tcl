@@ -96,6 +96,16 @@ set settings(cap_margin)          10
 set settings(route_layers)     M2-M7
 set settings(route_adjustment)   0.25
 
+# The tree is built for M5's resistance. Routed on any layer from M2, its
+# nets reached 212 ps of slew at the registers after global routing, and
+# 108 ps on M4 to M7.
+set settings(clock_route_layers) M4-M7
+
+# Hold repair on the global routes put about twelve delay cells on each LLC
+# data bit of one queue column, over 5,000 cells in 25 by 38 um, and the
+# router could not close there (T19). Hold is repaired after the clock tree
+# and again on the extracted wires.
+set settings(route_hold_repair)  0
 set settings(route_seed)         0
 set settings(routed_hold_margin) 2
 
