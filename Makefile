@@ -16,7 +16,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/power.mk
 
-.PHONY: help ci ci-function ci-layout flow-gate signoff
+.PHONY: help ci ci-function ci-layout flow-gate signoff bump-sources bump-sources-check
 
 help:
 	@echo "make bench       testbench, every run"
@@ -41,9 +41,9 @@ ci-function:
 	signoff run signoff/swb_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_slice_function
 	signoff run signoff/swb_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_top_function
 
-# The top runs to the last stage that it reaches: global routing, until its
-# routes are clean enough to take through detailed routing (finish)
-TOP_CI_STAGE ?= global_route
+# The top runs to the last stage that it reaches: the finish, or global
+# routing where only that is wanted
+TOP_CI_STAGE ?= finish
 top_ci_target = $(if $(filter finish,$(TOP_CI_STAGE)),gds-top picture-top,global-route-top)
 top_ci_db     = $(if $(filter finish,$(TOP_CI_STAGE)),final,8_global_route)
 
@@ -52,11 +52,21 @@ ci-layout:
 	$(MAKE) def-top $(top_ci_target)
 	$(MAKE) early-slice early-top
 	$(MAKE) check-slice check-top
+	$(if $(filter finish,$(TOP_CI_STAGE)),$(MAKE) bump-sources-check)
 	$(MAKE) equivalence EQUIVALENCE_STAGE_TOP=$(top_ci_db)
 	$(MAKE) flow-gate
 
 flow-gate:
 	python3 flow/flow_gate.py swb_slice swb_top:$(TOP_CI_STAGE)
+
+# The top's bump feed points in its sign-off configuration follow its M9
+# straps: bump-sources writes them from the routed DEF, and the check fails
+# when the configuration no longer matches the layout
+bump-sources: finish-top
+	python3 flow/bump_sources.py $(swb_top_DIR)/final.def signoff/swb_top.toml
+
+bump-sources-check: finish-top
+	python3 flow/bump_sources.py $(swb_top_DIR)/final.def signoff/swb_top.toml --check
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level
