@@ -42,6 +42,20 @@ report = "build/signoff/swb_slice/report.json"
 lib  = { slow = "build/swb_slice/views/swb_slice_SS.lib", typical = "build/swb_slice/views/swb_slice_TT.lib", fast = "build/swb_slice/views/swb_slice_FF.lib" }
 
 # ---------------------------------------------------------------------------
+# Netlist structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["ch0_addr[0]", "ch0_addr[1]", "ch1_addr[0]", "ch1_addr[1]", "ch2_addr[0]", "ch2_addr[1]", "ch3_addr[0]", "ch3_addr[1]"]
+reason = "channel k receives only DRAM lines whose address bits 1 and 0 equal k (interface specification, section 2.3), so these bits are the slice number tied at the top"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the AHB slave takes BUSY as IDLE and SEQ as NONSEQ, so only bit 1 of the transfer type is read"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 
