@@ -1,0 +1,231 @@
+.. ---------------------------------------------------------------------------
+.. top_route.rst    First detailed routes of the top, T18 and T19
+.. ---------------------------------------------------------------------------
+
+=========================
+Top detailed routing
+=========================
+
+1. Pin access
+=============
+
+The global routes of T17 were taken into the detailed router as they
+stood. It stopped before its first pass:
+
+::
+
+    [ERROR DRT-0073] No access point for slices\[0\].u_slice/lane_credit (swb_slice).
+    4492 pins have none ... 4492 pins of blocks lie on no track of their
+    layer (place_macro puts them on tracks), or fixed metal shuts them in.
+
+Every pin of all four slices was off track. A slice's pins stand on its
+own M5 tracks, 0.012 um plus a whole number of 0.048 um pitches from its
+origin, and the top's M5 tracks count from the die's origin. The slices
+stood at the core margin of 1.08 um plus multiples of 0.432 um, which is
+22.5 pitches, so each pin lay half a pitch off. The floorplan now moves
+each slice inward to the next whole pitch (0.024 um), and every pin has
+access.
+
+2. T18: port strip, density and reset bound
+===========================================
+
+T18 made four changes to T17, all in the floorplan, the placement
+settings and the constraints:
+
+* The slices stand 3.24 um above the core's south edge. The strip of rows
+  under them (eight usable rows under the 1.08 um keep-out) holds the
+  channel ports' buffers and hold cells, so that each channel bit runs
+  straight down from its slice pin to its die pin. In T17 those buffers
+  stood above the slices, 180 um from both pins.
+* Global placement runs at a density of 0.50 instead of 0.70. The top's
+  own cells fill about a third of the rows above the slices, and at 0.70
+  they packed the middle of the die and left its east and west thirds
+  empty.
+* ``llc_valid`` and ``llc_ready`` enter in the middle of the north edge
+  instead of over the address SRAM at the east end, since the valid
+  enables the port gate of registers along the whole edge.
+* The two-cycle bound from ``rst_n`` to the handshake outputs adds the
+  mean clock arrival. The input delay of ``rst_n`` counts from that
+  arrival, and ``-ignore_clock_latency`` keeps it at the start of the path
+  but not at its end, where the output delays count from the ideal edge,
+  so every such path lost the whole tree latency (-672 ps in T17). The
+  number is taken when the constraints are read, which in the flow is
+  before the wires are estimated (about 400 ps against about 890 ps after
+  global routing), so the flow still sees these paths as tighter than
+  sign-off does.
+
+The figures of its stages are listed below.
+
+============================  ========  ============  =======  ==========  =========  =====  =======
+Stage                         WNS ps    TNS ps        Hold ps  Clock      Congested  Util%  Cells
+                                                               slew ps    gcells
+============================  ========  ============  =======  ==========  =========  =====  =======
+placement                     -191.0    -47,880.1     -9.5     n/a         n/a        64.02  109,821
+clock tree                    -363.3    -248,830.1    0.8      99.0        n/a        66.22  139,106
+global route, before repair   -699.7    -1,420,192.3  -151.5   211.8       n/a        66.22  139,106
+global route                  -1,484.3  -4,249,721.5  -55.0    209.5       13,200     70.44  191,764
+============================  ========  ============  =======  ==========  =========  =====  =======
+
+The tightest gcell fell from 331% to 143% of what detailed routing can
+fill, and the share of the die above 100% from 9.8% to 2.8%. The detailed
+router ran eight rounds in 21.5 minutes on eight threads and stopped with
+2,958 violations, since the count fell too slowly. Of the 2,848 markers in
+its report, 2,544 lay in the column of the die between x = 350 and 400 um,
+most around the two descriptor SRAMs. These stood side by side in the
+middle of the die (x = 354 and 387 um), where every lane bus crosses to the
+far slices, and the second SRAM's pins faced the first across a 16 um gap:
+more than 450 markers lay at that SRAM's pin corner alone.
+
+Repair on the global routes made setup worse in every trial. Two trials
+on T18's clock tree with the clock nets on M4 to M7 (section 3) ended at
+-1,317.7 ps with the stage's setup repair and at -1,811.3 ps without it,
+from -633.0 ps before repair in both. The loss therefore comes from the
+buffers that slew repair adds (28,492 in the first, many of them on nets
+into or over the slices), from hold repair and from the detours of the
+incremental route around them, not from setup repair itself.
+
+3. T19: descriptor SRAMs, clock pin and clock layers
+====================================================
+
+T19 made three changes to T18:
+
+* The descriptor SRAMs stand one above the other against the north edge,
+  between the queue SRAMs of data columns 6 and 7, east of the middle,
+  where the address generator and the table's write logic lie, with
+  their pins facing west into open rows.
+* The core clock enters in the middle of the north edge, so that no branch
+  of the tree crosses more than half the die. The pin placer had put it at
+  x = 237 um.
+* Clock nets route on M4 to M7, the layers whose resistance the tree was
+  built for. On the clock tree of T18, this alone took the clock slew at
+  the registers after global routing from 211.8 to 108.0 ps and hold from
+  -151.5 to -67.9 ps before repair.
+
+============================  ========  ============  =======  ==========  =========  =====  =======
+Stage                         WNS ps    TNS ps        Hold ps  Clock      Congested  Util%  Cells
+                                                               slew ps    gcells
+============================  ========  ============  =======  ==========  =========  =====  =======
+placement                     -99.9     -15,414.0     -8.5     n/a         n/a        63.79  107,832
+clock tree                    -378.9    -213,766.9    0.8      88.0        n/a        66.27  140,283
+global route, before repair   -545.5    -959,144.2    -86.8    97.3        n/a        66.27  140,283
+global route                  -1,294.5  -3,807,089.0  -34.2    355.2       11,210     69.46  184,631
+============================  ========  ============  =======  ==========  =========  =====  =======
+
+The share of the die above 100% fell to 1.4%, its tightest gcell to 132%.
+After repair the slowest clock edges are at registers of the element
+queues' rows (355 ps): an inferred clock gate whose registers are spread
+across a slice's width feeds them through one buffer, and the routed wire
+to the far registers carries the edge.
+
+The detailed router ran eight rounds in 22 minutes and stopped at 2,838
+violations; a second call gained nothing, and ``check_drc`` counted 2,813.
+The markers lay west of the queue SRAM of data column 2 (x = 190 to 215 um,
+y = 140 to 178 um), where 5,667 repair cells filled the rows: hold cells on
+the LLC data bits into their port registers, slew buffers on the SRAM's
+read data, and the element lanes of the address generator. Hold repair on
+the global routes had padded those LLC bits to 130 to 178 ps of slack. The
+router's extraction then refused the layout for its shorts (RCX-0577, 759
+faults), so the stage wrote no parasitics and the run ended there.
+
+4. T20: no hold repair on the global routes, extraction over markers
+=====================================================================
+
+T20 made three changes to T19:
+
+* The global routing stage repairs slew, capacitance and setup, and leaves
+  hold to the clock tree stage and to the repair on extracted wires
+  (``route_hold_repair``).
+* Where the router leaves markers, the extraction keeps its result
+  (``tools/extract.tcl``), so that the route stage writes parasitics and
+  the finish, GDS and picture follow. The markers stand in the figure
+  ``drc_count``, and the flow gate fails on them unless they are pending.
+* The finish stage checks the grid without supply pins, as the placement
+  stage does: the top has none, since its bumps feed the M9 straps.
+
+Its figures are listed below. Placement and the clock tree are those of
+T19, to the figure.
+
+============================  ========  ============  =======  ==========  =========  =====  =======
+Stage                         WNS ps    TNS ps        Hold ps  Clock      Congested  Util%  Cells
+                                                               slew ps    gcells
+============================  ========  ============  =======  ==========  =========  =====  =======
+global route, before repair   -545.5    -959,144.2    -86.8    97.3        n/a        66.27  140,283
+global route                  -1,220.2  -3,679,921.4  -402.7   388.3       3,708      68.68  171,186
+route                         -1,251.3  -3,388,793.4  -204.3   381.2       n/a        68.68  171,186
+============================  ========  ============  =======  ==========  =========  =====  =======
+
+The congested gcells fell from 11,210 to 3,708. The detailed router ran
+eight rounds in 29 minutes and stopped at 2,438 violations ("the count
+falls too slowly to reach 0"). The repair on extracted wires first routed
+once more, to 2,399, and then repaired nothing ("the route is far from
+closing"), so the cell count is that of the global routes and the changes
+in hold and limits come from the extracted wires alone. ``check_drc``
+counts 2,395:
+1,172 end-of-line keep-outs, 469 end-of-line spacings, 408 shorts, 232 cut
+spacings and 114 others. Of these, 2,156 lie in x = 180 to 230 um,
+y = 140 to 180 um, the same place as in T19. The router names its worst
+places there:
+
+::
+
+    48 at ( 201.63 152.66 ) - ( 202.84 153.96 ): more nets than tracks
+    43 at ( 201.62 154.12 ) - ( 203.00 155.49 ): more nets than tracks
+    33 at ( 210.26 144.17 ) - ( 211.10 145.20 ): more nets than tracks
+
+The window x = 185 to 220 um, y = 138 to 178 um holds the queue SRAM of
+data column 2 and 8,198 cells (962 um2 on about 1,165 um2 of rows): 3,245
+slew buffers, 2,363 hold cells from the clock tree stage and 527 buffers
+of setup repair. The slew buffers lie on that SRAM's read data: its
+landing registers were placed at x = 102 um, 110 um west of its read
+pins, behind five or six buffers a bit. The hold cells pad the LLC data
+bits into their port registers. The input delay of ``llc_data`` counts
+from a reference register at the tree's mean arrival (461 ps at FF),
+while the port registers behind the LLC port gate are clocked at 542 ps,
+so each bit needs about 95 ps of delay at FF, three hold cells.
+
+The finish wrote the GDS and picture from this layout. Setup misses by
+1,251 ps on two structural paths: the element size register
+``u_addr_gen.line_size`` into the 1,696 lane registers ``x0_lanes`` across
+the die, and each element queue's ``bank_index`` into its ``spine_lane``
+read registers. Hold misses by 204 ps on scan inputs of lane registers
+whose clock gate (ICGx1) drives a net of 388 ps slew.
+
+The router's own command for mending markers on a routed design was tried
+on T20's routed database and left 2,287 of the 2,395 markers after 23
+seconds, so it was not made a stage: the markers come from too little
+room, not from what a local repair can mend.
+
+5. T21: landing registers under their SRAMs, dropped
+====================================================
+
+T21 held the 192 landing registers of each queue SRAM (three slots of its
+64 read bits) in a band 6.48 um deep under the SRAM, reaching 12 um west
+past its read pins. At placement the landing registers stood 30 to 77 um
+west of their SRAMs, and in T20's routed layout those of column 2 stood
+110 um away, moved there by setup repair along the late paths that they
+start. The band made every stage worse:
+
+============================  ========  ============  =======  =========  =====  =======
+Stage                         WNS ps    TNS ps        Hold ps  Congested  Util%  Cells
+                                                               gcells
+============================  ========  ============  =======  =========  =====  =======
+placement                     -138.0    -39,280.4     -8.9     n/a        64.03  110,307
+clock tree                    -314.7    -321,474.9    0.9      n/a        66.37  139,669
+global route                  -1,621.5  -3,758,587.2  -317.0   9,684      68.53  165,212
+============================  ========  ============  =======  =========  =====  =======
+
+Its congestion spread along the whole band of rows under the SRAMs,
+x = 100 to 400 um, where the landing registers' paths to the address
+generator now left from one row of dense flops. The band was dropped.
+
+6. Open
+=======
+
+The top does not route clean, and its timing misses by more than a
+placement or routing setting can recover. The two structural setup paths
+(the element size register into every lane register, the element queue
+read select) need a change in the address generator and the element
+queue, and the hold padding of the LLC port registers needs their clock
+to arrive with the tree's mean, which the single port gate with about 600
+registers under it does not give. Both are RTL changes after the freeze,
+with this record as their reason.
