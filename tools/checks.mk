@@ -116,12 +116,12 @@ scan-shift-broken: $(call check_def,swb_slice) $(call check_netlist,swb_slice)
 # Flat timing
 # ---------------------------------------------------------------------------
 
-# After the clock tree, set FLAT_CLOCK_TREE=1 for propagated clocks, and
-# FLAT_PARASITICS to the name of the parasitics' source. The word CORNER in
+# On the routed levels the clocks are propagated and the parasitics
+# extracted; on placed ones the clocks are ideal. The word CORNER in
 # a parasitics file name stands for SS or FF, for extraction by corner.
 FLAT_DIR        ?= $(BUILD_DIR)/flat
-FLAT_CLOCK_TREE ?= 0
-FLAT_PARASITICS ?= placement estimate
+FLAT_CLOCK_TREE ?= $(if $(filter final,$(CHECK_STAGE_TOP)),1,0)
+FLAT_PARASITICS ?= $(if $(filter final,$(CHECK_STAGE_TOP)),extraction of the routed levels,placement estimate)
 FLAT_TOP_SPEF   ?= $(call check_spef,swb_top)
 FLAT_SLICE_SPEF ?= $(call check_spef,swb_slice)
 FLAT_INPUTS      = $(call check_netlist,swb_top) $(call check_netlist,swb_slice) \
