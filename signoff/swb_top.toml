@@ -59,6 +59,16 @@ reason = "the AHB slave takes BUSY as IDLE and SEQ as NONSEQ, so only bit 1 of t
 # Crossings
 # ---------------------------------------------------------------------------
 
+# AHB-Lite releases hresetn synchronously to hclk, so the bus interface
+# takes it raw as a synchronous reset and answers ERROR in the first cycle
+# after it rises
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_slave.ahb_hreadyout", "u_ahb_slave.ahb_hresp", "u_ahb_slave.read_phase", "u_ahb_slave.write_phase"]
+modes  = ["func"]
+reason = "hresetn is released synchronously to hclk by the AHB-Lite fabric, and the bus interface registers take it as a synchronous reset"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
@@ -75,6 +85,23 @@ reason = "in shift both resets are held inactive by the tester and the chains pa
 scheme = "synchroniser"
 from   = ["*cmd_req", "*cmd_ack"]
 reason = "command request and acknowledge of the descriptor handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_control.core_in_reset"]
+reason = "core reset state for the AHB side, through a two-flop synchronizer in the hclk domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.cmd_op", "u_ahb_slave.cmd_index"]
+to     = ["u_cmd_core.core_cmd_op", "u_cmd_core.core_cmd_index"]
+reason = "command operation and index are held stable while the command request is open, and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cmd_core.cmd_rdata"]
+to     = ["u_ahb_slave.staging"]
+reason = "read result is written with the acknowledge and held until the next command, and loaded into the staging words once the synchronized acknowledge is seen"
 
 [[crossing]]
 scheme = "qualified"
