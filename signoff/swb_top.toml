@@ -69,6 +69,15 @@ to     = ["u_ahb_slave.ahb_hreadyout", "u_ahb_slave.ahb_hresp", "u_ahb_slave.rea
 modes  = ["func"]
 reason = "hresetn is released synchronously to hclk by the AHB-Lite fabric, and the bus interface registers take it as a synchronous reset"
 
+# The raw rst_n reaches the slices' rst_n pins only through the test-mode
+# select beside each slice
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["slices[0].u_slice.rst_n", "slices[1].u_slice.rst_n", "slices[2].u_slice.rst_n", "slices[3].u_slice.rst_n"]
+modes  = ["func"]
+reason = "with test_mode at 0 each slice's rst_n comes from the top's two-flop synchronizer beside the slice, ANDed with a register of the core reset; the raw pin passes only in test mode, and the slice's own reset stages are judged in its own sign-off"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
