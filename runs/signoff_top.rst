@@ -1,0 +1,125 @@
+.. ---------------------------------------------------------------------------
+.. signoff_top.rst    First whole sign-off run of the top
+.. ---------------------------------------------------------------------------
+
+=====================
+Top sign-off, T20
+=====================
+
+1. Run
+======
+
+The whole sign-off command was run once on the routed top of T20, with
+four jobs, while other layout and check runs shared the machine, after the
+slice's own run on the rebuilt S14 had passed (its report is the top's
+view of the slices). It ran for more than three and a half hours, most of
+it in the gate-level simulation, the mutants and the DRC deck, which ran
+on 274 of the die's 1,368 windows.
+The checks that failed are listed below with their cause.
+
+===========  ==================================================================  ==========================================
+Check        Result                                                              Cause and what followed
+===========  ==================================================================  ==========================================
+structure    8 constant outputs (``ch0_addr[1:0]`` to ``ch3_addr[1:0]``) and     both follow the specification: entries
+             the unread input ``ahb_htrans[0]``                                  under ``[[allow]]`` with their reasons
+placement    no verdict: ``check_placement`` stopped with                        tool fault, pending row ``tool:``; the
+             ``vector::_M_range_check: __n (which is 346) >= this->size()``     flow's own check at the finish stands in
+crossings    138 crossings without an entry (command operation, index and        four entries added: the core reset state's
+             read result); the raw ``hresetn`` into the bus interface            synchronizer, the command and result
+             registers taken as a reset synchronizer                             words as qualified, hresetn as synchronous
+lvs          288 shorts, such as ``llc_data[146]`` to ``net104408``               the router's markers (T20), pending
+electrical   199 pins over the slew limit at SS, worst 461 ps                    congested window, pending
+slack        setup -1,232.6 ps at SS, hold -208.6 ps, pulse width -15.3 ps       structural paths, pending
+             at the lane registers' clock, ``gather_req_ready`` output -284 ps
+mutants      23 of 30 caught                                                     pending as before
+drc          518 markers in nine judged rules: 296 spacings on M2, M4 to M7     the router's markers (T20), pending;
+             and V4 to V6 around (205, 146) um, and 222 of M4.W.3 (an M4         M4.W.3 not traced yet
+             width an even multiple of the least) in a row at y = 35.04 um,
+             x = 369 to 372 um
+===========  ==================================================================  ==========================================
+
+The placement check's stop was traced in OpenROAD 26Q2 on the database
+that sign-off made from the DEF. Every cell of the 20 placement groups
+(the spine and slice reset regions) lies inside its region's boxes. With
+the cells taken out of their groups, ``check_placement`` passes on the same
+layout, and with only the single-box or only the multi-box groups left, it
+stops with the same error. The flow's finish stage runs its own
+``check_placement`` on the layout with its groups, and it passes.
+
+2. Check lines
+==============
+
+The check lines of the run are copied below, failure lines shortened.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 116 s
+    FAIL  structure    4 of 6 items passed, 156 s
+            fail constant_output: 8 constant outputs not listed under [[allow]] what = "constant_output": ch0_addr[0], ...
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": ahb_htrans[0]
+    PASS  design       14 of 14 items passed, 169 s
+    PASS  bench        16 of 16 items passed, 169 s
+    PASS  coverage     3 of 3 items passed, 224 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  equiv        6 of 6 items passed, 499 s
+    ERROR placement    3 of 4 items passed, 544 s
+            error legal: check_placement gave no verdict; see build/signoff/swb_top/placement/legal.log
+    PASS  rtl          7 of 7 items passed, 2435 s
+    PASS  gatesim      24 of 24 items passed, 3150 s
+    FAIL  crossings    4 of 6 items passed, 3487 s
+            fail unlisted/func: 138 crossings with no [[crossing]] entry: u_ahb_slave.cmd_index[6] (hclk) to u_cmd_core...
+            fail reset/rst_n: hresetn to u_ahb_slave.ahb_hreadyout: stage 1 of 2 (u_ahb_slave.ahb_hreadyout) must feed ...
+    PASS  grid         7 of 7 items passed, 6057 s
+    FAIL  lvs          6 of 7 items passed, 6778 s
+            fail shorts: 288 shorts: llc_data[146] to net104408, clknet_0__029590_ to llc_data[186] to net37952, _07114...
+    PASS  parasitics   3 of 3 items passed, 7807 s
+    FAIL  electrical   13 of 19 items passed, 7808 s
+            fail slew/func/SS: 199 pins over; worst load_slew115644/A 0.4612 ns (at most 0.15), load_slew118787/A 0.450...
+            fail slew/func/TT: 138 pins over; worst load_slew118787/A 0.4088 ns (at most 0.15), u_xbar.queue[0].u_queue...
+            fail slew/func/FF: 122 pins over; worst load_slew118787/A 0.3874 ns (at most 0.15), u_xbar.queue[0].u_queue...
+            fail slew/shift/SS: 199 pins over; worst load_slew115644/A 0.4612 ns (at most 0.15), load_slew118787/A 0.45...
+            fail slew/shift/TT: 138 pins over; worst load_slew118787/A 0.4088 ns (at most 0.15), u_xbar.queue[0].u_queu...
+            fail slew/shift/FF: 122 pins over; worst load_slew118787/A 0.3874 ns (at most 0.15), u_xbar.queue[0].u_queu...
+    FAIL  slack        30 of 42 items passed, 7815 s
+            fail output_setup/func/SS: -0.28416 ns (at least 0), u_gather_unit.ready_q$_DFF_P_/QN to gather_req_ready; ...
+            fail setup/func/SS: -1.2326 ns (at least 0), u_addr_gen.line_size[0]$_DFFE_PP_/QN to u_addr_gen.x0_lanes[31...
+            fail hold/func/SS: -0.20321 ns (at least 0), u_xbar.queue[2].u_queue.row_lanes[0][1251]$_DFFE_PP_/QN to u_a...
+            fail pulse_width/func/SS: -0.015338 ns (at least 0), u_addr_gen.x0_lanes[1678]$_DFFE_PP_/CLK; 6 of 27501 en...
+            fail output_setup/func/TT: -0.10468 ns (at least 0), u_gather_unit.ready_q$_DFF_P_/QN to gather_req_ready; ...
+            fail setup/func/TT: -0.62898 ns (at least 0), u_addr_gen.line_size[0]$_DFFE_PP_/QN to u_addr_gen.x0_lanes[3...
+            fail hold/func/TT: -0.20298 ns (at least 0), u_xbar.queue[3].u_queue.row_lanes[1][856]$_DFFE_PP_/QN to u_ad...
+            fail setup/func/FF: -0.33662 ns (at least 0), gather_req_addr[19] to u_gather_unit.port_addr[19]$_DFF_P_/D;...
+            fail hold/func/FF: -0.20857 ns (at least 0), u_xbar.queue[3].u_queue.row_lanes[1][856]$_DFFE_PP_/QN to u_ad...
+            fail hold/shift/SS: -0.20321 ns (at least 0), u_xbar.queue[2].u_queue.row_lanes[0][1251]$_DFFE_PP_/QN to u_...
+            fail hold/shift/TT: -0.20298 ns (at least 0), u_xbar.queue[3].u_queue.row_lanes[1][856]$_DFFE_PP_/QN to u_a...
+            fail hold/shift/FF: -0.20857 ns (at least 0), u_xbar.queue[3].u_queue.row_lanes[1][856]$_DFFE_PP_/QN to u_a...
+    PASS  corners      11 of 11 items passed, 7816 s
+    OPEN  mutants      1 of 2 items passed, 9956 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent); see build/si...
+    PASS  macros       15 of 15 items passed, 11914 s
+    FAIL  drc          3 of 12 items passed, 12465 s
+            fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (200.33, 143.16) in swb_top...
+            fail rule/M4.S.2: 220 of 'Min. horizontal spacing between M4 : 40nm' at (205.95, 149.39) in swb_top, (205.9...
+            fail rule/M4.W.3: 222 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (3...
+            fail rule/M5.S.2: 20 of 'Min. vertical spacing between M5 : 40nm' at (206.41, 146.81) in swb_top, (206.41, ...
+            fail rule/M6.S.2: 26 of 'Min. horizontal spacing between M6 : 40nm' at (206.38, 146.83) in swb_top, (206.39...
+            fail rule/M7.S.2: 4 of 'Min. vertical spacing between M7 : 40nm' at (197.65, 147.76) in swb_top, (197.65, 1...
+            fail rule/V4.S.1-2-3: 8 of 'Min. spacing between V4 : 33nm' at (209.48, 146.92) in swb_top, (204.13, 140.80...
+            fail rule/V5.S.1-2-3: 12 of 'Min. spacing between V5 : 33nm' at (203.68, 140.59) in swb_top, (204.78, 145.6...
+            fail rule/V6.S.1-2-3: 5 of 'Min. spacing between V6 : 45nm' at (205.10, 141.39) in swb_top, (197.42, 161.17...
+
+3. Not run or not judged
+========================
+
+The run was made before the crossing and structure entries were added.
+A run of only those two checks on the same layout with the entries then
+passed (structure 7 of 7, crossings 11 of 11; the shift mode's crossings
+are not searched, since that mode only shifts the chains).
+
+When this record was written the run had not ended: after the DRC deck it
+was still in its timing audit of the shift mode, and the checks routing,
+power, ir, clocks, sdc, constrained, exceptions, levels, goals, faults
+and record had printed no line. Their verdict is not known from this run.
