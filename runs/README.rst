@@ -68,6 +68,11 @@ T20  top    finish        -1,251.3  -3,388,793.4  -204.3   n/a       2,395  133,
 T21  top    placement     -138.0    -39,280.4     -8.9     n/a       n/a    133,906   64.03  110,307
 T21  top    clock tree    -314.7    -321,474.9    0.9      n/a       n/a    133,906   66.37  139,669
 T21  top    global route  -1,621.5  -3,758,587.2  -317.0   9,684     n/a    133,906   68.53  165,212
+T22  top    global route  -1,512.2  -4,396,180.1  -289.3   12,628    n/a    133,906   67.97  165,109
+T23  top    global route  -1,134.7  -3,562,894.0  -570.3   3,577     n/a    133,906   68.95  169,498
+T24  top    placement     -522.5    -122,048.3    -9.4     n/a       n/a    133,906   65.02  122,000
+T24  top    clock tree    -593.8    -703,233.4    -348.6   n/a       n/a    133,906   67.91  155,681
+T25  top    placement     -812.8    -883,614.9    -9.6     n/a       n/a    133,906   65.05  122,390
 ===  =====  ============  ========  ============  =======  ========  =====  ========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -98,12 +103,16 @@ T18 to T21 are the first tops taken through detailed routing (record
 ``top_route``): T18 put the slices on the M5 track grid over a strip of
 port rows, T19 moved the descriptor SRAMs and the clock pin, T20 dropped
 hold repair on the global routes and reached the finish and GDS with 2,395
-router markers, and T21 tried regions for the SRAM landing registers and
-was dropped at global routing. The route rows give the markers that
+router markers, T21 tried regions for the SRAM landing registers and
+was dropped at global routing, and T22 to T25 tried the order of repairs
+on the global routes, wider rules for late nets and regions for the
+element queues, each with four threads, and were dropped. The route rows give the markers that
 ``check_drc`` counted; T18 and T19 wrote no timing there, since the
 router's extraction refused their shorts. T20's placement and clock tree
 are T19's, to the figure, and S14 was rebuilt from its committed files on
-a new build machine to the same figures.
+a new build machine to the same figures. Both S14 and T20 were rebuilt
+from the committed files once more on a replaced build machine, again to
+the same figures.
 Each top run used the slice views of the slice run before it. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
 reproduced S7 and T9 to the figure, since the thread counts are pinned;
@@ -131,7 +140,8 @@ Record                     Subject
 ``reset_stages.rst``       S8 to S10, T10 and T11: reset stages, lane budgets, scan flop sizing
 ``slice_route.rst``        S11 and S12: the first routed slices, reset bound, growth allowance
 ``top_clock_tree.rst``     T13 and T14: the top's first clock trees and global routes
-``top_route.rst``          T18 to T21: the top's first detailed routes, finish and GDS
+``top_route.rst``          T18 to T25: the top's detailed routes, finish and GDS, and
+                           where its time goes
 ``signoff_top.rst``        the first whole sign-off run of the top and its verdicts
 ``signoff_slice.rst``      S12 to S14: whole sign-off runs of the slice and their verdicts
 ``signoff.csv``            figures of the recorded sign-off runs, written by ``signoff run --record``

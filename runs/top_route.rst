@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. top_route.rst    First detailed routes of the top, T18 and T19
+.. top_route.rst    Detailed routes of the top, T18 to T25
 .. ---------------------------------------------------------------------------
 
 =========================
@@ -218,14 +218,104 @@ Its congestion spread along the whole band of rows under the SRAMs,
 x = 100 to 400 um, where the landing registers' paths to the address
 generator now left from one row of dense flops. The band was dropped.
 
-6. Open
+6. Where the time goes on T20
+=============================
+
+The router's own path report (``report_failing_paths``) was run on T20's
+finish database with its extracted parasitics, at SS. It splits the worst
+path of each failing register into logic, buffers, wire and skew, and gives
+the distance between its ends, its routed length and the delay per
+millimetre against the best that buffered wire can give. Its lines for the
+worst registers are listed below.
+
+=========================================  ========  =====  ======  =====  ========  ======  ======  =======
+Register (end)                             Slack ps  Logic  Buffer  Wire   Distance  Length  ps/mm   Best
+                                                     ps     ps      ps     um        um              ps/mm
+=========================================  ========  =====  ======  =====  ========  ======  ======  =======
+``u_addr_gen.x0_lanes``                    -1,251.3  157.5  1,679.0 205.9  219.7     645.5   2,920   336
+``u_xbar.queue[3].u_queue.spine_lane[1]``  -1,151.9  154.5  1,289.7 230.4  479.1     816.8   1,861   335
+``u_xbar.queue[0].u_queue.spine_lane[3]``  -1,113.6  149.5  1,251.5 248.7  299.6     666.6   2,251   332
+clock gate enable from ``x0_slice_any``    -1,033.5  63.5   1,238.4 152.2  340.8     528.5   2,631   335
+``u_gather_unit.port_addr``                -883.6    0.0    948.3   158.7  620.9     623.7   1,775   336
+``u_addr_gen.pass``                        -827.1    143.8  1,163.3 165.9  1.0       531.7   2,500   331
+``u_input_queue.landing[1]``               -716.2    0.0    1,020.8 164.9  483.1     532.2   2,228   336
+=========================================  ========  =====  ======  =====  ========  ======  ======  =======
+
+Over the 80 worst registers, a path spends 136 ps in logic, 873 ps in
+buffers and 140 ps in wire. The logic alone would meet the clock. The
+paths run six to nine times slower per millimetre than buffered wire can,
+because their nets are chains of small slew buffers that the repair put
+on routes led around closed places (the router's estimate reports that in
+places every signal layer along x or y is closed), and their ends are far
+apart. The second register above, ``pass``, reaches itself over 532 um
+of routed wire, since the net that selects a quarter of the line for every
+lane is one tree over the whole address generator.
+
+The ends stand far apart because the element queues are spread over the
+die. At placement the 3,424 row registers of each of the four queues lay
+between x = 23 and 497 um (mean 234 to 256 um), near the address
+generator's lane registers that write them, while each queue's spine lane
+registers lie over its own slice (mean x = 104, 253, 388 and 439 um) and
+its row control registers (``row_pending``) at x = 354 to 503 um. So the
+read select of each queue (``bank_index`` into ``spine_lane``) crosses up
+to 480 um in one cycle, and the write from the lane registers into the
+rows is short.
+
+7. T22 to T25: repair order, wide late nets, queue regions
+==========================================================
+
+Four changes were tried at global routing or placement with four threads
+in place of eight, T22 and T23 from T20's clock tree database, T24 and T25
+from T20's netlist. None was kept.
+
+* T22 left out the slew repair ahead of setup repair on the global
+  routes, so that setup repair could buffer the long nets first.
+* T23 let setup repair on the global routes give long late nets a wider
+  rule that keeps the next tracks free (``set_opt_config -wide_late_nets 4``).
+* T24 held each element queue (rows, read select, control, and the lane
+  registers into the slice) in a band 25.92 um deep over the spine band of
+  its slice.
+* T25 was T24 with the registers into the slice's lane pins left free.
+
+=====  ============  ========  ============  =======  =========  =====  =======
+Run    Stage         WNS ps    TNS ps        Hold ps  Congested  Util%  Cells
+                                                      gcells
+=====  ============  ========  ============  =======  =========  =====  =======
+T20    global route  -1,220.2  -3,679,921.4  -402.7   3,708      68.68  171,186
+T22    global route  -1,512.2  -4,396,180.1  -289.3   12,628     67.97  165,109
+T23    global route  -1,134.7  -3,562,894.0  -570.3   3,577      68.95  169,498
+T20    placement     -99.9     -15,414.0     -8.5     n/a        63.79  107,832
+T24    placement     -522.5    -122,048.3    -9.4     n/a        65.02  122,000
+T24    clock tree    -593.8    -703,233.4    -348.6   n/a        67.91  155,681
+T25    placement     -812.8    -883,614.9    -9.6     n/a        65.05  122,390
+=====  ============  ========  ============  =======  =========  =====  =======
+
+T22 ended 292 ps worse than T20, with 3.4 times the congested gcells,
+so the slew repair ahead of setup repair stays. T23 gained 86 ps of setup
+for 168 ps of hold and 63 ps of clock slew, which is no gain on a route
+that misses by over a nanosecond. T24 moved the long hop from the read
+side to the write side: with the rows over their slices, each lane
+register drives the two rows of each queue, in four bands up to 600 um
+apart. Setup then failed from the lane registers into the rows (-812.8 ps
+in T25, where the registers into the lane pins were free) and from the
+queues' registers into the slices' lane pins (-286.5 ps in T24). T24 was
+stopped in global routing at -1,245.5 ps before repair, and T25 after
+placement.
+
+8. Open
 =======
 
 The top does not route clean, and its timing misses by more than a
-placement or routing setting can recover. The two structural setup paths
-(the element size register into every lane register, the element queue
-read select) need a change in the address generator and the element
-queue, and the hold padding of the LLC port registers needs their clock
-to arrive with the tree's mean, which the single port gate with about 600
-registers under it does not give. Both are RTL changes after the freeze,
-with this record as their reason.
+placement or routing setting can recover. Every element crosses the die
+between the lane registers of the address generator and the spine
+registers over its slice, up to 600 um, and the queue sits either at the
+start of that run (T20) or at its end (T24), so one hop of one cycle
+always spans it, with a 4:1 data select or a 32:1 read select on it. The
+crossing needs a register stage of its own, such as one copy of the lane
+registers for each slice, placed halfway, with the element queue over its
+slice. The element size and pass select need one register copy for each
+group of lanes, and the hold padding of the LLC port registers needs their
+clock to arrive with the tree's mean, which the single port gate with
+about 600 registers under it does not give. These are RTL changes after
+the freeze, with this record as their reason, and the added stage changes
+the pipeline of the plan, so it needs a design review first.
