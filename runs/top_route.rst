@@ -10,13 +10,9 @@ Top detailed routing
 =============
 
 The global routes of T17 were taken into the detailed router as they
-stood. It stopped before its first pass:
-
-::
-
-    [ERROR DRT-0073] No access point for slices\[0\].u_slice/lane_credit (swb_slice).
-    4492 pins have none ... 4492 pins of blocks lie on no track of their
-    layer (place_macro puts them on tracks), or fixed metal shuts them in.
+stood. It stopped before its first pass, with no access point on 4,492
+pins of the slices, which it found on no track of their layer (the log
+lines are kept in ``tools/README.rst``, section 9).
 
 Every pin of all four slices was off track. A slice's pins stand on its
 own M5 tracks, 0.012 um plus a whole number of 0.048 um pitches from its
@@ -155,22 +151,18 @@ route                         -1,251.3  -3,388,793.4  -204.3   381.2       n/a  
 ============================  ========  ============  =======  ==========  =========  =====  =======
 
 The congested gcells fell from 11,210 to 3,708. The detailed router ran
-eight rounds in 29 minutes and stopped at 2,438 violations ("the count
-falls too slowly to reach 0"). The repair on extracted wires first routed
-once more, to 2,399, and then repaired nothing ("the route is far from
-closing"), so the cell count is that of the global routes and the changes
+eight rounds in 29 minutes and stopped at 2,438 violations, since the
+count fell too slowly. The repair on extracted wires first routed once
+more, to 2,399, and then repaired nothing, since the route was far from
+closing, so the cell count is that of the global routes and the changes
 in hold and limits come from the extracted wires alone. ``check_drc``
 counts 2,395:
 1,172 end-of-line keep-outs, 469 end-of-line spacings, 408 shorts, 232 cut
 spacings and 114 others. Of these, 2,156 lie in x = 180 to 230 um,
-y = 140 to 180 um, the same place as in T19. The router names its worst
-places there:
-
-::
-
-    48 at ( 201.63 152.66 ) - ( 202.84 153.96 ): more nets than tracks
-    43 at ( 201.62 154.12 ) - ( 203.00 155.49 ): more nets than tracks
-    33 at ( 210.26 144.17 ) - ( 211.10 145.20 ): more nets than tracks
+y = 140 to 180 um, the same place as in T19. The router's three worst
+places, with 33 to 48 markers each, lie at x = 201 to 211 um, y = 144 to
+155 um, where it had more nets than tracks (``tools/README.rst``,
+section 9).
 
 The window x = 185 to 220 um, y = 138 to 178 um holds the queue SRAM of
 data column 2 and 8,198 cells (962 um2 on about 1,165 um2 of rows): 3,245
@@ -221,8 +213,7 @@ generator now left from one row of dense flops. The band was dropped.
 6. Where the time goes on T20
 =============================
 
-The router's own path report (``report_failing_paths``) was run on T20's
-finish database with its extracted parasitics, at SS. It splits the worst
+The router's own path report was run on T20's finish database with its extracted parasitics, at SS. It splits the worst
 path of each failing register into logic, buffers, wire and skew, and gives
 the distance between its ends, its routed length and the delay per
 millimetre against the best that buffered wire can give. Its lines for the
@@ -245,9 +236,8 @@ Over the 80 worst registers, a path spends 136 ps in logic, 873 ps in
 buffers and 140 ps in wire. The logic alone would meet the clock. The
 paths run six to nine times slower per millimetre than buffered wire can,
 because their nets are chains of small slew buffers that the repair put
-on routes led around closed places (the router's estimate reports that in
-places every signal layer along x or y is closed), and their ends are far
-apart. The second register above, ``pass``, reaches itself over 532 um
+on routes led around places where every signal layer was full, and their
+ends are far apart. The second register above, ``pass``, reaches itself over 532 um
 of routed wire, since the net that selects a quarter of the line for every
 lane is one tree over the whole address generator.
 
@@ -271,7 +261,8 @@ from T20's netlist. None was kept.
 * T22 left out the slew repair ahead of setup repair on the global
   routes, so that setup repair could buffer the long nets first.
 * T23 let setup repair on the global routes give long late nets a wider
-  rule that keeps the next tracks free (``set_opt_config -wide_late_nets 4``).
+  rule that keeps the next tracks free, up to four times the least width
+  (the setting is named in ``tools/README.rst``, section 9).
 * T24 held each element queue (rows, read select, control, and the lane
   registers into the slice) in a band 25.92 um deep over the spine band of
   its slice.
