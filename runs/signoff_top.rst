@@ -111,15 +111,46 @@ The check lines of the run are copied below, failure lines shortened.
             fail rule/V5.S.1-2-3: 12 of 'Min. spacing between V5 : 33nm' at (203.68, 140.59) in swb_top, (204.78, 145.6...
             fail rule/V6.S.1-2-3: 5 of 'Min. spacing between V6 : 45nm' at (205.10, 141.39) in swb_top, (197.42, 161.17...
 
-3. Not run or not judged
-========================
+3. Second whole run
+===================
 
-The run was made before the crossing and structure entries were added.
-A run of only those two checks on the same layout with the entries then
-passed (structure 7 of 7, crossings 11 of 11; the shift mode's crossings
-are not searched, since that mode only shifts the chains).
+The whole run was repeated on T20 rebuilt from the committed files on a
+replaced build machine, with six jobs and the crossing and structure
+entries in place, and ended after 5.3 hours in SIGNOFF FAIL: 20 checks
+passed; routing, ir and clocks failed; mutants, placement, drc, lvs, slack
+and electrical failed only on pending rows. Its figures were written to
+``runs/signoff.csv`` (the record check compares them from the next run
+on). Structure (7 of 7) and crossings (11 of 11) passed, and the slack,
+electrical, drc and lvs figures equal those of the first run. The
+placement check stopped with the same range error under sign-off 1.6d.
+Its new failing lines are shortened below.
 
-When this record was written the run had not ended: after the DRC deck it
-was still in its timing audit of the shift mode, and the checks routing,
-power, ir, clocks, sdc, constrained, exceptions, levels, goals, faults
-and record had printed no line. Their verdict is not known from this run.
+::
+
+    FAIL  clocks       11 of 16 items passed, 16005 s
+            fail port_skew/func/SS/clk: 0.087479 ns (at most 0.037035), u_addr_gen.x0_lanes[1613]$_DFFE_PP_/CLK ...; 277 of 669 port registers over
+            fail slew/func/TT: 246.08 ps (at most 60), u_addr_gen.x0_lanes[1678]$_DFFE_PP_/CLK; 143 of 27497 pins over
+    FAIL  ir           0 of 2 items passed, 17103 s
+            fail drop/VDD: 11.3 % (at most 2), 79.1 mV at slices[1].u_slice (283.2, 47.337)
+            fail drop/VSS: 9.5156 % (at most 2), 66.6 mV at slices[3].u_slice (666.336, 46.953)
+    FAIL  routing      4 of 40 items passed, 19108 s
+            fail rules/Lef58EolKeepOut/M2: 903 in .../routing/violations.txt: ...
+    SIGNOFF FAIL swb_top (not signed off): 20 passed; failed: routing, ir, clocks; open: mutants, placement, drc, lvs, slack, electrical
+
+Routing reports the router's own markers, nearly all in the congested
+window west of the queue SRAM of data column 2. The clock slew and port
+skew come from the lane registers of the address generator behind the
+inferred clock gate whose net reaches 381 ps of slew at SS. The IR drop
+is worst inside slices 1 and 3 with the full-load power, against 5.01%
+by the project's check; the two were not reconciled. Each of the three
+now has a pending row.
+
+The 222 markers of M4.W.3 were traced to the slice's M4 pads of its M4
+to M5 power vias over column SRAM 7 (slice x = 176 to 180 um). In the
+slice's own run the SRAM is taken as its LEF pins, which these pads
+overlap. In the top's windows the SRAM inside the slice's layout is an
+empty cell without its pins, so the bare pads, 0.096 um high (four times
+the least M4 width), break the rule. The top's own SRAMs are taken as
+their LEF pins. This part of the drc row is a tool limit rather than a
+layout fault, but it stays under the same pending row, since the other
+markers of that check are the router's.
