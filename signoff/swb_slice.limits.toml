@@ -31,3 +31,11 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# ---------------------------------------------------------------------------
+# Outline at 62% utilization
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 16100

@@ -90,3 +90,11 @@ load_ff    = 5.0
 [[goal]]
 figure = "bench_element_writes_per_cycle"
 min    = 15.8
+
+# ---------------------------------------------------------------------------
+# Outline at 64% utilization
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 137000
