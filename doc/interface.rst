@@ -483,8 +483,9 @@ ch_mask             out    64     byte enables
 
 A group (the lanes and the optional gather of one cycle) enters the lane
 input queue when any of its valid bits is high. The queue holds 8 groups.
-The top starts with 8 credits, spends one per group sent, and gets one back
-for each cycle in which ``lane_credit`` is high. Lanes of one group are in
+The top keeps at most 8 groups in flight to a slice: it spends one slot
+per group sent, and gets one back for each cycle in which ``lane_credit`` is
+high. Lanes of one group are in
 arrival order from lane 0, and the gather of a group is younger than its
 lanes.
 

@@ -71,7 +71,9 @@ Q0 to Q2   ``input_queue``,   head line's address and region read, descriptor re
 A0 to A3   ``addr_gen``       window check, first element, multiply over two stages, DRAM span,
                               16 lane addresses and aligned element data
 X0         ``xbar``           elements written, in element order, into the element queue of their slice
-X1         ``xbar``           up to four elements a cycle per slice to the spine registers above it
+X1         ``xbar``           up to four elements a cycle per slice read from its queue into the
+                              queue's output register, beside the queue
+X2         ``xbar``           transport register of each slice above its lane pins; gathers join here
 S0 to S3   ``swb_slice``      section 4
 =========  =================  ========================================================================
 
@@ -81,6 +83,81 @@ slice has its own element queue of at least 32 elements, so lines bound for
 different slices overlap. A contiguous region of 4- or 8-byte elements
 therefore runs at one line per cycle, since consecutive lines rotate through
 the slices and each slice takes its elements over two or four cycles.
+
+3.1 Placement of the stages
+---------------------------
+
+The stages from Q0 to X1 sit in one column in the middle of the die, below
+the LLC pins and the queue SRAMs. Every path from one register to the next
+in that column is short, and the wide selects (the 16-lane alignment in A3,
+the 32:1 group read in X1) start and end there. Only the transport stage X2
+crosses the strip, east and west to the four slices, and it carries a
+register-to-register path with no logic between the two flops. Its wire
+count per slice is listed below.
+
+=======================================  ======
+Field                                    Bits
+=======================================  ======
+four lanes of 107 bits                   428
+lane valid                               4
+gather valid, tag and line               37
+wake                                     1
+returned credit (towards the column)     1
+total                                    471
+=======================================  ======
+
+A vertical cut of the strip between the column and the slices crosses the
+transport of two slices, 942 wires, against 3,424 if a copy of the
+1,712-bit pass were carried to a queue over each slice.
+
+The element size and the pass number of the line in A3 each drive the
+select of all 16 lanes. They are held in four copies, one for each group of
+four lanes, and synthesis keeps the copies apart, so that no copy fans out
+to more than 424 lane register bits.
+
+3.2 Credits
+-----------
+
+The lane input of a slice holds 8 groups (section 4). A group slot is spent
+at X1 and returned when the slice passes the group on to S1. The top shares
+the 8 slots of each slice out as 7 lane credits, held by the element queue,
+and 1 gather credit, held by the gather unit. The loop of a lane credit is
+6 cycles long, counted below for a group sent in cycle 0 into an empty lane
+input.
+
+=======  ===================================================================
+Cycle    Step
+=======  ===================================================================
+0        group read into the queue's output register (X1), credit spent
+1        group in the transport register (X2)
+2        group captured by the slice (S0)
+3        group passed on to S1; the slice's credit register loads
+4        ``lane_credit`` high; registered beside the slice pins
+5        returned credit counted in the element queue
+6        the credit can be spent again
+=======  ===================================================================
+
+Seven credits therefore keep one group a cycle going, which is four element
+writes per slice and 16 per cycle at full load, with one credit to spare.
+
+A gather joins the transport register of each slice that it searches. When
+the queue's output register holds a group in that cycle, the gather travels
+in the same slot; otherwise it takes a slot of its own. The transport stage
+keeps, in send order, the kind of each slot it sent (lanes, gather, or both)
+in an 8-deep list per slice, and sorts the returned credits by it: a slot
+with lanes goes back to the element queue, a slot with a gather alone to
+the gather unit. The gather credit of a slot with both comes back to the
+gather unit as well. The 7 plus 1 credits never exceed the 8 slots.
+
+One gather credit lets one search per slice be in flight at a time. A
+second gather accepted within five cycles of the first waits for the
+credit, which is contention in the sense of the latency bounds.
+
+The wake input of a slice is driven from its transport stage. A register
+there loads the element queue's wake, which is high while the queue holds
+elements for the slice, so the slice's gate opens one cycle before the first
+group arrives. A search on the bus drives the wake in its own cycle, one
+cycle before the gather reaches the slice.
 
 4. Slice pipeline
 =================
@@ -138,15 +215,26 @@ channel accepts its write.
 5. Gathers
 ==========
 
-A gather request is accepted at the west edge and broadcast at once to all
-four slices, where it enters the lane input behind the elements already
-there. A slice compares it with its own lines only when the gather's DRAM
-line belongs to that slice.
+A gather request is accepted at the west edge and broadcast at once to the
+transport registers of all four slices (X2), where it joins the group that
+the slice's element queue read out in the cycle before, as its youngest
+member. It thus comes behind every element read out of that queue in an
+earlier cycle, and enters the lane input in the next cycle. A slice
+compares it with its own lines only when the gather's DRAM line belongs to
+that slice. The search bus runs from registers at the west edge to the
+transport registers with no logic between them, and it needs no register
+of its own on the way, so the grant bounds keep their count (section 11).
 
 Each line in flight keeps a span record from its acceptance until its last
-element has entered the lane input of its slices. The record holds the
-extent of the line's region (section 6), or, before the descriptor is read,
-the whole address space. It is not narrowed to the line's own first and last
+element has passed the transport register of its slices. Each element queue
+reports the last line whose elements have all been read out of it. A gather
+on the search bus in cycle n comes behind the elements read out in cycle
+n-1 and earlier only, so this report passes one register in the transport
+stage before the gather unit reads it, and always describes elements that
+are already in the transport register or beyond.
+
+The record holds the extent of the line's region (section 6), or, before
+the descriptor is read, the whole address space. It is not narrowed to the line's own first and last
 DRAM line, which would release gathers on the same region earlier but costs
 a compare per lane in the address generator. A gather notes at acceptance every older
 line whose record may contain its DRAM line. A slice's answer counts only if
@@ -300,7 +388,8 @@ accepted in cycle 0 without contention.
 Cycle       Gather                                                       Line accepted in the same cycle
 ==========  ===========================================================  =================================================
 0           accepted; port registers load                                accepted; port registers load
-1           search sent to the four spines; slot set up; record scan      descriptor read straight from I0 (queue empty)
+1           search sent to the four transport registers; slot set up;     descriptor read straight from I0 (queue empty)
+            gather credits spent; record scan
 2           slices capture the search (S0)                               descriptor in the Q2 register
 3           slices search (S1); a hit entry is reported                  region extent crosses to the west edge
 4           slices answer; answers registered at the west edge           line checked against the gather, released
