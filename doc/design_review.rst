@@ -229,3 +229,120 @@ the same way below.
        elements by the time its index is reused (specification, section 5).
      - Bench run ``test=reset_core`` (slice reset cases on every slice and
        the traffic after them); ten further seeds of ``test=random``
+
+4. Review of the transport stage
+================================
+
+The transport stage X2 between the element queues in the middle column and
+the slices (specification, sections 3.1, 3.2 and 5) changed the
+architecture after the RTL freeze, because the routed top could not close
+with one-cycle paths across the die. It was reviewed by reading, from the
+statement of work and the two specifications alone, before the RTL was
+changed. The cases worked through without a fault were full load and
+contiguous 4- and 8-byte regions against 7 lane credits over the 6-cycle
+loop, a held lane input, every interleaving of lane and gather slots
+against the 8 slots, the sorting of returned credits, the miss bound
+counted stage by stage, a gather accepted with a related and with an
+unrelated line, a second gather within five cycles, a gather with no group
+in the queue's output register, the report delayed by one register,
+repeated searches, arrival order per DRAM line, each reset in mid-transport
+and the first transfer after it, and the minimum reset lengths. The faults
+found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The transport stage behind the crossbar's root gate, which opens one
+       cycle after its wake. A gather after idle reaches the search bus with
+       the gate closed, X2 does not load, and the gather is never granted.
+     - high
+     - The transport stage runs on the free clock; its data registers are
+       gated by their own load enable (specification, section 3.2).
+     - Bench: a miss gather after 200 idle cycles for each slice as home,
+       granted by cycle 6
+   * - T2
+     - Credits in flight outlive the unit's busy flag. After one lone group
+       the crossbar gate closes before ``lane_credit`` returns, the credit
+       is lost, and after seven such episodes the slice starves; a lone
+       gather loses the gather credit and every later gather hangs.
+     - high
+     - Slot list, pointers and credit registers on the free clock; the
+       gather unit's gather credits too (section 3.2).
+     - Bench: ten lone groups each followed by 40 idle cycles, then full
+       load at 15.8 element writes a cycle or more; three gathers 40 idle
+       cycles apart, each granted by cycle 6
+   * - T3
+     - The plan kept a span record from acceptance, 32 records against a
+       64-line queue, so a line 32 places younger could take over a queued
+       line's record and erase a gather's note.
+     - high in the text, none in the design
+     - The specification now says what the design does: a record is taken
+       at the descriptor check, a gather waits until every older line has
+       been checked, and the check holds while the oldest live line is 30
+       lines behind (section 5).
+     - Bench: every channel held off for 400 cycles under 100 lines of one
+       region with a gather to its lines every 50 cycles, no grant before
+       every older write to that line reaches the channel
+   * - T4
+     - The slice pipeline table did not say that a gather is compared with
+       the lanes of its own group, which the interface promises.
+     - medium
+     - Stated in the slice pipeline table (section 4).
+     - Bench: one element to line G with ``ch_ready`` low and a gather to G
+       0 to 14 cycles after the line, with and without an open entry for G
+   * - T5
+     - A one-cycle wake lets the slice's gate close while the transport
+       register still holds a search after idle, so the answer slips a
+       cycle.
+     - medium
+     - The wake stays high while the transport register holds a group or a
+       search (section 3.2).
+     - The bench case of T1
+   * - T6
+     - Lines queued before their descriptor read hold a gather of another
+       region until they are checked (four 1-byte lines: grant in about
+       cycle 14). The interface said that lines of other regions never
+       delay a grant.
+     - medium
+     - Outside the change. The interface now counts a line waiting for its
+       descriptor read as contention, as the plan's no-backlog condition
+       does (interface, section 5.2).
+     - Bench: the sequence above, with its grant latency reported and the
+       bound asserted only when the queue is empty
+   * - T7
+     - Four crossings with logic were not budgeted: the report register, the
+       credit sort with its wire and adder, the list push from the far end
+       of the bus, and the search bus into the slice's wake register on the
+       slice's early clock.
+     - medium
+     - Report register in the column, credits sorted into registers beside
+       the slice pins, list pushed from X2's own valid bits, wire table with
+       every crossing (section 3.1); the wake path is named in the timing
+       records.
+     - Flat timing of the routed top on these paths
+   * - T8
+     - The latency count put a hit grant in cycle 8; the drain cannot choose
+       in the search cycle, and the grant comes in cycle 10.
+     - low
+     - Section 11 gives the measured cycle 10, the bound itself.
+     - Bench ``test=gather``: hit latency reported and asserted at most 10
+   * - T9
+     - The fan-out figure of the element size copies read 424 bits; one
+       copy selects 428.
+     - low
+     - Figure corrected (section 3.1).
+     - Synthesis: the copies are kept apart in the netlist
+   * - T10
+     - A column-write hold in S3 (8-byte elements, stride 512, one column)
+       holds a gather-only group, so a miss is granted in cycle 9.
+     - medium
+     - Outside the change. The interface counts a lane input held for a
+       column write as contention (section 5.2).
+     - Bench: the sequence above, with its grant latency reported

@@ -332,12 +332,14 @@ Cycles are counted from the cycle in which the request is accepted, cycle
 
 Without contention means that no earlier gather is outstanding, that no line
 transferred before or with the gather that may write ``G`` is still in the
-block ahead of the slices' combining stage, that no element write waits in
-the lane input of any slice, that the drain of slice ``G % 4`` is idle with
-no entry waiting for its channel, and that ``chK_ready`` of that channel is
-high. A line may write ``G`` when ``G`` lies in the DRAM extent of its
-region (section 5.3). Lines of other regions never delay a grant beyond
-these bounds.
+block ahead of the slices' combining stage, that no line transferred before
+the gather still waits in the input queue for its descriptor read, that no
+element write waits in the lane input of any slice and no slice holds its
+lane input for a column write, that the drain of slice ``G % 4`` is idle
+with no entry waiting for its channel, and that ``chK_ready`` of that
+channel is high. A line may write ``G`` when ``G`` lies in the DRAM extent
+of its region (section 5.3). Lines of other regions that have had their
+descriptor read never delay a grant beyond these bounds.
 
 5.3 Region extent
 -----------------

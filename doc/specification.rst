@@ -92,28 +92,35 @@ the LLC pins and the queue SRAMs. Every path from one register to the next
 in that column is short, and the wide selects (the 16-lane alignment in A3,
 the 32:1 group read in X1) start and end there. Only the transport stage X2
 crosses the strip, east and west to the four slices, and it carries a
-register-to-register path with no logic between the two flops. Its wire
-count per slice is listed below.
+register-to-register path with no logic between the two flops. The wires
+that cross the strip for each slice are listed below, with the register at
+each end.
 
-=======================================  ======
-Field                                    Bits
-=======================================  ======
-four lanes of 107 bits                   428
-lane valid                               4
-gather valid, tag and line               37
-wake                                     1
-returned credit (towards the column)     1
-total                                    471
-=======================================  ======
+=======================================  ======  ==============================  ==============================
+Field                                    Bits    From                            To
+=======================================  ======  ==============================  ==============================
+four lanes of 107 bits                   428     queue output register (X1)      transport register (X2)
+lane valid and wake                      5       queue output register (X1)      transport register (X2)
+gather search (valid, tag, line)         37      gather unit, west edge          transport register (X2)
+returned lane credit                     1       credit register at X2           element queue's counter
+returned gather credit                   1       credit register at X2           gather unit, west edge
+sent-sequence report                     8       report register in the column   gather unit, west edge
+gather answer (valid, tag, hit)          4       slice                           gather unit, west edge
+total                                    484
+=======================================  ======  ==============================  ==============================
 
 A vertical cut of the strip between the column and the slices crosses the
-transport of two slices, 942 wires, against 3,424 if a copy of the
-1,712-bit pass were carried to a queue over each slice.
+wires of two slices, under 970, against 3,424 if a copy of the 1,712-bit
+pass were carried to a queue over each slice. Three of these paths end in a
+little logic after the wire: the returned lane credit in the element
+queue's credit counter, the returned gather credit in the gather unit's
+count, and the search bus in the slice's wake (see below). Each starts from
+a register, and the logic after the wire is one adder or one gate.
 
 The element size and the pass number of the line in A3 each drive the
 select of all 16 lanes. They are held in four copies, one for each group of
-four lanes, and synthesis keeps the copies apart, so that no copy fans out
-to more than 424 lane register bits.
+four lanes, and synthesis keeps the copies apart, so that each copy selects
+the 428 bits of its four lanes (4 x 107) and no more.
 
 3.2 Credits
 -----------
@@ -147,7 +154,19 @@ keeps, in send order, the kind of each slot it sent (lanes, gather, or both)
 in an 8-deep list per slice, and sorts the returned credits by it: a slot
 with lanes goes back to the element queue, a slot with a gather alone to
 the gather unit. The gather credit of a slot with both comes back to the
-gather unit as well. The 7 plus 1 credits never exceed the 8 slots.
+gather unit as well. The 7 plus 1 credits never exceed the 8 slots. The
+list is pushed a cycle after X2 loads, from the transport register's own
+valid bits, and it is popped by the slice's ``lane_credit``. The pop sorts
+the credit into one of two registers beside the slice pins (cycle 4 of the
+loop), so only a register output crosses back.
+
+The transport stage runs on the free ``clk``: its data registers load only
+when a group or a search arrives, so synthesis gates them by that enable,
+and the slot list, its pointers and the two credit registers are never
+gated. A root gate that waits for a wake would lose a search that arrives
+after idle, and a gated credit register would lose a credit that returns
+after its unit has gone idle. The gather unit's gather credits are on the
+free clock for the same reason.
 
 One gather credit lets one search per slice be in flight at a time. A
 second gather accepted within five cycles of the first waits for the
@@ -157,7 +176,11 @@ The wake input of a slice is driven from its transport stage. A register
 there loads the element queue's wake, which is high while the queue holds
 elements for the slice, so the slice's gate opens one cycle before the first
 group arrives. A search on the bus drives the wake in its own cycle, one
-cycle before the gather reaches the slice.
+cycle before the gather reaches the slice, and the wake stays high while the
+transport register holds a group or a search. The path from the search
+register at the west edge through the wire and the OR gate to the slice's
+wake register, which is clocked by the slice's early root clock, is the
+tightest of the crossings; it is listed in the timing records.
 
 4. Slice pipeline
 =================
@@ -171,7 +194,8 @@ Stage      Unit               Work
 =========  =================  ========================================================================
 S0         lane input         input registers and an 8-group queue; the top holds the credits
 S1         search             five keys (four lanes and one gather) against every tag, against the
-                              lanes in S2 and against the entry that D0 is closing
+                              lanes in S2 and against the entry that D0 is closing; the gather is
+                              also compared with the lanes of its own group
 S2         allocate           merge into the hit entry or allocate one from a free-entry FIFO that is
                               filled a cycle ahead; tags, byte masks and age order written at the end
                               of the cycle; lanes of one cycle to one line merge, the later winning
@@ -225,8 +249,15 @@ that slice. The search bus runs from registers at the west edge to the
 transport registers with no logic between them, and it needs no register
 of its own on the way, so the grant bounds keep their count (section 11).
 
-Each line in flight keeps a span record from its acceptance until its last
-element has passed the transport register of its slices. Each element queue
+Each line keeps a span record from the descriptor check (Q2) until its last
+element has passed the transport register of its slices. A line that has
+been accepted but not yet checked has no record. A gather is compared at the
+check with every line accepted before it, by sequence number, so it learns
+of such a line when the line is checked, and is granted only after every
+line accepted before it has been checked. There are 32 records, and the
+check holds the descriptor reads while the oldest line still live in any
+slice is 30 lines behind the line at the check, so a record is never taken
+over while its line may still send elements. Each element queue
 reports the last line whose elements have all been read out of it. A gather
 on the search bus in cycle n comes behind the elements read out in cycle
 n-1 and earlier only, so this report passes one register in the transport
@@ -399,8 +430,8 @@ Cycle       Gather                                                       Line ac
 
 On a hit, the entry named by the search is drained at once (gather hits
 come first in the drain's order), and the slice answers in the cycle after
-the channel has accepted the entry's write. The grant is then high in cycle
-8 with an idle drain and ``ch_ready`` high, and the testbench measures at
-most 10 over its cases. It asserts both bounds in ``test=gather`` and
-``test=idle``.
+the channel has accepted the entry's write. With an idle drain and
+``ch_ready`` high the testbench measures the grant in cycle 10, the bound
+itself, so no register may be added on the search, answer or drain path.
+The testbench asserts both bounds in ``test=gather`` and ``test=idle``.
 
