@@ -43,6 +43,7 @@
       "rtl/top/llc_ingress.v",
       "rtl/top/status_counters.v",
       "rtl/top/swb_top.v",
+      "rtl/top/transport.v",
       "rtl/top/unit_clock_gate.v",
       "rtl/top/xbar.v",
       "tb/models/ICGx1_ASAP7_75t_R.v",
