@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// element_queue.v    Element queue and spine registers of one slice
+// element_queue.v    Element queue and output register of one slice
 // ---------------------------------------------------------------------------
 
 module element_queue (
@@ -16,20 +16,10 @@ module element_queue (
     input  wire [7:0]    passed_seq,
     output wire          row_free,
 
-    // Gather searches from the west edge
-    input  wire          search_valid,
-    input  wire [1:0]    search_id,
-    input  wire [33:0]   search_addr,
-
-    // Lane port of the slice
-    input  wire          lane_credit,
-    output reg  [3:0]    lane_valid,
-    output wire [139:0]  lane_addr,
-    output wire [255:0]  lane_data,
-    output wire [31:0]   lane_mask,
-    output reg           lane_gather_valid,
-    output reg  [33:0]   lane_gather_addr,
-    output reg  [1:0]    lane_gather_id,
+    // Group to the transport register (X1)
+    input  wire          credit_return,
+    output reg  [3:0]    out_valid,
+    output wire [427:0]  out_lanes,
     output wire          wake,
 
     // Progress reports
@@ -96,36 +86,29 @@ module element_queue (
     // for this slice stands in X0, so that it can run on into the next row.
     // Without this, a contiguous region whose base is not line aligned
     // leaves a short group per line and falls to 0.8 lines a cycle.
-    reg  [3:0] credits;
-    reg  [2:0] gather_count;
-    reg        credit_q;
+    reg  [2:0] credits;
 
     wire run_to_end = (first_lane == 4'd15) & ~run[1] |
                       (first_lane == 4'd14) & run[1] & ~run[2] |
                       (first_lane == 4'd13) & run[2] & ~run[3];
     wire hold       = run_to_end & write_pending & ~row_busy[~head_row] & ~head_will_empty;
-    wire has_credit = (credits != 4'd0);
+    wire has_credit = (credits != 3'd0);
     wire send_lanes = has_credit & run[0] & ~hold;
 
-    wire gather_waiting = (gather_count != 3'd0) | search_valid;
-    wire send_gather    = has_credit & gather_waiting;
-    wire send           = send_lanes | send_gather;
+    // High while the rows hold elements for the slice
+    assign wake = |row_busy;
 
-    // High in the cycle before any group can reach the slice
-    assign wake = (|row_busy) | gather_waiting;
-
-    // A returned credit is registered at the slice's pin first, because the
-    // slice drives it late in the cycle; it counts one cycle later.
-    wire [3:0] credits_next = credits - {3'd0, send} + {3'd0, credit_q};
+    // Seven of the slice's eight group slots are lane credits, and the
+    // eighth belongs to the gather unit. A returned credit comes from the register
+    // beside the slice pins and counts here in the cycle it arrives.
+    wire [2:0] credits_next = credits - {2'd0, send_lanes} + {2'd0, credit_return};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            credits       <= 4'd8;
-            credit_q      <= 1'b0;
+            credits       <= 3'd7;
             elements_sent <= 3'd0;
         end else begin
             credits       <= credits_next;
-            credit_q      <= lane_credit;
             elements_sent <= send_lanes ? ({2'd0, run[0]} + {2'd0, run[1]} + {2'd0, run[2]} + {2'd0, run[3]}) : 3'd0;
         end
     end
@@ -255,7 +238,7 @@ module element_queue (
     // The next head row empties for sure when its pending lanes are one run
     // of at most four, a credit is there, and the run either stops short of
     // lane 15 or runs on into a busy row, so that the group is never held.
-    wire forecast = busy_after[head_row_next] & next_short[head_row_next] & (credits_next != 4'd0) &
+    wire forecast = busy_after[head_row_next] & next_short[head_row_next] & (credits_next != 3'd0) &
                     (~next_to_end[head_row_next] | busy_after[~head_row_next]);
 
     always @(posedge clk) begin
@@ -308,117 +291,57 @@ module element_queue (
     endgenerate
 
     // -----------------------------------------------------------------------
-    // Spine registers
+    // Output register (X1)
     // -----------------------------------------------------------------------
 
-    // The lane fields load whenever a group could go; only lane_valid says
+    // The lane fields load whenever a group could go; only out_valid says
     // whether one went.
-    reg [106:0] spine_lane [0:3];
-    integer     spine_index;
+    reg [106:0] out_register [0:3];
+    integer     out_index;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            lane_valid <= 4'd0;
+            out_valid <= 4'd0;
         end else begin
-            lane_valid <= run & {4{send_lanes}};
+            out_valid <= run & {4{send_lanes}};
         end
     end
 
     always @(posedge gclk) begin
         if (run[0] & has_credit) begin
-            for (spine_index = 0; spine_index < 4; spine_index = spine_index + 1) begin
-                spine_lane[spine_index] <= group_lane_data[spine_index];
+            for (out_index = 0; out_index < 4; out_index = out_index + 1) begin
+                out_register[out_index] <= group_lane_data[out_index];
             end
         end
     end
 
-    genvar port_lane;
-    generate
-        for (port_lane = 0; port_lane < 4; port_lane = port_lane + 1) begin : port
-            assign lane_addr[35*port_lane +: 35] = {spine_lane[port_lane][31:0], spine_lane[port_lane][34:32]};
-            assign lane_mask[8*port_lane +: 8]   = spine_lane[port_lane][42:35];
-            assign lane_data[64*port_lane +: 64] = spine_lane[port_lane][106:43];
-        end
-    endgenerate
-
-    // -----------------------------------------------------------------------
-    // Gather searches
-    // -----------------------------------------------------------------------
-
-    // A search waits here while the lane input has no credit. With none
-    // waiting, a search goes straight into the spine register in the cycle
-    // it arrives. Four outstanding gathers with at most one search each per
-    // slice fit in four entries. An arriving search is always written at the
-    // write slot, and the slot is kept only if the search was not sent.
-    reg  [35:0] gather_fifo [0:3];
-    reg  [1:0]  gather_read;
-    reg  [1:0]  gather_write;
-    wire        gather_stored = (gather_count != 3'd0);
-    wire        gather_pop    = send_gather & gather_stored;
-    wire        gather_push   = search_valid & ~(send_gather & ~gather_stored);
-    wire [35:0] gather_head   = gather_fifo[gather_read];
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            gather_count <= 3'd0;
-            gather_read  <= 2'd0;
-            gather_write <= 2'd0;
-        end else begin
-            gather_count <= gather_count + {2'd0, gather_push} - {2'd0, gather_pop};
-            if (gather_push) begin
-                gather_write <= gather_write + 2'd1;
-            end
-            if (gather_pop) begin
-                gather_read <= gather_read + 2'd1;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (search_valid) begin
-            gather_fifo[gather_write] <= {search_id, search_addr};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            lane_gather_valid <= 1'b0;
-        end else begin
-            lane_gather_valid <= send_gather;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (gather_waiting) begin
-            if (gather_stored) begin
-                lane_gather_id   <= gather_head[35:34];
-                lane_gather_addr <= gather_head[33:0];
-            end else begin
-                lane_gather_id   <= search_id;
-                lane_gather_addr <= search_addr;
-            end
-        end
-    end
+    assign out_lanes = {out_register[3], out_register[2], out_register[1], out_register[0]};
 
     // -----------------------------------------------------------------------
     // Sent sequence
     // -----------------------------------------------------------------------
 
-    // Every line up to done_seq has sent all its elements for this slice.
+    // Every line up to done_local has sent all its elements for this slice.
     // It is worked out from the flops and trails the rows by a cycle, which
-    // only delays a gather, never lets one pass an element.
+    // only delays a gather, never lets one pass an element. The report
+    // register after it stands in the column, so that the crossing to the
+    // gather unit starts from a flop; a gather on the bus then comes behind
+    // every element that the report counts.
     reg [7:0] passed_local;
+    reg [7:0] done_local;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             passed_local <= 8'd0;
+            done_local   <= 8'd0;
             done_seq     <= 8'd0;
         end else begin
             passed_local <= passed_seq;
+            done_seq     <= done_local;
             if (row_busy[head_row]) begin
-                done_seq <= row_seq[head_row] - 8'd1;
+                done_local <= row_seq[head_row] - 8'd1;
             end else begin
-                done_seq <= passed_local;
+                done_local <= passed_local;
             end
         end
     end

@@ -22,13 +22,13 @@ module gather_unit (
     input  wire [5:0]    check_code,
     output reg           record_room,
 
-    // Searches to the slice queues
-    output wire          search_valid,
-    output wire [1:0]    search_id,
-    output wire [33:0]   search_addr,
-    output wire [3:0]    search_slices,
+    // Search bus to the transport registers, and the gather credits back
+    output reg  [3:0]    search_valid,
+    output reg  [1:0]    search_id,
+    output reg  [33:0]   search_addr,
+    input  wire [3:0]    gather_return,
 
-    // Reports from the spine and answers from the slices
+    // Reports from the transport stage and the column, answers from the slices
     input  wire [3:0]    entry_valid,
     input  wire [7:0]    entry_id,
     input  wire [31:0]   done_seq,
@@ -40,8 +40,8 @@ module gather_unit (
     //
     //   cycle  miss in every slice                  line accepted with it
     //   0      port registers load                  port registers load
-    //   1      search bus to the spines, slot set   descriptor read from I0
-    //   2      lane port to the slice (S0)          descriptor into Q2
+    //   1      search bus to X2, slot set           descriptor read from I0
+    //   2      X2 to the slice (S0)                 descriptor into Q2
     //   3      slice search, entry report west      extent to the west edge
     //   4      slices answer, answers cross west    checked against the slot
     //   5      grant decided, grant_q loads
@@ -429,14 +429,6 @@ module gather_unit (
 
     wire [3:0] ready_to_grant;
     wire [3:0] wants_search;
-    reg        search_busy;
-    reg  [1:0] search_slot;
-    reg  [33:0] search_line;
-    reg  [3:0]  search_home;
-    wire       search_sent = search_busy & ~port_valid;
-    wire       search_load;
-    reg  [1:0] search_pick;
-
     assign grant = slot_busy[head] & ready_to_grant[head];
 
     generate
@@ -460,29 +452,80 @@ module gather_unit (
         end
     endgenerate
 
-    integer pick;
+    // -----------------------------------------------------------------------
+    // Search bus and gather credits
+    // -----------------------------------------------------------------------
+
+    // Each slice has one gather credit for the slot that a search takes in
+    // its lane input. A repeated search goes first, to its home slice, when
+    // that slice's credit is there. A new gather goes to all four slices,
+    // in order of acceptance, once all four credits are there. It leaves
+    // from the pin in its acceptance cycle when none waits, and from its
+    // slot otherwise.
+    // The bus is a set of registers at the west edge, so the wire to the
+    // transport registers carries no logic.
+    reg  [3:0] gather_credit;
+    reg        port_sent;
+    reg  [3:0] slot_sent;
+    reg  [1:0] send_slot;
+    reg  [3:0] repeat_ready;
+    reg  [1:0] repeat_pick;
+    integer    pick;
 
     always @(*) begin
-        search_pick = 2'd0;
+        for (pick = 0; pick < 4; pick = pick + 1) begin
+            repeat_ready[pick] = wants_search[pick] & gather_credit[slot_addr[pick][1:0]];
+        end
+        repeat_pick = 2'd0;
         for (pick = 3; pick >= 0; pick = pick - 1) begin
-            if (wants_search[pick]) begin
-                search_pick = pick[1:0];
+            if (repeat_ready[pick]) begin
+                repeat_pick = pick[1:0];
             end
         end
     end
 
-    assign search_load = (|wants_search) & (~search_busy | search_sent);
+    wire       all_credits   = &gather_credit;
+    wire       repeat_send   = |repeat_ready;
+    wire       slot_waiting  = slot_busy[send_slot] & ~slot_sent[send_slot];
+    wire       port_waiting  = port_valid & ~port_sent;
+    wire       waiting_send  = ~repeat_send & all_credits & slot_waiting;
+    wire       direct_ready  = ~repeat_send & all_credits & ~slot_waiting & ~port_waiting;
+    wire       direct_send   = accept & direct_ready;
+    wire [3:0] repeat_home   = 4'b0001 << slot_addr[repeat_pick][1:0];
+    wire [3:0] bus_next      = repeat_send ? repeat_home : {4{waiting_send | direct_send}};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            search_valid  <= 4'd0;
+            gather_credit <= 4'hf;
+            port_sent     <= 1'b0;
+        end else begin
+            search_valid  <= bus_next;
+            gather_credit <= gather_credit & ~bus_next | gather_return;
+            port_sent     <= direct_send;
+        end
+    end
+
+    // A gather sent from the pin takes the next slot, since none is waiting
+    // and the port register is empty
+    always @(posedge clk) begin
+        if (repeat_send) begin
+            search_id   <= repeat_pick;
+            search_addr <= slot_addr[repeat_pick];
+        end else if (waiting_send) begin
+            search_id   <= send_slot;
+            search_addr <= slot_addr[send_slot];
+        end else if (direct_send) begin
+            search_id   <= tail;
+            search_addr <= gather_req_addr;
+        end
+    end
 
     always @(posedge gclk) begin
         if (!rst_n) begin
-            search_busy <= 1'b0;
-        end else if (search_load) begin
-            search_busy <= 1'b1;
-            search_slot <= search_pick;
-            search_line <= slot_addr[search_pick];
-            search_home <= 4'b0001 << slot_addr[search_pick][1:0];
-        end else if (search_sent) begin
-            search_busy <= 1'b0;
+            send_slot <= 2'd0;
+        end else if (waiting_send | allocate & port_sent) begin
+            send_slot <= send_slot + 2'd1;
         end
     end
 
@@ -587,13 +630,14 @@ module gather_unit (
                         slot_answered[number][source] <= 1'b1;
                     end
                 end
-                if (search_load & (search_pick == number[1:0])) begin
+                if (repeat_send & (repeat_pick == number[1:0])) begin
                     slot_answered[number][slot_addr[number][1:0]] <= 1'b0;
                 end
             end
 
             // Check and scan progress
             if (allocate & (tail == number[1:0])) begin
+                slot_sent[number]    <= port_sent;
                 slot_addr[number]    <= port_addr;
                 slot_seq[number]     <= line_count;
                 slot_checked[number] <= seq_le(line_count, checked_next);
@@ -605,20 +649,12 @@ module gather_unit (
                 if (scan_step & (scan_step_slot == number[1:0]) & (scan_step_chunk == 2'd2)) begin
                     slot_scanned[number] <= 1'b1;
                 end
+                if (waiting_send & (send_slot == number[1:0])) begin
+                    slot_sent[number] <= 1'b1;
+                end
             end
         end
     end
-
-    // -----------------------------------------------------------------------
-    // Search bus
-    // -----------------------------------------------------------------------
-
-    // A new gather goes to all four slices at once; a repeated search goes to
-    // the home slice only, in a cycle without a new gather.
-    assign search_valid  = port_valid | search_busy;
-    assign search_id     = port_valid ? tail : search_slot;
-    assign search_addr   = port_valid ? port_addr : search_line;
-    assign search_slices = port_valid ? 4'b1111 : search_home;
 
     // -----------------------------------------------------------------------
     // Busy

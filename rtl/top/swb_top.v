@@ -409,13 +409,13 @@ module swb_top (
     );
 
     // -----------------------------------------------------------------------
-    // X0, X1: crossbar and spine
+    // X0 to X2: crossbar, slice queues and transport stage
     // -----------------------------------------------------------------------
 
-    wire          search_valid;
+    wire [3:0]    search_valid;
     wire [1:0]    search_id;
     wire [33:0]   search_addr;
-    wire [3:0]    search_slices;
+    wire [3:0]    gather_return;
     wire [3:0]    lane_credit;
     wire [15:0]   lane_valid;
     wire [559:0]  lane_addr;
@@ -444,7 +444,6 @@ module swb_top (
         .search_valid      (search_valid),
         .search_id         (search_id),
         .search_addr       (search_addr),
-        .search_slices     (search_slices),
         .lane_credit       (lane_credit),
         .lane_valid        (lane_valid),
         .lane_addr         (lane_addr),
@@ -454,6 +453,7 @@ module swb_top (
         .lane_gather_addr  (lane_gather_addr),
         .lane_gather_id    (lane_gather_id),
         .slice_wake        (slice_wake),
+        .gather_return     (gather_return),
         .done_seq          (done_seq),
         .elements_sent     (elements_sent)
     );
@@ -485,7 +485,7 @@ module swb_top (
         .search_valid     (search_valid),
         .search_id        (search_id),
         .search_addr      (search_addr),
-        .search_slices    (search_slices),
+        .gather_return    (gather_return),
         .entry_valid      (lane_gather_valid),
         .entry_id         (lane_gather_id),
         .done_seq         (done_seq),

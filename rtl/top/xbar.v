@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// xbar.v    Crossbar from the lanes to the four slice queues
+// xbar.v    Crossbar, slice queues and transport stage
 // ---------------------------------------------------------------------------
 
 module xbar (
@@ -18,11 +18,10 @@ module xbar (
     input  wire          head_ready,
     output wire          x0_write,
 
-    // Gather searches from the west edge
-    input  wire          search_valid,
+    // Search bus from the west edge
+    input  wire [3:0]    search_valid,
     input  wire [1:0]    search_id,
     input  wire [33:0]   search_addr,
-    input  wire [3:0]    search_slices,
 
     // Lane ports of the four slices
     input  wire [3:0]    lane_credit,
@@ -35,7 +34,8 @@ module xbar (
     output wire [7:0]    lane_gather_id,
     output wire [3:0]    slice_wake,
 
-    // Progress reports
+    // Returned gather credits and progress reports
+    output wire [3:0]    gather_return,
     output wire [31:0]   done_seq,
     output reg  [4:0]    elements_sent
 );
@@ -80,27 +80,45 @@ module xbar (
     end
 
     // -----------------------------------------------------------------------
-    // Slice queues
+    // Slice queues (X1) and transport registers (X2)
     // -----------------------------------------------------------------------
 
     genvar slice;
     generate
         for (slice = 0; slice < 4; slice = slice + 1) begin : queue
+            wire [3:0]   out_valid;
+            wire [427:0] out_lanes;
+            wire         queue_wake;
+            wire         lane_return;
+
             element_queue u_queue (
+                .clk           (clk),
+                .rst_n         (queue_rst_n[slice]),
+                .scan_en       (scan_en),
+                .wake_in       (head_ready | x0_valid),
+                .write_pending (write_pending[slice]),
+                .write_seq     (x0_seq),
+                .write_lanes   (x0_lanes),
+                .write_mask    (x0_slice_mask[16*slice +: 16]),
+                .passed_seq    (passed_seq),
+                .row_free      (row_free[slice]),
+                .credit_return (lane_return),
+                .out_valid     (out_valid),
+                .out_lanes     (out_lanes),
+                .wake          (queue_wake),
+                .done_seq      (done_seq[8*slice +: 8]),
+                .elements_sent (slice_sent[slice])
+            );
+
+            transport u_transport (
                 .clk               (clk),
                 .rst_n             (queue_rst_n[slice]),
-                .scan_en           (scan_en),
-                .wake_in           (head_ready | x0_valid),
-                .write_pending     (write_pending[slice]),
-                .write_seq         (x0_seq),
-                .write_lanes       (x0_lanes),
-                .write_mask        (x0_slice_mask[16*slice +: 16]),
-                .passed_seq        (passed_seq),
-                .row_free          (row_free[slice]),
-                .search_valid      (search_valid & search_slices[slice]),
+                .group_valid       (out_valid),
+                .group_lanes       (out_lanes),
+                .queue_wake        (queue_wake),
+                .search_valid      (search_valid[slice]),
                 .search_id         (search_id),
                 .search_addr       (search_addr),
-                .lane_credit       (lane_credit[slice]),
                 .lane_valid        (lane_valid[4*slice +: 4]),
                 .lane_addr         (lane_addr[140*slice +: 140]),
                 .lane_data         (lane_data[256*slice +: 256]),
@@ -108,9 +126,10 @@ module xbar (
                 .lane_gather_valid (lane_gather_valid[slice]),
                 .lane_gather_addr  (lane_gather_addr[34*slice +: 34]),
                 .lane_gather_id    (lane_gather_id[2*slice +: 2]),
+                .lane_credit       (lane_credit[slice]),
                 .wake              (slice_wake[slice]),
-                .done_seq          (done_seq[8*slice +: 8]),
-                .elements_sent     (slice_sent[slice])
+                .lane_return       (lane_return),
+                .gather_return     (gather_return[slice])
             );
         end
     endgenerate
