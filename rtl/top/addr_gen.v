@@ -360,52 +360,67 @@ module addr_gen (
     // stride, to the base of its group.
     wire [39:0] stride_wide  = {16'd0, line_stride};
     wire [39:0] stride3_wide = {14'd0, line_stride3};
-    wire [3:0]  size_bytes   = 4'd1 << line_size;
+    wire [39:0] low_term [0:3];
 
-    reg  [39:0]   low_term   [0:3];
-    reg  [39:0]   lane_addr  [0:15];
-    reg  [63:0]   lane_data  [0:15];
-    reg  [7:0]    lane_mask  [0:15];
-    reg  [15:0]   lane_valid;
-    reg  [1711:0] lanes_next;
-    reg  [63:0]   slice_mask_next;
-    reg  [255:0]  half_line;
-    reg  [127:0]  quarter_line;
-    integer       lane;
-    integer       slice;
+    assign low_term[0] = 40'd0;
+    assign low_term[1] = stride_wide;
+    assign low_term[2] = stride_wide << 1;
+    assign low_term[3] = stride3_wide;
 
-    always @(*) begin
-        low_term[0]  = 40'd0;
-        low_term[1]  = stride_wide;
-        low_term[2]  = stride_wide << 1;
-        low_term[3]  = stride3_wide;
+    wire [1711:0] lanes_next;
+    wire [63:0]   slice_mask_next;
 
-        half_line    = pass[0] ? data_head[511:256] : data_head[255:0];
-        quarter_line = data_head[128*pass +: 128];
+    // The element size and pass are held once more for each group of four
+    // lanes, and each copy selects only the 428 bits of its own lanes. The
+    // copies carry keep, so that synthesis does not merge them back into
+    // one net over the whole generator. line_size and pass above stay for
+    // the pass count.
+    genvar group;
+    genvar member;
+    genvar slice;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : lane_group
+            (* keep *) reg [1:0] size_copy;
+            (* keep *) reg [1:0] pass_copy;
 
-        for (lane = 0; lane < 16; lane = lane + 1) begin
-            lane_addr[lane]  = quad_base[lane / 4] + low_term[lane % 4];
-            lane_valid[lane] = ~line_drop & ((line_size != 2'd3) | (lane < 8));
+            always @(posedge gclk) begin
+                if (load) begin
+                    size_copy <= store_head[91:90];
+                    pass_copy <= 2'd0;
+                end else if (advance) begin
+                    pass_copy <= pass_copy + 2'd1;
+                end
+            end
 
-            case (line_size)
-                2'd3:    lane_data[lane] = data_head[64*(lane % 8) +: 64];
-                2'd2:    lane_data[lane] = {2{data_head[32*lane +: 32]}};
-                2'd1:    lane_data[lane] = {4{half_line[16*lane +: 16]}};
-                default: lane_data[lane] = {8{quarter_line[8*lane +: 8]}};
-            endcase
+            wire [3:0]   size_bytes   = 4'd1 << size_copy;
+            wire [255:0] half_line    = pass_copy[0] ? data_head[511:256] : data_head[255:0];
+            wire [127:0] quarter_line = data_head[128*pass_copy +: 128];
 
-            lane_mask[lane] = ((8'd1 << size_bytes) - 8'd1) << lane_addr[lane][2:0];
+            for (member = 0; member < 4; member = member + 1) begin : lane
+                localparam INDEX = 4 * group + member;
 
-            lanes_next[107*lane +: 107] = {lane_data[lane], lane_mask[lane],
-                                           lane_addr[lane][5:3], lane_addr[lane][39:8]};
-        end
+                wire [39:0] address = quad_base[group] + low_term[member];
+                wire        valid   = ~line_drop & ((size_copy != 2'd3) | (INDEX < 8));
+                wire [7:0]  mask    = ((8'd1 << size_bytes) - 8'd1) << address[2:0];
+                reg  [63:0] data;
 
-        for (slice = 0; slice < 4; slice = slice + 1) begin
-            for (lane = 0; lane < 16; lane = lane + 1) begin
-                slice_mask_next[16*slice + lane] = lane_valid[lane] & (lane_addr[lane][7:6] == slice[1:0]);
+                always @(*) begin
+                    case (size_copy)
+                        2'd3:    data = data_head[64*(INDEX % 8) +: 64];
+                        2'd2:    data = {2{data_head[32*INDEX +: 32]}};
+                        2'd1:    data = {4{half_line[16*INDEX +: 16]}};
+                        default: data = {8{quarter_line[8*INDEX +: 8]}};
+                    endcase
+                end
+
+                assign lanes_next[107*INDEX +: 107] = {data, mask, address[5:3], address[39:8]};
+
+                for (slice = 0; slice < 4; slice = slice + 1) begin : target
+                    assign slice_mask_next[16*slice + INDEX] = valid & (address[7:6] == slice);
+                end
             end
         end
-    end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // X0 register
