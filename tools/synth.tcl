@@ -54,8 +54,11 @@ read_rtl -top $top {*}$boxes {*}$files
 set_register_policy keep
 set_keep_registers
 
-# Load enables become ICG clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 2
+# Load enables become ICG clock gates, but for the transport stage's slot
+# list and its pointers, which the specification keeps ungated on the free
+# clock beside the credit registers
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 2 \
+    -except {*u_transport.slot_kind* *u_transport.push_slot* *u_transport.pop_slot*}
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
