@@ -310,3 +310,76 @@ clock to arrive with the tree's mean, which the single port gate with
 about 600 registers under it does not give. These are RTL changes after
 the freeze, with this record as their reason, and the added stage changes
 the pipeline of the plan, so it needs a design review first.
+
+9. RTL change for the crossing
+==============================
+
+The transport stage reviewed in the Shymkent-SWB design review, section
+4, is carried by the commits below. The LLC port gate named in section 8
+is not part of this change.
+
+=========  ==================================================================
+Commit     Change
+=========  ==================================================================
+63d4bec    transport register X2 of each slice, slot-kind list, sorted
+           credit registers and the slice's wake (``rtl/top/transport.v``)
+1124b6f    spine registers become each element queue's output register X1,
+           7 lane credits, gathers join at X2, one gather credit per slice,
+           search bus from registers at the west edge, report register in
+           the column
+adec33c    element size and pass in four kept copies, one per lane group
+4c1f0cc    synthesis leaves the slot list and its pointers ungated
+=========  ==================================================================
+
+Each slice now has 494 transport flops: 469 in X2 (four lanes of 107 bits,
+4 lane valids, gather valid, tag and line), 16 in the slot-kind list, 6 in
+its pointers, 2 credit registers and the wake register. The read select
+of each queue (``bank_index`` into the output register) and the four size
+and pass copies stay in the column, and every wire that crosses the strip
+to a slice leaves a register. The synthesized top is compared below with a
+synthesis of the commit before the change, run with the same scripts.
+
+==========================  ==========  ==========
+Figure                      Before      After
+==========================  ==========  ==========
+cells                       76,016      79,059
+registers                   27,497      28,771
+cell area, um2              54,436.0    54,929.5
+==========================  ==========  ==========
+
+The sign-off figures of T20 give 76,001 cells for the RTL before the
+change. The 1,274 added registers are the 1,976 of the transport stages,
+10 more in the gather unit and the 16 copies, less 728 in the element
+queues, which lost their gather FIFO, gather registers and old credit
+register and gained the report register. The netlist keeps all four
+copies, and the fan-out cone of each reaches only the 428 lane register
+bits of its own group (and, for groups 2 and 3, their slice mask bits).
+The ``line_size`` and ``pass`` registers that count the passes no longer
+reach a lane register.
+
+The testbench passes every run. The figures that moved are listed below.
+Throughput (16.000 element writes per cycle, 1.000 contiguous lines per
+cycle) and the grant bounds (6 cycles on a miss, 10 on a hit) are
+unchanged.
+
+==================================  ======  =====
+Figure                              Before  After
+==================================  ======  =====
+``line_to_channel_cycles``          28      29
+``gather_related_latency_max``      25      26
+``lone_line_under_gathers_cycles``  29      30
+==================================  ======  =====
+
+Each moved by the one cycle that X2 adds on the lane path. The reset proof
+passes for both levels. The change has not been placed or routed, so its
+effect on the 1,251 ps of setup is not yet measured, and equivalence,
+coverage and mutants have not been run on it.
+
+The floorplan holds in the spine band the flops that drive a slice's
+``lane_valid``, ``lane_addr`` and ``lane_gather`` pins, which are now the
+X2 registers (181 per slice in the synthesized netlist). It holds no flop
+for ``wake`` or ``lane_credit``, since both pins meet a gate first, before
+the change as well as after it. The wake register, the slot list and the
+two credit registers must therefore be placed by name in the new
+floorplan, as must the X2 data and mask registers, which the band leaves
+free.
