@@ -99,9 +99,11 @@ module element_queue (
     assign wake = |row_busy;
 
     // Seven of the slice's eight group slots are lane credits, and the
-    // eighth belongs to the gather unit. A returned credit comes from the register
-    // beside the slice pins and counts here in the cycle it arrives.
-    wire [2:0] credits_next = credits - {2'd0, send_lanes} + {2'd0, credit_return};
+    // eighth belongs to the gather unit. A returned credit comes from the
+    // register beside the slice pins and counts here in the cycle it
+    // arrives, in the adder and in one gate of the forecast only.
+    wire [2:0] credits_kept = credits - {2'd0, send_lanes};
+    wire [2:0] credits_next = credits_kept + {2'd0, credit_return};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -238,8 +240,9 @@ module element_queue (
     // The next head row empties for sure when its pending lanes are one run
     // of at most four, a credit is there, and the run either stops short of
     // lane 15 or runs on into a busy row, so that the group is never held.
-    wire forecast = busy_after[head_row_next] & next_short[head_row_next] & (credits_next != 3'd0) &
-                    (~next_to_end[head_row_next] | busy_after[~head_row_next]);
+    wire credit_next = (credits_kept != 3'd0) | credit_return;
+    wire forecast    = busy_after[head_row_next] & next_short[head_row_next] & credit_next &
+                       (~next_to_end[head_row_next] | busy_after[~head_row_next]);
 
     always @(posedge clk) begin
         if (!rst_n) begin
