@@ -329,6 +329,8 @@ Commit     Change
            the column
 adec33c    element size and pass in four kept copies, one per lane group
 4c1f0cc    synthesis leaves the slot list and its pointers ungated
+389ba0a    the returned lane credit meets only the counter's adder and one
+           gate of the head-row forecast
 =========  ==================================================================
 
 Each slice now has 494 transport flops: 469 in X2 (four lanes of 107 bits,
@@ -342,9 +344,9 @@ synthesis of the commit before the change, run with the same scripts.
 ==========================  ==========  ==========
 Figure                      Before      After
 ==========================  ==========  ==========
-cells                       76,016      79,059
+cells                       76,016      78,548
 registers                   27,497      28,771
-cell area, um2              54,436.0    54,929.5
+cell area, um2              54,436.0    54,878.2
 ==========================  ==========  ==========
 
 The sign-off figures of T20 give 76,001 cells for the RTL before the
