@@ -1367,6 +1367,7 @@ module swb_tb;
       wait_cycles(600);
       ch_stop[1] = 0;
       drain(2000);
+      transport_idle_cases();
       finish_run(1);
     endtask
 
@@ -1602,6 +1603,7 @@ module swb_tb;
         fail("gather granted while channel 0 still held the older write");
       ch_stop[0] = 0;
       wait_grant(grants_before, 1000);
+      transport_gather_cases();
       finish_run(1);
     endtask
 
@@ -1632,6 +1634,405 @@ module swb_tb;
         fail($sformatf("lone line to %h under unrelated gathers: channel write %0d cycles after acceptance, bound %0d",
                        targets[0], (watch_edge < 0) ? cycle - accepted : watch_edge - accepted, LONE_LINE_CYCLES));
       drain(1000);
+    endtask
+
+    // =========================================================================
+    // Transport stage cases
+    // =========================================================================
+
+    // A DRAM line that no region of the tests can reach, on one slice
+    function automatic bit [33:0] unrelated_on(int slice);
+      bit [33:0] line;
+      line      = unrelated_line();
+      line[1:0] = 2'(slice);
+      return line;
+    endfunction
+
+    // The newest outstanding gather has an older element write to wait for,
+    // so the model checks its grant against the channel writes
+    function automatic bit newest_gather_armed();
+      swb_gather g;
+      if (model.gathers.size() == 0)
+        return 0;
+      g = model.gathers[model.gathers.size() - 1];
+      for (int b = 0; b < 64; b++)
+        if (g.need[b] >= 0)
+          return 1;
+      return 0;
+    endfunction
+
+    task automatic wait_gathers_done(input int limit, input string what);
+      int spent;
+      spent = 0;
+      while ((gather_queue.size() != 0) || gather_req_valid || (model.gathers.size() != 0)) begin
+        @(core_tick);
+        spent++;
+        if (spent > limit) begin
+          fail($sformatf("%s: %0d gathers still waiting %0d cycles after the channels were released",
+                         what, gather_queue.size() + model.gathers.size(), limit));
+          return;
+        end
+      end
+    endtask
+
+    // A miss gather after 200 idle cycles, once with each slice as its home
+    task automatic transport_idle_miss();
+      longint grants_before;
+      int     worst;
+      worst = 0;
+      for (int s = 0; s < 4; s++) begin
+        drain(2000);
+        idle_window(200, 0);
+        grants_before = grants_seen;
+        send_gather(unrelated_on(s), 1'b1);
+        wait_grant(grants_before, 100);
+        if (model.last_hit || (model.last_latency > 6))
+          fail($sformatf("gather homed on slice %0d after 200 idle cycles granted in cycle %0d, bound 6",
+                         s, model.last_latency));
+        if (model.last_latency > worst)
+          worst = model.last_latency;
+      end
+      figure_int("idle_miss_latency_max", worst);
+    endtask
+
+    // Ten lines that each send one group to every slice, and three gathers,
+    // each followed by 40 idle cycles. Then full load, which needs every
+    // lane credit of every slice.
+    task automatic transport_lone_groups();
+      longint count_before;
+      longint grants_before;
+      longint first;
+      longint start_edge;
+      longint start_elements;
+      int     worst;
+      int     spent;
+      real    rate;
+
+      set_region(80, 34'h0080_0000, 1 << 16, 40'hA0_0000_0000, 16, 2);
+      drain(2000);
+
+      for (int i = 0; i < 10; i++) begin
+        count_before = lines_taken;
+        send_line(make_line(80, i));
+        wait_line_taken(count_before, 100);
+        wait_cycles(40);
+      end
+
+      worst = 0;
+      for (int i = 0; i < 3; i++) begin
+        grants_before = grants_seen;
+        send_gather(unrelated_on(i + 1), 1'b1);
+        wait_grant(grants_before, 100);
+        if (model.last_hit || (model.last_latency > 6))
+          fail($sformatf("lone gather %0d after 40 idle cycles granted in cycle %0d, bound 6",
+                         i, model.last_latency));
+        if (model.last_latency > worst)
+          worst = model.last_latency;
+        wait_cycles(40);
+      end
+      figure_int("lone_gather_latency_max", worst);
+
+      first       = lines_taken;
+      feed_region = 80;
+      feed_next   = 10;
+      feed_on     = 1;
+      spent       = 0;
+      while ((lines_taken < first + 100) && (spent < 2000)) begin
+        @(core_tick);
+        spent++;
+      end
+      start_edge     = cycle;
+      start_elements = model.count_low[ELEMENTS];
+      wait_cycles(600);
+      rate    = real'(model.count_low[ELEMENTS] - start_elements) / real'(cycle - start_edge);
+      feed_on = 0;
+      figure("lone_groups_element_writes_per_cycle", rate);
+      if (rate < 15.8)
+        fail($sformatf("full load after lone groups gave %0.3f element writes per cycle, required 15.8", rate));
+      drain(3000);
+    endtask
+
+    // Every channel held off for 400 cycles while 100 lines of one region
+    // are offered, with a gather to a DRAM line of an accepted line every 50
+    // cycles. Each gather taken in the stall has an older write to its line
+    // that cannot have reached a channel, so no grant may come in the stall.
+    task automatic transport_stalled_region();
+      line_t     lines[$];
+      bit [33:0] targets[$];
+      longint    lines_before;
+      longint    grants_before;
+      longint    gathers_seen;
+      longint    accepted;
+      longint    pick;
+      int        armed;
+      bit        granted;
+
+      set_region(81, 34'h0081_0000, 100, 40'hA1_0000_0000, 72, 3);
+      drain(2000);
+      for (int k = 0; k < 4; k++)
+        ch_stop[k] = 1;
+
+      lines_before  = lines_taken;
+      grants_before = grants_seen;
+      gathers_seen  = gathers_taken;
+      for (int i = 0; i < 100; i++) begin
+        lines.push_back(make_line(81, i));
+        send_line(lines[i]);
+      end
+
+      armed   = 0;
+      granted = 0;
+      for (int t = 1; t <= 400; t++) begin
+        @(core_tick);
+        if (gathers_taken != gathers_seen) begin
+          gathers_seen = gathers_taken;
+          if (newest_gather_armed())
+            armed++;
+          else
+            fail("gather taken in the stall has no older write to its line, so its order is not checked");
+        end
+        if ((grants_seen != grants_before) && !granted) begin
+          granted = 1;
+          fail($sformatf("gather granted %0d cycles into the stall of every channel", t));
+        end
+
+        // Alternately the newest accepted line and an older one
+        accepted = lines_taken - lines_before;
+        if (((t % 50) == 0) && (accepted > 0)) begin
+          pick     = ((t / 50) % 2) ? accepted - 1 : random_below(int'(accepted));
+          model.line_targets(lines[pick].addr, lines[pick].region, targets);
+          send_gather(targets[random_below(targets.size())], 1'b0);
+        end
+      end
+
+      figure_int("stalled_lines_accepted", lines_taken - lines_before);
+      $display("%0t ns channels held off for 400 cycles: %0d of 100 lines accepted, %0d gathers taken, each behind an older write",
+               $realtime, lines_taken - lines_before, armed);
+      if (armed == 0)
+        fail("no gather was taken while every channel was held off");
+
+      for (int k = 0; k < 4; k++)
+        ch_stop[k] = 0;
+      wait_gathers_done(3000, "stall of every channel");
+      drain(4000);
+    endtask
+
+    // One element to DRAM line G behind its held-off channel, and a gather
+    // to G 0 to 14 cycles after the line, with and without an open entry
+    // for G. Region 82 lines send eight elements to eight DRAM lines of one
+    // slice, four to a group, and slice s tries the elements s and s + 4.
+    task automatic transport_gather_behind_element();
+      line_t     line;
+      bit [33:0] targets[$];
+      longint    count_before;
+      longint    gathers_before;
+      longint    grants_before;
+      int        element;
+      int        trial;
+
+      drain(2000);
+      for (int s = 0; s < 4; s++) begin
+        set_region(82, 34'h0082_0000, 256, 40'hA2_0000_0000 + 40'(64 * s), 264, 3);
+        trial = 0;
+        for (int open = 0; open < 2; open++)
+          for (int half = 0; half < 2; half++)
+            for (int distance = 0; distance < 15; distance++) begin
+              element = s + 4 * half;
+              line    = make_line(82, 4 * (trial % 64));
+              model.line_targets(line.addr, line.region, targets);
+              trial++;
+              ch_stop[s] = 1;
+
+              // An earlier write to G leaves its entry open
+              if (open) begin
+                count_before = lines_taken;
+                send_line(line);
+                wait_line_taken(count_before, 100);
+                wait_cycles(3);
+                line.data = random_data();
+              end
+
+              gathers_before = gathers_taken;
+              grants_before  = grants_seen;
+              send_line(line);
+              wait_cycles(distance);
+              send_gather(targets[element], 1'b0);
+              wait_gather_taken(gathers_before, 100);
+              if (last_gather_edge - last_line_edge != distance)
+                fail($sformatf("gather to %h taken %0d cycles after its line, meant %0d",
+                               targets[element], last_gather_edge - last_line_edge, distance));
+              if (!newest_gather_armed())
+                fail($sformatf("gather to %h has no older write to its line, so its order is not checked",
+                               targets[element]));
+
+              wait_cycles(30);
+              if (grants_seen != grants_before)
+                fail($sformatf("gather %0d cycles behind one element to %h granted with channel %0d held off (open entry %0d)",
+                               distance, targets[element], s, open));
+              ch_stop[s] = 0;
+              wait_grant(grants_before, 400);
+              drain(1000);
+            end
+      end
+    endtask
+
+    // Four lines of 1-byte elements of another region taken 0 to 4 cycles
+    // ahead of a gather. Those still waiting for their descriptor read hold
+    // the gather. The miss bound applies only with the input queue empty,
+    // when the gather comes with the first line.
+    task automatic transport_queued_lines();
+      longint lines_before;
+      longint gathers_before;
+      longint grants_before;
+      longint queued;
+      int     worst;
+
+      set_region(83, 34'h0083_0000, 64, 40'hA3_0000_0000, 1, 0);
+      worst = 0;
+      for (int s = 0; s < 4; s++)
+        for (int ahead = 0; ahead < 5; ahead++) begin
+          drain(1000);
+          lines_before   = lines_taken;
+          gathers_before = gathers_taken;
+          grants_before  = grants_seen;
+          for (int i = 0; i < 4; i++)
+            send_line(make_line(83, 4 * s + i));
+          wait_cycles(ahead);
+          send_gather(unrelated_on(s), ahead == 0);
+          wait_gather_taken(gathers_before, 100);
+          queued = lines_taken - lines_before - ((last_line_edge == last_gather_edge) ? 1 : 0);
+          if (queued != ahead)
+            fail($sformatf("gather taken behind %0d lines of 1-byte elements, meant %0d", queued, ahead));
+          wait_grant(grants_before, 200);
+          $display("%0t ns gather homed on slice %0d behind %0d lines of 1-byte elements granted in cycle %0d",
+                   $realtime, s, ahead, model.last_latency);
+          if ((ahead == 0) && (model.last_latency > 6))
+            fail($sformatf("gather homed on slice %0d with an unrelated line and the input queue empty granted in cycle %0d, bound 6",
+                           s, model.last_latency));
+          if ((ahead == 4) && (model.last_latency > worst))
+            worst = model.last_latency;
+        end
+      drain(1000);
+      figure_int("queued_lines_gather_latency_max", worst);
+    endtask
+
+    // A gather that meets its line in an open entry of each slice, without
+    // contention: the hit bound of 10 cycles. Region 84 lines half fill two
+    // DRAM lines, line 2k + j those of slices 2j and 2j + 1, so that their
+    // entries wait for the idle drain.
+    task automatic transport_slice_hits();
+      line_t     line;
+      bit [33:0] targets[$];
+      longint    count_before;
+      longint    grants_before;
+      longint    accepted;
+      int        to_channel;
+      int        hits;
+      int        worst;
+      int        index;
+
+      set_region(84, 34'h0084_0000, 64, 40'hA4_0000_0000, 16, 3);
+      drain(2000);
+      worst = 0;
+      for (int s = 0; s < 4; s++) begin
+        // Time from a lone line to its write on this slice
+        line = make_line(84, s / 2);
+        model.line_targets(line.addr, line.region, targets);
+        watch_line   = targets[s % 2];
+        watch_edge   = -1;
+        count_before = lines_taken;
+        send_line(line);
+        wait_line_taken(count_before, 100);
+        accepted = last_line_edge;
+        wait_cycles(LONE_LINE_CYCLES);
+        if (watch_edge < 0) begin
+          fail($sformatf("lone line to %h not written within %0d cycles", watch_line, LONE_LINE_CYCLES));
+          continue;
+        end
+        to_channel = int'(watch_edge - accepted);
+        drain(1000);
+
+        hits  = 0;
+        index = s / 2 + 2;
+        for (int d = to_channel - 13; d <= to_channel - 5; d += 2) begin
+          line = make_line(84, index);
+          model.line_targets(line.addr, line.region, targets);
+          index += 2;
+          count_before = lines_taken;
+          send_line(line);
+          wait_line_taken(count_before, 100);
+          wait_cycles(d - 2);
+          grants_before = grants_seen;
+          send_gather(targets[s % 2], 1'b1);
+          wait_grant(grants_before, 400);
+          if (model.last_hit) begin
+            hits++;
+            if (model.last_latency > 10)
+              fail($sformatf("hit on slice %0d %0d cycles after its line granted in cycle %0d, bound 10",
+                             s, d, model.last_latency));
+            if (model.last_latency > worst)
+              worst = model.last_latency;
+          end
+          drain(1000);
+        end
+        if (hits == 0)
+          fail($sformatf("no gather met its line in an entry of slice %0d, so the hit bound was not checked there", s));
+      end
+      figure_int("slice_hit_latency_max", worst);
+    endtask
+
+    // Eight 8-byte elements at stride 512 land in one column of one slice,
+    // whose lane input is held while they are written to eight entries. A
+    // gather of another region comes 0 to 19 cycles after the line.
+    task automatic transport_column_hold();
+      longint gathers_before;
+      longint grants_before;
+      int     worst;
+
+      drain(2000);
+      worst = 0;
+      for (int s = 0; s < 4; s++) begin
+        set_region(85, 34'h0085_0000, 64, 40'hA5_0000_0000 + 40'(64 * s), 512, 3);
+        for (int distance = 0; distance < 20; distance++) begin
+          gathers_before = gathers_taken;
+          grants_before  = grants_seen;
+          send_line(make_line(85, distance));
+          wait_cycles(distance);
+          send_gather(unrelated_on(s), 1'b0);
+          wait_gather_taken(gathers_before, 100);
+          wait_grant(grants_before, 200);
+          if (model.last_latency > worst)
+            worst = model.last_latency;
+          drain(1000);
+        end
+      end
+      figure_int("column_hold_gather_latency_max", worst);
+    endtask
+
+    task automatic transport_idle_cases();
+      drain(3000);
+      transport_idle_miss();
+      transport_lone_groups();
+    endtask
+
+    task automatic transport_stall_cases();
+      drain(6000);
+      transport_stalled_region();
+      transport_gather_behind_element();
+    endtask
+
+    task automatic transport_gather_cases();
+      drain(3000);
+      transport_queued_lines();
+      transport_slice_hits();
+      transport_column_hold();
+    endtask
+
+    task automatic test_transport();
+      transport_idle_cases();
+      transport_stall_cases();
+      transport_gather_cases();
+      finish_run(1);
     endtask
 
     // =========================================================================
@@ -2481,6 +2882,7 @@ module swb_tb;
       end
       wait_cycles(800);
       traffic_on = 0;
+      transport_stall_cases();
       finish_run(1);
     endtask
 
@@ -3192,11 +3594,12 @@ module swb_tb;
   initial begin wait (tests_ready); if (test_name == "reset_core")   bench.test_reset_core();   end
   initial begin wait (tests_ready); if (test_name == "reset_ahb")    bench.test_reset_ahb();    end
   initial begin wait (tests_ready); if (test_name == "random")       bench.test_random();       end
+  initial begin wait (tests_ready); if (test_name == "transport")    bench.test_transport();    end
 
   initial begin
     wait (tests_ready);
     if (!(test_name inside {"workload", "quarter", "idle", "contiguous", "gather", "combine", "ahb",
-                            "backpressure", "reset_core", "reset_ahb", "random"})) begin
+                            "backpressure", "reset_core", "reset_ahb", "random", "transport"})) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
