@@ -78,9 +78,10 @@ skip, and keeps the counters as ranges.
 ============
 
 The runs of the testbench are listed below, named by their plusargs. The
-findings R1 to R7 and the cases S1 to S6 are those of the Shymkent-SWB design
-review, sections 2 and 3. The run ``test=reset_core`` adds
-``+verilator+rand+reset+2 +verilator+seed+7`` for a random start.
+findings R1 to R7, the cases S1 to S6 and the findings T1 to T10 are those
+of the Shymkent-SWB design review, sections 2 to 4. The run
+``test=reset_core`` adds ``+verilator+rand+reset+2 +verilator+seed+7`` for a
+random start.
 
 =========================  ==============================================================  ================
 Run                        What it checks                                                  Rule or finding
@@ -90,19 +91,20 @@ Run                        What it checks                                       
                            Power window.
 ``test=quarter``           Six regions of sizes 1 to 8, one line every four cycles,        3.3, 5.1, power
                            gathers. Power window.
-``test=idle``              Burst with ``ch2_ready`` held low across a long pause, the      4.5, 7, R4
-                           held write sent once. Idle window with nothing offered. Then a
+``test=idle``              Burst with ``ch2_ready`` held low across a long pause, the      4.5, 5.2, 7, R4,
+                           held write sent once. Idle window with nothing offered. Then a  T1, T2, T5
                            line, a gather and an AHB read in one cycle, and each port
                            alone after idle, each taken in its first cycle. A counter
                            read, a descriptor read and a descriptor write, each alone
-                           after idle, within the command bound.
+                           after idle, within the command bound. Transport stage cases
+                           after idle (section 3.1).
 ``test=contiguous``        Size 4 and size 8 at a stride equal to the size, a line per     3.3, R7
                            cycle, with line-aligned bases and with bases 4, 8, 32 and 56
                            bytes into a DRAM line, where each line splits over two
                            slices. Lines per cycle over 600 cycles, at least 0.99.
 ``test=gather``            Misses and hits without contention (6 and 10). Gathers with an  3.3, 5.1, 5.2, 6,
-                           unrelated and with a related line at quarter load. Unrelated    R1, S1, S3, S5
-                           line alone in the gather's cycle. Gather under a continuous
+                           unrelated and with a related line at quarter load. Unrelated    R1, S1, S3, S5,
+                           line alone in the gather's cycle. Gather under a continuous     T6, T8, T10
                            stream to its line. On each slice, a lone line while an
                            unrelated gather arrives every 8 cycles, written within 60
                            cycles. On each slice, a gather 0 to 13 cycles behind a line
@@ -113,7 +115,8 @@ Run                        What it checks                                       
                            entries in each of two groups, for each line of the second
                            group. A gather 12 to 32 cycles after a one-entry line, 420
                            times on slice 0 and 63 times on the others. Stale miss with
-                           channels 0 and 3 stalled.
+                           channels 0 and 3 stalled. Transport stage cases on latency
+                           (section 3.1).
 ``test=combine``           Full entries by contiguous 4-byte runs. High-water drains       3.3, 6, R2, R3
                            under interleaved 4-byte regions at stride 8. Column conflict
                            (size 8, stride 64), then a gather hit. Back-to-back groups to
@@ -138,8 +141,9 @@ Run                        What it checks                                       
                            Dropped lines by kind. Commit while lines of the region wait.
                            Descriptor writes in traffic. Reads do not hold traffic. A
                            core reset invalidates the table.
-``test=backpressure``      Random ready per channel, each channel stalled for 400 cycles   2.3, 3.3
-                           in turn, periodic long stalls.
+``test=backpressure``      Random ready per channel, each channel stalled for 400 cycles   2.3, 3.3, 5.1,
+                           in turn, periodic long stalls. Transport stage cases with       T3, T4
+                           channels held off (section 3.1).
 ``test=reset_core``        ``rst_n`` in traffic at five points of a ``clk`` cycle,         8.1, 8.3, R5, S4
                            outputs falling at once. Held line and gather taken on exit
                            within the bound. AHB answers during the reset. ``rst_n`` in
@@ -182,6 +186,82 @@ simulator from an all-unknown state with every input idle. It fails when
 ``ch3_valid``, ``ahb_hreadyout`` or ``ahb_hresp`` is unknown in both resets
 or in the 400 ``clk`` cycles after their exit. The make targets for the
 four-state simulator are in tools/, and those for Verilator in tb/bench.mk.
+
+3.1 Transport stage cases
+-------------------------
+
+The cases below cover the findings T1 to T10 of the review of the transport
+stage. They were written from the interface specification and test only the
+ports, so they apply with and without the transport register stage. Sign-off
+allows no more than twelve runs, so the cases run at the end of three of the
+existing runs, and ``+test=transport`` runs all of them alone. Each case
+starts from an empty block with every channel ready, and uses regions 80 to
+85 with DRAM bases from 0xA0_0000_0000, which no other case reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 40 38
+
+   * - Finding
+     - Run
+     - Stimulus
+     - Checked
+   * - T1, T5
+     - ``test=idle``
+     - After 200 idle cycles, a gather to an unrelated DRAM line, once with
+       each slice as its home.
+     - Each gather is a miss granted in cycle 6 at the latest.
+   * - T2
+     - ``test=idle``
+     - Ten lines of 4-byte elements at stride 16, each sending one group to
+       every slice and followed by 40 idle cycles. Three lone gathers, 40 idle
+       cycles apart. Then a line in every cycle.
+     - Each gather is granted in cycle 6 at the latest. At least 15.8 element
+       writes per cycle over 600 cycles after the first 100 lines.
+   * - T3
+     - ``test=backpressure``
+     - Every channel held low for 400 cycles while 100 lines of 8-byte
+       elements at stride 72 are offered. Every 50 cycles, a gather to a DRAM
+       line of an accepted line, the newest and an older one in turn.
+     - Each gather taken in the stall has an older write to its line pending
+       in the model, so the model's ordering check applies to it. No grant
+       comes in the stall. Every gather is granted within 3,000 cycles of the
+       release. The lines accepted in the stall are reported.
+   * - T4
+     - ``test=backpressure``
+     - On each slice with its channel held low, a line of 8-byte elements at
+       stride 264, which sends one element to each of eight DRAM lines of the
+       slice. A gather to one of them (G) is taken 0 to 14 cycles after the
+       line, with and without an earlier line three cycles ahead that leaves
+       an open entry for G. Slice k tries elements k and k + 4, in 240
+       trials.
+     - The gather is taken at the intended distance behind the line and has
+       an older write to wait for. No grant comes in the 30 cycles after it
+       while the channel is held. After the release the grant must follow
+       the channel write of G (model).
+   * - T6
+     - ``test=gather``
+     - Four lines of 1-byte elements of another region, and a gather to an
+       unrelated line taken 0 to 4 lines behind them, once with each slice as
+       its home.
+     - The gather is taken at the intended place in the line stream. Taken
+       with the first line, while the input queue is empty, it is granted in
+       cycle 6 at the latest. Its latency behind four queued lines is
+       reported.
+   * - T8
+     - ``test=gather``
+     - On each slice, a line that half fills two DRAM lines, one of them on
+       the slice, and a gather to that one 5 to 13 cycles before the measured
+       time of the line's channel write, in five steps.
+     - At least one gather on each slice hits an entry. Each hit is granted in
+       cycle 10 at the latest. The latency is reported.
+   * - T10
+     - ``test=gather``
+     - On each slice, a line of 8-byte elements at stride 512, whose eight
+       elements fall in one column of eight entries, and a gather to an
+       unrelated line of the slice 0 to 19 cycles after it.
+     - The latency is reported. The interface counts the column hold as
+       contention, so no bound applies.
 
 4. Readings of the specification
 ================================
@@ -412,6 +492,78 @@ Mutant   Change                                              Why the bench does 
 
 With the new case the twelve runs take 13.6 s together on a loaded machine,
 of which ``test=reset_core`` takes 1.7 s, against 12.3 s and 1.3 s before it.
+
+6.2 Transport stage cases
+-------------------------
+
+The cases of section 3.1 pass on the current RTL, which has no transport
+register stage yet. Their figures are listed below. The review's counts for
+T6 and T10 were made for the plan with the transport stage.
+
+=========================================  =====================  =========  ======================
+Figure                                     Run                    Value      Bound or count
+=========================================  =====================  =========  ======================
+``idle_miss_latency_max``                  ``test=idle``          6          at most 6
+``lone_gather_latency_max``                ``test=idle``          6          at most 6
+``lone_groups_element_writes_per_cycle``   ``test=idle``          16.000     at least 15.8
+``stalled_lines_accepted``                 ``test=backpressure``  84 of 100  reported
+``queued_lines_gather_latency_max``        ``test=gather``        6          about 14 in the review
+``slice_hit_latency_max``                  ``test=gather``        10         at most 10
+``column_hold_gather_latency_max``         ``test=gather``        12         9 in the review
+=========================================  =====================  =========  ======================
+
+In the stall of every channel four gathers were taken, each behind an older
+write to its line, and none was granted before the release. On the current
+RTL four queued lines of 1-byte elements do not delay a gather at all, and
+the column hold delays a miss to cycle 12. Both figures are to be taken
+again on the RTL with the transport stage.
+
+Each new check was seen to fail once in a copy of the bench, which is not
+part of the project. A plusarg of the copy chooses one bad input in one case
+only: the bench sees ``gather_gnt`` one cycle late, the bench sees an extra
+grant pulse, the element queue of slice 0 drops the credits that its slice
+returns, or the stimulus is shifted. The results are listed below.
+
+=====================================  ==============================================  ==============================================
+Check                                  Bad input                                       Failure seen
+=====================================  ==============================================  ==============================================
+miss after idle by cycle 6             grant one cycle late                            cycle 7 on every slice
+lone gathers by cycle 6                grant one cycle late                            cycle 7 for each of the three
+full load after lone groups            credits of slice 0 dropped in the lone groups   0.000 element writes per cycle, lone gathers
+                                                                                       never granted, block never drained
+gathers in the stall checked           gather to a line not yet accepted               no older write for five gathers
+no grant in the stall                  grant pulse in cycle 200 of the stall           grant in the stall, and the model's ordering
+                                                                                       check on byte 16 of the gathered line
+gathers granted after the release      channels kept low                               8 gathers still waiting after 3,000 cycles
+gather at its distance behind a line   gather one cycle late in one trial              taken 8 cycles after its line, meant 7
+no grant with the channel held         grant pulse 10 cycles after the gather          grant with channel 1 held, and the model's
+                                                                                       ordering check on byte 8
+gather behind the queued lines         gather one cycle late behind two lines          behind 3 lines, meant 2, on every slice
+miss by cycle 6 with the queue empty   grant one cycle late                            cycle 7 on every slice
+hit by cycle 10 on each slice          grant one cycle late                            cycle 11 for every hit
+a hit on each slice                    gathers 20 cycles later                         no hit on any of the four slices
+=====================================  ==============================================  ==============================================
+
+In the first build of the copy the late grant left the idle case unchanged,
+because the copy's selector, written from the bench's class, did not reach
+its continuous assignment. With the selector also read in a clocked process
+the case failed as listed.
+
+The cases add about 30,000 cycles to the twelve runs, 274,211 against
+244,097. On a machine with a load of 17 to 19, ``make bench`` took 13.7 s
+before the cases and 16.2 to 18.6 s with them, and the two benches run in
+turn took 12.1 to 14.5 s and 12.7 to 16.5 s.
+
+Some parts of the findings are not seen at the ports and remain unchecked.
+
+* The cases have run only on the current RTL.
+* T6 behind queued lines and T10 report a latency without a bound, since
+  the interface counts both as contention.
+* Seven lane credits over the 6-cycle loop leave one to spare, so the
+  full-load rate only shows the loss of two credits or more of one slice.
+* The open entry for G in T4 is made by an earlier line three cycles ahead.
+  Whether it is still open when the element arrives is not seen.
+* The wake of T5 is seen only through the miss bound after idle.
 
 7. Scan shift simulation
 ========================
