@@ -552,7 +552,9 @@ the case failed as listed.
 The cases add about 30,000 cycles to the twelve runs, 274,211 against
 244,097. On a machine with a load of 17 to 19, ``make bench`` took 13.7 s
 before the cases and 16.2 to 18.6 s with them, and the two benches run in
-turn took 12.1 to 14.5 s and 12.7 to 16.5 s.
+turn took 12.1 to 14.5 s and 12.7 to 16.5 s. The sign-off bench check passed
+every run with the cases in 30 s, its build included (run
+``build/signoff/bench_top``).
 
 Some parts of the findings are not seen at the ports and remain unchecked.
 
