@@ -1634,6 +1634,49 @@ module swb_tb;
       drain(1000);
     endtask
 
+    // Lines of region 29 fill slice 0 behind its stopped channel, and lines
+    // of region 19, which is never written, follow them. These are dropped,
+    // yet count as in flight until slice 0 moves again, so after some of
+    // them the block holds its descriptor reads. That point is not seen at
+    // the ports, so both counts are swept to cover the trials in which the
+    // input queue is empty when it comes. Once the channel is released and
+    // the block has drained, a line of region 18 and a gather of an
+    // unrelated DRAM line are taken in one cycle and must meet the miss
+    // bound.
+    task automatic gather_after_held_reads();
+      longint grants_before;
+      longint pairs_before;
+      int     trials;
+      set_region(18, 34'h0018_0000, 64, 40'h38_0000_0080,   8, 3);
+      set_region(29, 34'h0029_0000, 64, 40'h36_0000_0000, 256, 3);
+      set_ready(0, 100);
+      pairs_before = same_edge_pairs;
+      trials       = 0;
+      for (int filled = 6; filled <= 10; filled++)
+        for (int dropped = 12; dropped <= 28; dropped += 2) begin
+          ch_stop[0] = 1;
+          for (int i = 0; i < filled; i++)
+            send_line(make_line(29, i));
+          wait_llc_idle();
+          wait_cycles(100);
+          for (int i = 0; i < dropped; i++)
+            send_line(make_line(19, i));
+          wait_cycles(60);
+          ch_stop[0] = 0;
+          drain(3000);
+          wait_cycles(20);
+          grants_before = grants_seen;
+          send_line(make_line(18, trials));
+          send_gather(unrelated_line(), 1'b1);
+          wait_grant(grants_before, 100);
+          drain(1000);
+          trials++;
+        end
+      if (same_edge_pairs - pairs_before != trials)
+        fail($sformatf("only %0d of %0d gathers after held descriptor reads were taken with their line",
+                       same_edge_pairs - pairs_before, trials));
+    endtask
+
     // =========================================================================
     // Test: combining and ordering
     // =========================================================================
@@ -2981,6 +3024,15 @@ module swb_tb;
     endtask
 
     // =========================================================================
+    // Test: gathers after held descriptor reads
+    // =========================================================================
+
+    task automatic test_held_reads();
+      gather_after_held_reads();
+      finish_run(1);
+    endtask
+
+    // =========================================================================
     // Test: random mix
     // =========================================================================
 
@@ -3192,11 +3244,12 @@ module swb_tb;
   initial begin wait (tests_ready); if (test_name == "reset_core")   bench.test_reset_core();   end
   initial begin wait (tests_ready); if (test_name == "reset_ahb")    bench.test_reset_ahb();    end
   initial begin wait (tests_ready); if (test_name == "random")       bench.test_random();       end
+  initial begin wait (tests_ready); if (test_name == "held_reads")   bench.test_held_reads();   end
 
   initial begin
     wait (tests_ready);
     if (!(test_name inside {"workload", "quarter", "idle", "contiguous", "gather", "combine", "ahb",
-                            "backpressure", "reset_core", "reset_ahb", "random"})) begin
+                            "backpressure", "reset_core", "reset_ahb", "random", "held_reads"})) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
