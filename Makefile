@@ -20,6 +20,7 @@ include tools/power.mk
 
 help:
 	@echo "make bench       testbench, every run"
+	@echo "make bench-open  testbench runs that fail on the current RTL, against the pending list"
 	@echo "make ci          what continuous integration runs"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
 	@echo "make model       ordering models (not in CI)"
@@ -38,6 +39,7 @@ ci:
 
 ci-function:
 	$(MAKE) reset-proof
+	$(MAKE) bench-open
 	signoff run signoff/swb_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_slice_function
 	signoff run signoff/swb_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_top_function
 

@@ -19,7 +19,14 @@ BENCH_BINARY := $(BENCH_DIR)/$(BENCH_TOP)
 BENCH_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
                 --timescale 1ns/1ps -j $(BENCH_JOBS)
 
-.PHONY: bench bench-build bench-clean
+# Runs that fail on the current RTL, kept out of design.json so that the
+# sign-off runs pass without a mutant. Each has a row bench.NAME in
+# signoff/pending while it fails, and joins the runs of design.json once
+# it passes.
+BENCH_OPEN   := +test=held_reads
+PENDING      ?= signoff/pending
+
+.PHONY: bench bench-build bench-clean bench-open
 
 bench-build: $(BENCH_BINARY)
 
@@ -50,6 +57,29 @@ bench: $(BENCH_BINARY)
 	  printf 'total %.2f s\n' "$$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }")"; \
 	  echo "$$passed passed, $$failed failed"; \
 	  [ $$failed -eq 0 ]; }
+
+# A failing open run is OPEN while its row is pending, and a passing one
+# fails until its row is removed
+bench-open: $(BENCH_BINARY)
+	@failed=0; \
+	for args in $(BENCH_OPEN); do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  key=bench.$$(echo "$$name" | sed 's/^test=//'); \
+	  ./$(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 < /dev/null; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then passed=1; else passed=0; fi; \
+	  if grep -q "^$$key[[:space:]]" $(PENDING); then pending=1; else pending=0; fi; \
+	  if [ $$passed = 0 ] && [ $$pending = 1 ]; then \
+	    echo "OPEN  $$name: $$last, listed as pending"; \
+	  elif [ $$passed = 0 ]; then \
+	    echo "FAIL  $$name: $$last"; failed=$$((failed + 1)); \
+	  elif [ $$pending = 1 ]; then \
+	    echo "FAIL  $$name: passes, but $$key is listed as pending"; failed=$$((failed + 1)); \
+	  else \
+	    echo "PASS  $$name"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
