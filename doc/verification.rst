@@ -165,6 +165,18 @@ Run                        What it checks                                       
 ``test=random +seed=2``    The same with another seed and ``hclk`` at 2.2113 ns.           all of the above
 =========================  ==============================================================  ================
 
+One further run, ``test=held_reads``, is kept out of ``design.json``,
+because the current RTL fails it and the mutant check needs every run to
+pass without a mutant. It stops channel 0 behind 6 to 10 lines whose
+8-byte elements at a stride of 256 bytes all go to slice 0, and then sends
+12 to 28 lines of a region that was never written. Once the channel is
+released and the block has drained, a line of another region and a gather
+of an unrelated DRAM line are taken in one cycle, and the gather must meet
+the miss bound of 6 (section 5.2). The 45 trials take 0.7 s. ``make
+bench-open`` runs it against its row ``bench.held_reads`` in
+``signoff/pending`` (section 6.2), and the case joins ``test=gather`` once
+the RTL meets the bound.
+
 A lone line in an otherwise empty block is given 60 cycles from its
 acceptance to its channel write: the pipeline depth of the design
 specification, sections 3 and 4, plus the 16-cycle wait of section 3.3 of the
@@ -246,7 +258,8 @@ bench`` on the RTL of the commit that added the testbench. The runs took
 16.4 s together. With the slice cases of section 3 on every slice, all
 twelve runs pass on the current RTL and take 10.8 s together, of which
 ``test=combine`` takes 2.7 s. Their figures are those of the table, apart
-from the cycle counts.
+from the cycle counts. The last row was added with the open run of section
+3, which is not among the twelve.
 
 ==========================================  ======  ==========================================================
 Run                                         Result  Figures
@@ -263,6 +276,7 @@ Run                                         Result  Figures
 ``test=reset_ahb ...``                      pass
 ``test=random +seed=1``                     pass
 ``test=random +seed=2 ...``                 pass
+``test=held_reads`` (open, section 6.2)     fail    13 of 45 gathers granted in cycle 9 against the miss bound 6
 ==========================================  ======  ==========================================================
 
 A first version of the bench failed ``test=reset_core`` and
@@ -299,10 +313,11 @@ The sign-off mutant check was run on the slice, whose mutants sit in the
 instance of slice 0, and on the top, with the default draw of 30 mutants
 over all modules and 20 in control logic. The bar is 26 caught over all
 modules and 14 in control logic, and a hung run counts as caught. The counts
-of each round are given below. The last four rows come from the runs
+of each round are given below. Rows 5 to 8 come from the runs
 ``build/signoff/top_mutants_before``, ``slice_mutants_before``,
 ``top_mutants_after`` and ``slice_mutants_after``, each made with
-``--only mutants -j 4``.
+``--only mutants -j 4``, and the last two from ``build/signoff/fn_top``
+and ``fn_slice``, made with ``--only bench,mutants,coverage -j 4``.
 
 ==============================  =====  ==========  ==========  ===============
 Bench                           Level  All caught  Equivalent  Control caught
@@ -315,6 +330,8 @@ slice cases on every slice      top    23 of 30    0           16 of 20
 slice cases on every slice      slice  27 of 30    3           19 of 20
 core reset at idle              top    23 of 30    0           17 of 20
 core reset at idle              slice  27 of 30    3           19 of 20
+survivors tried again           top    23 of 30    0           17 of 20
+survivors tried again           slice  27 of 30    3           19 of 20
 ==============================  =====  ==========  ==========  ===============
 
 The first round (full buffer, chains closed by gathers, gathers behind
@@ -348,26 +365,36 @@ copy is not part of the project. The survivors at the top are listed below.
 =======  ==================================================  ===========================================================
 Mutant   Change                                              Why the bench cannot catch it
 =======  ==================================================  ===========================================================
-8        SE of the input queue's root gate inverted, so      The queue sees extra edges while idle, on which every
-         the gate stays open                                 register keeps its value or takes a newer copy of the
-                                                             record room. No output differs in any run.
-15       bit 2 of the gather response register set by reset  The register is overwritten at the first edge of the unit
-                                                             clock after reset, when no gather slot is busy, and a slot
-                                                             clears its answers when it is allocated. No output differs.
-21       core wake register takes the inverse of its next    The wake toggles in every cycle out of reset, which only
-         value                                               opens the descriptor table's gate while idle, and a
-                                                             descriptor command after idle reaches the table one cycle
+8        SE of the input queue's root gate inverted, so the  The queue's copy of the record room then follows the gather
+         gate stays open                                     unit while the queue is idle. In ``test=held_reads`` the
+                                                             RTL grants in cycle 9 and the mutant within the bound of 6
+                                                             (section 6.2), so that case fails the RTL and not the
+                                                             mutant. Once the RTL keeps the copy current, the open gate
+                                                             only adds edges on which every register keeps its value.
+15       bit 2 of the gather response register set by reset  After reset the unit's gate first opens one cycle after a
+                                                             request or a line reaches the unit, no later than the edge
+                                                             that allocates the first slot, and that edge overwrites the
+                                                             register. Only a busy slot reads it, and allocation clears
+                                                             a slot's answers. No output differs.
+21       core wake register takes the inverse of its next    The wake toggles in every cycle out of reset, and a
+         value                                               descriptor command after idle reaches the table one cycle
                                                              later. ``llc_ready`` then stays low one cycle longer in a
                                                              descriptor write (375 samples over the runs), and in three
                                                              runs the channel writes that follow move by a few cycles.
-                                                             Section 4.5 bounds neither.
+                                                             Section 4.5 ends the hold at the table write, which is not
+                                                             seen at the ports, and bounds the command only by 400
+                                                             ``clk`` plus 8 ``hclk`` cycles, which every command meets.
 22       AHB hold flop cleared instead of set in reset       The AHB side leaves reset two ``hclk`` edges after
                                                              ``hresetn`` rises instead of three, and does not wait for
-                                                             the acknowledge to fall. Section 8.2 bounds the exit from
-                                                             above only, and a CMD write still gets ERROR while the
-                                                             acknowledge is seen. No output differs.
-25       first stage of slice 3's reset synchronizer stuck   The slice reset is the AND of the synchronizer and a flop
-         at 1                                                that follows the core reset and rises after the unmutated
+                                                             the acknowledge to fall. While it is seen, BUSY reads 1 and
+                                                             CMD and staging writes get ERROR, as section 8.2 requires.
+                                                             A read of the staging words or CMD in that window would get
+                                                             OKAY with the reset value instead of ERROR, which section
+                                                             8.2 allows, since it bounds the exit from above only. No
+                                                             run differs.
+25       first stage of slice 3's reset synchronizer stuck   ``rst_n`` still clears the second stage at once. On release
+         at 1                                                the slice reset is the AND of the synchronizer and a flop
+                                                             that follows the core reset and rises after the unmutated
                                                              synchronizer, so the slice leaves reset at the same edge.
                                                              No output differs.
 27       accumulated write mask of slice 2, column 0, bit 1  Live lanes of one column always write in different steps,
@@ -376,18 +403,22 @@ Mutant   Change                                              Why the bench canno
                                                              one step only in reset from the random start. No output
                                                              differs.
 28       step 3 read as 0 in slice 3's last-step select      After a four-step group S3 stays valid with no step set
-                                                             until the next group, which keeps the slice clock running
-                                                             and writes nothing. Slice 3 ends such a group 670 times in
-                                                             the runs. No output differs.
+                                                             until the next group. Its valid only keeps the slice's
+                                                             clock gate open, and no step writes. Slice 3 ends such a
+                                                             group 670 times in the runs. No output differs.
 91       run-on hold of element queue 2 never set            A run that ends at lane 15 is sent short. The queue falls
                                                              one group behind and later runs join the next row without
-                                                             the hold, so every contiguous rate stays at 1.000.
+                                                             the hold. Contiguous regions of 4- and 8-byte elements at
+                                                             every base offset within a DRAM line (16 and 8 offsets)
+                                                             still run at 1.000 lines per cycle.
 96       five-lane test of queue 0's forecast inverted for   The wrong forecast only applies when the written row
          a newly written row                                 becomes the head, and the other row is then free, so
-                                                             neither the row-free flag nor the hold changes. No output
-                                                             differs.
+                                                             neither the row-free flag nor the hold changes. The offset
+                                                             sweep of mutant 91 gives 1.000 lines per cycle at every
+                                                             offset. No output differs.
 108      every single-lane group of queue 2 held for a run   The group waits one cycle while a pass for the slice stands
-         on                                                  in X0, which costs no line rate in any run.
+         on                                                  in X0. The offset sweep of mutant 91 gives 1.000 lines per
+                                                             cycle at every offset, so no run loses line rate.
 =======  ==================================================  ===========================================================
 
 The slice survivors are listed below. Mutants 7, 31 and 91 change no output
@@ -412,6 +443,79 @@ Mutant   Change                                              Why the bench does 
 
 With the new case the twelve runs take 13.6 s together on a loaded machine,
 of which ``test=reset_core`` takes 1.7 s, against 12.3 s and 1.3 s before it.
+
+In the last round each survivor at the top was taken up again against the
+interface specification, with the reasons given in the table of top
+survivors. None can be caught by a check that the RTL passes. Four change
+no output, 21 and 22 change only what the specification leaves free, and
+mutant 8 keeps a register current that the RTL lets go stale, so the case
+written for it fails the RTL and passes the mutant (section 6.2). The
+control survivors 91, 96 and 108 were run in a copy of the bench on
+contiguous regions of 4- and 8-byte elements at all 24 base offsets within
+a DRAM line, 300 cycles each, and each gave 1.000 lines per cycle at every
+offset, as the RTL does. The counts stay at 23 of 30 over all modules and
+17 of 20 in control logic at the top, below the bar of 26, and at 27 of 30
+and 19 of 20 at the slice, which passes. Mutant 8 is expected to stay a
+survivor once the RTL keeps its copy of the record room current, since the
+open gate then changes no output.
+
+The times of the last round are listed below. The mutant check repeats the
+twelve runs for each mutant, and the top's took 541 s alone in
+``build/signoff/mutants_top``.
+
+=================================  =========  ============  ========  =========
+Run                                Bench      Twelve runs   Mutants   Wall time
+=================================  =========  ============  ========  =========
+``fn_top``                         77 s       9.5 s         602 s     605 s
+``fn_slice``                       60 s       11.7 s        293 s     294 s
+``make bench``                     n/a        17.7 s        n/a       n/a
+=================================  =========  ============  ========  =========
+
+The bench column is the sign-off bench check with its build, and the
+twelve runs are the sum of their simulation times.
+
+6.2 Gathers after held descriptor reads
+---------------------------------------
+
+The search for an input that shows survivor 8 at the ports found a case
+that the RTL fails. The input queue keeps a copy of the gather unit's
+record room, which is low while more than 20 lines past the descriptor
+check have not yet sent all their elements out of the element queue of
+some slice, and it registers that copy on its own gated clock. When the
+room runs out just as the queue empties, the queue's gate closes with the
+copy at 0, and the copy stays at 0 after the slices have drained. The next
+line then cannot take the bypass of an empty queue. It is written into the
+queue and read back, so it reads its descriptor three cycles later than a
+line after idle should. A gather taken in the same cycle waits for that
+line's region and is granted in cycle 9, although nothing else is in the
+block and the miss bound of section 5.2 is 6 cycles.
+
+``test=held_reads`` (section 3) builds that state. Its results on three
+designs are listed below. The third is a copy of the RTL in which the wake
+of the input queue's root gate in ``swb_top`` also takes the inverted
+record room, so that the gate stays open while the room is 0 and closes
+only after the copy has seen it return. The project's RTL is not changed.
+
+============================================  =============  ============  ======
+Design                                        Trials over 6  Longest miss  Result
+============================================  =============  ============  ======
+RTL                                           13 of 45       9             fail
+RTL with mutant 8 (queue gate always open)    0 of 45        6             pass
+copy with the queue gate woken by the room    0 of 45        6             pass
+============================================  =============  ============  ======
+
+The trials over the bound are those with 7 to 10 lines held in slice 0
+and 20 to 24 dropped lines (also 26 with 7 lines). The first mismatch of
+the RTL reads::
+
+    3318.520 ns MISMATCH gather miss for 1fd1ba26f accepted at edge 4476 granted in cycle 9, bound 6
+
+The twelve runs also pass on the changed copy. Until the RTL meets the
+bound, the run stands in ``signoff/pending`` as ``bench.held_reads``, and
+CI runs it through ``make bench-open``, which reports it as open and fails
+once it passes with the row still listed. The hit bound after held reads,
+and the same state reached through lines of valid regions instead of
+dropped ones, were not checked.
 
 7. Scan shift simulation
 ========================
