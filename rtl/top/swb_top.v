@@ -263,11 +263,15 @@ module swb_top (
     wire         record_room;
     wire         port_claim;
 
+    // The queue keeps a registered copy of the record room. Its gate stays
+    // open while the room is out, so that the copy sees the room return
+    // before the gate closes; a stale copy held lines off the empty-queue
+    // bypass after a drain.
     unit_clock_gate u_queue_gate (
         .clk     (clk),
         .rst_n   (queue_rst_n),
         .scan_en (scan_en),
-        .wake    (llc_accept),
+        .wake    (llc_accept | ~record_room),
         .busy    (queue_busy),
         .gclk    (queue_clk)
     );
