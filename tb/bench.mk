@@ -23,7 +23,7 @@ BENCH_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 # sign-off runs pass without a mutant. Each has a row bench.NAME in
 # signoff/pending while it fails, and joins the runs of design.json once
 # it passes.
-BENCH_OPEN   := +test=held_reads
+BENCH_OPEN   :=
 PENDING      ?= signoff/pending
 
 .PHONY: bench bench-build bench-clean bench-open

@@ -1604,6 +1604,7 @@ module swb_tb;
       ch_stop[0] = 0;
       wait_grant(grants_before, 1000);
       transport_gather_cases();
+      gather_after_held_reads();
       finish_run(1);
     endtask
 
