@@ -636,32 +636,32 @@ line after idle should. A gather taken in the same cycle waits for that
 line's region and is granted in cycle 9, although nothing else is in the
 block and the miss bound of section 5.2 is 6 cycles.
 
-``test=held_reads`` (section 3) builds that state. Its results on three
-designs are listed below. The third is a copy of the RTL in which the wake
-of the input queue's root gate in ``swb_top`` also takes the inverted
-record room, so that the gate stays open while the room is 0 and closes
-only after the copy has seen it return. The project's RTL is not changed.
+The case (``gather_after_held_reads``, run in ``test=gather`` and alone as
+``test=held_reads``) builds that state. Its results on three designs are
+listed below. The RTL was then changed as in the third row: the wake of the
+input queue's root gate in ``swb_top`` also takes the inverted record room,
+so that the gate stays open while the room is 0 and closes only after the
+copy has seen it return.
 
 ============================================  =============  ============  ======
 Design                                        Trials over 6  Longest miss  Result
 ============================================  =============  ============  ======
-RTL                                           13 of 45       9             fail
+RTL before the change                         13 of 45       9             fail
 RTL with mutant 8 (queue gate always open)    0 of 45        6             pass
-copy with the queue gate woken by the room    0 of 45        6             pass
+RTL with the queue gate woken by the room     0 of 45        6             pass
 ============================================  =============  ============  ======
 
-The trials over the bound are those with 7 to 10 lines held in slice 0
+The trials over the bound were those with 7 to 10 lines held in slice 0
 and 20 to 24 dropped lines (also 26 with 7 lines). The first mismatch of
-the RTL reads::
+the RTL before the change read::
 
     3318.520 ns MISMATCH gather miss for 1fd1ba26f accepted at edge 4476 granted in cycle 9, bound 6
 
-The twelve runs also pass on the changed copy. Until the RTL meets the
-bound, the run stands in ``signoff/pending`` as ``bench.held_reads``, and
-CI runs it through ``make bench-open``, which reports it as open and fails
-once it passes with the row still listed. The hit bound after held reads,
-and the same state reached through lines of valid regions instead of
-dropped ones, were not checked.
+``make bench-open`` runs the cases that the RTL fails while each has a row
+``bench.NAME`` in ``signoff/pending``, and fails once such a case passes
+with its row still listed. It runs no case at present. The hit bound after
+held reads, and the same state reached through lines of valid regions
+instead of dropped ones, were not checked.
 
 6.3 Transport stage cases
 -------------------------
