@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# views.tcl    Slice abstract and timing view of one corner
+# views.tcl    Abstract and timing view of one corner
 # ---------------------------------------------------------------------------
 
-# The views leave the driving cell out, because the timing model would
+# The timing views leave the driving cell out, because the model would
 # count it into every arc.
 set ::swb_no_driver 1
 set ::clock_tree_built 1
