@@ -49,6 +49,7 @@ $(1)_RTL    = $$(or $$(call rtl_files,$(3)),$$(sort $$(wildcard $(5))))
 $(1)_SDC   := constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/swb_common.sdc
 $(1)_COMMON := flow/setup.tcl $$($(1)_SDC)
 $(1)_BLOCK_LIBS = $(foreach block,$(4),$(block)=$(BUILD_DIR)/$(block)/views/$(block)_SS.lib)
+$(1)_BLOCK_VIEWS = $(foreach block,$(4),$(foreach corner,SS TT FF,$(BUILD_DIR)/$(block)/views/$(block)_$(corner).lib))
 $(1)_RUN   := SWB_LEVEL=$(1) $(LAYPNR) -exit
 
 synth-$(2): $(foreach block,$(4),views-$(block:swb_%=%))
@@ -106,6 +107,21 @@ gds-$(2): finish-$(2) $(foreach block,$(4),views-$(block:swb_%=%))
 	$$(call stage,$$($(1)_DIR)/stamps/gds,$$($(1)_DIR)/final.def flow/merge_gds.py $(foreach block,$(4),$(BUILD_DIR)/$(block)/views/$(block).gds),\
 	    SWB_LEVEL=$(1) $(PYTHON_EXE) flow/merge_gds.py > $$($(1)_DIR)/gds.log 2>&1)
 
+# Hand-off views in views/: abstract, timing views and GDS first, which the
+# level above is built with, then the netlist, parasitics and the
+# constraints of each mode. Each corner's Liberty comes from a session of
+# its own, because a session with several corners loaded gives every view
+# the slow clock-to-output. The kit has one set of extraction rules, so
+# every corner's SPEF is the finish stage's extraction.
+views-$(2): finish-$(2) gds-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/views,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.gds flow/setup.tcl flow/views.tcl constraints/swb_common.sdc constraints/$(1).func.sdc $$($(1)_BLOCK_VIEWS),\
+	    for corner in SS TT FF; do SWB_LEVEL=$(1) SWB_CORNER=$$$$corner $(LAYPNR) -exit flow/views.tcl > $$($(1)_DIR)/views_$$$$corner.log 2>&1 || exit 1; done && \
+	    cp $$($(1)_DIR)/final.gds $$($(1)_DIR)/views/$(1).gds)
+	$$(call stage,$$($(1)_DIR)/stamps/handoff,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v flow/setup.tcl flow/handoff_sdc.tcl $$($(1)_SDC) $$($(1)_BLOCK_VIEWS),\
+	    for mode in func shift; do SWB_LEVEL=$(1) SWB_MODE=$$$$mode $(LAYPNR) -exit flow/handoff_sdc.tcl > $$($(1)_DIR)/handoff_$$$$mode.log 2>&1 || exit 1; done && \
+	    for corner in SS TT FF; do cp $$($(1)_DIR)/final.spef $$($(1)_DIR)/views/$(1)_$$$$corner.spef || exit 1; done && \
+	    cp $$($(1)_DIR)/final.v $$($(1)_DIR)/views/$(1).v)
+
 # Picture of the routed level
 picture-$(2): finish-$(2)
 	$$(call stage,$$($(1)_DIR)/stamps/picture_final,$$($(1)_DIR)/final.def flow/picture.py,\
@@ -125,7 +141,7 @@ early-$(2): def-$(2)
 	$(SIGNOFF) run signoff/$(1).toml --early $$($(1)_DIR)/placed.def
 
 .PHONY: synth-$(2) floorplan-$(2) scan-$(2) pdn-$(2) global-place-$(2) stitch-$(2) place-$(2) def-$(2) check-$(2) early-$(2)
-.PHONY: cts-$(2) global-route-$(2) route-$(2) finish-$(2) gds-$(2) picture-$(2)
+.PHONY: cts-$(2) global-route-$(2) route-$(2) finish-$(2) gds-$(2) views-$(2) picture-$(2)
 
 endef
 
@@ -134,16 +150,3 @@ FLOORPLAN_CHECK_top   ?= placed
 
 $(eval $(call level_rules,swb_slice,slice,designs/swb_slice.json,,rtl/slice/*.v rtl/lib/*.v))
 $(eval $(call level_rules,swb_top,top,design.json,swb_slice,rtl/*/*.v))
-
-# ---------------------------------------------------------------------------
-# Slice views for the top
-# ---------------------------------------------------------------------------
-
-# Each corner's Liberty comes from a session of its own, because a session
-# with several corners loaded gives every view the slow clock-to-output.
-views-slice: finish-slice gds-slice
-	$(call stage,$(swb_slice_DIR)/stamps/views,$(swb_slice_DIR)/final.odb $(swb_slice_DIR)/final.spef $(swb_slice_DIR)/final.gds flow/setup.tcl flow/views.tcl constraints/swb_common.sdc constraints/swb_slice.func.sdc,\
-	    for corner in SS TT FF; do SWB_LEVEL=swb_slice SWB_CORNER=$$corner $(LAYPNR) -exit flow/views.tcl > $(swb_slice_DIR)/views_$$corner.log 2>&1 || exit 1; done && \
-	    cp $(swb_slice_DIR)/final.gds $(swb_slice_DIR)/views/swb_slice.gds)
-
-.PHONY: views-slice
