@@ -16,12 +16,13 @@ include tools/equivalence.mk
 include tools/checks.mk
 include tools/power.mk
 
-.PHONY: help ci ci-function ci-layout flow-gate signoff bump-sources bump-sources-check
+.PHONY: help ci ci-function ci-layout flow-gate signoff views bump-sources bump-sources-check
 
 help:
 	@echo "make bench       testbench, every run"
 	@echo "make ci          what continuous integration runs"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
+	@echo "make views       hand-off views of every level in build/LEVEL/views/"
 	@echo "make model       ordering models (not in CI)"
 	@echo "make checks      scan shift, flat timing and layout figures"
 	@echo "make power       power of every workload against the budgets"
@@ -69,15 +70,24 @@ bump-sources-check: finish-top
 	python3 flow/bump_sources.py $(swb_top_DIR)/final.def signoff/swb_top.toml --check
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# GDS, abstract, netlist, Liberty and SPEF per corner and SDC per mode of
+# each routed level. The top is built with the slice's, from the same folder.
+views: views-slice views-top
+
+# ---------------------------------------------------------------------------
 # Sign-off of every level
 # ---------------------------------------------------------------------------
 
-# Each level is built to GDS first. The two sign-off runs go one after the
-# other, since each needs most of the memory. The project's own checks run
-# after them, and the target fails at the end if anything failed.
+# Each level is built to GDS and its hand-off views first. The two sign-off
+# runs go one after the other, since each needs most of the memory. The
+# project's own checks run after them, and the target fails at the end if
+# anything failed.
 signoff:
-	$(MAKE) gds-slice views-slice picture-slice
-	$(MAKE) gds-top picture-top
+	$(MAKE) views
+	$(MAKE) picture-slice picture-top
 	status=0; \
 	signoff run signoff/swb_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/swb_slice || status=1; \
 	signoff run signoff/swb_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/swb_top || status=1; \
