@@ -158,3 +158,124 @@ scan ports     either     2.5 ns (shift)  2.5 ns (shift)
 Every port is assumed to be driven by a BUFx2_ASAP7_75t_R cell and loaded with
 5 fF. ``hresetn`` is timed as an AHB input, because the bus interface samples
 it on ``hclk``.
+
+8. Hand-off views
+=================
+
+The views for the integrating team are written from the routed layout of
+each level by ``make views``, which ``make signoff`` also runs. Each
+level's views are placed in ``build/swb_slice/views/`` and
+``build/swb_top/views/``. The top is built with the slice's views from that
+same folder, so the slice views that are handed off are the ones that the
+top was closed against.
+
+The files of each level are listed below, where ``LEVEL`` stands for
+``swb_slice`` or ``swb_top``.
+
+=====================  ===============================================  ========================================
+File                   Content                                          Written from
+=====================  ===============================================  ========================================
+``LEVEL.gds``          layout, merged with the cell and slice layouts   routed DEF after fill
+``LEVEL.lef``          abstract with outline, pins and blockages        routed database
+``LEVEL.v``            routed netlist                                   routed database before extraction
+``LEVEL_SS.lib``       timing model at SS (0.63 V, 100 C)               routed database and SPEF, SS alone
+``LEVEL_TT.lib``       timing model at TT (0.70 V, 25 C)                routed database and SPEF, TT alone
+``LEVEL_FF.lib``       timing model at FF (0.77 V, 0 C)                 routed database and SPEF, FF alone
+``LEVEL_SS.spef``      parasitics for the SS corner                     extraction of the routed level
+``LEVEL_TT.spef``      parasitics for the TT corner                     the same extraction
+``LEVEL_FF.spef``      parasitics for the FF corner                     the same extraction
+``LEVEL.func.sdc``     constraints of functional mode                   committed SDC read on the routed level
+``LEVEL.shift.sdc``    constraints of scan shift                        committed SDC read on the routed level
+=====================  ===============================================  ========================================
+
+The figures in this section were read from the views of the routed slice
+of run S14 and of the routed top of run T20. The top's views were written
+from a rebuild of T20 that reached its figures at every stage, with 2,395
+router markers and 1,251.3 ps of setup missed at the finish.
+
+8.1 Timing views
+----------------
+
+Each Liberty file is written in a session of its own with only its corner's
+libraries loaded. With several corners loaded, every view would carry the
+slow corner's clock-to-output, which hides hold misses at the top. The
+views are written in functional mode from an SDC without the port driving
+cell, because the model would count the driver into every arc. The
+integrator's own SDC supplies the driver, as the top's does.
+
+The insertion delay from each clock port to the registers is listed below,
+as the timing views give it for a rising edge at 0 ps input transition.
+At 40 ps input transition every figure is between 7.7 and 13.5 ps higher.
+
+======  =====================  =====================  =====================
+Corner  Slice ``clk``          Top ``clk``            Top ``hclk``
+======  =====================  =====================  =====================
+SS      225.4 to 328.2 ps      565.4 to 950.7 ps      119.2 to 131.1 ps
+TT      162.5 to 232.5 ps      427.0 to 765.6 ps      90.5 to 101.3 ps
+FF      127.6 to 179.3 ps      349.3 to 657.8 ps      74.4 to 84.5 ps
+======  =====================  =====================  =====================
+
+The views leave out the following:
+
+* Scan shift. ``scan_en`` and ``test_mode`` are held at 0, so they carry no
+  arcs. Shift timing inside each level is judged by its own sign-off,
+  which times both modes.
+* Corner data of the SRAMs. The SRAM macros have a typical view only, which
+  serves SS and FF as well with a 10% derate, so every arc through an SRAM
+  is an estimate at those corners.
+* The port driving cell, as described above.
+
+8.2 Parasitics
+--------------
+
+The ASAP7 platform has one set of extraction rules, with no maximum or
+minimum RC corner. The three SPEF files of a level are therefore copies of
+one extraction, made with those rules at the finish, and the corner
+variation of wire resistance and capacitance is left out. The top's SPEF
+holds the top's own nets only, and each slice's nets are taken from the
+slice's SPEF under the slice's instance. Where the route is not clean, the
+extraction keeps its result over the router's markers, so the nets in a
+faulty window carry the parasitics of faulty wiring. The slice routes
+clean and the top does not.
+
+8.3 Constraints
+---------------
+
+Each mode's SDC is the committed SDC of the level, read on the routed
+layout with the SS and FF libraries and the parasitics loaded, as in the
+stages that closed the layout, and written out with every value resolved.
+The port budgets refer to a register clock pin next to the mean clock
+arrival (``-reference_pin``), so the file serves this netlist only. The
+driving cell is named without a library, so that a session of any corner
+finds it in its own. At the top, the functional bound from ``rst_n`` to
+the outputs adds the later of the SS and FF mean clock arrivals, which
+gave 2,178.3 ps on T20.
+
+8.4 Layout, abstract and netlist
+--------------------------------
+
+The GDS contains the cell layouts and, at the top, the slices' GDS. The
+kit has no layout for the SRAM macros, so their cells are empty. Metal fill
+is not inserted. The abstract blocks every layer that the level uses over
+the whole outline and carries no antenna values. The netlist leaves out
+tap, filler and decap cells and the supply connections.
+
+The top has no supply ports of its own, because its bumps feed the M9
+straps. Its abstract still gives ``VDD`` and ``VSS`` as pins, each holding
+every shape of the power grid from M1 to M9, which makes the file 25 MB.
+
+The figures of the views of both levels are listed below.
+
+=======================  ======================================  ================================================
+Item                     Slice (S14)                             Top (T20)
+=======================  ======================================  ================================================
+Outline                  181.44 x 88.56 um                       758.16 x 179.28 um
+Signal pins              1,124 on M5                             3,324, of which 3,203 on M5 and 121 on M6
+Inputs and outputs       493 and 631                             745 and 2,579
+Supply pins              ``VDD`` and ``VSS`` on M6               ``VDD`` and ``VSS``, the grid on M1 to M9
+Layers blocked           M1 to M6                                M1 to M9
+Netlist instances        49,711                                  163,972
+Macros in the netlist    8 ``fakeregfile_64x64``                 4 slices, 9 ``fakeregfile_64x64``, 2 ``fakeram7_128x64``
+Nets in the SPEF         50,699                                  168,600
+Router markers           0                                       2,395
+=======================  ======================================  ================================================
