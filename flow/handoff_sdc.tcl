@@ -2,10 +2,10 @@
 # handoff_sdc.tcl    Constraints of one mode, resolved on the layout
 # ---------------------------------------------------------------------------
 
-# The slow and fast corners are loaded as in the stages that closed the
-# layout, so that the reference pins and the reset bound come out as the
-# layout was repaired against. The parasitics go in ahead of the SDC,
-# because the port budgets are measured from the routed clock arrivals.
+# The slow and fast corners are loaded, as in the stages from the clock
+# tree on, so that the reference pins are chosen over both and the top's
+# reset bound takes the later mean arrival. The parasitics go in ahead of
+# the SDC, because the port budgets are measured from the routed clocks.
 set corners {SS FF}
 set ::clock_tree_built 1
 source flow/setup.tcl
