@@ -524,72 +524,6 @@ Mutant   Change                                              Why the bench does 
 With the new case the twelve runs take 13.6 s together on a loaded machine,
 of which ``test=reset_core`` takes 1.7 s, against 12.3 s and 1.3 s before it.
 
-Figure                                     Run                    Value      Bound or count
-=========================================  =====================  =========  ======================
-``idle_miss_latency_max``                  ``test=idle``          6          at most 6
-``lone_gather_latency_max``                ``test=idle``          6          at most 6
-``lone_groups_element_writes_per_cycle``   ``test=idle``          16.000     at least 15.8
-``stalled_lines_accepted``                 ``test=backpressure``  84 of 100  reported
-``queued_lines_gather_latency_max``        ``test=gather``        6          about 14 in the review
-``slice_hit_latency_max``                  ``test=gather``        10         at most 10
-``column_hold_gather_latency_max``         ``test=gather``        12         9 in the review
-=========================================  =====================  =========  ======================
-
-In the stall of every channel four gathers were taken, each behind an older
-write to its line, and none was granted before the release. On the current
-RTL four queued lines of 1-byte elements do not delay a gather at all, and
-the column hold delays a miss to cycle 12. Both figures are to be taken
-again on the RTL with the transport stage.
-
-Each new check was seen to fail once in a copy of the bench, which is not
-part of the project. A plusarg of the copy chooses one bad input in one case
-only: the bench sees ``gather_gnt`` one cycle late, the bench sees an extra
-grant pulse, the element queue of slice 0 drops the credits that its slice
-returns, or the stimulus is shifted. The results are listed below.
-
-=====================================  ==============================================  ==============================================
-Check                                  Bad input                                       Failure seen
-=====================================  ==============================================  ==============================================
-miss after idle by cycle 6             grant one cycle late                            cycle 7 on every slice
-lone gathers by cycle 6                grant one cycle late                            cycle 7 for each of the three
-full load after lone groups            credits of slice 0 dropped in the lone groups   0.000 element writes per cycle, lone gathers
-                                                                                       never granted, block never drained
-gathers in the stall checked           gather to a line not yet accepted               no older write for five gathers
-no grant in the stall                  grant pulse in cycle 200 of the stall           grant in the stall, and the model's ordering
-                                                                                       check on byte 16 of the gathered line
-gathers granted after the release      channels kept low                               8 gathers still waiting after 3,000 cycles
-gather at its distance behind a line   gather one cycle late in one trial              taken 8 cycles after its line, meant 7
-no grant with the channel held         grant pulse 10 cycles after the gather          grant with channel 1 held, and the model's
-                                                                                       ordering check on byte 8
-gather behind the queued lines         gather one cycle late behind two lines          behind 3 lines, meant 2, on every slice
-miss by cycle 6 with the queue empty   grant one cycle late                            cycle 7 on every slice
-hit by cycle 10 on each slice          grant one cycle late                            cycle 11 for every hit
-a hit on each slice                    gathers 20 cycles later                         no hit on any of the four slices
-=====================================  ==============================================  ==============================================
-
-In the first build of the copy the late grant left the idle case unchanged,
-because the copy's selector, written from the bench's class, did not reach
-its continuous assignment. With the selector also read in a clocked process
-the case failed as listed.
-
-The cases add about 30,000 cycles to the twelve runs, 274,211 against
-244,097. On a machine with a load of 17 to 19, ``make bench`` took 13.7 s
-before the cases and 16.2 to 18.6 s with them, and the two benches run in
-turn took 12.1 to 14.5 s and 12.7 to 16.5 s. The sign-off bench check passed
-every run with the cases in 30 s, its build included (run
-``build/signoff/bench_top``).
-
-Some parts of the findings are not seen at the ports and remain unchecked.
-
-* The cases have run only on the current RTL.
-* T6 behind queued lines and T10 report a latency without a bound, since
-  the interface counts both as contention.
-* Seven lane credits over the 6-cycle loop leave one to spare, so the
-  full-load rate only shows the loss of two credits or more of one slice.
-* The open entry for G in T4 is made by an earlier line three cycles ahead.
-  Whether it is still open when the element arrives is not seen.
-* The wake of T5 is seen only through the miss bound after idle.
-=======
 In the last round each survivor at the top was taken up again against the
 interface specification, with the reasons given in the table of top
 survivors. None can be caught by a check that the RTL passes. Four change
@@ -670,7 +604,72 @@ The cases of section 3.1 passed on the RTL before the transport stage and
 pass on the RTL with it. Their figures on the RTL with the transport stage
 (``make bench``) are listed below.
 
-=========================================  =====================  =========  ===============
+=========================================  =====================  =========  ======================
+Figure                                     Run                    Value      Bound or count
+=========================================  =====================  =========  ======================
+``idle_miss_latency_max``                  ``test=idle``          6          at most 6
+``lone_gather_latency_max``                ``test=idle``          6          at most 6
+``lone_groups_element_writes_per_cycle``   ``test=idle``          16.000     at least 15.8
+``stalled_lines_accepted``                 ``test=backpressure``  83 of 100  reported
+``queued_lines_gather_latency_max``        ``test=gather``        6          about 14 in the review
+``slice_hit_latency_max``                  ``test=gather``        10         at most 10
+``column_hold_gather_latency_max``         ``test=gather``        12         9 in the review
+=========================================  =====================  =========  ======================
+
+In the stall of every channel four gathers were taken, each behind an older
+write to its line, and none was granted before the release. With the
+transport stage four queued lines of 1-byte elements still do not delay a
+gather, and the column hold still delays a miss to cycle 12.
+
+Each new check was seen to fail once in a copy of the bench, which is not
+part of the project. A plusarg of the copy chooses one bad input in one case
+only: the bench sees ``gather_gnt`` one cycle late, the bench sees an extra
+grant pulse, the element queue of slice 0 drops the credits that its slice
+returns, or the stimulus is shifted. The results are listed below.
+
+=====================================  ==============================================  ==============================================
+Check                                  Bad input                                       Failure seen
+=====================================  ==============================================  ==============================================
+miss after idle by cycle 6             grant one cycle late                            cycle 7 on every slice
+lone gathers by cycle 6                grant one cycle late                            cycle 7 for each of the three
+full load after lone groups            credits of slice 0 dropped in the lone groups   0.000 element writes per cycle, lone gathers
+                                                                                       never granted, block never drained
+gathers in the stall checked           gather to a line not yet accepted               no older write for five gathers
+no grant in the stall                  grant pulse in cycle 200 of the stall           grant in the stall, and the model's ordering
+                                                                                       check on byte 16 of the gathered line
+gathers granted after the release      channels kept low                               8 gathers still waiting after 3,000 cycles
+gather at its distance behind a line   gather one cycle late in one trial              taken 8 cycles after its line, meant 7
+no grant with the channel held         grant pulse 10 cycles after the gather          grant with channel 1 held, and the model's
+                                                                                       ordering check on byte 8
+gather behind the queued lines         gather one cycle late behind two lines          behind 3 lines, meant 2, on every slice
+miss by cycle 6 with the queue empty   grant one cycle late                            cycle 7 on every slice
+hit by cycle 10 on each slice          grant one cycle late                            cycle 11 for every hit
+a hit on each slice                    gathers 20 cycles later                         no hit on any of the four slices
+=====================================  ==============================================  ==============================================
+
+In the first build of the copy the late grant left the idle case unchanged,
+because the copy's selector, written from the bench's class, did not reach
+its continuous assignment. With the selector also read in a clocked process
+the case failed as listed.
+
+The cases add about 30,000 cycles to the twelve runs, 274,211 against
+244,097. On a machine with a load of 17 to 19, ``make bench`` took 13.7 s
+before the cases and 16.2 to 18.6 s with them, and the two benches run in
+turn took 12.1 to 14.5 s and 12.7 to 16.5 s. The sign-off bench check passed
+every run with the cases in 30 s, its build included (run
+``build/signoff/bench_top``).
+
+Some parts of the findings are not seen at the ports and remain unchecked.
+
+* The cases have run only on the current RTL.
+* T6 behind queued lines and T10 report a latency without a bound, since
+  the interface counts both as contention.
+* Seven lane credits over the 6-cycle loop leave one to spare, so the
+  full-load rate only shows the loss of two credits or more of one slice.
+* The open entry for G in T4 is made by an earlier line three cycles ahead.
+  Whether it is still open when the element arrives is not seen.
+* The wake of T5 is seen only through the miss bound after idle.
+
 7. Scan shift simulation
 ========================
 
