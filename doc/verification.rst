@@ -412,6 +412,7 @@ core reset at idle              top    23 of 30    0           17 of 20
 core reset at idle              slice  27 of 30    3           19 of 20
 survivors tried again           top    23 of 30    0           17 of 20
 survivors tried again           slice  27 of 30    3           19 of 20
+transport stage RTL             top    23 of 30    0           17 of 20
 ==============================  =====  ==========  ==========  ===============
 
 The first round (full buffer, chains closed by gathers, gathers behind
@@ -436,69 +437,78 @@ gather after the reset is held far past its bound::
 The top stays below its bar over all modules. Its report notes that
 "survivors were not tried for differences that no output uses: the design
 is too large", so a mutant that no input can expose counts there as a
-survivor and is not replaced. Each survivor of both levels was therefore
-run in all twelve runs on the mutant netlist of its check, with the mutant
-on and off, in a copy of the bench that records every output at every
-rising edge of ``clk`` and ``hclk``, and the two records were compared. That
-copy is not part of the project. The survivors at the top are listed below.
+survivor and is not replaced. In the earlier rounds each survivor of both
+levels was run in all twelve runs on the mutant netlist of its check, with
+the mutant on and off, in a copy of the bench that records every output at
+every rising edge of ``clk`` and ``hclk``, and the two records were
+compared. On the RTL with the transport stage the top was drawn again (run
+``build/signoff/mut_top``). Each survivor was then written into a scratch
+copy of the RTL, in its own instance only, and run in the twelve runs in a
+copy of the bench that records every output at each falling edge of ``clk``
+and ``hclk``. Neither copy is part of the project. The survivors at the top
+are listed below.
 
 =======  ==================================================  ===========================================================
 Mutant   Change                                              Why the bench cannot catch it
 =======  ==================================================  ===========================================================
-8        SE of the input queue's root gate inverted, so the  The queue's copy of the record room then follows the gather
-         gate stays open                                     unit while the queue is idle. In ``test=held_reads`` the
-                                                             RTL grants in cycle 9 and the mutant within the bound of 6
-                                                             (section 6.2), so that case fails the RTL and not the
-                                                             mutant. Once the RTL keeps the copy current, the open gate
-                                                             only adds edges on which every register keeps its value.
-15       bit 2 of the gather response register set by reset  After reset the unit's gate first opens one cycle after a
-                                                             request or a line reaches the unit, no later than the edge
-                                                             that allocates the first slot, and that edge overwrites the
-                                                             register. Only a busy slot reads it, and allocation clears
-                                                             a slot's answers. No output differs.
-21       core wake register takes the inverse of its next    The wake toggles in every cycle out of reset, and a
-         value                                               descriptor command after idle reaches the table one cycle
-                                                             later. ``llc_ready`` then stays low one cycle longer in a
-                                                             descriptor write (375 samples over the runs), and in three
-                                                             runs the channel writes that follow move by a few cycles.
-                                                             Section 4.5 ends the hold at the table write, which is not
-                                                             seen at the ports, and bounds the command only by 400
-                                                             ``clk`` plus 8 ``hclk`` cycles, which every command meets.
-22       AHB hold flop cleared instead of set in reset       The AHB side leaves reset two ``hclk`` edges after
+9        SE of the input queue's root gate inverted, so the  The record room, the one outside signal that the queue
+         gate stays open                                     registers, now wakes the gate while it is out (section
+                                                             6.2). On the added edges every register of the queue keeps
+                                                             its value. No output differs in any run.
+10       gather valid inverted in the port busy term of      The slice's gate stays open while the slice is idle, and a
+         slice 1                                             lone search no longer sets the busy flag. The transport
+                                                             register raises the slice's wake in every cycle in which it
+                                                             presents lanes or a search, and the wake opens the gate for
+                                                             the same edge as the busy flag. No output differs in any
+                                                             run.
+22       core wake register takes the inverse of its next    The wake toggles in every cycle out of reset, and a
+         value                                               descriptor command reaches the table up to a cycle later.
+                                                             ``llc_ready`` then rises one cycle later after a descriptor
+                                                             write, which every run shows, and in some runs the channel
+                                                             writes that follow move. Section 4.5 ends the hold at the
+                                                             table write, which is not seen at the ports, and bounds a
+                                                             command only by 400 ``clk`` plus 8 ``hclk`` cycles, which
+                                                             every command meets.
+23       AHB hold flop cleared instead of set in reset       The AHB side leaves reset two ``hclk`` edges after
                                                              ``hresetn`` rises instead of three, and does not wait for
-                                                             the acknowledge to fall. While it is seen, BUSY reads 1 and
-                                                             CMD and staging writes get ERROR, as section 8.2 requires.
-                                                             A read of the staging words or CMD in that window would get
-                                                             OKAY with the reset value instead of ERROR, which section
-                                                             8.2 allows, since it bounds the exit from above only. No
-                                                             run differs.
-25       first stage of slice 3's reset synchronizer stuck   ``rst_n`` still clears the second stage at once. On release
-         at 1                                                the slice reset is the AND of the synchronizer and a flop
-                                                             that follows the core reset and rises after the unmutated
-                                                             synchronizer, so the slice leaves reset at the same edge.
-                                                             No output differs.
-27       accumulated write mask of slice 2, column 0, bit 1  Live lanes of one column always write in different steps,
-         of a byte, stuck at 0                               so the mutated input is 0 whenever it is used. Lanes 1 to 3
-                                                             wrote that column in about 3,900 cycles of the runs, two in
-                                                             one step only in reset from the random start. No output
-                                                             differs.
-28       step 3 read as 0 in slice 3's last-step select      After a four-step group S3 stays valid with no step set
+                                                             the acknowledge to fall. BUSY still reads 1, and CMD and
+                                                             staging writes still get ERROR, until the handshake ends.
+                                                             A read of the staging words or CMD in the third cycle
+                                                             would get OKAY instead of ERROR, which section 8.2 allows,
+                                                             since it bounds the exit from above only. No run differs.
+26       first stage of slice 3's reset synchronizer stuck   ``rst_n`` still clears the second stage at once. On release
+         at 1                                                the slice reset is the AND of the synchronizer and a
+                                                             register that follows the core reset, which rises at the
+                                                             fourth edge after ``rst_n`` at the earliest, later than
+                                                             the synchronizer (second edge) and the mutant (first). No
+                                                             output differs in any run.
+28       accumulated write mask of slice 2, column 0, bit 1  Live lanes of one column always write in different steps,
+         of a byte, stuck at 0                               so the mutated input is 0 whenever it is used. The unit is
+                                                             unchanged since the earlier rounds, where no output
+                                                             differed, and the mutant was not simulated again.
+29       step 3 read as 0 in slice 3's last-step select      After a four-step group S3 stays valid with no step set
                                                              until the next group. Its valid only keeps the slice's
-                                                             clock gate open, and no step writes. Slice 3 ends such a
-                                                             group 670 times in the runs. No output differs.
-91       run-on hold of element queue 2 never set            A run that ends at lane 15 is sent short. The queue falls
-                                                             one group behind and later runs join the next row without
-                                                             the hold. Contiguous regions of 4- and 8-byte elements at
-                                                             every base offset within a DRAM line (16 and 8 offsets)
-                                                             still run at 1.000 lines per cycle.
-96       five-lane test of queue 0's forecast inverted for   The wrong forecast only applies when the written row
-         a newly written row                                 becomes the head, and the other row is then free, so
-                                                             neither the row-free flag nor the hold changes. The offset
-                                                             sweep of mutant 91 gives 1.000 lines per cycle at every
-                                                             offset. No output differs.
-108      every single-lane group of queue 2 held for a run   The group waits one cycle while a pass for the slice stands
-         on                                                  in X0. The offset sweep of mutant 91 gives 1.000 lines per
-                                                             cycle at every offset, so no run loses line rate.
+                                                             clock gate open, and no step writes. With the change in
+                                                             all four slices no output differs in any run.
+91       X1 output register of element queue 2 loaded on     ``out_valid`` takes the same send condition at the same
+         every edge of its gated clock (control)             edge, so whenever the transport register loads the lanes,
+                                                             the output register holds the group that the RTL holds.
+                                                             The other loads are never read. No output differs.
+92       run-on hold of element queue 2 never set (control)  A run that ends at lane 15 is sent short. The queue falls
+                                                             one group behind, and later runs join the next row without
+                                                             the hold. Channel writes move in eight runs (in
+                                                             ``test=idle`` those of channel 2 by one cycle), and the
+                                                             interface sets no bound on them. Contiguous regions of 4-
+                                                             and 8-byte elements at all 24 base offsets run at 1.000
+                                                             lines per cycle, as on the RTL, and at 1 and 2 bytes the
+                                                             mutant takes as many lines as the RTL or more.
+99       five-lane test of queue 0's forecast inverted for   The wrong forecast only applies when the written row
+         a newly written row (control)                       becomes the head, and the other row is then free, so
+                                                             neither the row-free flag nor the hold changes. No output
+                                                             differs in any run.
+105      lane valids dropped from the port busy term of      The wake from the transport register covers every cycle
+         slice 1 (control)                                   with lanes at the port, as for mutant 10. No output
+                                                             differs in any run.
 =======  ==================================================  ===========================================================
 
 The slice survivors are listed below. Mutants 7, 31 and 91 change no output
@@ -524,20 +534,22 @@ Mutant   Change                                              Why the bench does 
 With the new case the twelve runs take 13.6 s together on a loaded machine,
 of which ``test=reset_core`` takes 1.7 s, against 12.3 s and 1.3 s before it.
 
-In the last round each survivor at the top was taken up again against the
-interface specification, with the reasons given in the table of top
-survivors. None can be caught by a check that the RTL passes. Four change
-no output, 21 and 22 change only what the specification leaves free, and
-mutant 8 keeps a register current that the RTL lets go stale, so the case
-written for it fails the RTL and passes the mutant (section 6.2). The
-control survivors 91, 96 and 108 were run in a copy of the bench on
-contiguous regions of 4- and 8-byte elements at all 24 base offsets within
-a DRAM line, 300 cycles each, and each gave 1.000 lines per cycle at every
-offset, as the RTL does. The counts stay at 23 of 30 over all modules and
-17 of 20 in control logic at the top, below the bar of 26, and at 27 of 30
-and 19 of 20 at the slice, which passes. Mutant 8 is expected to stay a
-survivor once the RTL keeps its copy of the record room current, since the
-open gate then changes no output.
+On the RTL with the transport stage the draw gives the same verdicts as
+before this round (run ``build/signoff/mut_top``), and none of the
+survivors at the top can be caught by a check that the RTL passes. Eight
+change no output in any run, and 22 and 92 move outputs only where the
+interface specification leaves them free. Mutants 9, 10 and 29 only add
+clock edges, so a case that exposes one of them would have to be one that
+the RTL fails, as the held reads were for the open queue gate of the
+earlier draw (section 6.2). The gathers after idle on every slice and the
+first transfers after each reset, in ``test=idle``, ``test=reset_core``
+and ``test=reset_ahb``, give the same records on the RTL and on these
+three. Mutant 92 was also run in a copy of the bench on contiguous regions
+of every element size at every base offset within a DRAM line, 120 regions
+of 300 cycles each after 50 lines, with the results given in the table. No
+fault of the RTL was found, and no case was added. The counts stay at 23
+of 30 over all modules, below the bar of 26, and 17 of 20 in control logic
+at the top. The slice was not run again and stays at 27 of 30 and 19 of 20.
 
 The times of the last round are listed below. The mutant check repeats the
 twelve runs for each mutant, and the top's took 541 s alone in
@@ -549,10 +561,15 @@ Run                                Bench      Twelve runs   Mutants   Wall time
 ``fn_top``                         77 s       9.5 s         602 s     605 s
 ``fn_slice``                       60 s       11.7 s        293 s     294 s
 ``make bench``                     n/a        17.7 s        n/a       n/a
+``mut_top`` (transport stage)      128 s      n/a           608 s     n/a
+``make bench`` (transport stage)   n/a        21.3 s        n/a       n/a
 =================================  =========  ============  ========  =========
 
 The bench column is the sign-off bench check with its build, and the
-twelve runs are the sum of their simulation times.
+twelve runs are the sum of their simulation times. The run ``mut_top`` was
+made with ``--only lock,design,bench,mutants,coverage -j 4``, and its
+coverage check took a further 146 s. The twelve runs of the transport stage
+RTL were timed on a loaded machine.
 
 6.2 Gathers after held descriptor reads
 ---------------------------------------
