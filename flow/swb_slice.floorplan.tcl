@@ -17,8 +17,8 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width  [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
-# Each SRAM has its own channel on its pin side, wide enough for taps
-set least_width [expr {[llength $srams] * ($sram_width + 14.0)}]
+# Each SRAM has its own channel on its pin side, which sets the least width
+set least_width [expr {[llength $srams] * ($sram_width + $settings(sram_channel))}]
 set core_width  [snap [expr {max(sqrt($core_area * $settings(aspect)), $least_width)}] 0.432]
 set least_height [expr {$settings(drain_band) + $sram_height + 20.0}]
 set core_height [snap [expr {max($core_area / $core_width, $least_height)}] 2.16]

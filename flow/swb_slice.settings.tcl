@@ -26,6 +26,7 @@ set settings(growth)       0.15
 set settings(core_margin)  1.08
 set settings(macro_halo)   1.08
 set settings(drain_band)   10.8
+set settings(sram_channel) 10.8
 set settings(signal_layers) M1-M6
 
 # ---------------------------------------------------------------------------
