@@ -57,4 +57,51 @@ if {[llength $settings(blocks)]} {
 
 pdngen
 
+# ---------------------------------------------------------------------------
+# Pads of the SRAM vias
+# ---------------------------------------------------------------------------
+
+# pdngen gives each M4 to M5 via on an SRAM rail an M4 pad as high as the
+# rail, 0.096 um, which M4.W.3 forbids (an even multiple of the least M4
+# width). The rail covers the pad inside the level, but a level above sees
+# the SRAM of this layout without its pins, so the pads must be legal on
+# their own. Where settings(macro_via_pad) is set, these vias get one cut
+# row in a pad of that height, inside the rail.
+if {[info exists settings(macro_via_pad)]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set pad   [expr {round($settings(macro_via_pad) * $dbu)}]
+    set least [[[ord::get_db_tech] findLayer M4] getWidth]
+    set replaced 0
+    foreach via [$block getVias] {
+        if {![$via hasParams]} continue
+        set params [$via getViaParams]
+        if {[[$params getBottomLayer] getName] ne "M4" || [[$params getTopLayer] getName] ne "M5"} continue
+        set rows   [$params getNumCutRows]
+        set height [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] + 2 * [$params getYBottomEnclosure]}]
+        if {$height % (2 * $least) != 0} continue
+
+        set enclosure [expr {($pad - [$params getYCutSize]) / 2}]
+        $params setNumCutRows 1
+        $params setYBottomEnclosure $enclosure
+        $params setYTopEnclosure $enclosure
+        set legal [odb::dbVia_create $block [format "via4_5_%d_%d_1_%d" [$params getXCutSize] $pad [$params getNumCutCols]]]
+        $legal setViaGenerateRule [$via getViaGenerateRule]
+        $legal setViaParams $params
+
+        foreach net {VDD VSS} {
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] || [$box getBlockVia] ne $via} continue
+                    lassign [$box getViaXY] x y
+                    odb::dbSBox_create $swire $legal $x $y [$box getWireShapeType]
+                    odb::dbSBox_destroy $box
+                    incr replaced
+                }
+            }
+        }
+    }
+    puts "pdn: $replaced SRAM vias with [format %.3f $settings(macro_via_pad)] um pads"
+}
+
 write_db $build/3_pdn.odb

@@ -34,9 +34,10 @@ set settings(signal_layers) M1-M6
 # ---------------------------------------------------------------------------
 
 set settings(pin_layers)   M6
-set settings(m5_pitch)     2.16
+set settings(m5_pitch)     1.08
 set settings(m6_pitch)     4.32
 set settings(upper_straps) {}
+set settings(macro_via_pad) 0.072
 
 # ---------------------------------------------------------------------------
 # Scan
