@@ -43,6 +43,117 @@ foreach clock [all_clocks] {
 puts "cts: [expr {[llength $roots] / 2}] cells on the clock ports held in place"
 
 # ---------------------------------------------------------------------------
+# Clock gates among their registers
+# ---------------------------------------------------------------------------
+
+# Synthesis splits an enable over gates of about six registers each without
+# regard to place, so one ICGx1 may clock registers across the whole level.
+# Where settings(gate_span) is set, the registers of all gates on one enable
+# are dealt out again by place, in groups whose half perimeter is at most
+# that many um, and each gate moves to the middle of its group. An enable
+# that needs more groups than it has gates gets copies of its gate.
+proc register_groups {pins parts span} {
+    set parts [expr {min($parts, [llength $pins])}]
+    if {[llength $pins] <= 1} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set ys [lmap pin $pins {lindex $pin 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$parts <= 1 && $width + $height <= $span} {
+        return [list $pins]
+    }
+    set parts  [expr {max($parts, 2)}]
+    set first  [expr {$parts / 2}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set cut    [expr {max(1, min([llength $pins] - 1, round(double([llength $pins]) * $first / $parts)))}]
+    concat [register_groups [lrange $sorted 0 [expr {$cut - 1}]] $first $span] \
+           [register_groups [lrange $sorted $cut end] [expr {$parts - $first}] $span]
+}
+
+if {[info exists settings(gate_span)]} {
+    set span [expr {round($settings(gate_span) * $dbu)}]
+
+    # Gates by their clock, enable and test enable nets
+    set enables {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match ICG* [$master getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+        if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+        set key {}
+        foreach pin {CLK ENA SE} {
+            set net [[$inst findITerm $pin] getNet]
+            lappend key [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        }
+        dict lappend enables $key $inst
+    }
+
+    set moved  0
+    set copies 0
+    dict for {key gates} $enables {
+        set pins {}
+        set registers_only 1
+        foreach gate $gates {
+            foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                    set registers_only 0
+                }
+                lassign [$inst getLocation] x y
+                lappend pins [list $iterm [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+            }
+        }
+        if {!$registers_only || [llength $pins] == 0} continue
+
+        set template [lindex $gates 0]
+        set index 0
+        foreach group [register_groups $pins [llength $gates] $span] {
+            if {$index < [llength $gates]} {
+                set gate [lindex $gates $index]
+            } else {
+                set name [format "%s_copy%d" [$template getName] $index]
+                set gate [odb::dbInst_create $block [$template getMaster] $name]
+                foreach pin {CLK ENA SE} {
+                    set net [[$template findITerm $pin] getNet]
+                    if {$net ne "NULL"} {
+                        [$gate findITerm $pin] connect $net
+                    }
+                }
+                [$gate findITerm GCLK] connect [odb::dbNet_create $block ${name}_gclk]
+                incr copies
+            }
+            if {[info exists settings(gate_cell)]} {
+                $gate swapMaster [[ord::get_db] findMaster $settings(gate_cell)]
+            }
+            set net [[$gate findITerm GCLK] getNet]
+            set sum_x 0
+            set sum_y 0
+            foreach pin $group {
+                lassign $pin iterm x y
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set master [$gate getMaster]
+            set x [expr {$sum_x / [llength $group] - [$master getWidth] / 2}]
+            set y [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            incr moved
+            incr index
+        }
+    }
+    puts "cts: $moved clock gates placed among their registers, $copies of them copies"
+    detailed_placement
+}
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 
@@ -75,7 +186,12 @@ set_wire_rc -clock -layer M5
 
 set cts_options [list -max_skew $settings(cts_max_skew) -max_slew $settings(cts_max_slew)]
 if {[llength $settings(cts_buffers)]} {
-    lappend cts_options -buf_list $settings(cts_buffers) -root_buf [lindex $settings(cts_buffers) end]
+    lappend cts_options -buf_list $settings(cts_buffers)
+    if {![info exists settings(cts_root_buffer)]} {
+        lappend cts_options -root_buf [lindex $settings(cts_buffers) end]
+    } elseif {$settings(cts_root_buffer) ne ""} {
+        lappend cts_options -root_buf $settings(cts_root_buffer)
+    }
 }
 if {[llength $settings(cts_clusters)]} {
     lassign $settings(cts_clusters) size diameter
