@@ -23,6 +23,46 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# The rows beside an SRAM end at its keep-out, up to a strap pitch from the
+# last M5 strap, and the SRAM clock buffers and big tree buffers there saw
+# the level's worst drop. Where settings(channel_straps) is set, each row
+# end beside an SRAM gets an M5 pair of its own that many um from the end,
+# unless a core pair already stands that close.
+if {[info exists settings(channel_straps)]} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set core   [$block getCoreArea]
+    set core_x [expr {double([$core xMin]) / $dbu}]
+    set core_e [expr {double([$core xMax]) / $dbu}]
+    set pitch  $settings(m5_pitch)
+    set gap    $settings(channel_straps)
+    set added  0
+
+    # The offset places the VSS strap's centre, and its pair spans 0.06 um
+    # west and 0.252 um east of it
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] in $settings(blocks)} continue
+        set row_end   [expr {double([[$inst getBBox] xMin]) / $dbu - $settings(macro_halo)}]
+        set row_start [expr {double([[$inst getBBox] xMax]) / $dbu + $settings(macro_halo)}]
+        set centres [list [expr {$row_end - $gap - 0.252}]]
+        if {$row_start < $core_e - 1.0} {
+            lappend centres [expr {$row_start + $gap + 0.06}]
+        }
+        foreach centre $centres {
+            set phase [expr {fmod($centre - $core_x - 0.3, $pitch)}]
+            if {$phase < 0} {
+                set phase [expr {$phase + $pitch}]
+            }
+            if {$phase < 0.384 || $phase > $pitch - 0.384} continue
+            add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
+                -offset [expr {$centre - $core_x}] -number_of_straps 1
+            incr added
+        }
+    }
+    puts "pdn: $added M5 pairs at the row ends beside the SRAMs"
+}
+
 # Upper straps of the top. The cut pitches keep the via arrays within the
 # deck's spacing between M6 and M7 and between M8 and M9.
 if {[llength $settings(upper_straps)]} {

@@ -38,6 +38,7 @@ set settings(m5_pitch)     1.08
 set settings(m6_pitch)     4.32
 set settings(upper_straps) {}
 set settings(macro_via_pad) 0.072
+set settings(channel_straps) 0.15
 
 # ---------------------------------------------------------------------------
 # Scan
