@@ -16,9 +16,199 @@ The slice core is sized from its synthesized netlist. Every flop is counted
 at the area of its scan twin (SDFHx1 is 0.365 um2 against 0.292 um2 for
 DFFHQNx1), the clock tree and repair buffers of the first placement are
 added, and the sum with the SRAMs is divided by the utilization target of
-62%. The width is then set for an aspect of 1.6 to 1, and never below eight
-SRAMs with a tapped channel each. The figures below come from the
-synthesis and routing recorded in ``runs/`` (S13, 20 combining entries).
+62%. The width is set for an aspect of 1.6 to 1 and rounded up to 0.432 um,
+which keeps x on both the sites and the M5 tracks. The height follows from
+the area and is rounded up to 2.16 um, which keeps y on the rows and the M4
+tracks. The width is never below eight SRAMs with a channel of at least
+10.8 um each (153.3 um), so the aspect decides it. The figures are listed
+below.
+
+=========================================  ===================
+Item                                       Value
+=========================================  ===================
+synthesized cells (20 entries)             37,350
+flops                                      9,060
+cell area with scan flops                  6,590.4 um2
+clock tree and repair buffers              15%
+column SRAMs, 8 x fakeregfile_64x64        1,872.6 um2
+core area needed                           15,244.6 um2
+core                                       156.384 x 99.360 um
+die (1.08 um margin)                       158.544 x 101.520 um
+die area (goal at most 16,100 um2)         16,095.4 um2
+die aspect                                 1.56 to 1
+=========================================  ===================
+
+The growth allowance is measured on the routed slice. The cells grew
+14.7% from synthesis to routing in S11, so the allowance is 15%. The
+slice routed at 61.46% in S16.
+
+1.2 Column SRAMs
+----------------
+
+The eight column SRAMs stand in one row near the south edge, in the order
+of the line's bytes from west to east, all with orientation R0 so that
+their pins face west. The row starts 11.88 um above the core's south edge
+(12.96 um in die coordinates). The band of 10.8 um below it holds the
+drain's output registers between the SRAMs and the channel pins. Every SRAM
+has a placement keep-out of 1.08 um on all sides.
+
+The arrangement follows the data flow. Lane writes enter on the north edge
+and pass the combining entries, which fill the rows above the SRAM row,
+before they reach the SRAMs' write ports. A drained line leaves each SRAM
+as 64 data and 8 mask bits, which are registered in the drain band and
+leave on the channel pins right under that SRAM. In one row, every column
+has the same read path, one drain band high, and no SRAM's read data
+crosses another SRAM's pins. Two rows of four were considered and not
+taken: the upper four SRAMs would stand about 30 um further from the south
+edge, and their 288 read and mask bits would cross the lower row beside
+the lower SRAMs' own pin wires, which already fill the channels.
+
+The core width is split into eight columns of 19.548 um. Each SRAM (8.36 um
+wide) stands at the east end of its column, rounded down to 0.432 um, and
+the last one is flush with the core's east edge. The channels on the pin
+side are listed below.
+
+=========  ============  ===========================
+Column     SRAM x um     Channel west of the SRAM um
+=========  ============  ===========================
+0          12.096        11.016
+1          31.536        11.080
+2          50.976        11.080
+3          70.848        11.512
+4          90.288        11.080
+5          109.728       11.080
+6          129.168       11.080
+7          149.104       11.576
+=========  ============  ===========================
+
+A channel holds the SRAM's input hold buffers, its clock buffer and part of
+the read path. Its rows are about 9 um long between the keep-outs, and each
+row segment gets a tap at both ends, so every cell lies within the kit's
+30 um of a tap. The extra height above the row went to the combining
+logic, which places at 58.5% before the clock tree.
+
+1.3 Pins
+--------
+
+The pins are placed by interface as follows, on M5 along both edges.
+
+========  ===========================================================  =======
+Edge      Ports                                                        Pins
+========  ===========================================================  =======
+south     ``ch_*``, data and mask bytes of column c under column c,    610
+          address and handshake under column 0
+north     ``lane_*``, ``lane_gather_*``, ``lane_credit``,              514
+          ``gather_resp_*``, ``wake``, ``slice_id``, ``clk``,
+          ``rst_n``, ``scan_*``, ``test_mode``
+========  ===========================================================  =======
+
+1.4 Port budgets
+----------------
+
+The slice's port delays follow from the top's floorplan. The spine
+registers of each slice stand in a band right above its north pins, and
+the channel pins of the top lie directly below its south pins. The
+budgets below are relative to the mean clock arrival at the slice's
+registers.
+
+===============================  ======  ======  ==============================================
+Ports                            In ps   Out ps  Derivation
+===============================  ======  ======  ==============================================
+``lane_*``, ``wake``,            100             spine register clock-to-output (about 80 ps
+``slice_id``                                     at SS) and one buffer across the 1.1 um margin
+``lane_credit``,                         150     top register setup (about 40 ps), the wire
+``gather_resp_*``                                into the spine band and one buffer
+``ch_ready``, ``ch_*`` outputs   330     330     the top's channel budget of 296 ps plus 34 ps
+                                                 for the top's reset gate on the valid and the
+                                                 pin-to-pin wire
+``rst_n``                        250             the synchronized reset released on ``clk``
+                                                 and distributed from the top's synchronizer
+``scan_*``, ``test_mode``        185     185     a quarter of the period
+every port in ``shift``          2500    2500    a quarter of the 10 ns shift period
+===============================  ======  ======  ==============================================
+
+1.5 Clock tree
+--------------
+
+The slice's insertion delay is held to at most 250 ps at SS. The top's tree
+is balanced to the slice's registers, so every ps of insertion inside the
+slice is matched by a ps of the top's tree to its own registers. On a path
+between the top and a slice, the 5% derates act on both unshared branches,
+late on one and early on the other, so the path loses about a tenth of the
+insertion: 33 ps at the earlier 331 ps, which is 4.5% of the 740.7 ps
+period, and 23 ps at 229 ps.
+
+The clock pin feeds the root clock gate directly, with no buffer on the
+port's net. The tree below it is built of SLVT buffers (BUFx4 to BUFx24).
+SLVT cells are then 9.6% of the slice's cells, against at most 25%.
+
+Synthesis splits each enable over ICGx1 gates of about six registers, with
+no regard to place, and such a gate drove registers up to 61 um apart
+through a buffer of its own. Before the tree is built, the registers of
+all gates on one enable are dealt out again by place into groups whose
+half perimeter is at most 20 um. Each gate moves to the middle of its
+group, becomes an ICGx2 in SLVT and drives the group without a buffer,
+and an enable that needs more groups than it has gates gets copies of its
+gate. The share of flops behind a clock gate is unchanged. The results
+are listed below.
+
+=========================================  ============  ============
+Figure                                     S14           S16
+=========================================  ============  ============
+clock pin insertion at SS (slice view)     331 ps        229 ps
+tree latency at SS, first to last sink     326 to 364    227 to 247
+inferred clock gates (copies)              1,451 (0)     1,776 (325)
+gates that drive a buffer                  849           0
+largest register clock slew at TT          67.3 ps       43.0 ps
+largest SRAM clock slew at TT              57.4 ps       56.7 ps
+=========================================  ============  ============
+
+1.6 Power grid
+--------------
+
+The slice's grid is that of section 3, with three changes. Its core M5
+straps stand at 1.08 um, half the pitch given there. Each row end beside
+an SRAM gets an M5 pair of its own 0.15 um from the end, unless a core
+pair already stands within 0.384 um. The M4 to M5 vias on the SRAM rails
+have one cut in an M4 pad 0.072 um high inside the 0.096 um rail, because
+a pad as high as the rail is an even multiple of the least M4 width
+(M4.W.3), and the top sees the SRAM inside the slice's layout without its
+pin shapes.
+
+The project's own drop check and sign-off's ``ir`` feed the same grid at
+its M6 pins, but load it differently. The project's check takes each cell's
+full-load power from the top's simulation, times 1.25, and its power
+analysis prices the clock nets at about three times sign-off's estimate
+(Tools, section 7). Sign-off takes its own workload on the slice
+alone at full load. Most of the difference therefore lies in the clock
+cells, and the project's check found S14's worst drop at the SRAM clock
+buffers. These stand at the end of a channel row, beside the SRAM's clock
+pin, where the rails of 0.018 um stop at the keep-out and the nearest M5
+strap could be 2.16 um away.
+
+The project's check needs the routed top and its simulation. It was also
+run on the slice alone, with each cell at 1.25 times its power under
+default activities and the SRAMs at 2.5 mW, which reads close to the real
+check on S14. The figures are listed below, in percent of 0.70 V against
+the slice's share of 0.4%.
+
+==============================================  ============  ============
+Drop check                                      S14           S16
+==============================================  ============  ============
+project check, top's workload, VDD and VSS      0.68, 0.68    not run
+project check, slice alone, VDD and VSS         0.70, 0.74    0.31, 0.33
+sign-off ``ir``                                 0.29          0.24
+==============================================  ============  ============
+
+2. Top
+======
+
+2.1 Outline
+-----------
+
+The four slices set the width of the core: four slice dies and three
+channels. The height follows from the area at 64% utilization, the
+slices counted at their full outline.
 
 =========================================  ===================
 Item                                       Value
