@@ -36,6 +36,8 @@ S11  slice  route         -31.5     -31.5         8.9      574       0      15,1
 S12  slice  finish        24.7      0.0           8.6      296       0      15,490    62.16  52,906
 S13  slice  finish        0.8       0.0           8.3      748       0      15,490    62.03  53,010
 S14  slice  finish        24.0      0.0           5.8      293       0      15,490    62.03  52,661
+S15  slice  finish        0.5       0.0           9.3      1,031     0      15,538    61.17  50,867
+S16  slice  finish        11.6      0.0           7.5      1,176     0      15,538    61.46  51,090
 T1   top    placement     -871.3    -346,966.9    -5.4     0.100     n/a    200,949   64.51  104,613
 T2   top    placement     -638.0    -367,203.7    -5.4     0.100     n/a    200,949   64.49  104,818
 T3   top    placement     -552.8    -28,567.1     -5.5     0.099     n/a    181,473   64.25  110,953
@@ -89,7 +91,11 @@ SRAMs with a tapped channel each sets its width; the plan's 1.6 to 1 is
 not met.
 S11 to S14 are the first slices taken through the clock tree and routing
 (record ``slice_route``): S13 added the SRAMs' own M5 straps for IR drop,
-S14 routes from M2 so that the router leaves the cells' M1 alone. T12 is
+S14 routes from M2 so that the router leaves the cells' M1 alone. S15
+and S16 (record ``slice_outline``) bring the slice to 158.544 x 101.520 um,
+1.56 to 1 at the locked die area, with narrower SRAM channels, the slice's
+clock pin insertion cut from 331 to about 230 ps with the clock gates among
+their registers, legal M4 pads on the SRAM vias and a denser M5 grid. T12 is
 T11's netlist with the scan enable of the inferred clock gates on
 ``scan_en``, with the placed slice views; T13 and T14 use the views of the
 routed slices S12 and S14, whose clock pins carry 331 ps of insertion
@@ -144,5 +150,6 @@ Record                     Subject
                            where its time goes
 ``signoff_top.rst``        the first whole sign-off run of the top and its verdicts
 ``signoff_slice.rst``      S12 to S14: whole sign-off runs of the slice and their verdicts
+``slice_outline.rst``      S15 and S16: the slice at 1.6 to 1, its clock tree and grid
 ``signoff.csv``            figures of the recorded sign-off runs, written by ``signoff run --record``
 =========================  ==============================================================

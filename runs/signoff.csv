@@ -17,19 +17,19 @@ swb_slice,bench_lone_line_under_gathers_cycles,29
 swb_slice,bench_stale_case_gather_after_line_cycles,1
 swb_slice,bench_window_end_ns,1188.07
 swb_slice,bench_window_start_ns,300.07
-swb_slice,cell_area_um2,7542.92
+swb_slice,cell_area_um2,7587.34
 swb_slice,core_area_um2,15538.3
 swb_slice,die_area_um2,16095.4
 swb_slice,excepted_endpoints,1
 swb_slice,exceptions,5
-swb_slice,hold_slack_ns,0.00775
+swb_slice,hold_slack_ns,0.007291
 swb_slice,max_delays_ns,1.4814
 swb_slice,period_ns,0.7407
-swb_slice,power_mw,82.1344
-swb_slice,setup_slack_ns,0.010982
+swb_slice,power_mw,82.1867
+swb_slice,setup_slack_ns,0.023739
 swb_slice,synth_cells,37342
-swb_slice,timed_endpoints,43302
-swb_slice,wire_length_um,408547
+swb_slice,timed_endpoints,43298
+swb_slice,wire_length_um,402946
 swb_top,bench_command_busy_ns,15.554
 swb_top,bench_contiguous4_lines_per_cycle,1
 swb_top,bench_contiguous4_offset32_lines_per_cycle,1
