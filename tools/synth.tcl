@@ -8,7 +8,7 @@ lassign $argv top out sdc file_list
 set blocks [lrange $argv 4 end]
 file mkdir $out
 
-set_thread_count 8
+set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 
 # ---------------------------------------------------------------------------
 # Libraries
