@@ -5,7 +5,7 @@
 source flow/setup.tcl
 load_stage 3_pdn
 
-set_thread_count 8
+set_thread_count $settings(threads)
 global_placement -timing_driven \
     -density $settings(density) \
     -random_seed $settings(seed) \

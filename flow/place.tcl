@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 load_stage 5_scan_stitch
-set_thread_count 8
+set_thread_count $settings(threads)
 
 estimate_parasitics -placement
 repair_design

@@ -6,7 +6,8 @@
 # Machine
 # ---------------------------------------------------------------------------
 
-set settings(threads)  8
+# SWB_THREADS pins a run to fewer threads without touching the stamps
+set settings(threads)  [expr {[info exists ::env(SWB_THREADS)] ? $::env(SWB_THREADS) : 8}]
 
 # ---------------------------------------------------------------------------
 # Libraries
