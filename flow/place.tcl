@@ -6,6 +6,25 @@ source flow/setup.tcl
 load_stage 5_scan_stitch
 set_thread_count $settings(threads)
 
+# Guide regions hold their cells through global placement only. Repair
+# and legalization then treat their cells like any other, so that a new
+# buffer is not pushed out of the region that holds its net.
+if {[info exists settings(guide_regions)]} {
+    set block [ord::get_db_block]
+    foreach name $settings(guide_regions) {
+        set region [$block findRegion $name]
+        if {$region eq "NULL"} continue
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                $group removeInst $inst
+            }
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+        puts "place: guide region $name released"
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 if {$settings(repair_timing)} {

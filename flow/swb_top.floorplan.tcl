@@ -121,7 +121,9 @@ foreach {left right} [lrange [concat {*}$slice_span] 1 end-1] {
 }
 
 # Spine registers: the flops that drive a slice's north pins or take its
-# responses are held in a band right above that slice.
+# responses are held in a band right above that slice, with the inverters
+# between them and the pins. Left free, such an inverter went to the
+# register's enable logic and doubled the wire to the pin.
 proc flops_on {net direction} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -134,7 +136,7 @@ proc flops_on {net direction} {
         } elseif {[regexp {^(BUF|INV)} $master]} {
             set pin [expr {$direction eq "driver" ? "A" : "Y"}]
             set next [[$inst findITerm $pin] getNet]
-            if {$next ne "NULL"} { lappend found {*}[flops_on $next $direction] }
+            if {$next ne "NULL"} { lappend found $inst {*}[flops_on $next $direction] }
         }
     }
     return $found
@@ -188,7 +190,24 @@ for {set index 0} {$index < 4} {incr index} {
     set reset_x [pin_x $slice rst_n]
     set reset_box [list [expr {$reset_x - $port_box / 2}] $y0 [expr {$reset_x + $port_box / 2}] [expr {$y0 + 4.32}]]
 
-    set reset_cells [list [driver_of [[$slice findITerm rst_n] getNet]]]
+    # The gate's fan-in back to its registers (the release stage) comes
+    # along with it
+    set reset_cells {}
+    set pending [list [driver_of [[$slice findITerm rst_n] getNet]]]
+    while {[llength $pending]} {
+        set inst [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        lappend reset_cells $inst
+        if {[regexp {^(DFF|SDF)} [master_of $inst]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach source [[$iterm getNet] getITerms] {
+                if {[$source isOutputSignal] && [$source getInst] ni $reset_cells} {
+                    lappend pending [$source getInst]
+                }
+            }
+        }
+    }
     foreach inst [$block getInsts] {
         if {[regexp "^slice_reset\\\\?\\\[$index\\\\?\\\]\\.u_sync\\." [$inst getName]]} {
             lappend reset_cells $inst
@@ -196,18 +215,16 @@ for {set index 0} {$index < 4} {incr index} {
     }
     hold_in slice_reset_$index [list $reset_box] $reset_cells
 
-    # Spine registers: the flops that drive the slice's valid, address and
-    # gather pins, or take its credit, responses and channel writes. Lane
-    # data and masks have a longer budget at the slice and stay free, so
-    # that their registers stand between the crossbar and the pins. The
-    # gather unit's response registers also load gather_resp but stay with
-    # the gather unit.
+    # Spine registers: the transport registers that drive the slice's lane,
+    # gather and wake pins, and the flops that take its credit, responses
+    # and channel writes. The gather unit's response registers also load
+    # gather_resp but stay with the gather unit.
     set pin_of {}
     foreach iterm [$slice getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set name [[$iterm getMTerm] getName]
-        if {[regexp {^(lane_valid|lane_addr|lane_gather|wake)} $name] && [$iterm isInputSignal]} {
+        if {[regexp {^(lane_|wake)} $name] && [$iterm isInputSignal]} {
             set found [flops_on $net driver]
         } elseif {[regexp {^(lane_credit|gather_resp|channel_write)} $name]} {
             set found [flops_on $net load]
@@ -260,51 +277,132 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # ---------------------------------------------------------------------------
-# Queue SRAMs
+# Middle column
 # ---------------------------------------------------------------------------
 
-# Flush with the north edge, each data SRAM under the 64 LLC data pins that
-# it stores, the address SRAM after the last data column.
-set queue_count [llength $queue]
-set queue_pitch [expr {$core_width / $queue_count}]
-set sram_width  [microns [[[lindex $queue 0 1] getMaster] getWidth]]
-set sram_height [microns [[[lindex $queue 0 1] getMaster] getHeight]]
-set sram_y      [expr {floor(($margin + $core_height - $sram_height) / 2.16) * 2.16}]
-set halo        $settings(macro_halo)
-set queue_span  {}
-set column 0
-set ordered [concat [lsearch -all -inline -not -index 0 $queue -1] [lsearch -all -inline -index 0 $queue -1]]
-foreach pair $ordered {
-    set inst [lindex $pair 1]
-    set x [expr {$margin + ($column + 0.5) * $queue_pitch}]
-    set x [expr {floor($x / 0.432) * 0.432}]
-    place_fixed $inst $x $sram_y
-    keep_out [expr {$x - $halo}] [expr {$sram_y - $halo}] [expr {$x + $sram_width + $halo}] [expr {$margin + $core_height}]
-    lappend queue_span [list [expr {$margin + $column * $queue_pitch}] [expr {$margin + ($column + 1) * $queue_pitch}] [lindex $pair 0]]
-    incr column
+# The line path runs down one column in the middle of the strip: LLC pins,
+# queue and descriptor SRAMs, address generator, element queues. Only the
+# transport registers in the bands, the gather port and the AHB port leave
+# it. Its width comes from the area of the units held in it.
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(.+)$} [$master getName] -> drive vt]} {
+        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
 }
 
+set grouped {}
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        dict set grouped $inst 1
+    }
+}
+
+# Synthesis keeps the names of registers only, so the column's logic is
+# found as the fan-in of its registers, back to the next register, port or
+# macro, with the clock gates that drive them. A cell left out would be
+# kept outside the region.
+proc sequential {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|TIE)} [$master getName]]}
+}
+
+set column_regs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $grouped $inst]} continue
+    foreach unit $settings(column_units) {
+        if {[string match "$unit*" [$inst getName]]} {
+            dict set column_regs $inst 1
+            break
+        }
+    }
+}
+set column_set $column_regs
+set pending [dict keys $column_regs]
+while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach source [$net getITerms] {
+            if {![$source isOutputSignal]} continue
+            set driver [$source getInst]
+            if {[dict exists $column_set $driver] || [dict exists $grouped $driver]} continue
+            if {[sequential $driver] && ![string match ICG* [[$driver getMaster] getName]]} continue
+            dict set column_set $driver 1
+            if {![sequential $driver]} {
+                lappend pending $driver
+            }
+        }
+    }
+}
+set column_cells [dict keys $column_set]
+set column_area 0.0
+foreach inst $column_cells {
+    set column_area [expr {$column_area + [cell_area $inst]}]
+}
+
+set halo        $settings(macro_halo)
+set queue_pitch $settings(queue_pitch)
+set sram_width  [microns [[[lindex $queue 0 1] getMaster] getWidth]]
+set sram_height [microns [[[lindex $queue 0 1] getMaster] getHeight]]
+set ram_width   [microns [[[lindex $descriptors 0] getMaster] getWidth]]
+set ram_height  [microns [[[lindex $descriptors 0] getMaster] getHeight]]
+set ram_pitch   [expr {ceil(($ram_width + 2 * $halo + $settings(descriptor_room)) / 0.432) * 0.432}]
+set row_width   [expr {[llength $queue] * $queue_pitch + [llength $descriptors] * $ram_pitch}]
+
+set band_top    [expr {$slice_y + $slice_height + $halo + $spine_height}]
+set core_top    [expr {$margin + $core_height}]
+set keep_area   [expr {[llength $queue] * ($sram_width + 2 * $halo) * ($sram_height + $halo) +
+                       [llength $descriptors] * ($ram_width + 2 * $halo) * ($ram_height + 2 * $halo)}]
+set needed      [expr {$column_area * (1.0 + $settings(growth)) / $settings(column_density) + $keep_area}]
+set column_width [snap [expr {max($row_width, $needed / ($core_top - $band_top))}] 0.432]
+set column_width [expr {min($column_width, $core_width)}]
+set middle      [expr {$margin + $core_width / 2}]
+set column_x0   [expr {floor(($middle - $column_width / 2) / 0.432) * 0.432}]
+set column_x1   [expr {$column_x0 + $column_width}]
+puts [format "floorplan: column %.3f to %.3f um, %.1f um2 of cells, row of SRAMs %.3f um" \
+    $column_x0 $column_x1 $column_area $row_width]
+hold_in middle_column [list [list $column_x0 $band_top $column_x1 $core_top]] $column_cells
+
 # ---------------------------------------------------------------------------
-# Descriptor SRAMs
+# Queue and descriptor SRAMs
 # ---------------------------------------------------------------------------
 
-# One above the other against the north edge, in the gap between two queue
-# SRAMs east of the middle, where the address generator and the table's
-# write logic lie. Side by side in the middle of the die, with the second
-# one's pins facing the first across a 16 um gap, they blocked the lower
-# layers where every lane crosses to the far slices, and most of the
-# router's violations lay around them (T18).
-set ram_width  [microns [[[lindex $descriptors 0] getMaster] getWidth]]
-set ram_height [microns [[[lindex $descriptors 0] getMaster] getHeight]]
-lassign [lindex $queue_span $settings(descriptor_column)] - boundary
-set gap_left   [expr {$boundary - $queue_pitch / 2 + $sram_width + $halo}]
-set gap_right  [expr {$boundary + $queue_pitch / 2 - $halo}]
-set x [expr {floor((($gap_left + $gap_right) / 2 - $ram_width / 2) / 0.432) * 0.432}]
-set y [expr {floor(($margin + $core_height - $halo - $ram_height) / 2.16) * 2.16}]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $descriptors] {
-    place_fixed $inst $x $y
-    keep_out [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $ram_width + $halo}] [expr {$y + $ram_height + $halo}]
-    set y [expr {floor(($y - $ram_height - 2 * $halo) / 2.16) * 2.16}]
+# One row flush with the north edge, centred on the column: a descriptor
+# SRAM at each end, the data SRAMs in bit order from west to east between
+# them and the address SRAM after the last data column. Each SRAM stands at
+# the east end of its slot, so that the rows west of its pins take its
+# port and landing registers.
+set sram_y [expr {floor(($core_top - $sram_height) / 2.16) * 2.16}]
+set ram_y  [expr {floor(($core_top - $ram_height) / 2.16) * 2.16}]
+set row_x0 [expr {floor(($middle - $row_width / 2) / 0.432) * 0.432}]
+set ordered [concat [lsearch -all -inline -not -index 0 $queue -1] [lsearch -all -inline -index 0 $queue -1]]
+set descriptors [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $descriptors]
+
+set slots [list [list [lindex $descriptors 0] $ram_pitch {}]]
+foreach pair $ordered {
+    lappend slots [list [lindex $pair 1] $queue_pitch [lindex $pair 0]]
+}
+lappend slots [list [lindex $descriptors 1] $ram_pitch {}]
+
+set queue_span {}
+set x $row_x0
+foreach slot $slots {
+    lassign $slot inst pitch bit
+    set width  [microns [[$inst getMaster] getWidth]]
+    set height [microns [[$inst getMaster] getHeight]]
+    set y [expr {$bit eq {} ? $ram_y : $sram_y}]
+    set sram_x [expr {floor(($x + $pitch - $halo - $width) / 0.432) * 0.432}]
+    place_fixed $inst $sram_x $y
+    keep_out [expr {$sram_x - $halo}] [expr {$y - $halo}] [expr {$sram_x + $width + $halo}] $core_top
+    if {$bit ne {}} {
+        lappend queue_span [list $x [expr {$x + $pitch}] $bit]
+    }
+    set x [expr {$x + $pitch}]
 }
 
 # ---------------------------------------------------------------------------
@@ -330,10 +428,8 @@ foreach span $queue_span {
     set_io_pin_constraint -pin_names $names -region top:[format %.3f $x0]-[format %.3f $x1]
 }
 
-# The valid enables the port gate of registers along the whole north edge,
-# and the ready comes from the same credit logic, so both enter in the
-# middle of the edge.
-set middle [expr {$margin + $core_width / 2}]
+# The valid enables the port gates of the column, and the ready comes from
+# the same credit logic, so both enter in the middle of the edge.
 set_io_pin_constraint -pin_names {llc_valid llc_ready} \
     -region top:[format %.3f [expr {$middle - 10.8}]]-[format %.3f [expr {$middle + 10.8}]]
 
@@ -361,12 +457,9 @@ for {set index 0} {$index < 4} {incr index} {
         -region bottom:[format %.3f $x0]-[format %.3f $x1]
 }
 
-# Gather port on the west edge between the spine band and the queue's
-# keep-out, where cells can stand beside it. AHB port and its clock and
-# reset on the east edge.
-set gather_y0 [expr {$slice_y + $slice_height + $halo + $spine_height}]
-set gather_y1 [expr {$sram_y - $halo}]
-set_io_pin_constraint -pin_names [bus_bits gather_*] -region left:[format %.3f $gather_y0]-[format %.3f $gather_y1]
+# Gather port on the west edge above the spine band. AHB port and its
+# clock and reset on the east edge.
+set_io_pin_constraint -pin_names [bus_bits gather_*] -region left:[format %.3f $band_top]-[format %.3f $core_top]
 set_io_pin_constraint -pin_names [concat hclk hresetn [bus_bits ahb_*]] -region right:*
 
 # The raw reset enters in the middle of the north edge, over the channel

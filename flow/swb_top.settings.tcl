@@ -27,8 +27,15 @@ set settings(core_margin)   1.08
 set settings(macro_halo)    1.08
 set settings(slice_channel) 10.0
 set settings(port_strip)    3.24
-set settings(descriptor_column) 6
 set settings(spine_columns) 8
+
+# The middle column: queue SRAM slots, room beside each descriptor SRAM's
+# pins, the units held in the column and their density there
+set settings(queue_pitch)     25.92
+set settings(descriptor_room) 8.64
+set settings(column_units)    {u_llc_ingress u_input_queue u_desc_table u_addr_gen u_xbar.queue u_gather_unit}
+set settings(column_density)  0.62
+
 set settings(signal_layers) M1-M7
 
 # ---------------------------------------------------------------------------
@@ -57,6 +64,10 @@ set settings(pins_at_ends) 1
 # east and west thirds empty, and a tenth of the die asked for more tracks
 # than detailed routing can fill.
 set settings(density)       0.50
+
+# The middle column holds its cells through global placement only
+set settings(guide_regions) {middle_column}
+
 set settings(seed)          1
 set settings(repair_timing) 1
 
