@@ -76,6 +76,13 @@ set settings(repair_timing) 1
 # ---------------------------------------------------------------------------
 
 set settings(cts_max_skew)  30
+
+# Gates copied among their registers before the tree, by cell or instance
+# name, each with the side of the square its registers may span in um. An
+# inferred gate drives about six registers, which placement spread over up
+# to 200 um through one ICGx1. The LLC port gate is copied by stretches of
+# the SRAM row, so that its registers hang on the tree like the rest.
+set settings(gate_copies)   {ICGx1_* 20 u_llc_ingress.u_port_gate.* 60}
 set settings(cts_max_slew)  85
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
 
