@@ -82,7 +82,7 @@ place-$(2): stitch-$(2)
 	    $$($(1)_RUN) flow/place.tcl > $$($(1)_DIR)/place.log 2>&1,Libraries Placement,flow/$(1).settings.tcl)
 
 cts-$(2): place-$(2)
-	$$(call stage,$$($(1)_DIR)/stamps/cts,$$($(1)_DIR)/6_place.odb $$($(1)_COMMON) flow/cts.tcl,\
+	$$(call stage,$$($(1)_DIR)/stamps/cts,$$($(1)_DIR)/6_place.odb $$($(1)_COMMON) flow/cts.tcl flow/clock_gates.tcl,\
 	    $$($(1)_RUN) flow/cts.tcl > $$($(1)_DIR)/cts.log 2>&1,Machine Libraries Clock tree Timing repair,flow/$(1).settings.tcl)
 
 global-route-$(2): cts-$(2)
