@@ -38,9 +38,12 @@ set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
 # Bump columns stand over the M9 straps of their net nearest the pitch
-# (every third strap, 50.04 um apart), VSS columns half a pitch east of VDD. Rows are 50 um apart, centred on
-# the die, VSS rows half a pitch above VDD. Each bump feeds the straps
-# under its pad. Bumps whose pad would cross the die edge are left out.
+# (every third strap, 50.04 um apart), VSS columns half a pitch east of
+# VDD. Rows of the two rails alternate at half a pitch, as many as fit with
+# whole pads, the set centred on the die, VDD first. With rows centred per
+# rail, the north strip's nearest VSS row stood 58 um from the edge. Each
+# bump feeds the straps under its pad. Bumps whose pad would cross the die
+# edge are left out.
 proc strap_centres {net layer} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -78,7 +81,9 @@ proc write_bumps {path net first_column pitch pad row_offset voltage} {
         lappend columns [lindex $straps $i]
     }
 
-    set y0 [expr {fmod($height / 2.0 + $row_offset, $pitch)}]
+    set half [expr {$pitch / 2.0}]
+    set rows [expr {int(floor(($height - $pad) / $half)) + 1}]
+    set y0   [expr {($height - ($rows - 1) * $half) / 2.0 + $row_offset}]
     set file [open $path w]
     set count 0
     foreach x $columns {

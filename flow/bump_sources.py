@@ -6,8 +6,9 @@
 
 Bumps stand at a 50 um pitch per rail. VDD columns follow every M9 strap
 of VDD that is a pitch from the first, VSS columns start half a pitch
-east, rows are centred on the die and VSS rows stand half a pitch above
-VDD, as in the project's IR check. A bump whose pad would cross the die
+east. Rows of the two rails alternate at half a pitch, as many as fit with
+whole pads, the set centred on the die, VDD first, as in the project's IR
+check. A bump whose pad would cross the die
 edge is left out. Each bump feeds the strap under it at three points 6 um
 apart, less those beyond the strap's end.
 """
@@ -56,7 +57,9 @@ def columns(straps, first, pitch):
 def feed_points(width, height, straps, net, first, offset, pitch, pad, spread):
     points = []
     chosen = columns(straps[net], first, pitch)
-    row = math.fmod(height / 2 + offset, pitch)
+    half = pitch / 2
+    count = int((height - pad) // half) + 1
+    row = (height - (count - 1) * half) / 2 + offset
     rows = []
     while row + pad / 2 <= height:
         if row - pad / 2 >= 0:
