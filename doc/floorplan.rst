@@ -17,8 +17,21 @@ at the area of its scan twin (SDFHx1 is 0.365 um2 against 0.292 um2 for
 DFFHQNx1), the clock tree and repair buffers of the first placement are
 added, and the sum with the SRAMs is divided by the utilization target of
 62%. The width is then set for an aspect of 1.6 to 1, and never below eight
-SRAMs with a tapped channel each. The figures below come from the
-synthesis and routing recorded in ``runs/`` (S13, 20 combining entries).
+SRAMs with a tapped channel each.
+
+2. Top
+======
+
+2.1 Outline
+-----------
+
+The top's width is set by the slices, which stand in one row with
+channels of at most 12 um between them. The outline follows the slice's
+LEF, so a new slice outline changes the width and the strip above the
+slices without edits. The height then follows from the top's own cells at
+a utilization of 64%, and the die must stay within the area goal of
+137,000 um2. The figures below come from the synthesis and routing
+recorded in ``runs/`` (S13, 20 combining entries, T19).
 
 =========================================  ===================
 Item                                       Value
@@ -52,9 +65,10 @@ between them are 9.94, 9.94 and 10.32 um wide, under the 12 um limit. A
 channel is narrower than a tapped row, so it carries wires only and has a
 placement keep-out over its full height.
 
-The flops that drive a slice's north pins, or take its credit and
-responses, are grouped in a region 16.2 um high right above that slice
-(469 flops each). The gather unit's response registers (``resp_q``,
+The flops that drive a slice's lane, gather and wake pins (the transport
+registers), or take its credit and responses, are grouped in a region
+16.2 um high right above that slice (470 drivers each), together with the
+inverters between them and the pins. The gather unit's response registers (``resp_q``,
 ``resp_id_q``) also load the slices' ``gather_resp`` pins but are left
 out of these groups, so they are placed with the gather unit. Two boxes
 of 10.8 x 4.32 um are cut out of the bottom of each band and hold cells of
@@ -63,8 +77,9 @@ their own, as listed below.
 =====================  ==============================================  ==========================
 Region                 Cells                                           Place
 =====================  ==============================================  ==========================
-``slice_reset_K``      the slice's reset synchronizer and the gate     centered over the slice's
-                       that drives its ``rst_n``                       ``rst_n`` pin
+``slice_reset_K``      the slice's reset synchronizer, the gate that   centered over the slice's
+                       drives its ``rst_n`` and the gate's fan-in      ``rst_n`` pin
+                       back to its registers
 ``channel_taps_K``     ``channel_ready_q`` and ``channel_valid_q``     centered over the slice's
                        of the channel                                  ``ch_ready`` pin
 ``spine_K_C``          the spine registers whose slice pin lies        column C of eight equal
@@ -79,21 +94,43 @@ a column of 22.68 um.
 The flops keep their groups through the swap for their scan twins. The
 buffers that repair inserts join their driver's group, and they are taken
 out of every group before legalization so that they stay on the nets they
-buffer. The gather unit has no region. A region at the west edge, beside
-its pins, was tried and lost more on the unit's paths to the spine bands
-than it gained on its port paths (Top floorplan, section 2).
+buffer.
 
-The nine queue SRAMs stand in one row flush with the core's north edge,
-each at the middle of a ninth of the width. Each data SRAM is identified
-by tracing its write data back to the LLC data port, and stands under the
-64 data pins that it stores, in bit order from west to east. The address
-SRAM takes the east end. The two descriptor SRAMs stand one above the
-other against the north edge, in the gap between the SRAMs of data
-columns 6 and 7, where the address generator and the table's write logic
-are placed, with their pins facing west into open rows. In the middle of
-the die, side by side, they blocked the lower layers where the lane buses
-cross to the far slices (record ``top_route``). All SRAMs are R0 with a
-keep-out of 1.08 um.
+The rest of the line path stands in one column in the middle of the strip,
+in the order of the data flow: LLC pins on the north edge, the queue and
+descriptor SRAMs under them, then the address generator, the element
+queues and the gather unit, down to the transport bands. Only the
+transport to each slice crosses the strip east and west, register to
+register, and so do the gather and AHB ports. Spread along the whole
+north edge, the queue SRAMs sent every column's read data to the address
+generator in the middle and the lanes back out, and the router's markers
+gathered west of one of them (Top detailed routing, sections 4 and 6).
+
+The column's width is derived from the cells that it holds: the
+registers of the LLC port, input queue, descriptor table, address
+generator, element queues and gather unit, with their fan-in back to the
+next register, port or macro, since synthesis keeps the names of
+registers only. Their area with the 15% growth allowance, at a density of
+0.62, plus the SRAM keep-outs, over the height from the bands to the
+north edge gives the width (431 um in T30). The column is a region during
+global placement only. The placer keeps other cells out of a region, so
+repair buffers left in it would be pushed out, and the region is released
+before repair and legalization.
+
+The gather unit stands in the column, west of the middle. Its search bus
+runs one register-to-register hop to the transport registers of all four
+slices, at most about 460 um, and the slices' answers come back over the
+same distance. A region at the west edge, beside its pins, lost more on
+those paths than it gained on its port paths (Top floorplan, section 2).
+
+The SRAMs stand in one row flush with the core's north edge, centred on
+the die: a descriptor SRAM at each end, in a slot of 27.65 um, and between
+them the data SRAMs in bit order from west to east and the address SRAM,
+in slots of 25.92 um. Each data SRAM is identified by tracing its write
+data back to the LLC data port, and stands under the 64 data pins that it
+stores. Each SRAM stands at the east end of its slot, so that the rows
+west of its pins take its port and landing registers. All SRAMs are R0
+with a keep-out of 1.08 um.
 
 2.3 Pins
 --------
@@ -104,14 +141,15 @@ edges and on M6 along the west and east edges.
 ========  ====================================================================
 Edge      Ports
 ========  ====================================================================
-north     ``llc_data``, 64 bits over each data SRAM; ``llc_addr`` and
-          ``llc_region`` over the address SRAM; ``llc_valid`` and
-          ``llc_ready`` within 10.8 um of the middle; ``rst_n`` in the
+north     ``llc_data``, 64 bits over the slot of each data SRAM;
+          ``llc_addr`` and ``llc_region`` over the address SRAM's slot;
+          ``llc_valid`` and ``llc_ready`` within 10.8 um of the middle;
+          ``rst_n`` in the
           middle, over the channel between slices 1 and 2; ``clk`` 21.6 um
           west of the middle; ``scan_en``, ``test_mode``; ``scan_in`` and
           ``scan_out`` of each chain over the chain's first and last flop
 south     ``chK_*``, each pin right under the matching pin of slice K
-west      ``gather_*``, between the spine bands and the queue's keep-out
+west      ``gather_*``, above the spine bands
 east      ``ahb_*``, ``hclk``, ``hresetn``
 ========  ====================================================================
 
@@ -136,7 +174,9 @@ M9     1.600       16.68       top        straps under the bumps
 =====  ==========  ==========  =========  ==========================
 
 Each rail has bumps at 50 um pitch over the whole die, VSS offset from VDD
-by 25 um in both directions. The M9 pitch of each net is a third of
+by 25 um in both directions. The rows of both rails alternate at 25 um,
+as many as fit with whole 16 um pads, and the set is centred on the die,
+so that the north strip has a row of each rail near it. The M9 pitch of each net is a third of
 50 um, so every third VDD strap passes under a column of VDD bumps and the
 VSS strap 25 um further lies under the VSS bumps. Each bump feeds its
 strap at three points 6 um apart within its 16 um footprint, where the
