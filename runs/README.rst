@@ -19,61 +19,67 @@ parasitics. Overflow is the global placer's final overflow at placement,
 and the count of congested gcells in the global router's report at the
 routing stages. Area is the core area.
 
-===  =====  ============  ========  ============  =======  ========  =====  ========  =====  =======
-Run  Level  Stage         WNS ps    TNS ps        Hold ps  Overflow  DRC    Area um2  Util%  Cells
-===  =====  ============  ========  ============  =======  ========  =====  ========  =====  =======
-S1   slice  placement     -309.0    -959,409.4    -8.6     0.099     n/a    26,650    62.66  113,688
-S2   slice  placement     -66.1     -14,807.7     -5.3     0.099     n/a    23,253    62.93  89,265
-S3   slice  placement     -81.7     -9,288.8      -7.9     0.100     n/a    23,305    62.99  88,813
-S4   slice  placement     -15.3     -22.6         -5.2     0.099     n/a    23,253    61.92  88,390
-S5   slice  placement     5.9       0.0           -7.4     0.099     n/a    23,358    62.77  90,626
-S6   slice  placement     23.7      0.0           -5.3     0.098     n/a    23,988    61.29  90,272
-S7   slice  placement     16.2      0.0           -5.5     n/a       n/a    15,103    60.99  49,566
-S8   slice  placement     9.1       0.0           -4.8     n/a       n/a    15,103    60.61  48,485
-S9   slice  placement     -1.5      -1.5          -3.3     n/a       n/a    15,103    60.69  48,610
-S10  slice  placement     8.6       0.0           -3.1     0.099     n/a    15,103    60.64  48,660
-S11  slice  route         -31.5     -31.5         8.9      574       0      15,103    63.66  53,401
-S12  slice  finish        24.7      0.0           8.6      296       0      15,490    62.16  52,906
-S13  slice  finish        0.8       0.0           8.3      748       0      15,490    62.03  53,010
-S14  slice  finish        24.0      0.0           5.8      293       0      15,490    62.03  52,661
-T1   top    placement     -871.3    -346,966.9    -5.4     0.100     n/a    200,949   64.51  104,613
-T2   top    placement     -638.0    -367,203.7    -5.4     0.100     n/a    200,949   64.49  104,818
-T3   top    placement     -552.8    -28,567.1     -5.5     0.099     n/a    181,473   64.25  110,953
-T4   top    placement     -517.3    -30,844.9     -5.5     0.099     n/a    181,473   64.25  111,606
-T5   top    placement     -475.9    -39,182.9     -5.4     0.099     n/a    181,473   64.32  113,048
-T6   top    placement     -478.2    -71,551.8     -5.5     0.100     n/a    182,250   64.30  112,572
-T7   top    placement     -204.0    -32,411.8     -5.5     0.099     n/a    187,337   64.01  113,102
-T8   top    placement     -404.6    -87,170.8     -5.5     0.099     n/a    132,270   63.87  116,643
-T9   top    placement     -177.3    -41,177.5     -9.7     0.091     n/a    132,270   63.47  111,475
-T10  top    placement     -36.8     -578.4        -9.5     n/a       n/a    132,270   64.40  112,881
-T11  top    placement     -23.6     -164.3        -9.6     0.096     n/a    132,270   63.43  110,972
-T12  top    placement     18.1      0.0           -10.1    n/a       n/a    132,270   63.21  106,069
-T13  top    placement     -21.7     -94.0         -9.7     n/a       n/a    133,906   63.96  109,161
-T14  top    placement     -28.5     -118.9        -9.6     n/a       n/a    133,906   63.64  105,757
-T14  top    clock tree    -594.9    -256,660.9    -3.5     n/a       n/a    133,906   66.34  140,026
-T14  top    global route  -672.0    -1,090,989.7  -127.0   13,085    n/a    133,906   69.36  181,151
-T15  top    global route  -670.1    -1,410,294.4  -178.0   11,707    n/a    133,906   69.06  176,585
-T16  top    global route  -1,858.2  -7,078,355.5  -286.7   14,638    n/a    133,906   68.84  175,993
-T17  top    global route  -672.0    -1,090,989.7  -127.0   13,085    n/a    133,906   69.36  181,151
-T18  top    placement     -191.0    -47,880.1     -9.5     n/a       n/a    133,906   64.02  109,821
-T18  top    clock tree    -363.3    -248,830.1    0.8      n/a       n/a    133,906   66.22  139,106
-T18  top    global route  -1,484.3  -4,249,721.5  -55.0    13,200    n/a    133,906   70.44  191,764
-T18  top    route         n/a       n/a           n/a      n/a       2,958  133,906   n/a    n/a
-T19  top    placement     -99.9     -15,414.0     -8.5     n/a       n/a    133,906   63.79  107,832
-T19  top    clock tree    -378.9    -213,766.9    0.8      n/a       n/a    133,906   66.27  140,283
-T19  top    global route  -1,294.5  -3,807,089.0  -34.2    11,210    n/a    133,906   69.46  184,631
-T19  top    route         n/a       n/a           n/a      n/a       2,813  133,906   69.46  184,631
-T20  top    global route  -1,220.2  -3,679,921.4  -402.7   3,708     n/a    133,906   68.68  171,186
-T20  top    finish        -1,251.3  -3,388,793.4  -204.3   n/a       2,395  133,906   68.68  171,186
-T21  top    placement     -138.0    -39,280.4     -8.9     n/a       n/a    133,906   64.03  110,307
-T21  top    clock tree    -314.7    -321,474.9    0.9      n/a       n/a    133,906   66.37  139,669
-T21  top    global route  -1,621.5  -3,758,587.2  -317.0   9,684     n/a    133,906   68.53  165,212
-T22  top    global route  -1,512.2  -4,396,180.1  -289.3   12,628    n/a    133,906   67.97  165,109
-T23  top    global route  -1,134.7  -3,562,894.0  -570.3   3,577     n/a    133,906   68.95  169,498
-T24  top    placement     -522.5    -122,048.3    -9.4     n/a       n/a    133,906   65.02  122,000
-T24  top    clock tree    -593.8    -703,233.4    -348.6   n/a       n/a    133,906   67.91  155,681
-T25  top    placement     -812.8    -883,614.9    -9.6     n/a       n/a    133,906   65.05  122,390
-===  =====  ============  ========  ============  =======  ========  =====  ========  =====  =======
+===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
+Run  Level  Stage         WNS ps    TNS ps         Hold ps  Overflow  DRC    Area um2  Util%  Cells
+===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
+S1   slice  placement     -309.0    -959,409.4     -8.6     0.099     n/a    26,650    62.66  113,688
+S2   slice  placement     -66.1     -14,807.7      -5.3     0.099     n/a    23,253    62.93  89,265
+S3   slice  placement     -81.7     -9,288.8       -7.9     0.100     n/a    23,305    62.99  88,813
+S4   slice  placement     -15.3     -22.6          -5.2     0.099     n/a    23,253    61.92  88,390
+S5   slice  placement     5.9       0.0            -7.4     0.099     n/a    23,358    62.77  90,626
+S6   slice  placement     23.7      0.0            -5.3     0.098     n/a    23,988    61.29  90,272
+S7   slice  placement     16.2      0.0            -5.5     n/a       n/a    15,103    60.99  49,566
+S8   slice  placement     9.1       0.0            -4.8     n/a       n/a    15,103    60.61  48,485
+S9   slice  placement     -1.5      -1.5           -3.3     n/a       n/a    15,103    60.69  48,610
+S10  slice  placement     8.6       0.0            -3.1     0.099     n/a    15,103    60.64  48,660
+S11  slice  route         -31.5     -31.5          8.9      574       0      15,103    63.66  53,401
+S12  slice  finish        24.7      0.0            8.6      296       0      15,490    62.16  52,906
+S13  slice  finish        0.8       0.0            8.3      748       0      15,490    62.03  53,010
+S14  slice  finish        24.0      0.0            5.8      293       0      15,490    62.03  52,661
+T1   top    placement     -871.3    -346,966.9     -5.4     0.100     n/a    200,949   64.51  104,613
+T2   top    placement     -638.0    -367,203.7     -5.4     0.100     n/a    200,949   64.49  104,818
+T3   top    placement     -552.8    -28,567.1      -5.5     0.099     n/a    181,473   64.25  110,953
+T4   top    placement     -517.3    -30,844.9      -5.5     0.099     n/a    181,473   64.25  111,606
+T5   top    placement     -475.9    -39,182.9      -5.4     0.099     n/a    181,473   64.32  113,048
+T6   top    placement     -478.2    -71,551.8      -5.5     0.100     n/a    182,250   64.30  112,572
+T7   top    placement     -204.0    -32,411.8      -5.5     0.099     n/a    187,337   64.01  113,102
+T8   top    placement     -404.6    -87,170.8      -5.5     0.099     n/a    132,270   63.87  116,643
+T9   top    placement     -177.3    -41,177.5      -9.7     0.091     n/a    132,270   63.47  111,475
+T10  top    placement     -36.8     -578.4         -9.5     n/a       n/a    132,270   64.40  112,881
+T11  top    placement     -23.6     -164.3         -9.6     0.096     n/a    132,270   63.43  110,972
+T12  top    placement     18.1      0.0            -10.1    n/a       n/a    132,270   63.21  106,069
+T13  top    placement     -21.7     -94.0          -9.7     n/a       n/a    133,906   63.96  109,161
+T14  top    placement     -28.5     -118.9         -9.6     n/a       n/a    133,906   63.64  105,757
+T14  top    clock tree    -594.9    -256,660.9     -3.5     n/a       n/a    133,906   66.34  140,026
+T14  top    global route  -672.0    -1,090,989.7   -127.0   13,085    n/a    133,906   69.36  181,151
+T15  top    global route  -670.1    -1,410,294.4   -178.0   11,707    n/a    133,906   69.06  176,585
+T16  top    global route  -1,858.2  -7,078,355.5   -286.7   14,638    n/a    133,906   68.84  175,993
+T17  top    global route  -672.0    -1,090,989.7   -127.0   13,085    n/a    133,906   69.36  181,151
+T18  top    placement     -191.0    -47,880.1      -9.5     n/a       n/a    133,906   64.02  109,821
+T18  top    clock tree    -363.3    -248,830.1     0.8      n/a       n/a    133,906   66.22  139,106
+T18  top    global route  -1,484.3  -4,249,721.5   -55.0    13,200    n/a    133,906   70.44  191,764
+T18  top    route         n/a       n/a            n/a      n/a       2,958  133,906   n/a    n/a
+T19  top    placement     -99.9     -15,414.0      -8.5     n/a       n/a    133,906   63.79  107,832
+T19  top    clock tree    -378.9    -213,766.9     0.8      n/a       n/a    133,906   66.27  140,283
+T19  top    global route  -1,294.5  -3,807,089.0   -34.2    11,210    n/a    133,906   69.46  184,631
+T19  top    route         n/a       n/a            n/a      n/a       2,813  133,906   69.46  184,631
+T20  top    global route  -1,220.2  -3,679,921.4   -402.7   3,708     n/a    133,906   68.68  171,186
+T20  top    finish        -1,251.3  -3,388,793.4   -204.3   n/a       2,395  133,906   68.68  171,186
+T21  top    placement     -138.0    -39,280.4      -8.9     n/a       n/a    133,906   64.03  110,307
+T21  top    clock tree    -314.7    -321,474.9     0.9      n/a       n/a    133,906   66.37  139,669
+T21  top    global route  -1,621.5  -3,758,587.2   -317.0   9,684     n/a    133,906   68.53  165,212
+T22  top    global route  -1,512.2  -4,396,180.1   -289.3   12,628    n/a    133,906   67.97  165,109
+T23  top    global route  -1,134.7  -3,562,894.0   -570.3   3,577     n/a    133,906   68.95  169,498
+T24  top    placement     -522.5    -122,048.3     -9.4     n/a       n/a    133,906   65.02  122,000
+T24  top    clock tree    -593.8    -703,233.4     -348.6   n/a       n/a    133,906   67.91  155,681
+T25  top    placement     -812.8    -883,614.9     -9.6     n/a       n/a    133,906   65.05  122,390
+T26  top    placement     -1,505.9  -3,287,246.1   -10.3    0.077     n/a    133,906   68.18  169,806
+T27  top    placement     -2,315.9  -12,092,454.3  -12.0    0.078     n/a    137,094   74.14  267,079
+T28  top    placement     -334.4    -20,898.5      -11.4    0.084     n/a    137,094   66.51  174,325
+T29  top    placement     -225.4    -4,914.3       -11.1    0.088     n/a    137,094   66.37  172,236
+T30  top    placement     -98.4     -2,643.3       -11.3    0.088     n/a    137,094   66.29  172,083
+T30  top    clock tree    -218.6    -44,621.0      -12.1    n/a       n/a    137,094   67.58  191,522
+===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
 and T3, between each of T5, T6 and T7, and between T9, T10 and T11, so
@@ -113,6 +119,11 @@ are T19's, to the figure, and S14 was rebuilt from its committed files on
 a new build machine to the same figures. Both S14 and T20 were rebuilt
 from the committed files once more on a replaced build machine, again to
 the same figures.
+T26 to T30 put the line path into one column in the middle of the strip
+(record ``top_floorplan_rework``). T27 to T30 ran with a stand-in for the
+transport stage in the working copy of the constraints, which synthesis
+read too, so they compare floorplans on a netlist of 107,566 cells; T30's
+global route had not ended when it was recorded.
 Each top run used the slice views of the slice run before it. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
 reproduced S7 and T9 to the figure, since the thread counts are pinned;
@@ -128,21 +139,22 @@ for it, in a record below.
 2. Records
 ==========
 
-=========================  ==============================================================
-Record                     Subject
-=========================  ==============================================================
-``slice_placement.rst``    S1 to S4: the first slice placements and the SLVT repair
-``top_placement.rst``      T1 to T5: reset bounds, channel pins and spine regions
-``top_floorplan.rst``      T8 and T9: region groups through the scan swap, reset pin
-``floorplan_check.rst``    the floorplan and scan check, seen to fail on a moved pin
-``early_signoff.rst``      ``signoff run --early`` on the placed slice and top
-``sizing.rst``             S6 and S7: the choice of 20 combining entries
-``reset_stages.rst``       S8 to S10, T10 and T11: reset stages, lane budgets, scan flop sizing
-``slice_route.rst``        S11 and S12: the first routed slices, reset bound, growth allowance
-``top_clock_tree.rst``     T13 and T14: the top's first clock trees and global routes
-``top_route.rst``          T18 to T25: the top's detailed routes, finish and GDS, and
-                           where its time goes
-``signoff_top.rst``        the first whole sign-off run of the top and its verdicts
-``signoff_slice.rst``      S12 to S14: whole sign-off runs of the slice and their verdicts
-``signoff.csv``            figures of the recorded sign-off runs, written by ``signoff run --record``
-=========================  ==============================================================
+============================  ==============================================================
+Record                        Subject
+============================  ==============================================================
+``slice_placement.rst``       S1 to S4: the first slice placements and the SLVT repair
+``top_placement.rst``         T1 to T5: reset bounds, channel pins and spine regions
+``top_floorplan.rst``         T8 and T9: region groups through the scan swap, reset pin
+``floorplan_check.rst``       the floorplan and scan check, seen to fail on a moved pin
+``early_signoff.rst``         ``signoff run --early`` on the placed slice and top
+``sizing.rst``                S6 and S7: the choice of 20 combining entries
+``reset_stages.rst``          S8 to S10, T10 and T11: reset stages, lane budgets, scan flop sizing
+``slice_route.rst``           S11 and S12: the first routed slices, reset bound, growth allowance
+``top_clock_tree.rst``        T13 and T14: the top's first clock trees and global routes
+``top_route.rst``             T18 to T25: the top's detailed routes, finish and GDS, and
+                              where its time goes
+``top_floorplan_rework.rst``  T26 to T30: the middle column, clock gate copies and bump rows
+``signoff_top.rst``           the first whole sign-off run of the top and its verdicts
+``signoff_slice.rst``         S12 to S14: whole sign-off runs of the slice and their verdicts
+``signoff.csv``               figures of the recorded sign-off runs, written by ``signoff run --record``
+============================  ==============================================================
