@@ -178,9 +178,15 @@ if {[info exists settings(pins_at_ends)] && $settings(pins_at_ends)} {
     set top  [[$block getDieArea] yMax]
     set used {}
 
-    # Tracks next to the other pins of the north edge stay free
+    # Tracks next to the other pins of the north edge stay free, the
+    # slices' own scan pins among them
+    set moving {}
+    dict for {bit pair} $ends {
+        dict set moving "scan_in\[$bit\]" 1
+        dict set moving "scan_out\[$bit\]" 1
+    }
     foreach bterm [$block getBTerms] {
-        if {[regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+        if {[dict exists $moving [$bterm getName]]} continue
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 if {[$box yMax] < $top} continue
