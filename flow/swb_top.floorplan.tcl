@@ -238,6 +238,17 @@ for {set index 0} {$index < 4} {incr index} {
         }
     }
 
+    # The rest of the slice's transport stage (its slot list, the two
+    # credit registers and the wake register) stays beside the slice's
+    # credit pin, since the returned credit is sorted right at that pin
+    set credit_x [pin_x $slice lane_credit]
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_xbar\\.queue\\\\?\\\[$index\\\\?\\\]\\.u_transport\\." [$inst getName]] &&
+            ![dict exists $pin_of $inst]} {
+            dict set pin_of $inst $credit_x
+        }
+    }
+
     # Band around the reset box
     lassign $reset_box cut_left - cut_right -
     set boxes {}
@@ -308,42 +319,53 @@ proc sequential {inst} {
     expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|TIE)} [$master getName]]}
 }
 
-set column_regs {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [dict exists $grouped $inst]} continue
-    foreach unit $settings(column_units) {
-        if {[string match "$unit*" [$inst getName]]} {
-            dict set column_regs $inst 1
-            break
-        }
-    }
-}
-set column_set $column_regs
-set pending [dict keys $column_regs]
-while {[llength $pending]} {
-    set inst [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach source [$net getITerms] {
-            if {![$source isOutputSignal]} continue
-            set driver [$source getInst]
-            if {[dict exists $column_set $driver] || [dict exists $grouped $driver]} continue
-            if {[sequential $driver] && ![string match ICG* [[$driver getMaster] getName]]} continue
-            dict set column_set $driver 1
-            if {![sequential $driver]} {
-                lappend pending $driver
+proc unit_cells {patterns grouped} {
+    set block [ord::get_db_block]
+    set regs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [dict exists $grouped $inst]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        foreach unit $patterns {
+            if {[string match "$unit*" $name]} {
+                dict set regs $inst 1
+                break
             }
         }
     }
+    set found $regs
+    set pending [dict keys $regs]
+    while {[llength $pending]} {
+        set inst [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach source [$net getITerms] {
+                if {![$source isOutputSignal]} continue
+                set driver [$source getInst]
+                if {[dict exists $found $driver] || [dict exists $grouped $driver]} continue
+                if {[sequential $driver] && ![string match ICG* [[$driver getMaster] getName]]} continue
+                dict set found $driver 1
+                if {![sequential $driver]} {
+                    lappend pending $driver
+                }
+            }
+        }
+    }
+    return [dict keys $found]
 }
-set column_cells [dict keys $column_set]
-set column_area 0.0
-foreach inst $column_cells {
-    set column_area [expr {$column_area + [cell_area $inst]}]
+
+proc area_of {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set area [expr {$area + [cell_area $inst]}]
+    }
+    return $area
 }
+
+set column_cells [unit_cells $settings(column_units) $grouped]
+set column_area  [area_of $column_cells]
 
 set halo        $settings(macro_halo)
 set queue_pitch $settings(queue_pitch)
@@ -366,7 +388,40 @@ set column_x0   [expr {floor(($middle - $column_width / 2) / 0.432) * 0.432}]
 set column_x1   [expr {$column_x0 + $column_width}]
 puts [format "floorplan: column %.3f to %.3f um, %.1f um2 of cells, row of SRAMs %.3f um" \
     $column_x0 $column_x1 $column_area $row_width]
-hold_in middle_column [list [list $column_x0 $band_top $column_x1 $core_top]] $column_cells
+if {[llength $column_cells]} {
+    hold_in middle_column [list [list $column_x0 $band_top $column_x1 $core_top]] $column_cells
+}
+
+# ---------------------------------------------------------------------------
+# Element queues
+# ---------------------------------------------------------------------------
+
+# Each queue's 32:1 group read runs from its 3,424 row flops into its
+# output register in one cycle, so each queue is kept in a box of its own,
+# the four side by side in slice order under the address generator, each
+# box as tall as a share of the strip and as wide as its cells need. Like
+# the column, the boxes guide global placement only.
+if {[info exists settings(queue_density)]} {
+    set queue_height [expr {($core_top - $band_top) * $settings(queue_share)}]
+    set queue_sets {}
+    set queue_widths {}
+    for {set index 0} {$index < 4} {incr index} {
+        set cells [unit_cells [list "u_xbar.queue\\\[$index\\\].u_queue."] $grouped]
+        set area  [area_of $cells]
+        lappend queue_sets $cells
+        lappend queue_widths [expr {ceil($area * (1.0 + $settings(growth)) / $settings(queue_density) / $queue_height / 0.432) * 0.432}]
+        foreach inst $cells {
+            dict set grouped $inst 1
+        }
+    }
+    set x [expr {floor(($middle - [tcl::mathop::+ {*}$queue_widths] / 2) / 0.432) * 0.432}]
+    for {set index 0} {$index < 4} {incr index} {
+        set width [lindex $queue_widths $index]
+        puts [format "floorplan: element queue %d from x %.3f, %.3f x %.3f um" $index $x $width $queue_height]
+        hold_in queue_$index [list [list $x $band_top [expr {$x + $width}] [expr {$band_top + $queue_height}]]] [lindex $queue_sets $index]
+        set x [expr {$x + $width}]
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Queue and descriptor SRAMs

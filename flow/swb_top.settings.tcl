@@ -33,7 +33,7 @@ set settings(spine_columns) 8
 # pins, the units held in the column and their density there
 set settings(queue_pitch)     25.92
 set settings(descriptor_room) 8.64
-set settings(column_units)    {u_llc_ingress u_input_queue u_desc_table u_addr_gen u_xbar.queue u_gather_unit}
+set settings(column_units)    {}
 set settings(column_density)  0.62
 
 set settings(signal_layers) M1-M7
@@ -66,7 +66,12 @@ set settings(pins_at_ends) 1
 set settings(density)       0.50
 
 # The middle column holds its cells through global placement only
-set settings(guide_regions) {middle_column}
+set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3}
+
+# Element queue boxes: their share of the strip's height above the bands,
+# and the density of their cells there
+set settings(queue_share)   0.6
+set settings(queue_density) 0.55
 
 set settings(seed)          1
 set settings(repair_timing) 1
