@@ -423,6 +423,19 @@ if {[info exists settings(queue_density)]} {
     }
 }
 
+# The gather unit answers its port on the west edge, and its search bus
+# reaches every slice from there in one hop, so its cells are kept in a
+# box at the west end of the strip, as wide as they need.
+if {[info exists settings(gather_density)]} {
+    set cells [unit_cells [list u_gather_unit.] $grouped]
+    set width [expr {ceil([area_of $cells] * (1.0 + $settings(growth)) / $settings(gather_density) / ($core_top - $band_top) / 0.432) * 0.432}]
+    puts [format "floorplan: gather unit %.3f x %.3f um at the west edge" $width [expr {$core_top - $band_top}]]
+    hold_in gather_box [list [list $margin $band_top [expr {$margin + $width}] $core_top]] $cells
+    foreach inst $cells {
+        dict set grouped $inst 1
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Queue and descriptor SRAMs
 # ---------------------------------------------------------------------------

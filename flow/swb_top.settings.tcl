@@ -66,12 +66,15 @@ set settings(pins_at_ends) 1
 set settings(density)       0.50
 
 # The middle column holds its cells through global placement only
-set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3}
+set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3 gather_box}
 
 # Element queue boxes: their share of the strip's height above the bands,
 # and the density of their cells there
-set settings(queue_share)   0.6
+set settings(queue_share)   0.45
 set settings(queue_density) 0.55
+
+# Gather unit box at the west end, and the density of its cells there
+set settings(gather_density) 0.6
 
 set settings(seed)          1
 set settings(repair_timing) 1
