@@ -440,9 +440,11 @@ if {[info exists settings(gather_density)]} {
 # Queue and descriptor SRAMs
 # ---------------------------------------------------------------------------
 
-# One row flush with the north edge, centred on the column: a descriptor
-# SRAM at each end, the data SRAMs in bit order from west to east between
-# them and the address SRAM after the last data column. Each SRAM stands at
+# One row flush with the north edge, centred on the column: the data SRAMs
+# in bit order from west to east, the address SRAM after the last data
+# column, and the two descriptor SRAMs side by side at the east end, next
+# to the address SRAM that names the region and towards the AHB port whose
+# commands write them. A descriptor's two halves meet in one register. Each SRAM stands at
 # the east end of its slot, so that the rows west of its pins take its
 # port and landing registers.
 set sram_y [expr {floor(($core_top - $sram_height) / 2.16) * 2.16}]
@@ -451,11 +453,13 @@ set row_x0 [expr {floor(($middle - $row_width / 2) / 0.432) * 0.432}]
 set ordered [concat [lsearch -all -inline -not -index 0 $queue -1] [lsearch -all -inline -index 0 $queue -1]]
 set descriptors [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $descriptors]
 
-set slots [list [list [lindex $descriptors 0] $ram_pitch {}]]
+set slots {}
 foreach pair $ordered {
     lappend slots [list [lindex $pair 1] $queue_pitch [lindex $pair 0]]
 }
-lappend slots [list [lindex $descriptors 1] $ram_pitch {}]
+foreach inst $descriptors {
+    lappend slots [list $inst $ram_pitch {}]
+}
 
 set queue_span {}
 set x $row_x0
