@@ -23,8 +23,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Upper straps of the top. The cut pitches keep the via arrays within the
-# deck's spacing between M6 and M7 and between M8 and M9.
+# Upper straps of the top, VSS and VDD alternating at half a pitch. The
+# cut pitches keep the via arrays within the deck's spacing between M6 and
+# M7 and between M8 and M9.
 if {[llength $settings(upper_straps)]} {
     foreach {layer width pitch} $settings(upper_straps) {
         add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
@@ -48,6 +49,16 @@ define_pdn_grid -name srams -voltage_domains CORE -macro \
 add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.27
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# At the top the SRAM row draws about 13 mA a macro in sign-off's terms,
+# and the core's M7 straps at 10.8 um cross each SRAM once at most, so the
+# top's M6 straps fed it sideways and the SRAMs dropped 0.8% of the supply
+# below M7. M7 straps over each SRAM at 2.16 um join its M6 straps to M8.
+if {[llength $settings(upper_straps)]} {
+    add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.54
+    add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid srams -layers {M7 M8}
+}
 
 # Hardened slices have their supply pins on M6, reached from the top's M7
 if {[llength $settings(blocks)]} {

@@ -45,7 +45,7 @@ set settings(signal_layers) M1-M7
 set settings(pin_layers)   {}
 set settings(m5_pitch)     2.16
 set settings(m6_pitch)     4.32
-set settings(upper_straps) {M7 0.544 10.8 M8 1.6 25.0 M9 1.6 16.68}
+set settings(upper_straps) {M7 0.544 10.8 M8 2.0 6.4 M9 1.76 5.556}
 
 # ---------------------------------------------------------------------------
 # Scan
