@@ -4,6 +4,7 @@
 
 import argparse
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -128,6 +129,27 @@ def write_png(path, width, height, rows):
         handle.write(chunk(b"IEND", b""))
 
 
+def read_blocks(def_file, master):
+    """Instance names and origins in um of every placed block of a master."""
+    with open(def_file) as handle:
+        text = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    blocks = {}
+    pattern = rf"^\s*- (\S+) {re.escape(master)} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;"
+    for name, x, y, orientation in re.findall(pattern, text, re.M):
+        if orientation != "N":
+            sys.exit(f"IR FLAT FAIL {name} is placed {orientation}, only N is handled")
+        blocks[name.replace("\\", "")] = (int(x) / units, int(y) / units)
+    return blocks
+
+
+def read_drops(path, supply):
+    with open(path) as handle:
+        for record in csv.DictReader(handle, skipinitialspace=True):
+            yield (record["Instance"].replace("\\", ""), float(record["X location"]),
+                   float(record["Y location"]), abs(supply - float(record["Voltage"])))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--voltages", required=True, help="voltage file of analyze_power_grid")
@@ -141,19 +163,36 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--note", default="1.25 x full load, SRAM 2.5 mW each (estimate)")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--block-voltages", help="voltage file of a block's own analysis, for a flat map")
+    parser.add_argument("--block-def", help="layout that places the block")
+    parser.add_argument("--block-master", default="swb_slice")
+    parser.add_argument("--fail-over", action="store_true", help="exit 1 when the worst drop is over the limit")
     arguments = parser.parse_args()
 
     columns = int(arguments.width_um / arguments.bin_um) + 1
     lines = int(arguments.height_um / arguments.bin_um) + 1
     worst = [[None] * columns for _ in range(lines)]
     limit_v = arguments.limit_pct / 100.0 * arguments.nominal
-    with open(arguments.voltages) as handle:
-        for record in csv.DictReader(handle, skipinitialspace=True):
-            drop = abs(arguments.supply - float(record["Voltage"]))
-            column = min(columns - 1, max(0, int(float(record["X location"]) / arguments.bin_um)))
-            line = min(lines - 1, max(0, int(float(record["Y location"]) / arguments.bin_um)))
-            if worst[line][column] is None or drop > worst[line][column]:
-                worst[line][column] = drop
+    points = list(read_drops(arguments.voltages, arguments.supply))
+
+    # Flat map: each block's cells take the level's drop at the block's node
+    # on top of their own, so that the figure runs from bump to cell
+    if arguments.block_voltages:
+        blocks = read_blocks(arguments.block_def, arguments.block_master)
+        node = {name: drop for name, _, _, drop in points if name in blocks}
+        missing = sorted(set(blocks) - set(node))
+        if missing:
+            sys.exit(f"IR FLAT FAIL no drop at {', '.join(missing)}")
+        own = list(read_drops(arguments.block_voltages, arguments.supply))
+        points = [point for point in points if point[0] not in blocks]
+        for name, (x0, y0) in blocks.items():
+            points += [(f"{name}/{cell}", x0 + x, y0 + y, node[name] + drop) for cell, x, y, drop in own]
+
+    for name, x, y, drop in points:
+        column = min(columns - 1, max(0, int(x / arguments.bin_um)))
+        line = min(lines - 1, max(0, int(y / arguments.bin_um)))
+        if worst[line][column] is None or drop > worst[line][column]:
+            worst[line][column] = drop
 
     # North up: the first PNG row is the top of the die
     scale = arguments.scale
@@ -173,7 +212,12 @@ def main():
     write_png(arguments.out, width, len(rows), rows)
     print(f"IR map {arguments.out}: {width} x {len(rows)} pixels, "
           f"red at {arguments.limit_pct}% ({limit_v * 1000.0:.2f} mV)")
-    return 0
+    name, x, y, drop = max(points, key=lambda point: point[3])
+    share = 100.0 * drop / arguments.nominal
+    verdict = "FAIL" if share > arguments.limit_pct else "PASS"
+    print(f"IR {verdict} worst {drop * 1000.0:.2f} mV ({share:.2f}%, limit {arguments.limit_pct}%) "
+          f"at {name} ({x:.1f}, {y:.1f})")
+    return 1 if arguments.fail_over and verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":
