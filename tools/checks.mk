@@ -19,12 +19,12 @@ check_spef    = $(BUILD_DIR)/$(1)/$(call check_stage,$(1)).spef
 CHECK_RUN = timeout $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -no_init -exit
 
 .PHONY: checks reset-proof reset-proof-broken scan-shift scan-shift-slice scan-shift-top scan-shift-broken \
-        flat-timing flat-timing-broken figures figures-broken
+        flat-timing flat-timing-broken figures figures-broken ir-flat
 
 # Every check runs, and the target fails after the last if any failed
 checks:
 	status=0; \
-	for target in reset-proof scan-shift-slice scan-shift-top flat-timing figures power ir; do \
+	for target in reset-proof scan-shift-slice scan-shift-top flat-timing figures power ir ir-flat; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -195,3 +195,28 @@ figures-broken: $(call check_def,swb_slice) $(call check_def,swb_top)
 	! $(PYTHON) checks/figures.py --slice $(FIGURES_BROKEN_DIR)/swb_slice.txt --top $(FIGURES_BROKEN_DIR)/swb_top.txt \
 	    --pending $(CHECK_PENDING) --out $(FIGURES_BROKEN_DIR)/figures.txt
 	grep -q '^FAIL  figures.swb_top.channels ' $(FIGURES_BROKEN_DIR)/figures.txt
+
+# ---------------------------------------------------------------------------
+# Flat IR drop
+# ---------------------------------------------------------------------------
+
+# Bump to cell across the top and the four slices: each slice's cells take
+# the top's drop at the slice's node on top of their own, both at 1.25
+# times full load, against the statement of work's 3% per rail. Reads the
+# voltage files of make ir.
+IR_FLAT_LIMIT ?= 3.0
+IR_FLAT_DIR   := $(BUILD_DIR)/power/ir
+
+ir-flat: $(IR_FLAT_DIR)/swb_top.VDD.csv $(IR_FLAT_DIR)/swb_slice.VDD.csv
+	status=0; \
+	for net in VDD VSS; do \
+	    supply=$$( [ $$net = VDD ] && echo 0.70 || echo 0.0 ); \
+	    $(PYTHON) checks/ir_map.py --voltages $(IR_FLAT_DIR)/swb_top.$$net.csv --supply $$supply --nominal 0.70 \
+	        --limit-pct $(IR_FLAT_LIMIT) --block-voltages $(IR_FLAT_DIR)/swb_slice.$$net.csv \
+	        --block-def $(call power_def,swb_top) --fail-over \
+	        --width-um $$(awk '/^DIEAREA/ { print $$7 / 1000 }' $(call power_def,swb_top)) \
+	        --height-um $$(awk '/^DIEAREA/ { print $$8 / 1000 }' $(call power_def,swb_top)) \
+	        --bin-um 2.0 --scale 2 --title "flat $$net, $(call power_stage,swb_top) top" \
+	        --out $(IR_IMAGES)/ir_flat_$$net.png || status=1; \
+	done; \
+	exit $$status
