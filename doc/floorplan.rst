@@ -157,43 +157,114 @@ east      ``ahb_*``, ``hclk``, ``hresetn``
 =============
 
 The slice's grid ends in pins on M6, which the top's M7 straps join. The
-top's grid reaches M9, and M8 and M9 carry power only. The layers are
-listed below.
+top's grid reaches M9, and M8 and M9 carry power only. Above M6 the
+straps of the two rails alternate at half a pitch. The layers are listed
+below, with each rail's sheet resistance at the kit's 0.401 ohm a square
+for M7 to M9.
 
-=====  ==========  ==========  =========  ==========================
-Layer  Width um    Pitch um    Levels     Role
-=====  ==========  ==========  =========  ==========================
-M1     0.018       0.54        both       rails on the cell rows
-M2     0.018       0.54        both       rails on the cell rows
-M5     0.120       2.16        both       straps
-M5     0.216       1.08        both       straps over each SRAM, onto its M4 rails
-M6     0.288       4.32        both       straps; the slice's pins
-M7     0.544       10.80       top        straps over the slices
-M8     1.600       25.00       top        straps
-M9     1.600       16.68       top        straps under the bumps
-=====  ==========  ==========  =========  ==========================
+=====  ==========  ==========  =========  ==============  ==================================
+Layer  Width um    Pitch um    Levels     Ohm/sq a rail   Role
+=====  ==========  ==========  =========  ==============  ==================================
+M1     0.018       0.54        both                       rails on the cell rows
+M2     0.018       0.54        both                       rails on the cell rows
+M5     0.120       2.16        both                       straps
+M5     0.216       1.08        both                       straps over each SRAM, onto its M4
+                                                          rails
+M6     0.288       4.32        both                       straps; the slice's pins
+M7     0.544       10.80       top        7.96            straps, over the slices too
+M7     0.544       2.16        top                        straps over each SRAM
+M8     2.000       6.40        top        1.28            straps
+M9     1.760       5.556       top        1.28            straps under the bumps
+=====  ==========  ==========  =========  ==============  ==================================
+
+3.1 Bumps and feed points
+-------------------------
 
 Each rail has bumps at 50 um pitch over the whole die, VSS offset from VDD
-by 25 um in both directions. The rows of both rails alternate at 25 um,
-as many as fit with whole 16 um pads, and the set is centred on the die,
-so that the north strip has a row of each rail near it. The M9 pitch of each net is a third of
-50 um, so every third VDD strap passes under a column of VDD bumps and the
-VSS strap 25 um further lies under the VSS bumps. Each bump feeds its
-strap at three points 6 um apart within its 16 um footprint, where the
-strap reaches. These points are the top's supply sources in sign-off.
+by 25 um in both directions, with 16 um pads. The rows of both rails
+alternate at 25 um from the north edge down, VDD first, the first row with
+its pad against the edge. The north strip holds the SRAM row and most of
+the top's own logic, and rows centred on the die left the SRAMs 25 um from
+the nearest VSS row. The M9 pitch of each rail is a ninth of 50 um, so
+every ninth VDD strap passes under a column of VDD bumps and the VSS strap
+25 um further lies under the VSS bumps. Each pad covers three straps of
+its own rail. A bump feeds each of them at points 4 um apart over the
+pad's length, where the strap reaches. On the present die (758.16 um by
+183.6 um) this gives 60 VDD bumps with 855 feed points and 45 VSS bumps
+with 675. These points are the top's supply sources in sign-off and in the
+project's IR check alike, both written by one script from the layout.
+
+3.2 Sizes
+---------
 
 Static IR drop is limited to 3% of the supply at 1.25 times full-load
 power, which is 2.4% at full load. The drop of the slice and the drop from
 the bumps to the slice pins add, so the limit is shared out as 0.4% inside
-the slice and 2.0% at the top, most of the drop lying between the bumps
-and the blocks. The SRAMs count as 2.5 mW each, an estimate.
+the slice and 2.0% at the top at full load, or 0.5% and 2.5% at 1.25
+times. Most of the top's share lies between the bumps and the blocks.
 
-Each SRAM draws its 2.5 mW through 18 M4 rails per net across 8.4 um. With
+Sign-off's power of the routed top was 528 mW (run T20), so a rail carries
+0.75 A over 0.139 mm2, or 3.8 W/mm2. A bump's 2,500 um2 then draws 14 mA
+on average, and about 18 mA over a slice, which draws 81.3 mW from 16,070
+um2. Near a bump the current crowds into the straps under its pad, so the
+drop grows with M9's sheet resistance and falls with the number of straps
+and points that the pad feeds. With one 1.6 um strap a rail every 16.68 um
+(4.18 ohm/sq) and M8 at 6.27 ohm/sq, the placed top read 5.8% at the
+slices in sign-off's terms. M8 and M9 are therefore as wide as the deck
+allows. M8.W.5 and M9.W.5 cap both at 2.0 um, and M8.S.8 and M9.S.8 ask 1.0
+um between edges of 1 um and longer, which the 5.556 um pitch of M9 keeps
+at 1.018 um.
+
+M7 carries signals as well. A 0.544 um strap with its spacing takes about
+11 of M7's 0.064 um tracks, so the two rails at 10.8 um take 13% of M7's
+tracks, as before. In a trial with the earlier feed points, halving that
+pitch lowered the top's worst drop by 0.4% of the supply at 13% more of
+M7's tracks. The SRAMs instead get M7 straps of their own at 2.16 um,
+which cost M7 tracks only over the 11 SRAMs of the top (2,830 um2). An SRAM
+draws about 13 mA in sign-off's terms, and with the core's M7 alone its
+current reached M7 sideways along the top's M6 straps.
+
+The cut pitches of the via arrays keep them within the deck's spacing.
+V6 cuts between M6 and M7 stand 0.078 um apart (V6.S.1-2-3 asks 45 nm),
+and V8 cuts between M8 and M9 0.114 um apart.
+
+3.3 Drop of the grid
+--------------------
+
+The estimates below come from the placed top (the layout of the reworked
+floorplan, with the grid rebuilt on it), fed at the feed points of section
+3.1. Sign-off's terms are its power with the slices at 81.3 mW each and
+the SRAMs at their Liberty power plus 2.5 mW, 566 mW in all. The derated
+load is the project's 1.25 times full load, 428 mW in all. The figures are
+the worst drop in percent of 0.70 V.
+
+=========================================  ============  ============  ============  ============
+Place                                      Sign-off      Sign-off      1.25 x        1.25 x
+                                           VDD           VSS           VDD           VSS
+=========================================  ============  ============  ============  ============
+slice nodes, grid before                   4.67          5.81          3.19          3.96
+slice nodes, this grid                     1.01          1.35          0.69          0.94
+top cells, this grid                       1.05          1.38          0.76          1.04
+flat, bump to slice cell, this grid                                    1.36          1.62
+=========================================  ============  ============  ============  ============
+
+The rows leave out the cells within 10 um of the ten clock root gates.
+In the placed layout each of them draws the whole switching power of its
+clock net (up to 1.9 mW at 1.25 times), which drops 8.3% in sign-off's
+terms and 10.3% at 1.25 times in the cell rails around it, whatever the
+grid above M6. The clock tree takes that power over, so the routed top
+must confirm these rows. The flat row adds each slice's own drop of 0.68%
+(routed slice S14 at 1.25 times) to the top's drop at that slice.
+
+3.4 SRAM straps
+---------------
+
+Each SRAM draws its power through 18 M4 rails per net across 8.4 um. With
 only the core's M5 straps over them, sign-off read 0.60% of drop at the
 column SRAMs of the routed slice (run S12), all of it in the M5 straps and
-their vias to M4. The SRAMs therefore have straps of their own, at twice the
-core's density and width, which cut the SRAM drop to a fifth in a solve of
-the grid alone.
+their vias to M4. The SRAMs therefore have M5 straps of their own, at twice
+the core's density and width, which cut the SRAM drop to a fifth in a solve
+of the grid alone.
 
 4. Scan
 =======

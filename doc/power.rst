@@ -286,42 +286,61 @@ they lower power but not the ratio.
 Each instance draws 1.25 times its full-load power from section 3, each
 SRAM 1.25 times 2.5 mW (an estimate), and at the top each slice 1.25 times
 its own standard-cell power plus its eight SRAMs. The drop is solved on
-each level's grid at 0.70 V. The slice is fed at its M6 pins. The top is fed
-by bumps at 50 um pitch over the whole die, each with a 16 um pad over the
-M9 straps of its net, VSS offset from VDD by half a pitch in both
-directions (45 VDD and 60 VSS bumps on this die). M8 and M9 have no
-resistance in the kit and are given 0.01 ohm per um at minimum width. The
-results are listed below. Every figure rests on the SRAM estimate and is an
-estimate, and the top's also rests on its placed layout.
+each level's grid at 0.70 V. Every layer and cut has the kit's resistance,
+set on the database in ohms per square and per cut, as listed below. M1 to
+M7 and V1 to V8 are the platform's wire figures per micron at each layer's
+least width. The platform gives none above M7, so M8 and M9 take M7's value
+and V9 takes V8's, as sign-off does.
 
-=========  ======  ========  ========  ========  ========  =========  ==================
-Level      Rail    Worst mV  Worst %   Limit %   Median    99th       Instances over
-                                                 mV        perc. mV   the limit
-=========  ======  ========  ========  ========  ========  =========  ==================
-slice      VDD     4.73      0.68      0.4       0.11      0.80       38 of 239,700
-slice      VSS     4.78      0.68      0.4       0.11      0.78       18 of 239,700
-top        VDD     77.25     11.04     2.0       n/a       n/a        n/a
-top        VSS     78.17     11.17     2.0       n/a       n/a        n/a
-=========  ======  ========  ========  ========  ========  =========  ==================
+=====================  ============================================
+Layers                 Resistance
+=====================  ============================================
+M1, M2, M3             1.268, 0.832, 0.654 ohm/sq
+M4, M5, M6             0.487, 0.463, 0.380 ohm/sq
+M7, M8, M9             0.401 ohm/sq
+V1 to V3               17.2 ohm a cut
+V4, V5                 11.8 ohm a cut
+V6, V7                 8.2 ohm a cut
+V8, V9                 6.3 ohm a cut
+=====================  ============================================
+
+The slice is fed at its M6 pins. The top is fed at the feed points of
+the floorplan document (section 3.1), which the check writes from the layout
+that it reads with the same script that writes them into the sign-off
+configuration. The flat figure runs from bump to cell across the top and
+the four slices. Each slice's cells take the top's drop at that slice on
+top of their own, and the figure is judged against the statement of
+work's 3% per rail. The results are listed below. Every figure rests on the
+SRAM estimate, and the top's also on its placed layout.
+
+=========  ======  ========  ========  ========  ====================================
+Level      Rail    Worst mV  Worst %   Limit %   Where
+=========  ======  ========  ========  ========  ====================================
+slice      VDD     4.73      0.68      0.4       ``clkbuf_sram12102`` (35.3, 38.6)
+slice      VSS     4.77      0.68      0.4       ``clkbuf_sram12101`` (13.4, 39.4)
+top        VDD     71.83     10.26     2.0       clock root gate of element queue 1
+top        VSS     71.86     10.27     2.0       clock root gate of element queue 1
+flat       VDD     71.83     10.26     3.0       as the top
+flat       VSS     71.86     10.27     3.0       as the top
+=========  ======  ========  ========  ========  ====================================
 
 The slice rows come from the routed slice of run S14 and the top rows from
-the placed top of run T14. The top's median, percentile and count were not
-read on T14; on the placed top of T13 they were 9.64 mV, 20.03 mV and
-23,186 instances on VDD.
+the placed top of the reworked floorplan with the grid of the floorplan
+document (section 3). The slice limit is missed at the SRAM
+clock buffers along the north edge of the SRAM row, as before.
 
-Both levels miss their limits. In the slice, every instance over the limit
-lies along the north edge of the SRAM row (y 38.3 um to 39.4 um), mostly at
-the SRAM clock buffers (``clkbuf_sram*``), where the cell rows end at the
-macros' halo. Of the slice's cells, 99.9% stay below 1.5 mV. At the top, the
-worst points are the root gates of the crossbar's element queues, which in
-the placed layout carry the whole switching of their clock nets in one cell.
-Apart from them the drop is broad. The median is 1.4% of the supply, and
-the top-level logic north of the last VDD bump row (y 139.6 um) is over the
-limit in the middle of the die, from x 200 um to 520 um, over the crossbar's
-element queues.
+At the top, the worst points are the ten clock root gates. In the placed
+layout each of them carries the whole switching power of its clock net in
+one cell, up to 1.9 mW, and the drop lies in the cell rails around it,
+whatever the grid above M6. Without the cells within 10 um of these
+gates, the top reads 0.76% (VDD) and 1.04% (VSS), and its drop at the
+slices 0.69% and 0.94%. The flat figure at the slices is then 1.36% and
+1.62%. These figures meet the limits, but the routed top with its clock
+tree has to confirm them.
 
 The maps below are drawn with red at the level's limit and white above it.
-On the top's maps each slice is a single point, the node of its block.
+On the top's maps each slice is a single point, the node of its block. The
+flat maps draw the slices' cells, with red at 3%.
 
 .. image:: images/ir_swb_slice_VDD.png
    :alt: IR drop of the slice's VDD rail at 1.25 times full load
@@ -334,6 +353,12 @@ On the top's maps each slice is a single point, the node of its block.
 
 .. image:: images/ir_swb_top_VSS.png
    :alt: IR drop of the top's VSS rail at 1.25 times full load, placed layout
+
+.. image:: images/ir_flat_VDD.png
+   :alt: IR drop from bump to cell of VDD across the top and the slices, placed top
+
+.. image:: images/ir_flat_VSS.png
+   :alt: IR drop from bump to cell of VSS across the top and the slices, placed top
 
 6. Caveats
 ==========
@@ -351,6 +376,12 @@ On the top's maps each slice is a single point, the node of its block.
 * The savings of section 4.4 are estimates from the breakdown, not
   measurements of changed designs.
 * The IR drop is static and checks no current density.
+* The IR table judges the drop at 1.25 times full load against the limits
+  at full load (0.4% and 2.0%), which is stricter than their share of the
+  3% at 1.25 times (0.5% and 2.5%).
+* On the routed slice with sign-off's own instance power, the check reads
+  2.77 mV where sign-off reads 2.00 mV at the same cell, with the same
+  resistances and the same pins as sources. That difference is not traced.
 
 7. Running the checks
 =====================
@@ -383,6 +414,7 @@ Target                   Result
                          and register group
 ``ir``                   ``build/power/ir.txt`` and the maps, fails on a missed limit or a
                          missing rail
+``ir-flat``              flat maps from bump to cell, fails over 3% on either rail
 ``power-broken``         passes only if the checks fail on bad inputs: the SRAM check on
                          the full-load window, the budgets with full load in place of idle,
                          a power run on a missing layout, an IR run without its loads and
