@@ -414,7 +414,13 @@ if {[info exists settings(queue_density)]} {
             dict set grouped $inst 1
         }
     }
+    # Centred on the die, but clear of the gather unit's box at the west end
     set x [expr {floor(($middle - [tcl::mathop::+ {*}$queue_widths] / 2) / 0.432) * 0.432}]
+    if {[info exists settings(gather_density)]} {
+        set gather_cells [unit_cells [list u_gather_unit.] $grouped]
+        set gather_width [expr {ceil([area_of $gather_cells] * (1.0 + $settings(growth)) / $settings(gather_density) / ($core_top - $band_top) / 0.432) * 0.432}]
+        set x [expr {max($x, ceil(($margin + $gather_width + $halo) / 0.432) * 0.432)}]
+    }
     for {set index 0} {$index < 4} {incr index} {
         set width [lindex $queue_widths $index]
         puts [format "floorplan: element queue %d from x %.3f, %.3f x %.3f um" $index $x $width $queue_height]

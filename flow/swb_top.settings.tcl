@@ -66,6 +66,11 @@ set settings(pins_at_ends) 1
 set settings(density)       0.50
 
 # The middle column holds its cells through global placement only
+# The SRAM row's read data fan out into the address generator's 16 lanes
+# right under the row, where the global routes of T35 and T36 ran short of
+# horizontal tracks; the placer spreads that window out
+set settings(routability)   1
+
 set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3 gather_box}
 
 # Element queue boxes: their share of the strip's height above the bands,
