@@ -421,11 +421,36 @@ if {[info exists settings(queue_density)]} {
         set gather_width [expr {ceil([area_of $gather_cells] * (1.0 + $settings(growth)) / $settings(gather_density) / ($core_top - $band_top) / 0.432) * 0.432}]
         set x [expr {max($x, ceil(($margin + $gather_width + $halo) / 0.432) * 0.432)}]
     }
-    for {set index 0} {$index < 4} {incr index} {
-        set width [lindex $queue_widths $index]
-        puts [format "floorplan: element queue %d from x %.3f, %.3f x %.3f um" $index $x $width $queue_height]
-        hold_in queue_$index [list [list $x $band_top [expr {$x + $width}] [expr {$band_top + $queue_height}]]] [lindex $queue_sets $index]
-        set x [expr {$x + $width}]
+    if {$settings(queue_layout) eq "row"} {
+        for {set index 0} {$index < 4} {incr index} {
+            set width [lindex $queue_widths $index]
+            puts [format "floorplan: element queue %d from x %.3f, %.3f x %.3f um" $index $x $width $queue_height]
+            hold_in queue_$index [list [list $x $band_top [expr {$x + $width}] [expr {$band_top + $queue_height}]]] [lindex $queue_sets $index]
+            set x [expr {$x + $width}]
+        }
+    } else {
+        # In pairs beside the SRAM row, each pair stacked over the full
+        # strip: queues 0 and 1 west of the row, 2 and 3 east of it, the
+        # lower box of each pair nearer its own slice. The address
+        # generator keeps the strip under the row, between the pairs, and
+        # the lane bus runs half its length each way.
+        set row_left  [expr {$middle - $row_width / 2 - $halo}]
+        set row_right [expr {$middle + $row_width / 2 + $halo}]
+        set half [expr {($core_top - $band_top) / 2}]
+        foreach {index side level} {0 west 0 1 west 1 3 east 0 2 east 1} {
+            set width [expr {[lindex $queue_widths $index] * $queue_height / $half}]
+            set width [expr {ceil($width / 0.432) * 0.432}]
+            if {$side eq "west"} {
+                set x1 [expr {floor($row_left / 0.432) * 0.432}]
+                set x0 [expr {$x1 - $width}]
+            } else {
+                set x0 [expr {ceil($row_right / 0.432) * 0.432}]
+                set x1 [expr {$x0 + $width}]
+            }
+            set y0 [expr {$band_top + $level * $half}]
+            puts [format "floorplan: element queue %d at x %.3f to %.3f, y %.3f to %.3f um" $index $x0 $x1 $y0 [expr {$y0 + $half}]]
+            hold_in queue_$index [list [list $x0 $y0 $x1 [expr {$y0 + $half}]]] [lindex $queue_sets $index]
+        }
     }
 }
 

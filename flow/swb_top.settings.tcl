@@ -66,15 +66,16 @@ set settings(pins_at_ends) 1
 set settings(density)       0.50
 
 # The middle column holds its cells through global placement only
-# The SRAM row's read data fan out into the address generator's 16 lanes
-# right under the row, where the global routes of T35 and T36 ran short of
-# horizontal tracks; the placer spreads that window out
-set settings(routability)   1
+# Routability-driven placement was tried against the short horizontal
+# tracks under the SRAM row, and the boxes left it no room to spread into:
+# overflow rose from 140,000 to 409,000 tracks (T37)
+set settings(routability)   0
 
 set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3 gather_box}
 
 # Element queue boxes: their share of the strip's height above the bands,
 # and the density of their cells there
+set settings(queue_layout)  pairs
 set settings(queue_share)   0.45
 set settings(queue_density) 0.55
 
