@@ -454,6 +454,38 @@ if {[info exists settings(queue_density)]} {
     }
 }
 
+# Without boxes, a queue's row flops settle along the lane bus, spread
+# over the middle of the strip, while its output register is drawn towards
+# its slice's band, so the 32:1 read spans both. The output registers (X1)
+# are therefore held in small boxes side by side in the middle, right above
+# the bands, and the crossing to the band is left to X2.
+if {[info exists settings(x1_density)]} {
+    set x1_height 16.2
+    set x1_sets {}
+    set x1_widths {}
+    for {set index 0} {$index < 4} {incr index} {
+        set cells {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $grouped $inst]} continue
+            if {[regexp "^u_xbar\\.queue\\\\?\\\[$index\\\\?\\\]\\.u_queue\\.out_register" [$inst getName]]} {
+                lappend cells $inst
+            }
+        }
+        lappend x1_sets $cells
+        lappend x1_widths [expr {ceil([area_of $cells] / $settings(x1_density) / $x1_height / 0.432) * 0.432}]
+    }
+    set x [expr {floor(($middle - [tcl::mathop::+ {*}$x1_widths] / 2) / 0.432) * 0.432}]
+    for {set index 0} {$index < 4} {incr index} {
+        set width [lindex $x1_widths $index]
+        puts [format "floorplan: output register of queue %d at x %.3f, %.3f x %.3f um, %d flops" $index $x $width $x1_height [llength [lindex $x1_sets $index]]]
+        hold_in x1_$index [list [list $x $band_top [expr {$x + $width}] [expr {$band_top + $x1_height}]]] [lindex $x1_sets $index]
+        foreach inst [lindex $x1_sets $index] {
+            dict set grouped $inst 1
+        }
+        set x [expr {$x + $width}]
+    }
+}
+
 # The gather unit answers its port on the west edge, and its search bus
 # reaches every slice from there in one hop, so its cells are kept in a
 # box at the west end of the strip, as wide as they need.

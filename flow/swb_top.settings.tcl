@@ -65,19 +65,22 @@ set settings(pins_at_ends) 1
 # than detailed routing can fill.
 set settings(density)       0.50
 
-# The middle column holds its cells through global placement only
 # Routability-driven placement was tried against the short horizontal
 # tracks under the SRAM row, and the boxes left it no room to spread into:
 # overflow rose from 140,000 to 409,000 tracks (T37)
 set settings(routability)   0
 
-set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3 gather_box}
+# Guide boxes hold their cells through global placement only
+set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3 x1_0 x1_1 x1_2 x1_3 gather_box}
 
-# Element queue boxes: their share of the strip's height above the bands,
-# and the density of their cells there
+# Element queue boxes, tried in a row (T35) and in pairs beside the SRAM
+# row (T40): each met timing at placement, and each routed globally with
+# 20 to 30 times the overflow of the layout without them (T39), because the
+# lane bus then runs the length of the boxes. They are left out, and only
+# the queues' output registers are boxed, at this density (T41).
 set settings(queue_layout)  pairs
 set settings(queue_share)   0.45
-set settings(queue_density) 0.55
+set settings(x1_density)    0.5
 
 # Gather unit box at the west end, and the density of its cells there
 set settings(gather_density) 0.6
