@@ -6,7 +6,8 @@
 # Machine
 # ---------------------------------------------------------------------------
 
-set settings(threads)  8
+# SWB_THREADS pins a run to fewer threads without touching the stamps
+set settings(threads)  [expr {[info exists ::env(SWB_THREADS)] ? $::env(SWB_THREADS) : 8}]
 
 # ---------------------------------------------------------------------------
 # Libraries
@@ -26,8 +27,15 @@ set settings(core_margin)   1.08
 set settings(macro_halo)    1.08
 set settings(slice_channel) 10.0
 set settings(port_strip)    3.24
-set settings(descriptor_column) 6
 set settings(spine_columns) 8
+
+# The middle column: queue SRAM slots, room beside each descriptor SRAM's
+# pins, the units held in the column and their density there
+set settings(queue_pitch)     25.92
+set settings(descriptor_room) 8.64
+set settings(column_units)    {}
+set settings(column_density)  0.62
+
 set settings(signal_layers) M1-M7
 
 # ---------------------------------------------------------------------------
@@ -37,7 +45,7 @@ set settings(signal_layers) M1-M7
 set settings(pin_layers)   {}
 set settings(m5_pitch)     2.16
 set settings(m6_pitch)     4.32
-set settings(upper_straps) {M7 0.544 10.8 M8 1.6 25.0 M9 1.6 16.68}
+set settings(upper_straps) {M7 0.544 10.8 M8 2.0 6.4 M9 1.76 5.556}
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -56,6 +64,27 @@ set settings(pins_at_ends) 1
 # east and west thirds empty, and a tenth of the die asked for more tracks
 # than detailed routing can fill.
 set settings(density)       0.50
+
+# Routability-driven placement was tried against the short horizontal
+# tracks under the SRAM row, and the boxes left it no room to spread into:
+# overflow rose from 140,000 to 409,000 tracks (T37)
+set settings(routability)   0
+
+# Guide boxes hold their cells through global placement only
+set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3 x1_0 x1_1 x1_2 x1_3 gather_box}
+
+# Element queue boxes, tried in a row (T35) and in pairs beside the SRAM
+# row (T40): each met timing at placement, and each routed globally with
+# 20 to 30 times the overflow of the layout without them (T39), because the
+# lane bus then runs the length of the boxes. They are left out, and only
+# the queues' output registers are boxed, at this density (T41).
+set settings(queue_layout)  pairs
+set settings(queue_share)   0.45
+set settings(x1_density)    0.5
+
+# Gather unit box at the west end, and the density of its cells there
+set settings(gather_density) 0.6
+
 set settings(seed)          1
 set settings(repair_timing) 1
 
@@ -64,6 +93,13 @@ set settings(repair_timing) 1
 # ---------------------------------------------------------------------------
 
 set settings(cts_max_skew)  30
+
+# Gates copied among their registers before the tree, by cell or instance
+# name, each with the side of the square its registers may span in um. An
+# inferred gate drives about six registers, which placement spread over up
+# to 200 um through one ICGx1. The LLC port gate is copied by stretches of
+# the SRAM row, so that its registers hang on the tree like the rest.
+set settings(gate_copies)   {ICGx1_* 20 u_llc_ingress.u_port_gate.* 60}
 set settings(cts_max_slew)  85
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
 
