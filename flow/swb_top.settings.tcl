@@ -74,13 +74,14 @@ set settings(routability)   0
 set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3 x1_0 x1_1 x1_2 x1_3 gather_box}
 
 # Element queue boxes, tried in a row (T35) and in pairs beside the SRAM
-# row (T40): each met timing at placement, and each routed globally with
-# 20 to 30 times the overflow of the layout without them (T39), because the
-# lane bus then runs the length of the boxes. They are left out, and only
-# the queues' output registers are boxed, at this density (T41).
+# row (T40), each met timing at placement and each routed globally with 20
+# to 30 times the overflow of the layout without them (T39), because the
+# lane bus then runs the length of the boxes. Boxes for the queues' output
+# registers alone (T41, x1_density 0.5) tripled the overflow and left the
+# 32:1 read as it was. The layout goes without either, and the queue
+# settings stay for those runs.
 set settings(queue_layout)  pairs
 set settings(queue_share)   0.45
-set settings(x1_density)    0.5
 
 # Gather unit box at the west end, and the density of its cells there
 set settings(gather_density) 0.6
