@@ -520,11 +520,15 @@ set slots {}
 foreach pair $ordered {
     lappend slots [list [lindex $pair 1] $queue_pitch [lindex $pair 0]]
 }
-foreach inst $descriptors {
-    lappend slots [list $inst $ram_pitch {}]
+set descriptor_slots [lmap inst $descriptors {list $inst $ram_pitch {}}]
+if {[info exists settings(descriptor_side)] && $settings(descriptor_side) eq "west"} {
+    set slots [concat $descriptor_slots $slots]
+} else {
+    set slots [concat $slots $descriptor_slots]
 }
 
 set queue_span {}
+set descriptor_span {}
 set x $row_x0
 foreach slot $slots {
     lassign $slot inst pitch bit
@@ -536,8 +540,26 @@ foreach slot $slots {
     keep_out [expr {$sram_x - $halo}] [expr {$y - $halo}] [expr {$sram_x + $width + $halo}] $core_top
     if {$bit ne {}} {
         lappend queue_span [list $x [expr {$x + $pitch}] $bit]
+    } else {
+        lappend descriptor_span $x [expr {$x + $pitch}]
     }
     set x [expr {$x + $pitch}]
+}
+
+# The descriptor table's registers feed the address generator and, a
+# cycle later, the gather unit's check at the west edge. Left free they
+# settle between the two, and the path into the address generator crossed
+# 300 um (T42). They are held under the descriptor SRAMs instead, and the
+# crossing to the west edge is left to its own register stage.
+if {[info exists settings(descriptor_density)]} {
+    set cells [unit_cells [list u_desc_table.] $grouped]
+    set box_x0 [tcl::mathfunc::min {*}$descriptor_span]
+    set box_x1 [tcl::mathfunc::max {*}$descriptor_span]
+    set box_y1 [expr {$ram_y - $halo}]
+    set box_height [expr {[area_of $cells] * (1.0 + $settings(growth)) / $settings(descriptor_density) / ($box_x1 - $box_x0)}]
+    set box_y0 [expr {max($band_top, $box_y1 - ceil($box_height / 2.16) * 2.16)}]
+    puts [format "floorplan: descriptor table at x %.3f to %.3f, y %.3f to %.3f um" $box_x0 $box_x1 $box_y0 $box_y1]
+    hold_in descriptor_box [list [list $box_x0 $box_y0 $box_x1 $box_y1]] $cells
 }
 
 # ---------------------------------------------------------------------------

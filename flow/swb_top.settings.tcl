@@ -71,7 +71,7 @@ set settings(density)       0.50
 set settings(routability)   0
 
 # Guide boxes hold their cells through global placement only
-set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3 x1_0 x1_1 x1_2 x1_3 gather_box}
+set settings(guide_regions) {middle_column queue_0 queue_1 queue_2 queue_3 x1_0 x1_1 x1_2 x1_3 gather_box descriptor_box}
 
 # Element queue boxes, tried in a row (T35) and in pairs beside the SRAM
 # row (T40), each met timing at placement and each routed globally with 20
@@ -85,6 +85,9 @@ set settings(queue_share)   0.45
 
 # Gather unit box at the west end, and the density of its cells there
 set settings(gather_density) 0.6
+
+# Descriptor table under its SRAMs, and the density of its cells there
+set settings(descriptor_density) 0.5
 
 set settings(seed)          1
 set settings(repair_timing) 1
