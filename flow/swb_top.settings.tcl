@@ -86,8 +86,11 @@ set settings(queue_share)   0.45
 # Gather unit box at the west end, and the density of its cells there
 set settings(gather_density) 0.6
 
-# Descriptor table under its SRAMs, and the density of its cells there
-set settings(descriptor_density) 0.5
+# A box for the descriptor table's registers under the descriptor SRAMs
+# (descriptor_density 0.5) was tried at the east end of the SRAM row (T43)
+# and with the descriptor SRAMs moved to the west end (descriptor_side
+# west, T44). Neither beat the free placement of T42 at global routing, so
+# the table is left free and its SRAMs stay at the east end.
 
 set settings(seed)          1
 set settings(repair_timing) 1
