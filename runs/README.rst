@@ -81,6 +81,38 @@ T28  top    placement     -334.4    -20,898.5      -11.4    0.084     n/a    137
 T29  top    placement     -225.4    -4,914.3       -11.1    0.088     n/a    137,094   66.37  172,236
 T30  top    placement     -98.4     -2,643.3       -11.3    0.088     n/a    137,094   66.29  172,083
 T30  top    clock tree    -218.6    -44,621.0      -12.1    n/a       n/a    137,094   67.58  191,522
+T31  top    placement     -69.7     -15,902.9      -9.9     n/a       n/a    135,536   63.56  112,290
+T31  top    clock tree    -233.1    -78,173.5      3.1      n/a       n/a    135,536   67.06  155,294
+T31  top    global route  -1,339.3  -3,544,060.8   -138.1   5,514     n/a    135,536   69.68  186,028
+T32  top    placement     -193.9    -17,231.4      -11.9    n/a       n/a    135,536   63.73  115,688
+T32  top    clock tree    -346.5    -80,222.8      0.3      n/a       n/a    135,536   65.37  135,017
+T33  top    placement     -417.0    -17,422.2      -10.5    n/a       n/a    135,536   63.83  117,308
+T33  top    clock tree    -440.1    -42,030.2      2.0      n/a       n/a    135,536   n/a    n/a
+T34  top    placement     -83.1     -1,717.4       -10.0    n/a       n/a    135,536   n/a    n/a
+T34  top    clock tree    -248.8    -24,691.0      5.2      n/a       n/a    135,536   65.35  n/a
+T34  top    global route  -1,096.3  -4,535,799.4   -115.9   20,000+   n/a    135,536   69.76  203,657
+T35  top    placement     -8.8      -13.2          -10.3    n/a       n/a    134,903   63.97  n/a
+T35  top    clock tree    -204.0    -8,554.9       4.5      n/a       n/a    134,903   n/a    n/a
+T35  top    global route  -1,089.1  -3,223,100.9   -189.4   20,000+   n/a    134,903   68.67  180,318
+T36  top    placement     -85.7     -619.0         -10.2    n/a       n/a    134,903   64.25  n/a
+T36  top    clock tree    -119.1    -18,026.3      -8.6     n/a       n/a    134,903   n/a    n/a
+T36  top    global route  -1,510.4  -9,222,006.8   -125.2   20,000+   n/a    134,903   69.67  199,640
+T37  top    placement     -192.2    -76,301.9      -9.5     n/a       n/a    134,903   n/a    n/a
+T37  top    clock tree    -283.9    -201,744.4     2.7      n/a       n/a    134,903   n/a    n/a
+T38  top    placement     -159.9    -52,748.3      -11.7    n/a       n/a    134,903   n/a    n/a
+T39  top    placement     -54.5     -8,679.9       -9.5     n/a       n/a    134,903   n/a    n/a
+T39  top    clock tree    -254.4    -77,152.9      0.8      n/a       n/a    134,903   n/a    n/a
+T39  top    global route  -677.8    -518,248.9     -85.0    3,850     n/a    134,903   n/a    n/a
+T40  top    placement     1.1       0.0            -10.1    n/a       n/a    134,903   64.29  116,524
+T40  top    clock tree    -168.3    -12,176.5      5.6      n/a       n/a    134,903   66.17  142,756
+T40  top    global route  -990.8    -5,139,224.6   -179.0   20,000+   n/a    134,903   69.31  191,332
+T41  top    placement     -108.0    -33,003.5      -9.2     n/a       n/a    134,903   63.72  109,715
+T41  top    clock tree    -202.0    -166,501.7     0.8      n/a       n/a    134,903   66.13  140,468
+T41  top    global route  -903.5    -1,153,078.3   -142.5   12,998    n/a    134,903   69.03  179,721
+T42  top    placement     -39.0     -479.5         -9.5     0.092     n/a    134,903   63.57  107,479
+T42  top    clock tree    -185.3    -46,548.5      4.2      n/a       n/a    134,903   66.27  139,004
+T42  top    global route  -377.1    -327,722.5     -37.8    4,754     n/a    134,903   66.66  145,762
+T42  top    finish        -380.6    -234,521.2     0.8      n/a       0      134,903   67.05  153,349
 ===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
