@@ -211,24 +211,25 @@ channels of at most 12 um between them. The outline follows the slice's
 LEF, so a new slice outline changes the width and the strip above the
 slices without edits. The height then follows from the top's own cells at
 a utilization of 64%, and the die must stay within the area goal of
-137,000 um2. The figures below come from the synthesis and routing
-recorded in ``runs/`` (S13, 20 combining entries, T19).
+137,000 um2. The figures below come from the synthesis and layout of T42
+(``runs/top_transport.rst``) with the slices of S16.
 
 =========================================  ===================
 Item                                       Value
 =========================================  ===================
-synthesized cells of the top's own logic   76,016
-flops                                      27,485
-cell area with scan flops                  15,753.8 um2
+synthesized cells of the top's own logic   78,822
+flops                                      28,759
+cell area with scan flops                  16,309.5 um2
 clock tree and repair buffers              15%
-slices, 4 x 181.440 x 88.560 um            64,272 um2
+slices, 4 x 158.544 x 101.520 um           64,381.5 um2
 queue and descriptor SRAMs                 2,830 um2
-core                                       756.000 x 177.120 um
-die (1.08 um margin)                       758.160 x 179.280 um
+core                                       664.416 x 203.040 um
+die (1.08 um margin)                       666.576 x 205.200 um
+die area (goal at most 137,000 um2)        136,781.4 um2
 =========================================  ===================
 
-The growth of the top's own cells was measured at 15% on the first
-placement, and the placed utilization came out at 63.8% (T19).
+The top placed at 63.57% and routed at 67.05% (T42). The 3 points of
+growth are the clock tree and the repair of the global routes.
 
 2.2 Placement of the blocks
 ---------------------------
@@ -236,82 +237,55 @@ placement, and the placed utilization came out at 63.8% (T19).
 The slices stand in a row 3.24 um above the core's south edge, slice 0
 at the west and slice 3 at the east edge. Each slice is found by the
 value that its ``slice_id`` pins are tied to. The strip of rows under
-them holds the buffers and hold cells of the channel ports, so that each
-channel bit runs straight down from its slice pin to its die pin; eight
-of its twelve rows lie outside the slices' keep-out. A slice's pins stand
+them holds the buffers of the channel ports, so that each channel bit
+runs straight down from its slice pin to its die pin. A slice's pins stand
 on its own M5 tracks, so each slice origin is a whole number of M5
-pitches (0.048 um) from the die's origin, which puts slices 0 to 2 0.024 um
-east and slice 3 0.024 um west of the core grid. The three channels
-between them are 9.94, 9.94 and 10.32 um wide, under the 12 um limit. A
-channel is narrower than a tapped row, so it carries wires only and has a
-placement keep-out over its full height.
+pitches (0.048 um) from the die's origin. The channels between the slices
+are under the 12 um limit. A channel is narrower than a tapped row, so it
+carries wires only and has a placement keep-out over its full height.
 
-The flops that drive a slice's lane, gather and wake pins (the transport
-registers), or take its credit and responses, are grouped in a region
-16.2 um high right above that slice (470 drivers each), together with the
-inverters between them and the pins. The gather unit's response registers (``resp_q``,
-``resp_id_q``) also load the slices' ``gather_resp`` pins but are left
-out of these groups, so they are placed with the gather unit. Two boxes
-of 10.8 x 4.32 um are cut out of the bottom of each band and hold cells of
-their own, as listed below.
-
-=====================  ==============================================  ==========================
-Region                 Cells                                           Place
-=====================  ==============================================  ==========================
-``slice_reset_K``      the slice's reset synchronizer, the gate that   centered over the slice's
-                       drives its ``rst_n`` and the gate's fan-in      ``rst_n`` pin
-                       back to its registers
-``channel_taps_K``     ``channel_ready_q`` and ``channel_valid_q``     centered over the slice's
-                       of the channel                                  ``ch_ready`` pin
-``spine_K_C``          the spine registers whose slice pin lies        column C of eight equal
-                       under column C                                  columns of the rest of the
-                                                                       band
-=====================  ==============================================  ==========================
-
-The slice's lane budget leaves room for a register's clock-to-output and
-one buffer, so each spine register is held over its own slice pin, within
-a column of 22.68 um.
-
-The flops keep their groups through the swap for their scan twins. The
-buffers that repair inserts join their driver's group, and they are taken
-out of every group before legalization so that they stay on the nets they
-buffer.
-
-The rest of the line path stands in one column in the middle of the strip,
-in the order of the data flow: LLC pins on the north edge, the queue and
-descriptor SRAMs under them, then the address generator, the element
-queues and the gather unit, down to the transport bands. Only the
-transport to each slice crosses the strip east and west, register to
-register, and so do the gather and AHB ports. Spread along the whole
-north edge, the queue SRAMs sent every column's read data to the address
-generator in the middle and the lanes back out, and the router's markers
-gathered west of one of them (Top detailed routing, sections 4 and 6).
-
-The column's width is derived from the cells that it holds: the
-registers of the LLC port, input queue, descriptor table, address
-generator, element queues and gather unit, with their fan-in back to the
-next register, port or macro, since synthesis keeps the names of
-registers only. Their area with the 15% growth allowance, at a density of
-0.62, plus the SRAM keep-outs, over the height from the bands to the
-north edge gives the width (431 um in T30). The column is a region during
-global placement only. The placer keeps other cells out of a region, so
-repair buffers left in it would be pushed out, and the region is released
-before repair and legalization.
-
-The gather unit stands in the column, west of the middle. Its search bus
-runs one register-to-register hop to the transport registers of all four
-slices, at most about 460 um, and the slices' answers come back over the
-same distance. A region at the west edge, beside its pins, lost more on
-those paths than it gained on its port paths (Top floorplan, section 2).
+Each slice's transport stage (X2) stands in a band 16.2 um high right
+above the slice. The flops that drive the slice's lane, gather and wake
+pins, with the inverters between them and the pins, are held in the
+column of the band over their pin, eight columns to a slice, because the
+slice's lane budget leaves room for a register's clock-to-output and one
+buffer. The rest of the stage (its slot list, the two credit registers and
+the wake register) stands in the column over the slice's ``lane_credit``
+pin, since the returned credit is sorted right at that pin. The flops
+that take the slice's channel writes stand in the band too. The slice's
+reset synchronizer and the gate that drives its ``rst_n``, with the gate's
+fan-in back to its registers, stand in a box of 10.8 x 4.32 um cut out of
+the bottom of the band over the slice's ``rst_n`` pin. The gather unit's
+response registers also load the slices' ``gather_resp`` pins but are
+placed with the gather unit.
 
 The SRAMs stand in one row flush with the core's north edge, centred on
-the die: a descriptor SRAM at each end, in a slot of 27.65 um, and between
-them the data SRAMs in bit order from west to east and the address SRAM,
-in slots of 25.92 um. Each data SRAM is identified by tracing its write
-data back to the LLC data port, and stands under the 64 data pins that it
-stores. Each SRAM stands at the east end of its slot, so that the rows
-west of its pins take its port and landing registers. All SRAMs are R0
-with a keep-out of 1.08 um.
+the die: the data SRAMs in bit order from west to east in slots of 25.92
+um, the address SRAM after the last data column, and the two descriptor
+SRAMs side by side at the east end in slots of 27.65 um. Each data SRAM
+is identified by tracing its write data back to the LLC data port, and
+stands under the 64 data pins that it stores. Each SRAM stands at the east
+end of its slot, so that the rows west of its pins take its port and
+landing registers. All SRAMs are R0 with a keep-out of 1.08 um. Spread
+along the whole north edge in T20, the queue SRAMs had sent every
+column's read data to the address generator in the middle and the lanes
+back out.
+
+The gather unit is held in a box at the west end of the strip, beside its
+port, 52.3 um wide and as tall as the strip, during global placement. Its
+search bus runs one register-to-register hop to the transport registers of
+all four slices, and the slices' answers come back over the same span.
+
+The address generator, the input queue's registers, the descriptor table
+and the element queues are placed freely under the SRAM row. Boxes for
+the element queues, in a row or in two stacked pairs beside the SRAM row,
+for their output registers alone, and for the descriptor table were tried
+and dropped at global routing (``runs/top_transport.rst``, section 2):
+each boxed layout pulled the 1,712-bit lane bus through the window under
+the data SRAMs and multiplied the overflow. The placement region code
+for them stays in the floorplan script behind its settings, and all
+boxes are regions during global placement only, released before repair
+and legalization so that repair buffers stay on their nets.
 
 2.3 Pins
 --------
@@ -330,9 +304,24 @@ north     ``llc_data``, 64 bits over the slot of each data SRAM;
           west of the middle; ``scan_en``, ``test_mode``; ``scan_in`` and
           ``scan_out`` of each chain over the chain's first and last flop
 south     ``chK_*``, each pin right under the matching pin of slice K
-west      ``gather_*``, above the spine bands
+west      ``gather_*``, above the transport bands
 east      ``ahb_*``, ``hclk``, ``hresetn``
 ========  ====================================================================
+
+2.4 Clock tree
+--------------
+
+Synthesis splits an enable over clock gates of about six registers each,
+without regard to place. Before the top's tree is built, each inferred gate
+whose registers spread beyond a square of 20 um is copied, one copy for
+each group of its registers, and each copy stands at its group's centre.
+The LLC port gate is copied for each 60 um stretch of the SRAM row, so that
+the port registers hang on the tree like the rest. In T42, 2,166 gates
+were spread that far and 2,684 copies were made, and the largest clock
+slew was 96.9 ps at SS. The registers behind the element queues' root
+gates arrive about 100 ps before the registers on the free tree, which is
+part of the miss on both remaining setup paths (``runs/top_transport.rst``,
+section 3).
 
 3. Power grid
 =============
