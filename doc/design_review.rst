@@ -282,7 +282,7 @@ found are listed below.
      - The plan kept a span record from acceptance, 32 records against a
        64-line queue, so a line 32 places younger could take over a queued
        line's record and erase a gather's note.
-     - high in the text, none in the design
+     - high (text only)
      - The specification now says what the design does: a record is taken
        at the descriptor check, a gather waits until every older line has
        been checked, and the check holds while the oldest live line is 30

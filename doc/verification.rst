@@ -184,7 +184,8 @@ the RTL meets the bound.
 A lone line in an otherwise empty block is given 60 cycles from its
 acceptance to its channel write: the pipeline depth of the design
 specification, sections 3 and 4, plus the 16-cycle wait of section 3.3 of the
-interface specification. The runs measure 28 and 29 cycles. A run ends with
+interface specification. The runs measure 29 and 30 cycles with the
+transport stage (28 and 29 before it). A run ends with
 ``BENCH FAIL`` at its 41st mismatch, so that a broken design does not run on
 to the watchdog.
 
@@ -338,25 +339,27 @@ bench`` on the RTL of the commit that added the testbench. The runs took
 16.4 s together. With the slice cases of section 3 on every slice, all
 twelve runs pass on the current RTL and take 10.8 s together, of which
 ``test=combine`` takes 2.7 s. Their figures are those of the table, apart
-from the cycle counts. The last row was added with the open run of section
-3, which is not among the twelve.
+from the cycle counts, on the RTL with the transport stage. The last row
+is a case of ``test=gather`` that also runs alone; it is not among the
+twelve.
 
 ==========================================  ======  ==========================================================
 Run                                         Result  Figures
 ==========================================  ======  ==========================================================
-``test=workload``                           pass    16.000 element writes per cycle; 2,122 cycles
+``test=workload``                           pass    16.000 element writes per cycle; 2,098 cycles
 ``test=quarter``                            pass    0.250 lines per cycle
-``test=idle``                               pass    miss latency after idle 6
+``test=idle``                               pass    miss latency after idle 6 on every slice, lone gathers 6
 ``test=contiguous``                         pass    1.000 lines per cycle at size 4 and at size 8
-``test=gather``                             pass    miss 6, hit 10, related line 25, line to channel 28 cycles
+``test=gather``                             pass    miss 6, hit 10, related line 26, line to channel 29 cycles
 ``test=combine``                            pass
 ``test=ahb``                                pass
-``test=backpressure``                       pass
+``test=backpressure``                       pass    83 of 100 lines taken in the stall of every channel
 ``test=reset_core ...``                     pass    BUSY falls 15.6 ns after a counter read's CMD write
 ``test=reset_ahb ...``                      pass
 ``test=random +seed=1``                     pass
 ``test=random +seed=2 ...``                 pass
-``test=held_reads`` (open, section 6.2)     fail    13 of 45 gathers granted in cycle 9 against the miss bound 6
+``test=held_reads`` (section 6.2)           pass    0 of 45 gathers over the miss bound 6; before the RTL change,
+                                                    13 of 45 in cycle 9
 ==========================================  ======  ==========================================================
 
 A first version of the bench failed ``test=reset_core`` and
