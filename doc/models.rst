@@ -114,8 +114,11 @@ a gather is granted while writes to its line never stop, so the model checks
 instead that a gather never waits for a write younger than itself. Its wait
 then covers a fixed set of writes.
 
-The model leaves out the element queues and the spine registers between the
-address generator and S0, so that a split line's elements enter S0 at once.
+The model leaves out the element queues, their output registers and the
+transport registers between the address generator and S0, so that a split
+line's elements enter S0 at once. Gathers joining at the transport
+registers change no message of the model: the gather unit's check counts
+a line's elements from the point where a gather joins them.
 A gather still overtakes every line not yet split, which is the case that
 matters. Each line writes at most one element per DRAM line, with a mask of
 one or both bytes. The drain priorities, the high-water mark and the idle
