@@ -68,28 +68,31 @@ quarter window.
 3. Standard-cell power
 ======================
 
-Power is computed at TT (0.70 V, 25 C), the power corner of sign-off. The
-slice is the routed layout with its extracted parasitics (``final.def`` and
-``final.spef``, run S14). The top is the placed layout (run T14), with no clock tree and with
-wires estimated from the placement, so every top figure is an estimate. SRAM
-and slice views are left out of the standard-cell figure. The results in mW
-are listed below.
+Power is computed at TT (0.70 V, 25 C), the power corner of sign-off, on
+the routed layouts with their extracted parasitics (``final.def`` and
+``final.spef``): the slice of run S16 and the top of run T42. SRAM and
+slice views are left out of the standard-cell figure. The results in mW
+are listed below (``make power``).
 
 ===================  ===========  ===========  ===========  ============  ==============
 Level                Full load    Quarter      Idle         Idle / full   Quarter / full
 ===================  ===========  ===========  ===========  ============  ==============
-top (estimate)       91.00        44.00        1.16         1.3%          48.4%
-slice 0              24.11        17.76        0.12         0.5%          73.7%
-slice 1              24.13        15.04        0.12         0.5%          62.3%
-slice 2              24.11        14.47        0.12         0.5%          60.0%
-slice 3              24.11        14.55        0.12         0.5%          60.3%
-in all (estimate)    187.46       105.82       1.64         0.9%          56.4%
+top                  135.10       71.20        5.36         4.0%          52.7%
+slice 0              24.01        18.08        0.19         0.8%          75.3%
+slice 1              24.04        15.49        0.19         0.8%          64.4%
+slice 2              24.02        14.98        0.19         0.8%          62.4%
+slice 3              24.02        15.04        0.19         0.8%          62.6%
+in all               231.19       134.79       6.12         2.6%          58.3%
 ===================  ===========  ===========  ===========  ============  ==============
 
 The idle budget is met at each level and in all. The quarter-load budget is
 missed at each level and in all. The 43 SRAMs add 107.5 mW at 2.5 mW each,
-an estimate, which gives 294.96 mW for the unit at full load and 2.17 W/mm2
-over the top's die (758.16 um by 179.28 um).
+an estimate, which gives 338.69 mW for the unit at full load and 2.48 W/mm2
+over the top's die (666.576 um by 205.200 um). Against the earlier figures
+(S14 with the top placed in T14), the top's full-load power rose from an
+estimate of 91.00 mW without a clock tree to 135.10 mW with its routed
+tree and repair, and the slice's root tree now drives its clock gates
+through SLVT buffers (section 4.2 still describes S14).
 
 No SRAM enable (``ren_in`` and ``wen_in`` of the register files, ``ce_in``
 and ``we_in`` of the descriptor RAMs) is high, unknown or toggling in the
@@ -311,32 +314,27 @@ configuration. The flat figure runs from bump to cell across the top and
 the four slices. Each slice's cells take the top's drop at that slice on
 top of their own, and the figure is judged against the statement of
 work's 3% per rail. The results are listed below. Every figure rests on the
-SRAM estimate, and the top's also on its placed layout.
+SRAM estimate.
 
-=========  ======  ========  ========  ========  ====================================
+=========  ======  ========  ========  ========  =============================================
 Level      Rail    Worst mV  Worst %   Limit %   Where
-=========  ======  ========  ========  ========  ====================================
-slice      VDD     4.73      0.68      0.4       ``clkbuf_sram12102`` (35.3, 38.6)
-slice      VSS     4.77      0.68      0.4       ``clkbuf_sram12101`` (13.4, 39.4)
-top        VDD     71.83     10.26     2.0       clock root gate of element queue 1
-top        VSS     71.86     10.27     2.0       clock root gate of element queue 1
-flat       VDD     71.83     10.26     3.0       as the top
-flat       VSS     71.86     10.27     3.0       as the top
-=========  ======  ========  ========  ========  ====================================
+=========  ======  ========  ========  ========  =============================================
+slice      VDD     1.99      0.28      0.4       ``clkbuf_4_11__f__09573_`` (120.0, 67.2)
+slice      VSS     1.98      0.28      0.4       ``clkbuf_4_10__f__09573_`` (127.4, 24.8)
+top        VDD     9.04      1.29      2.0       slice 3's node (586.2, 53.8)
+top        VSS     9.19      1.31      2.0       ``clkbuf_sram34288`` (229.2, 200.9)
+flat       VDD     11.03     1.58      3.0       a clock buffer in slice 3 (626.9, 71.6)
+flat       VSS     9.19      1.31      3.0       as the top
+=========  ======  ========  ========  ========  =============================================
 
-The slice rows come from the routed slice of run S14 and the top rows from
-the placed top of the reworked floorplan with the grid of the floorplan
-document (section 3). The slice limit is missed at the SRAM
-clock buffers along the north edge of the SRAM row, as before.
-
-At the top, the worst points are the ten clock root gates. In the placed
-layout each of them carries the whole switching power of its clock net in
-one cell, up to 1.9 mW, and the drop lies in the cell rails around it,
-whatever the grid above M6. Without the cells within 10 um of these
-gates, the top reads 0.76% (VDD) and 1.04% (VSS), and its drop at the
-slices 0.69% and 0.94%. The flat figure at the slices is then 1.36% and
-1.62%. These figures meet the limits, but the routed top with its clock
-tree has to confirm them.
+The slice rows come from the routed slice of run S16 and the top and flat
+rows from the routed top of run T42 with the grid of the floorplan
+document (section 3), all at 1.25 times full load (``make ir ir-flat``).
+Every share is met. The slice's own drop fell from 0.68% in S14 with the
+M5 straps at 1.08 um and the pairs at the row ends beside its SRAMs. On the
+placed top, before the clock tree, the ten clock root gates each carried
+their whole clock net's power in one cell and read over 10%; with the tree
+built and routed that power is spread over the tree's buffers.
 
 The maps below are drawn with red at the level's limit and white above it.
 On the top's maps each slice is a single point, the node of its block. The
@@ -349,16 +347,16 @@ flat maps draw the slices' cells, with red at 3%.
    :alt: IR drop of the slice's VSS rail at 1.25 times full load
 
 .. image:: images/ir_swb_top_VDD.png
-   :alt: IR drop of the top's VDD rail at 1.25 times full load, placed layout
+   :alt: IR drop of the top's VDD rail at 1.25 times full load, routed layout
 
 .. image:: images/ir_swb_top_VSS.png
-   :alt: IR drop of the top's VSS rail at 1.25 times full load, placed layout
+   :alt: IR drop of the top's VSS rail at 1.25 times full load, routed layout
 
 .. image:: images/ir_flat_VDD.png
-   :alt: IR drop from bump to cell of VDD across the top and the slices, placed top
+   :alt: IR drop from bump to cell of VDD across the top and the slices, routed layouts
 
 .. image:: images/ir_flat_VSS.png
-   :alt: IR drop from bump to cell of VSS across the top and the slices, placed top
+   :alt: IR drop from bump to cell of VSS across the top and the slices, routed layouts
 
 6. Caveats
 ==========
