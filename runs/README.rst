@@ -161,7 +161,14 @@ T26 to T30 put the line path into one column in the middle of the strip
 (record ``top_floorplan_rework``). T27 to T30 ran with a stand-in for the
 transport stage in the working copy of the constraints, which synthesis
 read too, so they compare floorplans on a netlist of 107,566 cells; T30's
-global route had not ended when it was recorded.
+global route had not ended when it was recorded, since its column ran out
+of tracks. T31 to T44 ran on the RTL with the transport stage (record
+``top_transport``): T31 to T34 with the slice of S14, T35 on with the slice
+of S16 and the top grid of record ``ir_reconcile``. Boxes for the element
+queues, for their output registers and for the descriptor table were tried
+and dropped at global routing, and T42, with the gather unit boxed at the
+west edge and the rest placed freely, is the routed top of this commit.
+It was rebuilt from the committed files to the same figures.
 Each top run used the slice views of the slice run before it. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
 reproduced S7 and T9 to the figure, since the thread counts are pinned;
@@ -195,5 +202,7 @@ Record                        Subject
 ``signoff_top.rst``           the first whole sign-off run of the top and its verdicts
 ``signoff_slice.rst``         S12 to S14: whole sign-off runs of the slice and their verdicts
 ``slice_outline.rst``         S15 and S16: the slice at 1.6 to 1, its clock tree and grid
+``ir_reconcile.rst``          why the IR check and sign-off disagreed, and the top's new grid
+``top_transport.rst``         T31 to T44: the top with the transport stage, routed in T42
 ``signoff.csv``               figures of the recorded sign-off runs, written by ``signoff run --record``
 ============================  ==============================================================
