@@ -189,9 +189,8 @@ File                   Content                                          Written 
 =====================  ===============================================  ========================================
 
 The figures in this section were read from the views of the routed slice
-of run S14 and of the routed top of run T20. The top's views were written
-from a rebuild of T20 that reached its figures at every stage, with 2,395
-router markers and 1,251.3 ps of setup missed at the finish.
+of run S16 and of the routed top of run T42, which routed with no router
+markers and misses setup by 380.6 ps at the finish.
 
 8.1 Timing views
 ----------------
@@ -205,14 +204,14 @@ integrator's own SDC supplies the driver, as the top's does.
 
 The insertion delay from each clock port to the registers is listed below,
 as the timing views give it for a rising edge at 0 ps input transition.
-At 40 ps input transition every figure is between 7.7 and 13.5 ps higher.
+These are the minimum and maximum clock tree path arcs of each view.
 
 ======  =====================  =====================  =====================
 Corner  Slice ``clk``          Top ``clk``            Top ``hclk``
 ======  =====================  =====================  =====================
-SS      225.4 to 328.2 ps      565.4 to 950.7 ps      119.2 to 131.1 ps
-TT      162.5 to 232.5 ps      427.0 to 765.6 ps      90.5 to 101.3 ps
-FF      127.6 to 179.3 ps      349.3 to 657.8 ps      74.4 to 84.5 ps
+SS      169.8 to 228.6 ps      467.6 to 595.6 ps      155.1 to 172.5 ps
+TT      132.2 to 172.1 ps      367.5 to 456.5 ps      118.2 to 130.6 ps
+FF      111.6 to 142.6 ps      299.3 to 378.8 ps      97.0 to 106.7 ps
 ======  =====================  =====================  =====================
 
 The views leave out the following:
@@ -235,8 +234,8 @@ variation of wire resistance and capacitance is left out. The top's SPEF
 holds the top's own nets only, and each slice's nets are taken from the
 slice's SPEF under the slice's instance. Where the route is not clean, the
 extraction keeps its result over the router's markers, so the nets in a
-faulty window carry the parasitics of faulty wiring. The slice routes
-clean and the top does not.
+faulty window carry the parasitics of faulty wiring. Both S16 and T42
+route clean.
 
 8.3 Constraints
 ---------------
@@ -249,7 +248,7 @@ arrival (``-reference_pin``), so the file serves this netlist only. The
 driving cell is named without a library, so that a session of any corner
 finds it in its own. At the top, the functional bound from ``rst_n`` to
 the outputs adds the later of the SS and FF mean clock arrivals, which
-gave 2,178.3 ps on T20.
+gave 2,039.1 ps on T42.
 
 8.4 Layout, abstract and netlist
 --------------------------------
@@ -267,15 +266,15 @@ every shape of the power grid from M1 to M9, which makes the file 25 MB.
 The figures of the views of both levels are listed below.
 
 =======================  ======================================  ================================================
-Item                     Slice (S14)                             Top (T20)
+Item                     Slice (S16)                             Top (T42)
 =======================  ======================================  ================================================
-Outline                  181.44 x 88.56 um                       758.16 x 179.28 um
+Outline                  158.544 x 101.52 um                     666.576 x 205.2 um
 Signal pins              1,124 on M5                             3,324, of which 3,203 on M5 and 121 on M6
 Inputs and outputs       493 and 631                             745 and 2,579
 Supply pins              ``VDD`` and ``VSS`` on M6               ``VDD`` and ``VSS``, the grid on M1 to M9
 Layers blocked           M1 to M6                                M1 to M9
-Netlist instances        49,711                                  163,972
+Netlist instances        48,006                                  145,964
 Macros in the netlist    8 ``fakeregfile_64x64``                 4 slices, 9 ``fakeregfile_64x64``, 2 ``fakeram7_128x64``
-Nets in the SPEF         50,699                                  168,600
-Router markers           0                                       2,395
+Nets in the SPEF         48,994                                  150,580
+Router markers           0                                       0
 =======================  ======================================  ================================================
