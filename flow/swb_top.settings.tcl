@@ -101,12 +101,15 @@ set settings(repair_timing) 1
 
 set settings(cts_max_skew)  30
 
-# Gates copied among their registers before the tree, by cell or instance
-# name, each with the side of the square its registers may span in um. An
-# inferred gate drives about six registers, which placement spread over up
-# to 200 um through one ICGx1. The LLC port gate is copied by stretches of
-# the SRAM row, so that its registers hang on the tree like the rest.
-set settings(gate_copies)   {ICGx1_* 20 u_llc_ingress.u_port_gate.* 60}
+# The registers behind each enable are dealt out again among its gates by
+# place, in groups of at most 20 um half perimeter, each gate moved to its
+# group as an SLVT ICGx2 and copied where the enable needs more groups, as
+# in the slice. Copies of a single gate per 20 um square (T42, T45) left
+# the equivalence proof of the routed netlist without an answer, which
+# this way gives (T47); why the one way proves and the other does not was
+# not found.
+set settings(gate_span)     20.0
+set settings(gate_cell)     ICGx2_ASAP7_75t_SL
 set settings(cts_max_slew)  85
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
 
