@@ -312,13 +312,14 @@ east      ``ahb_*``, ``hclk``, ``hresetn``
 --------------
 
 Synthesis splits an enable over clock gates of about six registers each,
-without regard to place. Before the top's tree is built, each inferred gate
-whose registers spread beyond a square of 20 um is copied, one copy for
-each group of its registers, and each copy stands at its group's centre.
-The LLC port gate is copied for each 60 um stretch of the SRAM row, so that
-the port registers hang on the tree like the rest. In T42, 2,166 gates
-were spread that far and 2,684 copies were made, and the largest clock
-slew was 96.9 ps at SS. The registers behind the element queues' root
+without regard to place. Before the top's tree is built, the registers of
+each enable are dealt out again among its gates by place, in groups of at
+most 20 um half perimeter, and each gate moves to its group as an SLVT
+ICGx2, as in the slice (section 1.5), with copies where the enable needs
+more groups. In T47, 5,543 gates were placed so, 1,547 of them copies,
+and the largest clock slew was 97.7 ps at SS. T42 copied each gate once
+for every 20 um square instead, which left the equivalence proof of its
+routed netlist without an answer. The registers behind the element queues' root
 gates arrive about 100 ps before the registers on the free tree, which is
 part of the miss on both remaining setup paths (``runs/top_transport.rst``,
 section 3).

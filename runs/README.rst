@@ -113,6 +113,10 @@ T42  top    placement     -39.0     -479.5         -9.5     0.092     n/a    134
 T42  top    clock tree    -185.3    -46,548.5      4.2      n/a       n/a    134,903   66.27  139,004
 T42  top    global route  -377.1    -327,722.5     -37.8    4,754     n/a    134,903   66.66  145,762
 T42  top    finish        -380.6    -234,521.2     0.8      n/a       0      134,903   67.05  153,349
+T45  top    finish        -379.3    -422,426.4     -1.8     n/a       0      134,903   n/a    n/a
+T47  top    clock tree    -175.2    -65,219.1      5.8      n/a       n/a    134,903   65.51  132,934
+T47  top    global route  -388.5    -338,405.2     -50.5    5,296     n/a    134,903   66.34  143,156
+T47  top    finish        -348.7    -286,487.7     2.3      n/a       0      134,903   66.81  151,289
 ===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -167,8 +171,11 @@ of tracks. T31 to T44 ran on the RTL with the transport stage (record
 of S16 and the top grid of record ``ir_reconcile``. Boxes for the element
 queues, for their output registers and for the descriptor table were tried
 and dropped at global routing, and T42, with the gather unit boxed at the
-west edge and the rest placed freely, is the routed top of this commit.
-It was rebuilt from the committed files to the same figures.
+west edge and the rest placed freely, routed clean; its routed netlist
+gave the equivalence proof no answer, and so did T45 without the LLC port
+gate's copies. T46 without any gate copies was stopped in detailed
+routing. T47 deals each enable's registers out among its gates as the
+slice does, proves equal to the RTL and is the routed top of this commit.
 Each top run used the slice views of the slice run before it. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
 reproduced S7 and T9 to the figure, since the thread counts are pinned;

@@ -60,6 +60,9 @@ T41    T39 with boxes for the queues' output registers  -108.0    -202.0    -903
 T42    T39 with 8 threads, taken to the finish          -39.0     -185.3    -377.1    4,754
 T43    T42 with a box for the descriptor table, east    -53.3     -451.1    -538.2    4,367
 T44    descriptor SRAMs and box at the west end         -113.9    -142.4    -345.5    2,854
+T45    T42 without the LLC port gate's copies           n/a       -192.8    -439.2    n/a
+T46    T42 without any clock gate copies                n/a       -171.8    -528.3    n/a
+T47    T42 with the registers dealt out among gates     n/a       -175.2    -388.5    5,296
 =====  ===============================================  ========  ========  ========  ========
 
 Every layout with element queue boxes met timing at placement or close to
@@ -125,6 +128,25 @@ then move later (349.5 ps against 666.8 ps at global routing in T42).
 Sign-off reads the constraints with the parasitics and judges these paths
 on its own.
 
+3.1 T47, the equivalence proof and the routed top of this commit
+-----------------------------------------------------------------
+
+The equivalence check of CI gave T42's routed netlist no answer after 541
+s ("no relation between the registers was found"), while its placed
+netlist proved equal in 41 s. T42 copies each inferred clock gate once
+for every 20 um square that its registers span (2,684 copies). T45, with
+the LLC port gate's copies left out, gave no answer either. T47 takes the
+slice's way instead: the registers of each enable are dealt out among the
+enable's own gates by place, each gate an SLVT ICGx2 at its group, with
+copies only where the enable needs more groups (5,543 gates placed, 1,547
+of them copies). Its routed netlist proves equal in 42 s, and it routes
+with no router markers to -348.7 ps of setup (the same two paths, queue 0
+now the worst), -286,487.7 ps of total negative slack, 2.3 ps of hold and
+66.81% utilization. Why the first way leaves the proof without an answer
+was not found. T47 keeps T42's placement, so the checks of ``make
+checks`` (flat timing, power, IR drop) and the sign-off checks of slack,
+electrical and clocks were run on T42 and not yet on T47.
+
 4. Next
 =======
 
@@ -139,5 +161,6 @@ on its own.
   gather unit's check would let each stand by its load.
 
 T43 and T44 ran with 6 threads and T39 with 4, so their placements differ
-from T42's by more than the change under test. The sign-off runs on T42
-are in ``signoff_top.rst``.
+from T42's by more than the change under test. On T42 sign-off's slack
+check read -357 ps of setup at SS, with hold passing at every corner, and
+its clock check passed.
