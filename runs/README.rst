@@ -117,6 +117,12 @@ T45  top    finish        -379.3    -422,426.4     -1.8     n/a       0      134
 T47  top    clock tree    -175.2    -65,219.1      5.8      n/a       n/a    134,903   65.51  132,934
 T47  top    global route  -388.5    -338,405.2     -50.5    5,296     n/a    134,903   66.34  143,156
 T47  top    finish        -348.7    -286,487.7     2.3      n/a       0      134,903   66.81  151,289
+T48  top    placement     -34.4     -112.7         -10.3    n/a       n/a    134,903   63.59  107,223
+T48  top    clock tree    -167.6    -20,915.1      5.4      n/a       n/a    134,903   66.11  139,961
+T48  top    global route  -602.6    -473,493.2     -51.7    4,620     n/a    134,903   66.95  151,365
+T49  top    placement     -126.3    -11,036.0      -9.5     0.095     n/a    134,903   63.71  113,523
+T49  top    clock tree    -235.6    -78,177.2      5.9      n/a       n/a    134,903   65.60  138,703
+T49  top    global route  -507.2    -361,296.4     -49.2    4,854     n/a    134,903   66.86  156,065
 ===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -176,6 +182,10 @@ gave the equivalence proof no answer, and so did T45 without the LLC port
 gate's copies. T46 without any gate copies was stopped in detailed
 routing. T47 deals each enable's registers out among its gates as the
 slice does, proves equal to the RTL and is the routed top of this commit.
+T48 and T49 tried two changes to the element queue's read on T47's
+floorplan, a one-hot select at each row position and a second cycle for
+the read, and were stopped at global routing (record ``top_queue_read``);
+neither is in the RTL.
 Each top run used the slice views of the slice run before it. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
 reproduced S7 and T9 to the figure, since the thread counts are pinned;
@@ -211,5 +221,6 @@ Record                        Subject
 ``slice_outline.rst``         S15 and S16: the slice at 1.6 to 1, its clock tree and grid
 ``ir_reconcile.rst``          why the IR check and sign-off disagreed, and the top's new grid
 ``top_transport.rst``         T31 to T44: the top with the transport stage, routed in T42
+``top_queue_read.rst``        T48 and T49: the element queue's read, changed twice
 ``signoff.csv``               figures of the recorded sign-off runs, written by ``signoff run --record``
 ============================  ==============================================================
