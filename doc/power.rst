@@ -70,27 +70,27 @@ quarter window.
 
 Power is computed at TT (0.70 V, 25 C), the power corner of sign-off, on
 the routed layouts with their extracted parasitics (``final.def`` and
-``final.spef``): the slice of run S16 and the top of run T42. SRAM and
+``final.spef``): the slice of run S16 and the top of run T47. SRAM and
 slice views are left out of the standard-cell figure. The results in mW
 are listed below (``make power``).
 
 ===================  ===========  ===========  ===========  ============  ==============
 Level                Full load    Quarter      Idle         Idle / full   Quarter / full
 ===================  ===========  ===========  ===========  ============  ==============
-top                  135.10       71.20        5.36         4.0%          52.7%
+top                  134.50       69.30        4.41         3.3%          51.5%
 slice 0              24.01        18.08        0.19         0.8%          75.3%
 slice 1              24.04        15.49        0.19         0.8%          64.4%
 slice 2              24.02        14.98        0.19         0.8%          62.4%
 slice 3              24.02        15.04        0.19         0.8%          62.6%
-in all               231.19       134.79       6.12         2.6%          58.3%
+in all               230.59       132.89       5.16         2.2%          57.6%
 ===================  ===========  ===========  ===========  ============  ==============
 
 The idle budget is met at each level and in all. The quarter-load budget is
 missed at each level and in all. The 43 SRAMs add 107.5 mW at 2.5 mW each,
-an estimate, which gives 338.69 mW for the unit at full load and 2.48 W/mm2
+an estimate, which gives 338.09 mW for the unit at full load and 2.47 W/mm2
 over the top's die (666.576 um by 205.200 um). Against the earlier figures
 (S14 with the top placed in T14), the top's full-load power rose from an
-estimate of 91.00 mW without a clock tree to 135.10 mW with its routed
+estimate of 91.00 mW without a clock tree to 134.50 mW with its routed
 tree and repair, and the slice's root tree now drives its clock gates
 through SLVT buffers (section 4.2 still describes S14).
 
@@ -321,14 +321,14 @@ Level      Rail    Worst mV  Worst %   Limit %   Where
 =========  ======  ========  ========  ========  =============================================
 slice      VDD     1.99      0.28      0.4       ``clkbuf_4_11__f__09573_`` (120.0, 67.2)
 slice      VSS     1.98      0.28      0.4       ``clkbuf_4_10__f__09573_`` (127.4, 24.8)
-top        VDD     9.04      1.29      2.0       slice 3's node (586.2, 53.8)
-top        VSS     9.19      1.31      2.0       ``clkbuf_sram34288`` (229.2, 200.9)
-flat       VDD     11.03     1.58      3.0       a clock buffer in slice 3 (626.9, 71.6)
-flat       VSS     9.19      1.31      3.0       as the top
+top        VDD     9.08      1.30      2.0       slice 3's node (586.2, 53.8)
+top        VSS     9.51      1.36      2.0       ``clkbuf_sram34289`` (255.4, 200.3)
+flat       VDD     11.06     1.58      3.0       a clock buffer in slice 3 (626.9, 71.6)
+flat       VSS     9.51      1.36      3.0       as the top
 =========  ======  ========  ========  ========  =============================================
 
 The slice rows come from the routed slice of run S16 and the top and flat
-rows from the routed top of run T42 with the grid of the floorplan
+rows from the routed top of run T47 with the grid of the floorplan
 document (section 3), all at 1.25 times full load (``make ir ir-flat``).
 Every share is met. The slice's own drop fell from 0.68% in S14 with the
 M5 straps at 1.08 um and the pairs at the row ends beside its SRAMs. On the
