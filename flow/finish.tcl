@@ -5,7 +5,7 @@
 set corners {SS FF}
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 9_route
+load_stage 9_eco
 set_thread_count $settings(threads)
 file mkdir $build/reports
 

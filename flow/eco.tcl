@@ -1,0 +1,262 @@
+# ---------------------------------------------------------------------------
+# eco.tcl    Repair of the routed database
+# ---------------------------------------------------------------------------
+
+set corners {SS FF}
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage 9_route
+set_thread_count $settings(threads)
+file mkdir $build/reports
+
+# The kit has one set of extraction rules, so the route stage's SPEF
+# serves both corners
+foreach name $corners {
+    read_spef -corner $name $build/9_route.spef
+}
+
+# ---------------------------------------------------------------------------
+# Violations
+# ---------------------------------------------------------------------------
+
+proc eco_figures {} {
+    return [dict create \
+        setup_wns_ps [format %.1f [sta::worst_slack -max]] \
+        setup_tns_ps [format %.1f [sta::total_negative_slack -max]] \
+        hold_wns_ps  [format %.1f [sta::worst_slack -min]] \
+        slew_pins    [sta::max_slew_violation_count] \
+        cap_pins     [sta::max_capacitance_violation_count] \
+        fanout_pins  [sta::max_fanout_violation_count]]
+}
+
+set before [eco_figures]
+stage_reports eco_before
+set violated [expr {[dict get $before setup_wns_ps] < 0 || [dict get $before hold_wns_ps] < 0
+                    || [dict get $before slew_pins] + [dict get $before cap_pins] + [dict get $before fanout_pins] > 0}]
+
+set layers [list -signal $settings(route_layers)]
+if {[info exists settings(clock_route_layers)]} {
+    lappend layers -clock $settings(clock_route_layers)
+}
+set_routing_layers {*}$layers
+
+# Pins over a slew or capacitance limit, by way of the report
+proc limit_violators {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set channel [open $report]
+    set pins [lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*VIOLATED)} [read $channel]]]
+    close $channel
+    return $pins
+}
+
+# Cell, place and pin connections of every instance, compared after the
+# repair to find the cells that moved or changed and the nets to reroute
+proc instance_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend connections [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set states [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $connections]
+    }
+    return $states
+}
+
+if {$violated} {
+
+    # -----------------------------------------------------------------------
+    # Repair
+    # -----------------------------------------------------------------------
+
+    remove_fillers
+    set original [instance_states]
+
+    global_route -start_incremental -allow_congestion
+    release_scan_ports
+    repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+    # Setup, then the limits that its repair breaks
+    if {[sta::worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin $settings(setup_margin)
+        repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+    }
+
+    # repair_design leaves clock nets alone. Every pin still over a slew or
+    # capacitance limit gets a larger driver first, and where the wire
+    # itself is too long for that, a copy of the driver halfway to the pin.
+    set block [ord::get_db_block]
+    foreach name [limit_violators $build/reports/eco_limits.rpt] {
+        set pin  [get_pins $name]
+        set net  [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set driver NULL
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+        }
+        if {$driver eq "NULL" || $load eq "NULL"} {
+            puts "eco: $name has no cell driver, left over its limit"
+            continue
+        }
+
+        set cell [[$driver getMaster] getName]
+        set larger {}
+        if {[regexp {x(\d+)[^_]*(_.*)$} $cell -> strength suffix]} {
+            foreach equivalent [sta::find_equiv_cells [lindex [get_lib_cells */$cell] 0]] {
+                set candidate [get_name $equivalent]
+                if {[regexp {x(\d+)[^_]*(_.*)$} $candidate -> size tail] && $tail eq $suffix && $size > $strength} {
+                    lappend larger [list $size $candidate]
+                }
+            }
+        }
+        set cleared 0
+        foreach entry [lsort -integer -index 0 $larger] {
+            replace_cell [$driver getName] [lindex $entry 1]
+            if {$name ni [limit_violators $build/reports/eco_limits.rpt]} {
+                puts "eco: $name cleared with [$driver getName] as [lindex $entry 1]"
+                set cleared 1
+                break
+            }
+        }
+        if {$cleared} continue
+
+        # Half the wire's resistance and load come off each segment
+        replace_cell [$driver getName] $cell
+        set from  [$driver getBBox]
+        set to    [$load getBBox]
+        set units [$block getDbUnitsPerMicron]
+        set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $units}]
+        set y [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $units}]
+        if {![get_property [lindex [get_lib_cells */$cell] 0] is_buffer]} {
+            puts "eco: $name is driven by $cell, not a buffer, and left over its limit"
+            continue
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+            -buffer_name eco_repeater -net_name eco_net
+        puts "eco: $name driven through a new $cell at [format {%.1f %.1f} $x $y]"
+    }
+
+    # Hold repair runs only on a real violation. With its margin it also
+    # pads endpoints that meet hold, and on the top that put 2,722 delay
+    # cells in, six of which then drove their wires over the slew limit.
+    if {[sta::worst_slack -min] < 0} {
+        unset_dont_use $settings(hold_cells)
+        repair_timing -hold -hold_margin $settings(routed_hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
+        set_dont_use $settings(hold_cells)
+    }
+    hold_scan_ports
+
+    # -----------------------------------------------------------------------
+    # Legalization
+    # -----------------------------------------------------------------------
+
+    # Cells that the repair kept as they were are locked, so that only new
+    # and resized cells move and the routes of the rest stay valid
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $original $name] && [$inst getPlacementStatus] eq "PLACED"} {
+            lassign [dict get $original $name] cell location
+            if {[[$inst getMaster] getName] eq $cell && [$inst getLocation] eq $location} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose -report_file_name $build/reports/eco_placement.rpt
+
+    # -----------------------------------------------------------------------
+    # Routing
+    # -----------------------------------------------------------------------
+
+    set changed [instance_states]
+    set touched {}
+    dict for {name state} $changed {
+        if {![dict exists $original $name] || [dict get $original $name] ne $state} {
+            foreach {pin net} [lindex $state 3] {
+                lappend touched $net
+            }
+            if {[dict exists $original $name]} {
+                foreach {pin net} [lindex [dict get $original $name] 3] {
+                    lappend touched $net
+                }
+            }
+        }
+    }
+    dict for {name state} $original {
+        if {![dict exists $changed $name]} {
+            foreach {pin net} [lindex $state 3] {
+                lappend touched $net
+            }
+        }
+    }
+    set rerouted 0
+    foreach name [lsort -unique $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "eco: [llength $locked] cells locked, wires of $rerouted nets removed"
+
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $build/reports/eco_congestion.rpt
+    detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed $settings(route_seed) -verbose 1
+}
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+drt::check_drc -output_file $build/reports/eco_drc.rpt
+set channel [open $build/reports/eco_drc.rpt]
+set drc_count [regexp -all -line {^violation type} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+
+# ---------------------------------------------------------------------------
+# Database and timing on extracted wires
+# ---------------------------------------------------------------------------
+
+# A database without violations is copied as it is, so that a level that
+# meets its limits goes on to the finish exactly as routed
+if {$violated} {
+    # Written before extraction, which drops the router's patches
+    write_db $build/9_eco.odb
+    if {[info exists ::env(SWB_EXTRACT)]} {
+        source $::env(SWB_EXTRACT)
+    } else {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    }
+    write_spef $build/9_eco.spef
+    foreach name $corners {
+        read_spef -corner $name $build/9_eco.spef
+    }
+} else {
+    file copy -force $build/9_route.odb $build/9_eco.odb
+    file copy -force $build/9_route.spef $build/9_eco.spef
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+set after [eco_figures]
+foreach class {setup_wns_ps setup_tns_ps hold_wns_ps slew_pins cap_pins fanout_pins} {
+    puts [format "eco: %-14s %12s -> %s" $class [dict get $before $class] [dict get $after $class]]
+}
+stage_reports eco [list drc_count $drc_count antenna_nets $antennas]
