@@ -97,9 +97,15 @@ route-$(2): global-route-$(2)
 	$$(call stage,$$($(1)_DIR)/stamps/route,$$($(1)_DIR)/8_global_route.odb $$($(1)_DIR)/8_global_route.guide $$($(1)_COMMON) flow/route.tcl tools/route_repair.tcl tools/extract.tcl,\
 	    SWB_ROUTE_REPAIR=tools/route_repair.tcl SWB_EXTRACT=tools/extract.tcl $$($(1)_RUN) flow/route.tcl > $$($(1)_DIR)/route.log 2>&1,Machine Libraries Floorplan Timing repair Routing,flow/$(1).settings.tcl)
 
+# Repair of the routed database, copied unchanged where nothing violates.
+# Its extraction is laypnr's, as in the route stage.
+eco-$(2): route-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/eco,$$($(1)_DIR)/9_route.odb $$($(1)_DIR)/9_route.spef $$($(1)_COMMON) flow/eco.tcl tools/extract.tcl,\
+	    SWB_EXTRACT=tools/extract.tcl $$($(1)_RUN) flow/eco.tcl > $$($(1)_DIR)/eco.log 2>&1,Machine Libraries Floorplan Timing repair Routing,flow/$(1).settings.tcl)
+
 # laypnr's wiring check is sourced as a hook, since OpenROAD lacks it
-finish-$(2): route-$(2)
-	$$(call stage,$$($(1)_DIR)/stamps/finish,$$($(1)_DIR)/9_route.odb $$($(1)_COMMON) flow/finish.tcl tools/finish_checks.tcl tools/extract.tcl,\
+finish-$(2): eco-$(2)
+	$$(call stage,$$($(1)_DIR)/stamps/finish,$$($(1)_DIR)/9_eco.odb $$($(1)_COMMON) flow/finish.tcl tools/finish_checks.tcl tools/extract.tcl,\
 	    SWB_FINISH_CHECKS=tools/finish_checks.tcl SWB_EXTRACT=tools/extract.tcl $$($(1)_RUN) flow/finish.tcl > $$($(1)_DIR)/finish.log 2>&1,Machine Libraries Finish,flow/$(1).settings.tcl)
 
 # Kit files are read from the platform at run time, never copied
@@ -141,7 +147,7 @@ early-$(2): def-$(2)
 	$(SIGNOFF) run signoff/$(1).toml --early $$($(1)_DIR)/placed.def
 
 .PHONY: synth-$(2) floorplan-$(2) scan-$(2) pdn-$(2) global-place-$(2) stitch-$(2) place-$(2) def-$(2) check-$(2) early-$(2)
-.PHONY: cts-$(2) global-route-$(2) route-$(2) finish-$(2) gds-$(2) views-$(2) picture-$(2)
+.PHONY: cts-$(2) global-route-$(2) route-$(2) eco-$(2) finish-$(2) gds-$(2) views-$(2) picture-$(2)
 
 endef
 
