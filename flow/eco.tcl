@@ -49,6 +49,14 @@ proc limit_violators {report} {
     return $pins
 }
 
+proc router_markers {report} {
+    drt::check_drc -output_file $report
+    set channel [open $report]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
 # Cell, place and pin connections of every instance, compared after the
 # repair to find the cells that moved or changed and the nets to reroute
 proc instance_states {} {
@@ -67,20 +75,33 @@ proc instance_states {} {
     return $states
 }
 
+# ---------------------------------------------------------------------------
+# Repair rounds
+# ---------------------------------------------------------------------------
+
+# Wires that detailed routing lays round a detour can leave new pins over a
+# limit that the estimates met. Another round, on the new extraction, mends
+# limits alone. A third runs only if the second lowered the count.
+set drc_count 0
+set antennas  0
+set round     0
+set limit_count [expr {[dict get $before slew_pins] + [dict get $before cap_pins] + [dict get $before fanout_pins]}]
+set repair $violated
 if {$violated} {
-
-    # -----------------------------------------------------------------------
-    # Repair
-    # -----------------------------------------------------------------------
-
     remove_fillers
+}
+while {$repair} {
+    incr round
+
     set original [instance_states]
 
     global_route -start_incremental -allow_congestion
     release_scan_ports
     repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
-    # Setup, then the limits that its repair breaks
-    if {[sta::worst_slack -max] < 0} {
+
+    # Setup, then the limits that its repair breaks. Later rounds mend
+    # limits alone.
+    if {$round == 1 && [sta::worst_slack -max] < 0} {
         repair_timing -setup -setup_margin $settings(setup_margin)
         repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
     }
@@ -153,10 +174,6 @@ if {$violated} {
     }
     hold_scan_ports
 
-    # -----------------------------------------------------------------------
-    # Legalization
-    # -----------------------------------------------------------------------
-
     # Cells that the repair kept as they were are locked, so that only new
     # and resized cells move and the routes of the rest stay valid
     set locked {}
@@ -176,10 +193,7 @@ if {$violated} {
     }
     check_placement -verbose -report_file_name $build/reports/eco_placement.rpt
 
-    # -----------------------------------------------------------------------
-    # Routing
-    # -----------------------------------------------------------------------
-
+    # Rerouting of the changed nets
     set changed [instance_states]
     set touched {}
     dict for {name state} $changed {
@@ -216,25 +230,11 @@ if {$violated} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $build/reports/eco_congestion.rpt
     detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed $settings(route_seed) -verbose 1
-}
 
-# ---------------------------------------------------------------------------
-# Checks
-# ---------------------------------------------------------------------------
+    # Checks
+    set drc_count [router_markers $build/reports/eco_drc.rpt]
+    set antennas  [check_antennas -report_file $build/reports/eco_antenna.rpt]
 
-drt::check_drc -output_file $build/reports/eco_drc.rpt
-set channel [open $build/reports/eco_drc.rpt]
-set drc_count [regexp -all -line {^violation type} [read $channel]]
-close $channel
-set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
-
-# ---------------------------------------------------------------------------
-# Database and timing on extracted wires
-# ---------------------------------------------------------------------------
-
-# A database without violations is copied as it is, so that a level that
-# meets its limits goes on to the finish exactly as routed
-if {$violated} {
     # Written before extraction, which drops the router's patches
     write_db $build/9_eco.odb
     if {[info exists ::env(SWB_EXTRACT)]} {
@@ -246,7 +246,19 @@ if {$violated} {
     foreach name $corners {
         read_spef -corner $name $build/9_eco.spef
     }
-} else {
+
+    set figures [eco_figures]
+    set count [expr {[dict get $figures slew_pins] + [dict get $figures cap_pins] + [dict get $figures fanout_pins]}]
+    puts "eco: round $round, setup [dict get $figures setup_wns_ps] ps, hold [dict get $figures hold_wns_ps] ps, $count limit pins, $drc_count router markers"
+    set repair [expr {$count > 0 && $drc_count == 0 && $round < 3 && ($round == 1 || $count < $limit_count)}]
+    set limit_count $count
+}
+
+# A database without violations is copied as it is, so that a level that
+# meets its limits goes on to the finish exactly as routed
+if {!$violated} {
+    set drc_count [router_markers $build/reports/eco_drc.rpt]
+    set antennas  [check_antennas -report_file $build/reports/eco_antenna.rpt]
     file copy -force $build/9_route.odb $build/9_eco.odb
     file copy -force $build/9_route.spef $build/9_eco.spef
 }
