@@ -117,6 +117,7 @@ T45  top    finish        -379.3    -422,426.4     -1.8     n/a       0      134
 T47  top    clock tree    -175.2    -65,219.1      5.8      n/a       n/a    134,903   65.51  132,934
 T47  top    global route  -388.5    -338,405.2     -50.5    5,296     n/a    134,903   66.34  143,156
 T47  top    finish        -348.7    -286,487.7     2.3      n/a       0      134,903   66.81  151,289
+T47  top    ECO, finish   -320.0    -275,595.0     2.6      n/a       0      134,903   66.81  151,368
 T48  top    placement     -34.4     -112.7         -10.3    n/a       n/a    134,903   63.59  107,223
 T48  top    clock tree    -167.6    -20,915.1      5.4      n/a       n/a    134,903   66.11  139,961
 T48  top    global route  -602.6    -473,493.2     -51.7    4,620     n/a    134,903   66.95  151,365
@@ -185,7 +186,9 @@ slice does, proves equal to the RTL and is the routed top of this commit.
 T48 and T49 tried two changes to the element queue's read on T47's
 floorplan, a one-hot select at each row position and a second cycle for
 the read, and were stopped at global routing (record ``top_queue_read``);
-neither is in the RTL.
+neither is in the RTL. The ECO stage, added after T47's route, repairs
+the routed database before the finish (record ``top_eco``); T47's row
+"ECO, finish" is the layout of this commit.
 Each top run used the slice views of the slice run before it. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
 reproduced S7 and T9 to the figure, since the thread counts are pinned;
@@ -222,5 +225,6 @@ Record                        Subject
 ``ir_reconcile.rst``          why the IR check and sign-off disagreed, and the top's new grid
 ``top_transport.rst``         T31 to T44: the top with the transport stage, routed in T42
 ``top_queue_read.rst``        T48 and T49: the element queue's read, changed twice
+``top_eco.rst``               the ECO stage on the routed top of T47
 ``signoff.csv``               figures of the recorded sign-off runs, written by ``signoff run --record``
 ============================  ==============================================================
