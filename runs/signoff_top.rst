@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. signoff_top.rst    First whole sign-off run of the top
+.. signoff_top.rst    Sign-off runs of the top
 .. ---------------------------------------------------------------------------
 
 =====================
@@ -154,3 +154,39 @@ the least M4 width), break the rule. The top's own SRAMs are taken as
 their LEF pins. This part of the drc row is a tool limit rather than a
 layout fault, but it stays under the same pending row, since the other
 markers of that check are the router's.
+
+4. Checks run alone on T47
+==========================
+
+The checks of slack and electrical, and of placement, routing and LVS, were
+run on their own on the routed top of T47 as routed, before the ECO stage
+existed, while the rest of the checks were left for the whole run. Their
+lines are listed below (``[open: ...]`` notes cut).
+
+::
+
+    OPEN  electrical   13 of 19 items passed, 2717 s
+            fail slew/func/SS: 1 pins over; worst clkbuf_4_0__f__029865_/A 0.3154 ns (at most 0.15)
+    OPEN  slack        39 of 42 items passed, 2720 s
+            fail setup/func/SS: -0.33364 ns (at least 0), u_xbar.queue[3].u_queue.bank_index[2][2]$_DFF_P_/QN
+                 to u_xbar.queue[3].u_queue.out_register[1][78]$_DFFE_PP_/D; 2582 of 66226 endpoints miss
+            fail output_setup/func/SS: -0.060869 ns (at least 0), slice_hold_n[1]$_DFF_P_/QN to ch1_valid
+            fail setup/func/TT: -0.060448 ns (at least 0), u_desc_table.q2_seq[0]$_DFFE_PP_/QN
+                 to u_addr_gen.a1_seq[0]$_DFFE_PP_/D; 49 of 66226 endpoints miss
+    figures: period_ns=0.7407 setup_slack_ns=-0.33364 hold_slack_ns=0.000407
+    OPEN  placement    3 of 4 items passed, 182 s
+            error legal: check_placement gave no verdict
+    FAIL  lvs          7 of 8 items passed, 1003 s
+            fail pending/*: nothing fails under the pending row swb_top:lvs: remove the row
+    FAIL  routing      6 of 7 items passed, 2423 s
+            fail pending/*: nothing fails under the pending row swb_top:routing: remove the row
+
+Routing and LVS pass on T47, which routed with no router markers, and
+their rows were removed. The slew item is the clock buffer input that the
+ECO stage now repairs (``top_eco``). Setup misses on the element queue's
+read at SS and on the descriptor table's Q2 path at TT, and the output
+bound of ``ch1_valid`` from the slice hold register misses by 60.9 ps at
+SS. Hold passes at every corner by 0.4 ps or more. The placement check
+stopped with the same range error as on T20 (``__n (which is 395) >=
+this->size() (which is 374)``). DRC, the power grid, IR drop, clocks and
+the checks of function and equivalence were not run on T47.
