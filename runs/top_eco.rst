@@ -67,3 +67,12 @@ The stage took 3 minutes 45 seconds on the top, with a peak
 of 4.5 GB. The routed netlist after the finish proves equal to the RTL.
 The remaining setup misses are the structural paths of the column
 (``top_queue_read``), which no repair of the routed database reaches.
+
+The stage's count of pins over a limit showed that the stage reports of
+the flow count one pin too many whenever a pin violates, because their
+pattern also matches the rule line under the report's header. T47's "2
+pins" in the flow were one pin, as sign-off found. The count is right at
+zero, which is what the flow gate judges. The fix is in
+``flow/setup.tcl``, which every stage reads, so it was left for the next
+rebuild of both levels, and the figures of the runs table stand as the
+flow printed them.
