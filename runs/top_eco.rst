@@ -76,3 +76,7 @@ zero, which is what the flow gate judges. The fix is in
 ``flow/setup.tcl``, which every stage reads, so it was left for the next
 rebuild of both levels, and the figures of the runs table stand as the
 flow printed them.
+
+Sign-off's checks of slack and electrical on the top after the stage
+read -296.0 ps of setup at SS (-333.6 ps before it), +0.6 ps of hold and
+no pin over a limit (one before it), ``runs/signoff_top.rst``, section 4.
