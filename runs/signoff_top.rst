@@ -208,3 +208,18 @@ stage, from the same committed files:
 
 Electrical now passes, and its row was removed. Setup at SS improved from
 -333.6 to -296.0 ps, and hold still passes at every corner.
+
+The IR drop check was run alone on T47 after its ECO stage, with the
+grid and feed points of the floorplan document:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 1808 s
+            fail drop/VDD: 4.2164 % (at most 2), 29.5 mV at slices[3].u_slice (586.2, 53.817)
+            fail drop/VSS: 3.6474 % (at most 2), 25.5 mV at slices[2].u_slice (417.336, 53.433)
+
+The drop fell from 11.3% and 9.5% on T20, but stays over the top's 2.0%.
+Sign-off's power analysis gives 0.511 W in all, against 0.423 W in the
+project's check at 1.25 times full load with the SRAMs, and the project's
+check reads 1.30% and 1.36% on the same layout, with its worst point also
+at slice 3's node. The remaining difference was not traced in this run.
