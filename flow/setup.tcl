@@ -115,9 +115,11 @@ proc stage_reports {stage {extra {}}} {
     }
     close $channel
 
-    # Pins over a slew, capacitance or fanout limit, each counted once
+    # Pins over a slew, capacitance or fanout limit, each counted once. The
+    # gap before VIOLATED is a space or tab, because \s also matches the line
+    # break after the report's rule line and counted that line as a pin.
     set channel [open $reports/${stage}_drv.rpt]
-    set limit_pins [llength [lsort -unique [regexp -all -inline -line {^\S+(?=\s.*VIOLATED)} [read $channel]]]]
+    set limit_pins [llength [lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*VIOLATED)} [read $channel]]]]
     close $channel
 
     # Slowest edge at a register or SRAM clock pin

@@ -73,9 +73,9 @@ the flow count one pin too many whenever a pin violates, because their
 pattern also matches the rule line under the report's header. T47's "2
 pins" in the flow were one pin, as sign-off found. The count is right at
 zero, which is what the flow gate judges. The fix is in
-``flow/setup.tcl``, which every stage reads, so it was left for the next
-rebuild of both levels, and the figures of the runs table stand as the
-flow printed them.
+``flow/setup.tcl``, which every stage reads. It landed with the rebuild of
+both levels for the clean-checkout sign-off run, and the figures of the runs
+table before that run stand as the flow printed them.
 
 Sign-off's checks of slack and electrical on the top after the stage
 read -296.0 ps of setup at SS (-333.6 ps before it), +0.6 ps of hold and
