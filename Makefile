@@ -8,6 +8,10 @@ SHELL := /bin/bash
 
 SIGNOFF_JOBS ?= 4
 
+# Extra options of the sign-off runs of make signoff, such as --record or
+# --release
+SIGNOFF_OPTIONS ?=
+
 include tools/flow.mk
 include tools/sim.mk
 include tb/bench.mk
@@ -91,7 +95,7 @@ signoff:
 	$(MAKE) views
 	$(MAKE) picture-slice picture-top
 	status=0; \
-	signoff run signoff/swb_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/swb_slice || status=1; \
-	signoff run signoff/swb_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/swb_top || status=1; \
+	signoff run signoff/swb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/swb_slice || status=1; \
+	signoff run signoff/swb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/swb_top || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
