@@ -8,8 +8,8 @@ SHELL := /bin/bash
 
 SIGNOFF_JOBS ?= 4
 
-# Extra options of the sign-off runs of make signoff, such as --record or
-# --release
+# Extra options of the sign-off runs of make signoff: --record or
+# --release, one at a time, since a release compares with the record
 SIGNOFF_OPTIONS ?=
 
 include tools/flow.mk

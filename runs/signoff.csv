@@ -1,4 +1,5 @@
 name,figure,value
+swb_slice,bench_column_hold_gather_latency_max,12
 swb_slice,bench_command_busy_ns,15.554
 swb_slice,bench_contiguous4_lines_per_cycle,1
 swb_slice,bench_contiguous4_offset32_lines_per_cycle,1
@@ -10,11 +11,17 @@ swb_slice,bench_cycles,2098
 swb_slice,bench_element_writes_per_cycle,16
 swb_slice,bench_gather_hit_latency_max,10
 swb_slice,bench_gather_miss_latency_max,6
-swb_slice,bench_gather_related_latency_max,25
-swb_slice,bench_line_to_channel_cycles,28
+swb_slice,bench_gather_related_latency_max,26
+swb_slice,bench_idle_miss_latency_max,6
+swb_slice,bench_line_to_channel_cycles,29
 swb_slice,bench_lines_per_cycle,0.25
-swb_slice,bench_lone_line_under_gathers_cycles,29
+swb_slice,bench_lone_gather_latency_max,6
+swb_slice,bench_lone_groups_element_writes_per_cycle,16
+swb_slice,bench_lone_line_under_gathers_cycles,30
+swb_slice,bench_queued_lines_gather_latency_max,6
+swb_slice,bench_slice_hit_latency_max,10
 swb_slice,bench_stale_case_gather_after_line_cycles,1
+swb_slice,bench_stalled_lines_accepted,83
 swb_slice,bench_window_end_ns,1188.07
 swb_slice,bench_window_start_ns,300.07
 swb_slice,cell_area_um2,7587.34
@@ -25,7 +32,7 @@ swb_slice,exceptions,5
 swb_slice,hold_slack_ns,0.007291
 swb_slice,max_delays_ns,1.4814
 swb_slice,period_ns,0.7407
-swb_slice,power_mw,82.1867
+swb_slice,power_mw,82.1866
 swb_slice,setup_slack_ns,0.023739
 swb_slice,synth_cells,37342
 swb_slice,timed_endpoints,43298
