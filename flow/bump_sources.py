@@ -38,15 +38,15 @@ def read_def(path):
     for block in re.split(r"^\s*- ", section.group(1), flags=re.M)[1:]:
         name = block.split()[0]
         for match in re.finditer(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
-            x0, y0, x1, y1 = (int(value) / units for value in match.groups()[1:])
+            strap_width, x0, y0, x1, y1 = (int(value) / units for value in match.groups())
             if x0 != x1:
                 continue
-            straps.setdefault(name, []).append((x0, min(y0, y1), max(y0, y1)))
+            straps.setdefault(name, []).append((x0, min(y0, y1), max(y0, y1), strap_width))
     return width, height, straps
 
 
 def columns(straps, first, pitch):
-    centres = sorted({x for x, _, _ in straps})
+    centres = sorted({x for x, _, _, _ in straps})
     if len(centres) < 2:
         raise ValueError("fewer than two M9 straps")
     spacing = (centres[-1] - centres[0]) / (len(centres) - 1)
@@ -75,11 +75,11 @@ def feed_points(width, height, straps, net, first, offset, pitch, pad, spread):
     for x in chosen:
         if x - pad / 2 < 0 or x + pad / 2 > width:
             continue
-        under = sorted({centre for centre, _, _ in straps[net] if abs(centre - x) <= pad / 2})
+        under = sorted({centre for centre, _, _, _ in straps[net] if abs(centre - x) <= pad / 2})
         for y in rows(height, offset, pitch, pad):
             bumps.append((x, y))
             for centre in under:
-                extent = [(y0, y1) for strap, y0, y1 in straps[net] if strap == centre]
+                extent = [(y0, y1) for strap, y0, y1, _ in straps[net] if strap == centre]
                 reach = int(pad / 2 // spread)
                 for point in [y + step * spread for step in range(-reach, reach + 1)]:
                     if any(y0 <= point <= y1 for y0, y1 in extent):
@@ -111,7 +111,7 @@ def main():
     parser.add_argument("--spread", type=float, default=4.0)
     parser.add_argument("--check", action="store_true", help="fail if the configuration differs")
     parser.add_argument("--sources", metavar="PREFIX", help="write PREFIX.VDD.bumps and PREFIX.VSS.bumps")
-    parser.add_argument("--source-size", type=float, default=0.1, help="side of each feed point's square, um")
+    parser.add_argument("--source-size", type=float, help="side of each feed point's square, um (default: the M9 strap width)")
     arguments = parser.parse_args()
     if arguments.config is None and arguments.sources is None:
         parser.error("name a configuration or --sources")
@@ -133,9 +133,13 @@ def main():
         print(f"bump sources: FAIL, a rail has no feed point ({summary})")
         return 1
 
+    # Sign-off takes each feed point as a square as wide as the strap under it
     if arguments.sources:
-        write_sources(arguments.sources, "VDD", vdd, arguments.source_size)
-        write_sources(arguments.sources, "VSS", vss, arguments.source_size)
+        size = arguments.source_size
+        if size is None:
+            size = max(strap_width for net in ("VDD", "VSS") for _, _, _, strap_width in straps[net])
+        write_sources(arguments.sources, "VDD", vdd, size)
+        write_sources(arguments.sources, "VSS", vss, size)
         print(f"bump sources: wrote {summary} to {arguments.sources}.VDD.bumps and .VSS.bumps")
         if arguments.config is None:
             return 0
