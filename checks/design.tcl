@@ -51,7 +51,11 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 foreach block $settings(blocks) {
-    read_lef build/$block/views/$block.lef
+    if {[info exists block_lef($block)]} {
+        read_lef $block_lef($block)
+    } else {
+        read_lef build/$block/views/$block.lef
+    }
 }
 read_def $def_file
 read_sdc constraints/$level.func.sdc

@@ -218,8 +218,10 @@ def worst_drop(path, supply):
 
 
 def report_ir(arguments, pending):
+    load = {"midpoints": "at the midpoints of their supply pin shapes, as in sign-off",
+            "pins": "over every node of their supply pins"}[arguments.block_load]
     lines = ["Static IR drop at 1.25 times full-load power, SRAMs at 2.5 mW each (estimate),",
-             f"TT supply 0.70 V, layouts {arguments.stage}.", ""]
+             f"TT supply 0.70 V, layouts {arguments.stage}, slices loaded {load}.", ""]
     lines.append(f"{'Level':<11}{'Rail':<6}{'Drop mV':>9}{'Drop %':>8}{'Limit %':>9}  Worst instance")
     failures = []
     for level in ("swb_slice", "swb_top"):
@@ -674,6 +676,7 @@ def main():
     table.add_argument("--runs", default="build/power/runs")
     table.add_argument("--srams", default="build/power/srams.log")
     table.add_argument("--ir", default="build/power/ir")
+    table.add_argument("--block-load", choices=("midpoints", "pins"), default="midpoints")
     table.add_argument("--pending", default="signoff/pending")
     table.add_argument("--stage", default="placed")
     table.add_argument("--out", required=True)
