@@ -20,6 +20,7 @@ POWER_SEED      := 1
 POWER_SCOPE     := swb_power_tb/bench/dut
 IR_BUMP_PITCH   ?= 50.0
 IR_BUMP_PAD     ?= 16.0
+IR_BLOCK_LOAD   ?= midpoints
 IR_IMAGES       := doc/images
 
 # Every session is single threaded, so POWER_JOBS of them run side by side
@@ -159,9 +160,9 @@ $(POWER_IR_DIR)/swb_top.loads: $(POWER_RUNS)/swb_top_workload.power.rpt \
 	    --netlist $(POWER_NETLISTS)/swb_top.v --module swb_top --runs $(POWER_RUNS) --out $@
 
 # One level at a time, each rail then drawn with red at the level's limit
-$(POWER_IR_DIR)/%.VDD.csv: $(POWER_IR_DIR)/%.loads checks/ir.tcl checks/design.tcl checks/ir_map.py
+$(POWER_IR_DIR)/%.VDD.csv: $(POWER_IR_DIR)/%.loads checks/ir.tcl checks/design.tcl checks/ir_map.py flow/bump_sources.py
 	SWB_LEVEL=$* POWER_DEF=$(call power_def,$*) IR_LOADS=$< IR_OUT=$(POWER_IR_DIR)/$* \
-	    $(if $(filter swb_top,$*),IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_BUMP_PAD=$(IR_BUMP_PAD)) \
+	    $(if $(filter swb_top,$*),IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_BUMP_PAD=$(IR_BUMP_PAD) IR_BLOCK_LOAD=$(IR_BLOCK_LOAD)) \
 	    $(POWER_RUN) checks/ir.tcl > $(POWER_IR_DIR)/$*.log 2>&1 || \
 	    { tail -20 $(POWER_IR_DIR)/$*.log; rm -f $@; exit 1; }
 	test -f $(POWER_IR_DIR)/$*.VSS.csv
@@ -178,7 +179,8 @@ $(POWER_IR_DIR)/%.VDD.csv: $(POWER_IR_DIR)/%.loads checks/ir.tcl checks/design.t
 ir:
 	-$(MAKE) $(POWER_IR_DIR)/swb_slice.VDD.csv
 	-$(MAKE) $(POWER_IR_DIR)/swb_top.VDD.csv
-	$(PYTHON) checks/power_report.py report ir --ir $(POWER_IR_DIR) --stage "$(power_layouts)" --out $(POWER_DIR)/ir.txt
+	$(PYTHON) checks/power_report.py report ir --ir $(POWER_IR_DIR) --stage "$(power_layouts)" \
+	    --block-load $(IR_BLOCK_LOAD) --out $(POWER_DIR)/ir.txt
 
 # ---------------------------------------------------------------------------
 # The checks on bad inputs
