@@ -147,3 +147,190 @@ reads::
 * The sign-off feed points were written from the placed layout with the
   new grid. ``make bump-sources`` must write them again from the next
   routed top.
+
+4. Routed top T47
+=================
+
+4.1 Cause
+---------
+
+Sign-off read 4.22% (VDD, slice 3) and 3.65% (VSS, slice 2) on T47 after
+its ECO stage, where the check read 1.30% and 1.36%. The feed points are
+the same in both (52 VDD bumps with 702 points and 52 VSS bumps with 780,
+written by ``flow/bump_sources.py``), and the top cells agree to within
+20% once the check is given sign-off's power (worst cell 12.5 mV on VDD
+and 7.3 mV on VSS in sign-off, 11.4 mV and 8.5 mV in the check). The
+difference lies at the four slices, and it comes from the way sign-off
+loads a hardened block.
+
+Sign-off's current files (``ir/VDD.current.csv`` and ``VSS.current.csv``
+of its run) show that each slice draws its own run's power, 82.19 mW or
+117.41 mA, at the midpoints of its M6 supply pin shapes. There is one
+point for each pin shape, and all of them lie on the slice's centre line
+(79.272 um into the slice). On slice 3 the 23 VDD midpoints carry 3.4 to
+6.4 mA each and 117.41 mA in all, and no other node of the slice is
+loaded. The reported slice node is the midpoint nearest the slice's
+centre. The check's solver spreads the same current over every node of
+the pins, that is over the V6 landings of every top M7 strap that
+crosses them.
+
+The point load costs twice. A pin is 0.288 um of M6 (1.32 ohm per um),
+and the nearest V6 landing lies 4.62 um (VDD, slice 3) or 3.16 um (VSS,
+slice 2) from the midpoint, so the pin alone drops 16.9 mV and 13.8 mV.
+The whole slice current must also reach the two M7 straps beside the
+centre line, which draws it sideways through M8 from the bumps. The
+landing beside the centre line then sits 11.6 mV (VDD) and 10.5 mV (VSS)
+below the supply, against 1.9 mV and 1.5 mV in the check as it was.
+
+The drop at the worst slice nodes is split by layer below. Each segment's
+drop is its current in the current file times its resistance (the kit's
+sheet resistance over the drawn width, and each via array by its cuts as
+the solver splits it), summed along the path of least drop from the feed
+points. The sums come within 4% (VDD) and 5% (VSS) of the node voltages
+that sign-off reports. The right-hand columns are the project's check with
+sign-off's instance power and the slices loaded at their pin midpoints
+(section 4.2).
+
+==================================  ===========  ===========  ===========  ===========
+Layer                               Sign-off     Sign-off     Check        Check
+                                    VDD mV       VSS mV       VDD mV       VSS mV
+==================================  ===========  ===========  ===========  ===========
+M9 and V8                           1.06         1.14         1.22         0.64
+M8                                  7.77         6.61         7.78         6.86
+V7 and M7                           2.13         1.84         2.04         2.53
+V6                                  0.64         0.86         0.40         0.52
+landing beside the centre line      11.59        10.45        11.44        10.53
+M6 pin, landing to midpoint         16.90        13.78        22.95        16.71
+slice node as reported              29.52        25.53        34.39        27.24
+==================================  ===========  ===========  ===========  ===========
+
+The check's pin figure is the rest of its reported node drop, since its
+current file lists no segment inside the pin. It reads higher because the
+check's solver shares the slice current equally among the midpoints,
+where sign-off joins them in one node and lets the better-fed pins take
+more.
+
+The drop at each slice follows the distance from its centre line to the
+nearest M7 strap of the rail. The slices stand 168.48 um apart, which is
+not a multiple of the 10.8 um strap pitch, so every slice sees the straps
+at another phase. The figures are listed below, with the check loading the
+slices at their midpoints at sign-off's power.
+
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+Slice    VDD         Sign-off    Check       VSS         Sign-off    Check
+         pin um      VDD mV      VDD mV      pin um      VSS mV      VSS mV
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+0        4.40        28.76       33.77       1.00        12.05       16.31
+1        2.08        21.45       27.95       3.32        23.76       26.09
+2        2.24        20.00       27.63       3.16        25.53       27.24
+3        4.62        29.52       34.39       0.78        11.00       15.20
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+
+Power and feed points account for the rest. Sign-off counts each slice at
+82.19 mW, of which 64.07 mW are its eight SRAMs at 8.0 mW each (Liberty
+power under the workload plus the 2.5 mW of the limits file) and 18.11 mW
+its cells. The check counts a slice at 55.0 mW, which is 1.25 times its
+24.0 mW of cells and 2.5 mW for each SRAM. Sign-off takes each feed point as a square as
+wide as the M9 strap (1.76 um), the check took 0.1 um. The steps from the
+check to sign-off are listed below, as the worst drop of each rail.
+
+==============================================================  =========  =========
+Check on T47                                                    VDD %      VSS %
+==============================================================  =========  =========
+as it was (pins spread, 0.1 um points, 0.423 W)                 1.30       1.36
+feed points as squares of the strap width                       1.25       1.30
+sign-off's instance power (0.511 W)                             1.85       1.22
+slices loaded at their pin midpoints                            4.91       3.89
+sign-off                                                        4.22       3.65
+==============================================================  =========  =========
+
+The VSS figures of the first three rows are at an SRAM clock buffer of the
+top's north row (``clkbuf_sram34289``), and slice 2 reads 0.73% there. The
+factor of three at VDD is thus 1.5 from power and 2.3 from the load model
+of the slices, and the factor of 2.7 at VSS is almost all load model.
+
+4.2 Fix of the check
+--------------------
+
+The top's check now loads the slices as sign-off does. ``checks/ir.tcl``
+reads the slice's LEF with each supply pin shape cut down to a square at
+its midpoint and puts the full shapes back as wires of the top's nets, so
+that the grid is unchanged and the current enters at the midpoints.
+``IR_BLOCK_LOAD=pins`` restores the spread load. The feed points are
+squares as wide as the strap under them, and the IR table names the load
+model. With the check's own loads of T47 (1.25 times full load) it now
+fails, as sign-off does::
+
+    IR block load: midpoints of 184 supply pin shapes of hardened blocks
+    ...
+    swb_top    VDD       23.11    3.30      2.0  slices\[3\].u_slice (586.2, 53.8)
+    swb_top    VSS       18.24    2.61      2.0  slices\[2\].u_slice (417.3, 53.4)
+
+    FAIL  ir.swb_top: VDD 3.30% against 2.0%
+    FAIL  ir.swb_top: VSS 2.61% against 2.0%
+    IR FAIL
+
+4.3 Proposed fixes
+------------------
+
+Two changes are proposed. Neither is made in the flow.
+
+The slice's LEF should describe each M6 supply pin as pieces of at most
+10.8 um, the pitch of the top's M7 straps of one rail, with the metal
+unchanged. Sign-off then loads 15 points on each pin, close to the slice's
+real draw through its M5 straps along the whole pin. A copy of the LEF cut
+in this way gives the figures below. A trial with one more VDD and VSS M7
+strap beside each slice's centre line, on the old LEF, read 3.93% and
+2.39% in the check at sign-off's power and was dropped.
+
+The limits file adds its 2.5 mW to each SRAM's Liberty power, so sign-off
+counts an SRAM at 5.3 to 8.0 mW, where the specification counts it as
+2.5 mW. The limits file is locked, so this is left to its owner. The
+figures with each SRAM at 2.5 mW and sign-off's power otherwise (slices at
+38.11 mW) are listed below.
+
+======================================================  =========  =========  =========  =========
+Case                                                    Check      Check      Sign-off   Sign-off
+                                                        VDD %      VSS %      VDD %      VSS %
+======================================================  =========  =========  =========  =========
+T47, 1.25 x full load                                   3.30       2.61       n/a        n/a
+T47, sign-off's power                                   4.91       3.89       4.22       3.65
+pins in pieces, 1.25 x full load                        1.23       1.30       n/a        n/a
+pins in pieces, sign-off's power                        1.82       1.22       0.92       1.04
+SRAMs at 2.5 mW, sign-off's power                       2.28       1.80       n/a        n/a
+pins in pieces, SRAMs at 2.5 mW, sign-off's power       0.85       0.80       n/a        n/a
+======================================================  =========  =========  =========  =========
+
+One sign-off run (``--only ir``) was made on T47 with the cut LEF in
+place of the slice's own, the DEF, power and feed points unchanged. Both
+rails pass, and the worst nodes move from the slices to the input queue's
+SRAMs in the top's north row::
+
+    drop/VDD  pass  0.92029 % (at most 2), 6.44 mV at u_input_queue.data_column[1].u_column.macro (235.3, 188.88)
+    drop/VSS  pass  1.0351 % (at most 2), 7.25 mV at u_input_queue.data_column[2].u_column.macro (261.22, 188.88)
+
+The slice nodes read 2.0 to 3.8 mV (VDD) and 2.1 to 2.5 mV (VSS) there,
+against 20.0 to 29.5 mV and 11.0 to 25.5 mV with the slice's own LEF. The
+check reads more on the same abstract (1.82% and 1.22%), because its
+solver gives every piece an equal share, where sign-off's single node
+lets the pieces near the bumps draw most of the current. The drop of the
+real slice lies between the two, since its own grid joins the pins through
+M5. Sign-off's figure thus rests on its model of a block, and the check
+gives the higher of the two.
+
+4.4 Not run
+-----------
+
+* The check's loads come from the power runs on an earlier write of T47's
+  final layout, before its ECO stage was run again. The power runs were
+  not repeated, and every instance with power in them is in the final
+  layout.
+* The cut LEF is a copy in the build folder, not written by the views
+  flow. The slice's views and its sign-off were not rerun with it, the top
+  was not rebuilt with it, and sign-off's ``macros`` check (the LEF against
+  the layout) was not run. The sign-off run with it failed only on its
+  pending row, under which nothing failed.
+* The layer split rests on via resistances estimated from the cuts of
+  each array, as the solver splits it.
+* ``make ir-flat`` was not rerun. With the midpoint load it adds each
+  slice's own drop to the drop at its centre midpoint.
