@@ -360,9 +360,9 @@ the nearest VSS row. The M9 pitch of each rail is a ninth of 50 um, so
 every ninth VDD strap passes under a column of VDD bumps and the VSS strap
 25 um further lies under the VSS bumps. Each pad covers three straps of
 its own rail. A bump feeds each of them at points 4 um apart over the
-pad's length, where the strap reaches. On the present die (758.16 um by
-183.6 um) this gives 60 VDD bumps with 855 feed points and 45 VSS bumps
-with 675. These points are the top's supply sources in sign-off and in the
+pad's length, where the strap reaches. On the present die (666.576 um by
+205.2 um) this gives 52 VDD bumps with 702 feed points and 52 VSS bumps
+with 780. These points are the top's supply sources in sign-off and in the
 project's IR check alike, both written by one script from the layout.
 
 3.2 Sizes
@@ -426,6 +426,16 @@ terms and 10.3% at 1.25 times in the cell rails around it, whatever the
 grid above M6. The clock tree takes that power over, so the routed top
 must confirm these rows. The flat row adds each slice's own drop of 0.68%
 (routed slice S14 at 1.25 times) to the top's drop at that slice.
+
+These estimates spread each slice's current over its M6 pins. Sign-off
+instead draws it at the midpoint of each supply pin shape, all on the
+slice's centre line, so the current runs along up to 5.4 um of 0.288 um
+M6 to the nearest M7 strap of its rail and reaches the grid through the
+two straps beside that line. On the routed top T47 this reads 4.22% (VDD)
+and 3.65% (VSS) in sign-off, and the project's check now loads the slices
+in the same way. Pins written as pieces of at most 10.8 um in the slice's
+LEF would spread the load again (run record "IR drop of the check and
+sign-off", section 4).
 
 3.4 SRAM straps
 ---------------
