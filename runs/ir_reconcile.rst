@@ -2,9 +2,9 @@
 .. ir_reconcile.rst    Project IR check against sign-off, new top grid
 .. ---------------------------------------------------------------------------
 
-================================
+=================================
 IR drop of the check and sign-off
-================================
+=================================
 
 1. Causes
 =========
