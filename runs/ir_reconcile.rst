@@ -332,5 +332,10 @@ gives the higher of the two.
   pending row, under which nothing failed.
 * The layer split rests on via resistances estimated from the cuts of
   each array, as the solver splits it.
-* ``make ir-flat`` was not rerun. With the midpoint load it adds each
-  slice's own drop to the drop at its centre midpoint.
+* The flat check (``make ir-flat``) was not run as a make target. Its
+  script, run on the same voltage files, adds each slice's own drop to the
+  top's drop at the slice's centre midpoint and now fails on VDD, which no
+  pending row covers::
+
+      IR FAIL worst 25.09 mV (3.58%, limit 3.0%) at slices[3].u_slice/clkbuf_4_11__f__09573_ (626.9, 71.6)
+      IR PASS worst 20.22 mV (2.89%, limit 3.0%) at slices[2].u_slice/clkbuf_4_10__f__09573_ (465.5, 29.2)
