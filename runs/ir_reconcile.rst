@@ -163,6 +163,16 @@ and 7.3 mV on VSS in sign-off, 11.4 mV and 8.5 mV in the check). The
 difference lies at the four slices, and it comes from the way sign-off
 loads a hardened block.
 
+Sign-off's feed points follow section 3.1 of the floorplan document. VDD
+bumps stand in 13 columns from x = 10.8 um to 610.8 um and in rows at
+y = 47.2, 97.2, 147.2 and 197.2 um, and VSS bumps 25 um further in both
+directions (x = 35.8 to 635.8 um, y = 22.2 to 172.2 um). No VDD column
+fits in the east 56 um of the die, since its pad would cross the edge, and
+the top row of VDD feeds only the 3 points of each strap that lie on the
+die. The worst nodes of both rails are slice nodes. The worst top cells
+are hold buffers south of slice 3 (VDD, 12.5 mV at y = 1.9 um) and an
+input queue SRAM in the north row (VSS, 7.3 mV).
+
 Sign-off's current files (``ir/VDD.current.csv`` and ``VSS.current.csv``
 of its run) show that each slice draws its own run's power, 82.19 mW or
 117.41 mA, at the midpoints of its M6 supply pin shapes. There is one
