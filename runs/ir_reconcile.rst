@@ -164,14 +164,14 @@ difference lies at the four slices, and it comes from the way sign-off
 loads a hardened block.
 
 Sign-off's feed points follow section 3.1 of the floorplan document. VDD
-bumps stand in 13 columns from x = 10.8 um to 610.8 um and in rows at
-y = 47.2, 97.2, 147.2 and 197.2 um, and VSS bumps 25 um further in both
+bumps stand in 13 columns from x = 10.8 um to 610.8 um and in rows at y =
+47.2, 97.2, 147.2 and 197.2 um, and VSS bumps 25 um further in both
 directions (x = 35.8 to 635.8 um, y = 22.2 to 172.2 um). No VDD column
 fits in the east 56 um of the die, since its pad would cross the edge, and
-the top row of VDD feeds only 3 of the 5 points of each strap, which
-end below the die edge. The worst nodes of both rails are slice nodes. The worst top cells
-are hold buffers south of slice 3 (VDD, 12.5 mV at y = 1.9 um) and an
-input queue SRAM in the north row (VSS, 7.3 mV).
+the top row of VDD feeds only 3 of the 5 points of each strap, which end
+below the die edge. The worst nodes of both rails are slice nodes. The
+worst top cells are hold buffers south of slice 3 (VDD, 12.5 mV at y = 1.9
+um) and an input queue SRAM in the north row (VSS, 7.3 mV).
 
 Sign-off's current files (``ir/VDD.current.csv`` and ``VSS.current.csv``
 of its run) show that each slice draws its own run's power, 82.19 mW or
