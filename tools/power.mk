@@ -20,7 +20,7 @@ POWER_SEED      := 1
 POWER_SCOPE     := swb_power_tb/bench/dut
 IR_BUMP_PITCH   ?= 50.0
 IR_BUMP_PAD     ?= 16.0
-IR_BLOCK_LOAD   ?= midpoints
+IR_BLOCK_LOAD   ?= pins
 IR_IMAGES       := doc/images
 
 # Every session is single threaded, so POWER_JOBS of them run side by side
