@@ -17,13 +17,14 @@ if {$block_load ni {pins midpoints}} {
 # Hardened blocks
 # ---------------------------------------------------------------------------
 
-# Sign-off draws the whole current of a hardened block from the midpoints
-# of its supply pin shapes, joined in one node, where the solver here
-# spreads it over every node of the pins. With the midpoints load, the
-# block's LEF is read with each supply pin shape cut down to a square at its
+# A slice draws its current into its M6 supply pins through its own M5
+# straps along their whole length, so by default the solver spreads the
+# load over every node of the pins. Sign-off instead draws the whole current
+# of a hardened block from the midpoints of its supply pin shapes, joined in
+# one node. The midpoints load reproduces that for comparison: the block's
+# LEF is read with each supply pin shape cut down to a square at its
 # midpoint, and the full shapes are put back as wires of the top's nets
-# after the layout is read, so that the grid carries the load as in
-# sign-off.
+# after the layout is read, so that the grid is unchanged.
 proc midpoint_lef {source target} {
     set pins [dict create]
     set input [open $source]

@@ -676,7 +676,7 @@ def main():
     table.add_argument("--runs", default="build/power/runs")
     table.add_argument("--srams", default="build/power/srams.log")
     table.add_argument("--ir", default="build/power/ir")
-    table.add_argument("--block-load", choices=("midpoints", "pins"), default="midpoints")
+    table.add_argument("--block-load", choices=("midpoints", "pins"), default="pins")
     table.add_argument("--pending", default="signoff/pending")
     table.add_argument("--stage", default="placed")
     table.add_argument("--out", required=True)
