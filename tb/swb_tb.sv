@@ -22,6 +22,10 @@ module swb_tb;
   // Pipeline depth from the LLC port to a channel, 16-cycle wait included
   localparam int  LONE_LINE_CYCLES = 60;
 
+  // Idle time that closes each idle case and every run, longer than the
+  // command bound of 400 clk and 8 hclk cycles
+  localparam int  END_IDLE_CYCLES = 600;
+
   localparam real CORE_DRIVE_NS  = 0.100;
   localparam real BUS_DRIVE_NS   = 0.300;
   localparam real SAMPLE_SKEW_NS = 0.010;
@@ -1001,6 +1005,7 @@ module swb_tb;
       $display("%0t ns summary: %0d lines, %0d channel writes, %0d gathers (%0d misses and %0d hits under a bound, %0d free), %0d commands, longest command %0.1f ns",
                $realtime, lines_taken, channel_writes_seen, grants_seen, model.miss_count, model.hit_count,
                model.free_count, command_count, command_max_ns);
+      idle_window(END_IDLE_CYCLES, 0);
       if (model.errors == 0)
         $display("BENCH PASS");
       else
@@ -1367,6 +1372,16 @@ module swb_tb;
       wait_cycles(600);
       ch_stop[1] = 0;
       drain(2000);
+
+      // Idle after a line whose eight elements go to eight DRAM lines of
+      // one slice in one column, so that its last group takes four steps
+      for (int s = 0; s < 4; s++) begin
+        set_region(8, 34'h0008_0000, 1, 40'h0B_0000_0000 + 40'(64 * s), 256, 3);
+        send_line(make_line(8, 0));
+        drain(2000);
+        idle_window(END_IDLE_CYCLES, 0);
+      end
+
       transport_idle_cases();
       finish_run(1);
     endtask
