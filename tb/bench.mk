@@ -10,7 +10,12 @@ VERILATOR    ?= verilator
 
 DESIGN_READ  := $(PYTHON) -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(eval(sys.argv[1]))'
 
-BENCH_FILES  := $(shell $(DESIGN_READ) '" ".join(d["files"] + d["bench"]["files"])')
+# White-box checks bound into the RTL. Sign-off's bench may not reach
+# inside the design, so these are left out of design.json and run in the
+# runs below alone.
+BENCH_CHECKS := tb/swb_idle_watch.sv tb/swb_root_gate_check.sv
+
+BENCH_FILES  := $(shell $(DESIGN_READ) '" ".join(d["files"] + d["bench"]["files"])') $(BENCH_CHECKS)
 BENCH_TOP    := $(shell $(DESIGN_READ) 'd["bench"]["top"]')
 BENCH_PERIOD := $(shell $(DESIGN_READ) 'd["clocks"][0]["period_ns"]')
 BENCH_BINARY := $(BENCH_DIR)/$(BENCH_TOP)
@@ -26,7 +31,7 @@ BENCH_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 BENCH_OPEN   :=
 PENDING      ?= signoff/pending
 
-.PHONY: bench bench-build bench-clean bench-open
+.PHONY: bench bench-build bench-clean bench-open bench-gates-broken
 
 bench-build: $(BENCH_BINARY)
 
@@ -80,6 +85,25 @@ bench-open: $(BENCH_BINARY)
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# The root gate check must fail on a copy whose input queue gate is held
+# open by its scan enable
+BENCH_BROKEN_DIR  ?= build/bench/broken
+BENCH_BROKEN_FILE := rtl/top/swb_top.v
+
+bench-gates-broken:
+	rm -rf $(BENCH_BROKEN_DIR)
+	mkdir -p $(BENCH_BROKEN_DIR)
+	cp -r rtl $(BENCH_BROKEN_DIR)/
+	sed '/unit_clock_gate u_queue_gate (/,/);/ s/(scan_en)/(~scan_en)/' $(BENCH_BROKEN_FILE) \
+	    > $(BENCH_BROKEN_DIR)/$(BENCH_BROKEN_FILE)
+	! cmp -s $(BENCH_BROKEN_FILE) $(BENCH_BROKEN_DIR)/$(BENCH_BROKEN_FILE)
+	$(VERILATOR) $(BENCH_FLAGS) --top-module $(BENCH_TOP) -Mdir $(BENCH_BROKEN_DIR)/obj \
+	    -o ../$(BENCH_TOP) $(patsubst rtl/%,$(BENCH_BROKEN_DIR)/rtl/%,$(BENCH_FILES)) \
+	    > $(BENCH_BROKEN_DIR)/build.log 2>&1 || { tail -40 $(BENCH_BROKEN_DIR)/build.log; exit 1; }
+	! ./$(BENCH_BROKEN_DIR)/$(BENCH_TOP) +test=idle +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_BROKEN_DIR)/test=idle.log 2>&1 < /dev/null
+	grep -m 1 'with the top idle' $(BENCH_BROKEN_DIR)/test=idle.log
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
