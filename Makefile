@@ -40,6 +40,7 @@ ci:
 
 ci-function:
 	$(MAKE) reset-proof
+	$(MAKE) bench bench-gates-broken
 	$(MAKE) bench-open
 	signoff run signoff/swb_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_slice_function
 	signoff run signoff/swb_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_top_function
