@@ -39,9 +39,62 @@ resets          ``rst_n`` and ``hresetn`` asserted at any time, also between clo
 
 Every run ends with the traffic stopped and every channel ready. The bench
 then waits until no write is offered, every gather is granted and the model
-holds no unwritten byte, checks the counters against the model, and prints
-``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that is still going
-after 400 us of simulated time.
+holds no unwritten byte, checks the counters against the model, holds every
+port idle for 600 ``clk`` cycles, and prints ``BENCH PASS`` or ``BENCH
+FAIL``. A watchdog ends a run that is still going after 400 us of simulated
+time.
+
+1.1 Root clock gate check
+-------------------------
+
+The root clock gates are checked by two modules of their own that are bound
+into the RTL, since no port shows whether a gate is shut. They are the
+project's only white-box check and are listed below.
+
+========================  ===================================  ==============================================
+Module                    Bound into                           Work
+========================  ===================================  ==============================================
+``swb_idle_watch``        ``swb_top``                          decides from the ports alone when the top is
+                                                               idle
+``swb_root_gate_check``   ``unit_clock_gate`` (every top unit  fails the run at the first rising edge of the
+                          root gate) and ``swb_slice_clock``   gated clock while the top is idle
+                          (every slice root gate)
+========================  ===================================  ==============================================
+
+The rule comes from the design specification, section 8: at idle, with
+clocks running, only the port registers, the wake logic, the synchronizers
+and the root of each tree toggle, so every root gate must be shut. The top
+counts as idle once 400 ``clk`` cycles plus 8 ``hclk`` cycles have passed
+with both resets high, ``scan_en`` and ``test_mode`` low, no line, gather
+or channel write offered, no gather outstanding or granted, and no AHB
+transfer made. The specification states no time for the gates to close after
+the traffic stops, so the check waits for its longest stated bound on work
+that follows a transfer, the command bound of section 4.5 of the interface
+specification. With the 600 idle cycles at the end of each run, the check
+judges about the last 180 cycles of every run, and the idle cases of
+``test=idle`` give it longer windows.
+
+The modules are compiled by ``make bench`` alone, which adds them to the
+files of ``design.json`` (``tb/bench.mk``), and continuous integration runs
+them with the twelve runs. They are not in the bench that sign-off builds,
+because its design check fails a bench that reaches inside the design. With
+them added to ``design.json`` (run ``build/signoff/design_with_gate_check``)
+it reported::
+
+    fail bench/inside: 3 places where the bench reaches inside the design: tb/swb_idle_watch.sv:73
+    bind swb_top, tb/swb_root_gate_check.sv:30 bind unit_clock_gate, tb/swb_root_gate_check.sv:36
+    bind swb_slice_clock
+
+The check therefore does not run in sign-off's bench, coverage, mutant and
+gate-level runs, in the slice's sign-off, or in the power simulations of the
+netlists, which all take their files from ``design.json``. Since it is
+compiled only with the RTL, where both bound modules exist, it needs no guard
+for netlists. ``make bench-gates-broken`` shows that it fails: in a copy of
+the RTL whose input queue gate has its scan enable inverted, ``test=idle``
+stops at::
+
+    [1133.000] %Error: swb_root_gate_check.sv:21: Assertion failed in swb_tb.dut.u_queue_gate.root_gate_check:
+    swb_tb.dut.u_queue_gate.root_gate_check: gated clock edge at 1132.570 ns with the top idle
 
 2. Reference model
 ==================
@@ -96,8 +149,11 @@ Run                        What it checks                                       
                            line, a gather and an AHB read in one cycle, and each port
                            alone after idle, each taken in its first cycle. A counter
                            read, a descriptor read and a descriptor write, each alone
-                           after idle, within the command bound. Transport stage cases
-                           after idle (section 3.1).
+                           after idle, within the command bound. On each slice, a line
+                           whose eight 8-byte elements go to eight DRAM lines of the
+                           slice in one column, so that its last group takes four
+                           steps, then 600 idle cycles. Transport stage cases after
+                           idle (section 3.1).
 ``test=contiguous``        Size 4 and size 8 at a stride equal to the size, a line per     3.3, R7
                            cycle, with line-aligned bases and with bases 4, 8, 32 and 56
                            bytes into a DRAM line, where each line splits over two
@@ -330,6 +386,9 @@ The following is not checked by the testbench.
   write. In ``test=reset_ahb`` every such write was made.
 * Idle and quarter-load power, which come from the activity of the runs
   ``test=idle`` and ``test=quarter`` between their window figures.
+* Clock gating in sign-off's runs and on netlists. The root clock gate check
+  of section 1.1 runs only in ``make bench``, on the RTL, and the gates
+  inferred by synthesis are not checked at idle.
 
 6. Results
 ==========
@@ -399,8 +458,11 @@ modules and 14 in control logic, and a hung run counts as caught. The counts
 of each round are given below. Rows 5 to 8 come from the runs
 ``build/signoff/top_mutants_before``, ``slice_mutants_before``,
 ``top_mutants_after`` and ``slice_mutants_after``, each made with
-``--only mutants -j 4``, and the last two from ``build/signoff/fn_top``
-and ``fn_slice``, made with ``--only bench,mutants,coverage -j 4``.
+``--only mutants -j 4``, and the next two from ``build/signoff/fn_top``
+and ``fn_slice``, made with ``--only bench,mutants,coverage -j 4``. The
+last three rows come from ``build/signoff/mut_slice_base``,
+``mut_top_idle`` and ``mut_slice_idle``, each made with ``--only
+bench,mutants -j 4``.
 
 ==============================  =====  ==========  ==========  ===============
 Bench                           Level  All caught  Equivalent  Control caught
@@ -416,6 +478,9 @@ core reset at idle              slice  27 of 30    3           19 of 20
 survivors tried again           top    23 of 30    0           17 of 20
 survivors tried again           slice  27 of 30    3           19 of 20
 transport stage RTL             top    23 of 30    0           17 of 20
+transport stage RTL             slice  26 of 30    3           18 of 20
+idle at every run end           top    23 of 30    0           17 of 20
+idle at every run end           slice  26 of 30    3           18 of 20
 ==============================  =====  ==========  ==========  ===============
 
 The first round (full buffer, chains closed by gathers, gathers behind
@@ -452,26 +517,31 @@ and ``hclk``. Neither copy is part of the project. The survivors at the top
 are listed below.
 
 =======  ==================================================  ===========================================================
-Mutant   Change                                              Why the bench cannot catch it
+Mutant   Change                                              Why sign-off's bench does not catch it
 =======  ==================================================  ===========================================================
 9        SE of the input queue's root gate inverted, so the  The record room, the one outside signal that the queue
          gate stays open                                     registers, now wakes the gate while it is out (section
                                                              6.2). On the added edges every register of the queue keeps
-                                                             its value. No output differs in any run.
+                                                             its value, and no output differs in any run. The root gate
+                                                             check fails all twelve runs on a copy.
 10       gather valid inverted in the port busy term of      The slice's gate stays open while the slice is idle, and a
          slice 1                                             lone search no longer sets the busy flag. The transport
                                                              register raises the slice's wake in every cycle in which it
                                                              presents lanes or a search, and the wake opens the gate for
-                                                             the same edge as the busy flag. No output differs in any
-                                                             run.
+                                                             the same edge as the busy flag, so no output differs. The
+                                                             root gate check fails 11 runs on a copy. In ``test=ahb``
+                                                             no group or search reaches slice 1 after the last core
+                                                             reset, so the flag stays clear and the gate shut.
 22       core wake register takes the inverse of its next    The wake toggles in every cycle out of reset, and a
          value                                               descriptor command reaches the table up to a cycle later.
                                                              ``llc_ready`` then rises one cycle later after a descriptor
-                                                             write, which every run shows, and in some runs the channel
-                                                             writes that follow move. Section 4.5 ends the hold at the
-                                                             table write, which is not seen at the ports, and bounds a
-                                                             command only by 400 ``clk`` plus 8 ``hclk`` cycles, which
-                                                             every command meets.
+                                                             write, and in some runs the channel writes that follow
+                                                             move. Section 4.5 ends the hold at the table write, which
+                                                             is not seen at the ports, and bounds a command only by 400
+                                                             ``clk`` plus 8 ``hclk`` cycles, which every command meets.
+                                                             The toggling wake opens the descriptor table's gate at
+                                                             idle, and the root gate check fails all twelve runs on a
+                                                             copy.
 23       AHB hold flop cleared instead of set in reset       The AHB side leaves reset two ``hclk`` edges after
                                                              ``hresetn`` rises instead of three, and does not wait for
                                                              the acknowledge to fall. BUSY still reads 1, and CMD and
@@ -483,20 +553,24 @@ Mutant   Change                                              Why the bench canno
          at 1                                                the slice reset is the AND of the synchronizer and a
                                                              register that follows the core reset, which rises at the
                                                              fourth edge after ``rst_n`` at the earliest, later than
-                                                             the synchronizer (second edge) and the mutant (first). No
-                                                             output differs in any run.
+                                                             the synchronizer (second edge) and the mutant (first). The
+                                                             slice's ``rst_n`` is unchanged for every reset of at least
+                                                             the minimum length, so no check within the specification
+                                                             can see it.
 28       accumulated write mask of slice 2, column 0, bit 1  Live lanes of one column always write in different steps,
          of a byte, stuck at 0                               so the mutated input is 0 whenever it is used. The unit is
                                                              unchanged since the earlier rounds, where no output
                                                              differed, and the mutant was not simulated again.
 29       step 3 read as 0 in slice 3's last-step select      After a four-step group S3 stays valid with no step set
                                                              until the next group. Its valid only keeps the slice's
-                                                             clock gate open, and no step writes. With the change in
-                                                             all four slices no output differs in any run.
+                                                             clock gate open, and no step writes, so no output differs.
+                                                             The root gate check fails ``test=idle``, after the
+                                                             four-step line on slice 3, and ``test=combine`` on a copy.
 91       X1 output register of element queue 2 loaded on     ``out_valid`` takes the same send condition at the same
          every edge of its gated clock (control)             edge, so whenever the transport register loads the lanes,
                                                              the output register holds the group that the RTL holds.
-                                                             The other loads are never read. No output differs.
+                                                             The other loads are never read, and the slice's ports see
+                                                             the same values. No output differs.
 92       run-on hold of element queue 2 never set (control)  A run that ends at lane 15 is sent short. The queue falls
                                                              one group behind, and later runs join the next row without
                                                              the hold. Channel writes move in eight runs (in
@@ -504,18 +578,27 @@ Mutant   Change                                              Why the bench canno
                                                              interface sets no bound on them. Contiguous regions of 4-
                                                              and 8-byte elements at all 24 base offsets run at 1.000
                                                              lines per cycle, as on the RTL, and at 1 and 2 bytes the
-                                                             mutant takes as many lines as the RTL or more.
+                                                             mutant takes as many lines as the RTL or more. A copy with
+                                                             the hold never set in all four queues keeps the rules of
+                                                             the slice boundary (below).
 99       five-lane test of queue 0's forecast inverted for   The wrong forecast only applies when the written row
          a newly written row (control)                       becomes the head, and the other row is then free, so
                                                              neither the row-free flag nor the hold changes. No output
-                                                             differs in any run.
+                                                             differs in any run, and a copy with the change in all four
+                                                             queues keeps the rules of the slice boundary.
 105      lane valids dropped from the port busy term of      The wake from the transport register covers every cycle
-         slice 1 (control)                                   with lanes at the port, as for mutant 10. No output
-                                                             differs in any run.
+         slice 1 (control)                                   with lanes at the port, as for mutant 10. On a copy the
+                                                             enable of slice 1's root gate is the same as on the RTL in
+                                                             every cycle of the twelve runs, so only the registered busy
+                                                             flag changes, in cycles where the wake holds the gate open
+                                                             anyway. No check of the gate or of the ports can see it.
 =======  ==================================================  ===========================================================
 
 The slice survivors are listed below. Mutants 7, 31 and 91 change no output
-in any run, and 3 changes the time of channel writes in 11 runs.
+in any run, and 3 changes the time of channel writes in 11 runs. Mutants 27
+and 98, which earlier draws caught, already survive on the RTL with the
+transport stage before this round's bench changes (run
+``build/signoff/mut_slice_base``).
 
 =======  ==================================================  ===========================================================
 Mutant   Change                                              Why the bench does not catch it
@@ -530,8 +613,18 @@ Mutant   Change                                              Why the bench does 
                                                              merges into it. Such an entry is the youngest and cannot be
                                                              full, and a gather that names it also closes it to merges,
                                                              so no case has reached it.
+27       entry 13 kept in a gather wait slot filled in the   A gather whose slot is filled in the cycle in which entry
+         cycle of its release                                13 is released keeps that entry in its wait set, and is
+                                                             answered only when entry 13 is released again. Earlier
+                                                             rounds caught it in ``test=combine``. On the current RTL
+                                                             no gather of the twelve runs meets that cycle on slice 0,
+                                                             and no case was added in this round.
 91       ``s3_valid`` set in reset (control)                 The write it adds lands in an entry whose mask is cleared
                                                              when it is next allocated.
+98       port busy inverted in the busy term of the slice    The slice's gate stays open at idle, and the wake covers
+         clock (control)                                     the cycles with lanes at the port. Earlier rounds caught
+                                                             it. The root gate check fails 11 runs on a copy with the
+                                                             change in slice 0.
 =======  ==================================================  ===========================================================
 
 With the new case the twelve runs take 13.6 s together on a loaded machine,
@@ -554,7 +647,49 @@ fault of the RTL was found, and no case was added. The counts stay at 23
 of 30 over all modules, below the bar of 26, and 17 of 20 in control logic
 at the top. The slice was not run again and stays at 27 of 30 and 19 of 20.
 
-The times of the last round are listed below. The mutant check repeats the
+In the latest round every run was made to end with 600 idle cycles, and
+``test=idle`` gained a line on each slice whose last group takes four
+steps, followed by idle (section 3). The root clock gate check of section
+1.1 was added to ``make bench``. The draw of the top on the unchanged bench
+(run ``build/signoff/mut_top_base``) gave the counts of the transport stage
+row and the same survivors, and the slice on the unchanged bench gave 26 of
+30 and 18 of 20 (``mut_slice_base``). After the changes the counts are the
+same at both levels (``mut_top_idle`` and ``mut_slice_idle``), since the
+idle time changes no output and the gate check is not in the bench that
+sign-off builds. The slice still meets both bars, and the top stays below
+its bar of 26 over all modules.
+
+Each survivor that could hold a gate open was written into a copy of the
+RTL, in its own instance (mutant 9 by its instance's scan enable), and run
+in the twelve runs with the root gate check. Mutants 92 and 99 were run with
+the change in all four element queues, together with a probe of the rules
+of the slice boundary (interface specification, section 9): lanes packed
+from lane 0, ``wake`` high in the cycle before each group or search, and at
+most 8 groups in flight, of which the RTL reaches 8. The copies and the
+probe are not part of the project. The results are listed below.
+
+=======  =====  ===================================================  ==================================
+Mutant   Level  Runs that fail on the copy                           Check
+=======  =====  ===================================================  ==================================
+9        top    all twelve                                           root gate check
+10       top    11, all but ``test=ahb``                             root gate check
+22       top    all twelve                                           root gate check
+29       top    ``test=idle`` and ``test=combine``                   root gate check
+98       slice  11, all but ``test=ahb``                             root gate check
+105      top    none; slice 1's gate enable equal in every cycle     root gate check
+92       top    none                                                 slice boundary rules
+99       top    none                                                 slice boundary rules
+=======  =====  ===================================================  ==================================
+
+The root gate check thus catches four of the seven survivors at the top
+over all modules, which would bring the top to 27 of 30, and one control
+survivor of the slice. Sign-off cannot count these, because its bench may
+not reach inside the design, and the proof that would replace 9, 10 and 29
+as changing no output does not run at the top. Mutants 23, 26 and 28 over
+all modules and 91, 92, 99 and 105 in control logic remain without a check
+that the specification supports.
+
+The times of the runs are listed below. The mutant check repeats the
 twelve runs for each mutant, and the top's took 541 s alone in
 ``build/signoff/mutants_top``.
 
@@ -566,13 +701,20 @@ Run                                Bench      Twelve runs   Mutants   Wall time
 ``make bench``                     n/a        17.7 s        n/a       n/a
 ``mut_top`` (transport stage)      128 s      n/a           608 s     n/a
 ``make bench`` (transport stage)   n/a        21.3 s        n/a       n/a
+``mut_top_base``                   42 s       n/a           567 s     n/a
+``mut_slice_base``                 54 s       n/a           246 s     n/a
+``mut_top_idle``                   40 s       n/a           556 s     n/a
+``mut_slice_idle``                 59 s       n/a           267 s     n/a
+``make bench`` (idle run ends)     n/a        16.2 s        n/a       n/a
 =================================  =========  ============  ========  =========
 
 The bench column is the sign-off bench check with its build, and the
 twelve runs are the sum of their simulation times. The run ``mut_top`` was
 made with ``--only lock,design,bench,mutants,coverage -j 4``, and its
 coverage check took a further 146 s. The twelve runs of the transport stage
-RTL were timed on a loaded machine.
+RTL were timed on a loaded machine. The last row includes the root gate
+check and was timed at a load of 11 on 15 cores, where the same runs
+before the round took 17.3 s.
 
 6.2 Gathers after held descriptor reads
 ---------------------------------------
