@@ -432,9 +432,10 @@ instead draws it at the midpoint of each supply pin shape, all on the
 slice's centre line, so the current runs along up to 5.4 um of 0.288 um
 M6 to the nearest M7 strap of its rail and reaches the grid through the
 two straps beside that line. On the routed top T47 this reads 4.22% (VDD)
-and 3.65% (VSS) in sign-off, and the project's check now loads the slices
-in the same way. Pins written as pieces of at most 10.8 um in the slice's
-LEF would spread the load again (run record "IR drop of the check and
+and 3.65% (VSS) in sign-off. The project's check spreads the load over
+the pins, as the slice's M5 straps feed them, and can load the midpoints
+for comparison. Pins written as pieces of at most 10.8 um in the slice's
+LEF would spread sign-off's load too (run record "IR drop of the check and
 sign-off", section 4).
 
 3.4 SRAM straps

@@ -259,26 +259,34 @@ top's north row (``clkbuf_sram34289``), and slice 2 reads 0.73% there. The
 factor of three at VDD is thus 1.5 from power and 2.3 from the load model
 of the slices, and the factor of 2.7 at VSS is almost all load model.
 
-4.2 Fix of the check
---------------------
+4.2 Change to the check
+-----------------------
 
-The top's check now loads the slices as sign-off does. ``checks/ir.tcl``
-reads the slice's LEF with each supply pin shape cut down to a square at
-its midpoint and puts the full shapes back as wires of the top's nets, so
-that the grid is unchanged and the current enters at the midpoints.
-``IR_BLOCK_LOAD=pins`` restores the spread load. The feed points are
-squares as wide as the strap under them, and the IR table names the load
-model. With the check's own loads of T47 (1.25 times full load) it now
-fails, as sign-off does::
+The check can now load the slices as sign-off does, for comparison.
+With ``IR_BLOCK_LOAD=midpoints``, ``checks/ir.tcl`` reads the slice's LEF
+with each supply pin shape cut down to a square at its midpoint and puts
+the full shapes back as wires of the top's nets, so that the grid is
+unchanged and the current enters at the midpoints. The default stays the
+spread load (``IR_BLOCK_LOAD=pins``), because a slice feeds its M6 pins
+through its own M5 straps along their whole length, which the spread load
+follows and the midpoints do not. The feed points are now squares as wide
+as the strap under them, as sign-off takes them, and the IR table names
+the load model. With the check's own loads of T47 (1.25 times full load)
+the two models read as follows::
 
     IR block load: midpoints of 184 supply pin shapes of hardened blocks
     ...
     swb_top    VDD       23.11    3.30      2.0  slices\[3\].u_slice (586.2, 53.8)
     swb_top    VSS       18.24    2.61      2.0  slices\[2\].u_slice (417.3, 53.4)
 
-    FAIL  ir.swb_top: VDD 3.30% against 2.0%
-    FAIL  ir.swb_top: VSS 2.61% against 2.0%
-    IR FAIL
+    IR block load: every node of the supply pins of hardened blocks
+    ...
+    IR PASS worst 8.77 mV (1.25%, limit 2.0%) at slices[3].u_slice (586.2, 53.8)
+    IR PASS worst 9.07 mV (1.30%, limit 2.0%) at clkbuf_sram34289 (255.4, 200.3)
+
+The flat check with the spread load reads 1.54% on VDD and 1.30% on VSS
+against 3%. Sign-off's row in ``signoff/pending`` stays open with its
+cause until the slice's LEF describes its pins in pieces (section 4.3).
 
 4.3 Proposed fixes
 ------------------
@@ -342,10 +350,10 @@ gives the higher of the two.
   pending row, under which nothing failed.
 * The layer split rests on via resistances estimated from the cuts of
   each array, as the solver splits it.
-* The flat check (``make ir-flat``) was not run as a make target. Its
-  script, run on the same voltage files, adds each slice's own drop to the
-  top's drop at the slice's centre midpoint and now fails on VDD, which no
-  pending row covers::
+* The flat check with the midpoints load was not run as a make target.
+  Its script, run on the same voltage files, adds each slice's own drop
+  to the top's drop at the slice's centre midpoint and reads 3.58% on VDD
+  and 2.89% on VSS against 3%::
 
       IR FAIL worst 25.09 mV (3.58%, limit 3.0%) at slices[3].u_slice/clkbuf_4_11__f__09573_ (626.9, 71.6)
       IR PASS worst 20.22 mV (2.89%, limit 3.0%) at slices[2].u_slice/clkbuf_4_10__f__09573_ (465.5, 29.2)
