@@ -357,3 +357,20 @@ gives the higher of the two.
 
       IR FAIL worst 25.09 mV (3.58%, limit 3.0%) at slices[3].u_slice/clkbuf_4_11__f__09573_ (626.9, 71.6)
       IR PASS worst 20.22 mV (2.89%, limit 3.0%) at slices[2].u_slice/clkbuf_4_10__f__09573_ (465.5, 29.2)
+
+4.5 Pin pieces in the views flow
+--------------------------------
+
+The views stage was given a trial step that writes each M6 supply pin of
+the slice's LEF as pieces of at most 10.8 um, with the metal unchanged
+(346 VDD and 344 VSS pieces in place of 24 and 23 pins), and the top was
+built to its power grid stage on it. The grid then differs from T47's at
+138 of its 6,100 M6 to M7 via arrays. Where a cut between two pieces falls
+under one of the top's M7 straps, the router of the grid puts one narrower
+array on one piece only (4 by 4 to 4 by 6 cuts in place of 4 by 7), which
+would weaken the grid. The top's M7 straps cross the four slices at four
+different phases, because the slices stand 168.48 um apart and the straps
+repeat every 10.8 um per rail, so no single set of cuts in the slice's LEF
+lies clear of them all. The cuts must either follow straps that are
+placed relative to each slice, or the pieces must overlap the crossings.
+Neither was tried, and the step is not in the flow of this commit.
