@@ -237,9 +237,14 @@ came from another power analysis, which prices clock nets lower
 4.4 Proposed changes
 --------------------
 
-The changes below are proposed for the RTL and for clock gating in
-synthesis. None was made. Each saving is an estimate from the breakdown,
-for the four slices together or for the top.
+The changes below are proposed for the RTL and for clock gating. They
+were measured on layouts built for the purpose (run record "S17 to S19 and
+T50 to T52: quarter-load power"), with change 1 made in the slice's clock
+tree stage, and took the unit from 57.6% to 51.9% at quarter load as
+routed. They are not in the RTL of this commit, and the figures of section
+3 are those of S16 and T47. Each saving below is the estimate made
+beforehand from the breakdown, for the four slices together or for the
+top.
 
 ===  =====================================================  =========  =========  =========
 No.  Change                                                 Level      Full mW    Quarter
