@@ -40,6 +40,12 @@ set settings(upper_straps) {}
 set settings(macro_via_pad) 0.072
 set settings(channel_straps) 0.15
 
+# Supply pins in the abstract in pieces of the top's M7 pitch of one
+# rail, each reaching past its neighbour's end by more than half an M7
+# strap (0.544 um)
+set settings(supply_pin_piece)   10.8
+set settings(supply_pin_overlap) 0.6
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
