@@ -122,7 +122,7 @@ gds-$(2): finish-$(2) $(foreach block,$(4),views-$(block:swb_%=%))
 views-$(2): finish-$(2) gds-$(2)
 	$$(call stage,$$($(1)_DIR)/stamps/views,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.gds flow/setup.tcl flow/views.tcl constraints/swb_common.sdc constraints/$(1).func.sdc $$($(1)_BLOCK_VIEWS),\
 	    for corner in SS TT FF; do SWB_LEVEL=$(1) SWB_CORNER=$$$$corner $(LAYPNR) -exit flow/views.tcl > $$($(1)_DIR)/views_$$$$corner.log 2>&1 || exit 1; done && \
-	    cp $$($(1)_DIR)/final.gds $$($(1)_DIR)/views/$(1).gds)
+	    cp $$($(1)_DIR)/final.gds $$($(1)_DIR)/views/$(1).gds,Power grid,flow/$(1).settings.tcl)
 	$$(call stage,$$($(1)_DIR)/stamps/handoff,$$($(1)_DIR)/final.odb $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.v flow/setup.tcl flow/handoff_sdc.tcl $$($(1)_SDC) $$($(1)_BLOCK_VIEWS),\
 	    for mode in func shift; do SWB_LEVEL=$(1) SWB_MODE=$$$$mode $(LAYPNR) -exit flow/handoff_sdc.tcl > $$($(1)_DIR)/handoff_$$$$mode.log 2>&1 || exit 1; done && \
 	    for corner in SS TT FF; do cp $$($(1)_DIR)/final.spef $$($(1)_DIR)/views/$(1)_$$$$corner.spef || exit 1; done && \
