@@ -361,16 +361,36 @@ gives the higher of the two.
 4.5 Pin pieces in the views flow
 --------------------------------
 
-The views stage was given a trial step that writes each M6 supply pin of
-the slice's LEF as pieces of at most 10.8 um, with the metal unchanged
-(346 VDD and 344 VSS pieces in place of 24 and 23 pins), and the top was
-built to its power grid stage on it. The grid then differs from T47's at
-138 of its 6,100 M6 to M7 via arrays. Where a cut between two pieces falls
-under one of the top's M7 straps, the router of the grid puts one narrower
-array on one piece only (4 by 4 to 4 by 6 cuts in place of 4 by 7), which
-would weaken the grid. The top's M7 straps cross the four slices at four
-different phases, because the slices stand 168.48 um apart and the straps
-repeat every 10.8 um per rail, so no single set of cuts in the slice's LEF
-lies clear of them all. The cuts must either follow straps that are
-placed relative to each slice, or the pieces must overlap the crossings.
-Neither was tried, and the step is not in the flow of this commit.
+The views stage now writes each M6 supply pin of the slice's LEF as
+pieces of 10.8 um, with the metal unchanged. A first trial cut the pins
+into abutting pieces (346 VDD and 344 VSS pieces in place of 24 and 23
+pins), and the top built to its power grid stage on it differed from T47
+at 138 of its 6,100 M6 to M7 via arrays. Where a cut fell under one of the
+top's M7 straps, the grid got one narrower array on one piece only (4 by 4
+to 4 by 6 cuts in place of 4 by 7). The top's straps cross the four slices
+at four different phases, since the slices stand 168.48 um apart and the
+straps repeat every 10.8 um per rail, so no single set of cuts clears
+them all.
+
+Each piece therefore reaches 0.6 um past its neighbour's end, more than
+half the 0.544 um width of an M7 strap, so that every crossing lies wholly
+inside one piece. With these pieces the top's power grid equals T47's
+array for array, and the top rebuilt from synthesis on the new LEF gave
+T47's ``final.def``, ``final.v`` and ``final.spef`` to the byte. Only the
+slice's LEF changed.
+
+Sign-off's checks of the power grid and the macros were run on that build
+(``--only ir,macros -j 2``, ``build/signoff/lef_ir`` of its clone). The
+macros check passed all 15 items, the LEF's pins against the GDS among
+them, and IR drop passes on both rails, failing only because the pending
+row of the top's IR then had nothing under it::
+
+    drop/VDD  pass  0.77071 % (at most 2), 5.39 mV at u_input_queue.data_column[1].u_column.macro (235.3, 188.88)
+    drop/VSS  pass  0.87014 % (at most 2), 6.09 mV at u_input_queue.data_column[2].u_column.macro (261.22, 188.88)
+
+The worst nodes are now the input queue's SRAMs in the top's north row.
+This figure rests on sign-off's model of a block, which joins the pieces
+in one node and lets the pieces nearest the bumps draw most of the
+current. The project's check, which spreads the load over the pins, reads
+1.25% and 1.30% at 1.25 times full load on the same layout, and 1.23% and
+1.30% with an equal share for each piece (section 4.3).
