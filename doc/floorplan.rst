@@ -434,9 +434,10 @@ M6 to the nearest M7 strap of its rail and reaches the grid through the
 two straps beside that line. On the routed top T47 this reads 4.22% (VDD)
 and 3.65% (VSS) in sign-off. The project's check spreads the load over
 the pins, as the slice's M5 straps feed them, and can load the midpoints
-for comparison. Pins written as pieces of at most 10.8 um in the slice's
-LEF would spread sign-off's load too (run record "IR drop of the check and
-sign-off", section 4).
+for comparison. The slice's LEF now gives its M6 supply pins as
+overlapping pieces of 10.8 um, which spreads sign-off's load too, and
+sign-off reads 0.77% (VDD) and 0.87% (VSS) on the same layout (run record
+"IR drop of the check and sign-off", section 4).
 
 3.4 SRAM straps
 ---------------

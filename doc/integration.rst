@@ -259,6 +259,13 @@ is not inserted. The abstract blocks every layer that the level uses over
 the whole outline and carries no antenna values. The netlist leaves out
 tap, filler and decap cells and the supply connections.
 
+The slice's abstract writes each of its 47 M6 supply straps as pieces of
+10.8 um, the pitch of the top's M7 straps of one rail, each reaching
+0.6 um past its neighbour's end. The metal is that of the whole strap. A
+grid analysis that draws a block's current at the middle of each pin shape
+then loads the straps along their length, as the slice's own M5 straps
+feed them, and every M7 strap of the top crosses wholly inside one piece.
+
 The top has no supply ports of its own, because its bumps feed the M9
 straps. Its abstract still gives ``VDD`` and ``VSS`` as pins, each holding
 every shape of the power grid from M1 to M9, which makes the file 25 MB.
@@ -271,7 +278,7 @@ Item                     Slice (S16)                             Top (T42)
 Outline                  158.544 x 101.52 um                     666.576 x 205.2 um
 Signal pins              1,124 on M5                             3,324, of which 3,203 on M5 and 121 on M6
 Inputs and outputs       493 and 631                             745 and 2,579
-Supply pins              ``VDD`` and ``VSS`` on M6               ``VDD`` and ``VSS``, the grid on M1 to M9
+Supply pins              ``VDD`` and ``VSS`` on M6, in pieces    ``VDD`` and ``VSS``, the grid on M1 to M9
 Layers blocked           M1 to M6                                M1 to M9
 Netlist instances        48,006                                  145,964
 Macros in the netlist    8 ``fakeregfile_64x64``                 4 slices, 9 ``fakeregfile_64x64``, 2 ``fakeram7_128x64``
