@@ -256,5 +256,6 @@ Record                        Subject
 ``top_queue_read.rst``        T48 and T49: the element queue's read, changed twice
 ``top_eco.rst``               the ECO stage on the routed top of T47
 ``quarter_power.rst``         S17 to S19 and T50 to T52: the changes for quarter-load power
+``release.rst``               the clean-checkout rebuild and sign-off runs of S16 and T47
 ``signoff.csv``               figures of the recorded sign-off runs, written by ``signoff run --record``
 ============================  ==============================================================
