@@ -79,17 +79,27 @@ clocks        port register skew 43.2 ps against 37.0 ps at one of 708  fail    
               port registers, the other 15 items pass
 sdc           21 of 21 items                                            pass        10,654
 macros        15 of 15 items                                            pass        10,823
+routing       6 of 6 items                                              pass        11,624
+levels        1 of 1 item                                               pass        0
+goals         2 of 2 items, die area 136,781 um2 against 137,000 um2    pass        0
 ============  ========================================================  ==========  =======
 
-UNFINISHED
+The run ended after 3 hours and 13 minutes in SIGNOFF FAIL: 23 checks
+passed, DRC and clocks failed, and mutants, placement, IR drop and slack
+failed only on their pending rows. Its 38 figures for the top (setup
+slack -296.0 ps, hold slack +0.6 ps, die area 136,781 um2, sign-off power
+511.3 mW among them) were written to ``runs/signoff.csv`` in place of
+T20's.
 
 The DRC item fails because its pending row, written for T20's 518
 markers, had nothing left under it. The row was removed after the run.
 The IR figures are those of the slice's earlier abstract. With its supply
 pins in pieces the same layout reads 0.77% and 0.87% in sign-off's checks
 of IR drop and macros, run alone (``ir_reconcile.rst``, section 4.5), and
-that pending row was removed too. The run wrote no figures to
-``runs/signoff.csv``, which keeps T20's figures for the top.
+that pending row was removed too. The clock skew item is now a pending
+row of its own. With both rows removed and that one added, the same
+layout would end in SIGNOFF OPEN, every failure on the pending list, which
+has not been shown by a run.
 
 4. Project checks
 =================

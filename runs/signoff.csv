@@ -37,6 +37,7 @@ swb_slice,setup_slack_ns,0.023739
 swb_slice,synth_cells,37342
 swb_slice,timed_endpoints,43298
 swb_slice,wire_length_um,402946
+swb_top,bench_column_hold_gather_latency_max,12
 swb_top,bench_command_busy_ns,15.554
 swb_top,bench_contiguous4_lines_per_cycle,1
 swb_top,bench_contiguous4_offset32_lines_per_cycle,1
@@ -48,23 +49,29 @@ swb_top,bench_cycles,2098
 swb_top,bench_element_writes_per_cycle,16
 swb_top,bench_gather_hit_latency_max,10
 swb_top,bench_gather_miss_latency_max,6
-swb_top,bench_gather_related_latency_max,25
-swb_top,bench_line_to_channel_cycles,28
+swb_top,bench_gather_related_latency_max,26
+swb_top,bench_idle_miss_latency_max,6
+swb_top,bench_line_to_channel_cycles,29
 swb_top,bench_lines_per_cycle,0.25
-swb_top,bench_lone_line_under_gathers_cycles,29
+swb_top,bench_lone_gather_latency_max,6
+swb_top,bench_lone_groups_element_writes_per_cycle,16
+swb_top,bench_lone_line_under_gathers_cycles,30
+swb_top,bench_queued_lines_gather_latency_max,6
+swb_top,bench_slice_hit_latency_max,10
 swb_top,bench_stale_case_gather_after_line_cycles,1
+swb_top,bench_stalled_lines_accepted,83
 swb_top,bench_window_end_ns,1188.07
 swb_top,bench_window_start_ns,300.07
-swb_top,cell_area_um2,24654.1
-swb_top,core_area_um2,133903
-swb_top,die_area_um2,135923
+swb_top,cell_area_um2,22709
+swb_top,core_area_um2,134903
+swb_top,die_area_um2,136781
 swb_top,excepted_endpoints,1513
 swb_top,exceptions,18
-swb_top,hold_slack_ns,-0.208567
-swb_top,max_delays_ns,24.774
+swb_top,hold_slack_ns,0.000597
+swb_top,max_delays_ns,24.5958
 swb_top,period_ns,0.7407
-swb_top,power_mw,528.302
-swb_top,setup_slack_ns,-1.23263
-swb_top,synth_cells,76001
-swb_top,timed_endpoints,129039
-swb_top,wire_length_um,2.20934e+06
+swb_top,power_mw,511.276
+swb_top,setup_slack_ns,-0.295961
+swb_top,synth_cells,78807
+swb_top,timed_endpoints,137611
+swb_top,wire_length_um,1.71093e+06
