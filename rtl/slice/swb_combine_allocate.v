@@ -40,6 +40,7 @@ module swb_combine_allocate #(
     input  wire                       release_valid,
     input  wire [5:0]                 release_index,
     input  wire [ENTRIES-1:0]         release_slot,
+    input  wire                       entry_update,
 
     output wire [ENTRIES-1:0]         entry_valid,
     output wire [ENTRIES-1:0]         entry_chosen,
@@ -386,7 +387,7 @@ always @(posedge clk) begin
         pending_q  <= {ENTRIES{1'b0}};
         tail_q     <= {ENTRIES{1'b0}};
         has_next_q <= {ENTRIES{1'b0}};
-    end else begin
+    end else if (entry_update) begin
         valid_q    <= (valid_q & ~release_onehot) | allocate_vector;
         open_q     <= (open_now | allocate_vector) & ~gather_set;
         chosen_q   <= (chosen_q | closing) & ~release_onehot;
@@ -406,10 +407,12 @@ end
 // Neither needs a reset: S2 is empty from the first reset cycle on, so both
 // are clear from the second.
 always @(posedge clk) begin
-    for (i = 0; i < 4; i = i + 1) begin
-        touch[i] <= (active[i] && s2_lane_live[i]) ? lane_onehot[i] : {ENTRIES{1'b0}};
+    if (entry_update) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            touch[i] <= (active[i] && s2_lane_live[i]) ? lane_onehot[i] : {ENTRIES{1'b0}};
+        end
+        fresh <= allocate_vector;
     end
-    fresh <= allocate_vector;
 end
 
 reg [63:0]        mask_set [0:ENTRIES-1];
@@ -474,9 +477,17 @@ endgenerate
 // ---------------------------------------------------------------------------
 
 // older[i][j] is stored for i < j only. Every live head entry is made the
-// youngest in each S2 cycle, and head entries among themselves go by index.
-// An allocated entry is thereby younger than every entry that was valid
-// before it, and entries allocated in one cycle are ordered by index.
+// youngest in each S2 cycle that allocates, and head entries among
+// themselves go by index. An allocated entry is thereby younger than every
+// entry that was valid before it, and entries allocated in one cycle are
+// ordered by index. Pairs of entries that are not both valid are never
+// read, so the matrix is left alone in the other S2 cycles. A pair without
+// a head entry holds through its data rather than its enable, so that the
+// whole matrix shares one load enable.
+wire age_write;
+
+assign age_write = s2_valid & (|allocate);
+
 genvar row;
 genvar col;
 generate
@@ -485,8 +496,8 @@ generate
         for (col = row + 1; col < ENTRIES; col = col + 1) begin : age_pair
             reg older_q;
             always @(posedge clk) begin
-                if (s2_valid && (spare[row] || spare[col])) begin
-                    older_q <= spare[col];
+                if (age_write) begin
+                    older_q <= spare[col] | (~spare[row] & older_q);
                 end
             end
             assign entry_older[ENTRIES*row + col] = older_q;
@@ -549,7 +560,7 @@ always @(posedge clk) begin
             prefetch_index[k] <= k[5:0];
             prefetch_live[k]  <= (ENTRY_COUNT > k[6:0]);
         end
-    end else begin
+    end else if (entry_update) begin
         read_pointer <= wrap({1'b0, read_pointer} + {4'd0, allocate_count});
         if (release_valid) begin
             write_pointer <= wrap({1'b0, write_pointer} + 7'd1);

@@ -62,6 +62,7 @@ module swb_combine_search #(
     output reg  [3:0]             s2_gather_bypass_lane,
     output reg  [3:0]             s2_gather_lane_match,
     output reg  [ENTRIES-1:0]     s2_candidate,
+    input  wire                   entry_update,
 
     output wire                   busy
 );
@@ -203,7 +204,9 @@ end
 
 // Clear from the second reset cycle on, when no group is issued
 always @(posedge clk) begin
-    s2_candidate <= issue ? candidate : {ENTRIES{1'b0}};
+    if (entry_update) begin
+        s2_candidate <= issue ? candidate : {ENTRIES{1'b0}};
+    end
 end
 
 always @(posedge clk) begin

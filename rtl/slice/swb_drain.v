@@ -20,7 +20,9 @@ module swb_drain #(
     input  wire [ENTRIES-1:0]         gather_named,
     input  wire [6:0]                 free_count,
     input  wire                       element_arrival,
+    input  wire                       entry_update,
 
+    output wire                       choosing,
     output reg  [ENTRIES-1:0]         closing,
     output wire                       release_pending,
     output wire                       release_valid,
@@ -193,11 +195,15 @@ always @(posedge clk) begin
     end
 end
 
+assign choosing = choose_valid;
+
 // The choice of the last cycle also closes its entry, for one cycle. No
 // entry is valid from the first reset cycle on, so this is clear from the
 // second.
 always @(posedge clk) begin
-    closing <= choose_valid ? pick : {ENTRIES{1'b0}};
+    if (entry_update) begin
+        closing <= choose_valid ? pick : {ENTRIES{1'b0}};
+    end
 end
 
 // The choice is loaded whenever D1 is free, so that the load enable does

@@ -79,6 +79,10 @@ swb_slice_clock clock_unit (
     .gated_clock (gated_clock)
 );
 
+// Entry state enable, formed below the drain
+wire entry_update;
+wire choosing;
+
 // ---------------------------------------------------------------------------
 // S0 lane input
 // ---------------------------------------------------------------------------
@@ -241,6 +245,7 @@ swb_combine_search #(
     .s2_gather_bypass_lane  (s2_gather_bypass_lane),
     .s2_gather_lane_match   (s2_gather_lane_match),
     .s2_candidate           (s2_candidate),
+    .entry_update           (entry_update),
     .busy                   (search_busy)
 );
 
@@ -294,6 +299,7 @@ swb_combine_allocate #(
     .release_valid          (release_valid),
     .release_index          (release_index),
     .release_slot           (release_slot),
+    .entry_update           (entry_update),
     .entry_valid            (entry_valid),
     .entry_chosen           (entry_chosen),
     .entry_blocked          (entry_blocked),
@@ -413,6 +419,8 @@ swb_drain #(
     .gather_named    (gather_named | gather_early),
     .free_count      (free_count),
     .element_arrival (s2_valid & (|s2_lane_valid)),
+    .entry_update    (entry_update),
+    .choosing        (choosing),
     .closing         (closing),
     .release_pending (release_pending),
     .release_valid   (release_valid),
@@ -428,6 +436,25 @@ swb_drain #(
     .ch_mask         (ch_mask),
     .busy            (drain_busy)
 );
+
+// ---------------------------------------------------------------------------
+// Entry state enable
+// ---------------------------------------------------------------------------
+
+// The entry flags, the free-entry FIFO head, the S2 candidates and the
+// drain's closing vector share one load enable. They change only from an
+// issue to the end of its S3 steps, with a drain choice and the cycle after
+// it, while a line waits at the channel and in the cycle after its release,
+// and in reset. The release term is the waiting line rather than the
+// release itself, so that ch_ready stays off the enable.
+reg released;
+
+always @(posedge gated_clock) begin
+    released <= release_valid;
+end
+
+assign entry_update = ~slice_reset_n | issue | s2_valid | data_busy | choosing | (|closing) |
+                      release_pending | released;
 
 // ---------------------------------------------------------------------------
 // Handshake outputs
