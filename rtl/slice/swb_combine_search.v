@@ -225,8 +225,6 @@ always @(posedge clk) begin
         s2_last_step           <= group_last_step;
         s2_first_count         <= group_first_count;
         s2_gather_id           <= group_gather_id;
-        s2_gather_line         <= group_gather_line;
-        s2_gather_hit          <= gather_hit;
         s2_gather_bypass       <= gather_bypass;
         s2_gather_bypass_lane  <= gather_bypass_lane;
         s2_gather_lane_match   <= group_gather_lane_match;
@@ -236,6 +234,14 @@ always @(posedge clk) begin
             s2_lane_hit[ENTRIES*i +: ENTRIES] <= lane_hit[i];
             s2_lane_bypass_lane[4*i +: 4]     <= lane_bypass_lane[i];
         end
+    end
+end
+
+// The gather's line and tag hits are read only with S2's gather valid
+always @(posedge clk) begin
+    if (group_valid & group_gather_valid) begin
+        s2_gather_line <= group_gather_line;
+        s2_gather_hit  <= gather_hit;
     end
 end
 

@@ -232,10 +232,20 @@ assign next_key = {next_group[465:434],
 always @(posedge clk) begin
     if (take_port | pop) begin
         front_key_copy    <= next_key;
-        front_gather_copy <= {2{next_key[159:128]}};
         front             <= next_group;
         front_analysis    <= analysis;
         front_first_count <= next_count;
+    end
+end
+
+// The gather copies are read only with a gather valid
+wire next_gather_valid;
+
+assign next_gather_valid = next_group[432];
+
+always @(posedge clk) begin
+    if ((take_port | pop) & next_gather_valid) begin
+        front_gather_copy <= {2{next_key[159:128]}};
     end
 end
 
