@@ -361,10 +361,13 @@ module gather_unit (
                                   ~(line_valid & (line_index == record_index));
             wire       extent_hit;
 
+            // Read only in the step after an active scan cycle
             always @(posedge gclk) begin
-                scan_distance[scan_lane] <= scan_addr - record_first[record_index];
-                scan_code[scan_lane]     <= record_code[record_index];
-                scan_eligible[scan_lane] <= scan_active & present & seq_le(record_seq[record_index], scan_seq);
+                if (scan_active) begin
+                    scan_distance[scan_lane] <= scan_addr - record_first[record_index];
+                    scan_code[scan_lane]     <= record_code[record_index];
+                    scan_eligible[scan_lane] <= present & seq_le(record_seq[record_index], scan_seq);
+                end
             end
 
             extent_check u_check (
@@ -402,8 +405,10 @@ module gather_unit (
     end
 
     always @(posedge gclk) begin
-        scan_step_slot  <= scan_slot;
-        scan_step_chunk <= scan_chunk;
+        if (scan_active) begin
+            scan_step_slot  <= scan_slot;
+            scan_step_chunk <= scan_chunk;
+        end
     end
 
     // The gather that the scanner takes next is copied ahead into the scan
@@ -604,53 +609,65 @@ module gather_unit (
         end
     end
 
+    // A free slot's state is never read, and allocation sets it afresh, so
+    // each slot loads only while it is busy or being allocated
+    wire [3:0] slot_load;
+
+    generate
+        for (slot_number = 0; slot_number < 4; slot_number = slot_number + 1) begin : slot_enable
+            assign slot_load[slot_number] = slot_busy[slot_number] | (allocate & (tail == slot_number));
+        end
+    endgenerate
+
     always @(posedge gclk) begin
         for (number = 0; number < 4; number = number + 1) begin
-            slot_overlap[number] <= overlap_next[number];
+            if (slot_load[number]) begin
+                slot_overlap[number] <= overlap_next[number];
 
-            // Records live when the search entered the home slice
-            if (allocate & (tail == number[1:0])) begin
-                slot_entry_live[number] <= 32'hffffffff;
-            end else begin
-                slot_entry_live[number] <= slot_entry_live[number] | line_onehot;
-                for (source = 0; source < 4; source = source + 1) begin
-                    if (entry_q[source] & (entry_id_q[2*source +: 2] == number[1:0]) &
-                        (slot_addr[number][1:0] == source[1:0])) begin
-                        slot_entry_live[number] <= live_next[source];
+                // Records live when the search entered the home slice
+                if (allocate & (tail == number[1:0])) begin
+                    slot_entry_live[number] <= 32'hffffffff;
+                end else begin
+                    slot_entry_live[number] <= slot_entry_live[number] | line_onehot;
+                    for (source = 0; source < 4; source = source + 1) begin
+                        if (entry_q[source] & (entry_id_q[2*source +: 2] == number[1:0]) &
+                            (slot_addr[number][1:0] == source[1:0])) begin
+                            slot_entry_live[number] <= live_next[source];
+                        end
                     end
                 end
-            end
 
-            // Answers, cleared for the home slice by a new search there
-            if (allocate & (tail == number[1:0])) begin
-                slot_answered[number] <= 4'd0;
-            end else begin
-                for (source = 0; source < 4; source = source + 1) begin
-                    if (resp_q[source] & (resp_id_q[2*source +: 2] == number[1:0])) begin
-                        slot_answered[number][source] <= 1'b1;
+                // Answers, cleared for the home slice by a new search there
+                if (allocate & (tail == number[1:0])) begin
+                    slot_answered[number] <= 4'd0;
+                end else begin
+                    for (source = 0; source < 4; source = source + 1) begin
+                        if (resp_q[source] & (resp_id_q[2*source +: 2] == number[1:0])) begin
+                            slot_answered[number][source] <= 1'b1;
+                        end
+                    end
+                    if (repeat_send & (repeat_pick == number[1:0])) begin
+                        slot_answered[number][slot_addr[number][1:0]] <= 1'b0;
                     end
                 end
-                if (repeat_send & (repeat_pick == number[1:0])) begin
-                    slot_answered[number][slot_addr[number][1:0]] <= 1'b0;
-                end
-            end
 
-            // Check and scan progress
-            if (allocate & (tail == number[1:0])) begin
-                slot_sent[number]    <= port_sent;
-                slot_addr[number]    <= port_addr;
-                slot_seq[number]     <= line_count;
-                slot_checked[number] <= seq_le(line_count, checked_next);
-                slot_scanned[number] <= 1'b0;
-            end else begin
-                if (seq_le(slot_seq[number], checked_next)) begin
-                    slot_checked[number] <= 1'b1;
-                end
-                if (scan_step & (scan_step_slot == number[1:0]) & (scan_step_chunk == 2'd2)) begin
-                    slot_scanned[number] <= 1'b1;
-                end
-                if (waiting_send & (send_slot == number[1:0])) begin
-                    slot_sent[number] <= 1'b1;
+                // Check and scan progress
+                if (allocate & (tail == number[1:0])) begin
+                    slot_sent[number]    <= port_sent;
+                    slot_addr[number]    <= port_addr;
+                    slot_seq[number]     <= line_count;
+                    slot_checked[number] <= seq_le(line_count, checked_next);
+                    slot_scanned[number] <= 1'b0;
+                end else begin
+                    if (seq_le(slot_seq[number], checked_next)) begin
+                        slot_checked[number] <= 1'b1;
+                    end
+                    if (scan_step & (scan_step_slot == number[1:0]) & (scan_step_chunk == 2'd2)) begin
+                        slot_scanned[number] <= 1'b1;
+                    end
+                    if (waiting_send & (send_slot == number[1:0])) begin
+                        slot_sent[number] <= 1'b1;
+                    end
                 end
             end
         end
