@@ -60,7 +60,12 @@ puts "cts: [expr {[llength $roots] / 2}] cells on the clock ports held in place"
 # Where settings(gate_span) is set, the registers of all gates on one enable
 # are dealt out again by place, in groups whose half perimeter is at most
 # that many um, and each gate moves to the middle of its group. An enable
-# that needs more groups than it has gates gets copies of its gate.
+# that needs more groups than it has gates gets copies of its gate. Where
+# settings(gate_merge) is set instead, all registers of one enable go behind
+# its first gate, the other gates are removed, and the tree builder builds
+# the tree behind each gate. There the gates are grouped by the nets ahead
+# of the buffers and inverters that placement put on their inputs, and
+# those buffers are removed where they no longer drive anything.
 proc register_groups {pins parts span} {
     set parts [expr {min($parts, [llength $pins])}]
     if {[llength $pins] <= 1} {
@@ -81,10 +86,50 @@ proc register_groups {pins parts span} {
            [register_groups [lrange $sorted $cut end] [expr {$parts - $first}] $span]
 }
 
-if {[info exists settings(gate_span)]} {
-    set span [expr {round($settings(gate_span) * $dbu)}]
+# The net ahead of the buffers and inverters that placement put on a net,
+# with the count of inverters on the way
+proc buffered_source {net} {
+    set inverters 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} break
+        if {[string match INV* $master]} {
+            incr inverters
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    list $net [expr {$inverters % 2}]
+}
 
-    # Gates by their clock, enable and test enable nets
+# Buffers and inverters left driving nothing, back towards the source
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$loads > 0 || $driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+set merge [expr {[info exists settings(gate_merge)] && $settings(gate_merge)}]
+if {[info exists settings(gate_span)] || $merge} {
+    set span [expr {$merge ? 0 : round($settings(gate_span) * $dbu)}]
+
+    # Gates by their clock, enable and test enable nets, taken ahead of
+    # their buffers where gates merge
     set enables {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -93,13 +138,18 @@ if {[info exists settings(gate_span)]} {
         set key {}
         foreach pin {CLK ENA SE} {
             set net [[$inst findITerm $pin] getNet]
-            lappend key [expr {$net eq "NULL" ? "-" : [$net getName]}]
+            set inverted 0
+            if {$merge} {
+                lassign [buffered_source $net] net inverted
+            }
+            lappend key [expr {$net eq "NULL" ? "-" : [$net getName]}] $inverted
         }
         dict lappend enables $key $inst
     }
 
-    set moved  0
-    set copies 0
+    set moved   0
+    set copies  0
+    set removed 0
     dict for {key gates} $enables {
         set pins {}
         set registers_only 1
@@ -119,7 +169,8 @@ if {[info exists settings(gate_span)]} {
 
         set template [lindex $gates 0]
         set index 0
-        foreach group [register_groups $pins [llength $gates] $span] {
+        set groups [expr {$merge ? [list $pins] : [register_groups $pins [llength $gates] $span]}]
+        foreach group $groups {
             if {$index < [llength $gates]} {
                 set gate [lindex $gates $index]
             } else {
@@ -157,8 +208,20 @@ if {[info exists settings(gate_span)]} {
             incr moved
             incr index
         }
+
+        # Gates left without registers
+        foreach gate [lrange $gates $index end] {
+            set net [[$gate findITerm GCLK] getNet]
+            set inputs [lmap pin {ENA SE} {[$gate findITerm $pin] getNet}]
+            odb::dbInst_destroy $gate
+            odb::dbNet_destroy $net
+            foreach input $inputs {
+                remove_unloaded $input
+            }
+            incr removed
+        }
     }
-    puts "cts: $moved clock gates placed among their registers, $copies of them copies"
+    puts "cts: $moved clock gates placed among their registers, $copies of them copies, $removed removed"
     detailed_placement
 }
 

@@ -64,13 +64,14 @@ set settings(cts_max_slew)  60
 set settings(sram_clock_buffer) BUFx12f_ASAP7_75t_R
 
 # SLVT buffers and no root buffer on the clock port bring the insertion
-# delay at SS from 331 to under 250 ps. Clock gates go to their registers
-# (gate_span) as ICGx2, which drives a group without a buffer below it.
+# delay at SS from 331 to under 250 ps. Each enable keeps one clock gate
+# (gate_merge), an ICGx2, with the tree built behind it, so that the root
+# tree drives about 110 gates in place of about 1,770.
 set settings(cts_buffers)     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
                                BUFx24_ASAP7_75t_SL}
 set settings(cts_root_buffer) {}
 set settings(cts_clusters)    {}
-set settings(gate_span)       20.0
+set settings(gate_merge)      1
 set settings(gate_cell)       ICGx2_ASAP7_75t_SL
 
 # ---------------------------------------------------------------------------
