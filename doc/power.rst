@@ -237,9 +237,13 @@ came from another power analysis, which prices clock nets lower
 4.4 Proposed changes
 --------------------
 
-The changes below are proposed for the RTL and for clock gating in
-synthesis. None was made. Each saving is an estimate from the breakdown,
-for the four slices together or for the top.
+The changes below were proposed for the RTL and for clock gating. Changes
+2 to 4 are now in the RTL, and change 1 is made in the slice's clock tree
+stage, not at the top. The run record of S17 to S19 and T50 to T52 gives
+what they saved, and the routed figures of section 3 are still those of
+S16 and T47, before them. Each saving below is the estimate made
+beforehand, from the breakdown, for the four slices together or for the
+top.
 
 ===  =====================================================  =========  =========  =========
 No.  Change                                                 Level      Full mW    Quarter

@@ -37,7 +37,14 @@ S12  slice  finish        24.7      0.0            8.6      296       0      15,
 S13  slice  finish        0.8       0.0            8.3      748       0      15,490    62.03  53,010
 S14  slice  finish        24.0      0.0            5.8      293       0      15,490    62.03  52,661
 S15  slice  finish        0.5       0.0            9.3      1,031     0      15,538    61.17  50,867
+S16  slice  clock tree    6.2       0.0            6.6      n/a       n/a    15,538    60.68  49,896
 S16  slice  finish        11.6      0.0            7.5      1,176     0      15,538    61.46  51,090
+S17  slice  placement     24.3      0.0            1.2      n/a       n/a    15,538    58.62  47,865
+S17  slice  clock tree    0.4       0.0            6.0      n/a       n/a    15,538    60.58  50,424
+S18  slice  placement     16.2      0.0            -5.4     n/a       n/a    15,538    58.66  47,694
+S18  slice  clock tree    6.6       0.0            5.1      n/a       n/a    15,538    60.41  49,805
+S19  slice  clock tree    0.0       0.0            6.1      n/a       n/a    15,538    58.21  48,924
+S19  slice  global route  -2.8      -3.7           7.2      1,136     n/a    15,538    58.98  50,311
 T1   top    placement     -871.3    -346,966.9     -5.4     0.100     n/a    200,949   64.51  104,613
 T2   top    placement     -638.0    -367,203.7     -5.4     0.100     n/a    200,949   64.49  104,818
 T3   top    placement     -552.8    -28,567.1      -5.5     0.099     n/a    181,473   64.25  110,953
@@ -124,6 +131,17 @@ T48  top    global route  -602.6    -473,493.2     -51.7    4,620     n/a    134
 T49  top    placement     -126.3    -11,036.0      -9.5     0.095     n/a    134,903   63.71  113,523
 T49  top    clock tree    -235.6    -78,177.2      5.9      n/a       n/a    134,903   65.60  138,703
 T49  top    global route  -507.2    -361,296.4     -49.2    4,854     n/a    134,903   66.86  156,065
+T50  top    placement     -10.2     -10.8          -9.6     n/a       n/a    134,903   63.63  107,303
+T50  top    clock tree    -223.2    -80,629.1      1.9      n/a       n/a    134,903   65.78  135,653
+T51  top    clock tree    -220.9    -54,079.7      -2.2     n/a       n/a    134,903   64.89  133,411
+T51  top    global route  -420.2    -289,462.0     -71.7    3,475     n/a    134,903   65.50  142,736
+T51  top    route         -381.9    -223,378.9     -1.4     n/a       0      134,903   65.90  149,580
+T51  top    ECO, finish   -384.5    -232,977.2     -1.4     n/a       0      134,903   65.91  149,695
+T52  top    placement     -92.0     -423.0         -9.3     n/a       n/a    134,903   63.60  107,924
+T52  top    clock tree    -247.9    -36,722.1      -0.4     n/a       n/a    134,903   66.10  137,663
+T52  top    global route  -347.0    -240,832.0     -34.4    3,244     n/a    134,903   66.55  145,974
+T52  top    route         -340.4    -280,432.7     -1.0     n/a       0      134,903   66.97  153,142
+T52  top    ECO, finish   -268.1    -270,619.8     -1.0     n/a       0      134,903   66.97  153,257
 ===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -189,7 +207,16 @@ the read, and were stopped at global routing (record ``top_queue_read``);
 neither is in the RTL. The ECO stage, added after T47's route, repairs
 the routed database before the finish (record ``top_eco``); T47's row
 "ECO, finish" is the layout of this commit.
-Each top run used the slice views of the slice run before it. A run of
+S17 to S19 and T50 measured the four changes for quarter-load power on
+S16 and T47 (record ``quarter_power``): S17 puts the slice's entry state
+and age matrix behind load enables, S18 adds the gather copies, S19 keeps
+one clock gate per enable with the tree built behind it, and T50 loads the
+gather unit's scanner and slot state only when they are read. T51 tried
+one gate per enable at the top as well and was left out for its hold at
+the finish. T52 is the top of that branch on the routed S19's views, to
+the finish. S16's clock tree row is from its rebuild for that record.
+Each top run used the slice views of the slice run before it, but T50
+and T51, which used those of S16. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
 reproduced S7 and T9 to the figure, since the thread counts are pinned;
 the layout part of it took 21 minutes and both placed netlists proved
@@ -226,5 +253,6 @@ Record                        Subject
 ``top_transport.rst``         T31 to T44: the top with the transport stage, routed in T42
 ``top_queue_read.rst``        T48 and T49: the element queue's read, changed twice
 ``top_eco.rst``               the ECO stage on the routed top of T47
+``quarter_power.rst``         S17 to S19, T50 to T52: clock gating for quarter-load power
 ``signoff.csv``               figures of the recorded sign-off runs, written by ``signoff run --record``
 ============================  ==============================================================
