@@ -207,16 +207,14 @@ the read, and were stopped at global routing (record ``top_queue_read``);
 neither is in the RTL. The ECO stage, added after T47's route, repairs
 the routed database before the finish (record ``top_eco``); T47's row
 "ECO, finish" is the layout of this commit.
-S17 to S19 and T50 to T52 measured the four changes for quarter-load
-power on S16 and T47 (record ``quarter_power``), on RTL and flow changes
-that are kept on the branch ``quarter-power`` and are not in this commit:
-S17 puts the slice's entry state and age matrix behind load enables, S18
-adds the gather copies, S19 keeps one clock gate per enable with the tree
-built behind it, and T50 loads the gather unit's scanner and slot state
-only when they are read. T51 tried one gate per enable at the top as well
-and was left out for its hold at the finish. T52 is the top of that
-branch on the routed S19's views, to the finish. S16's clock tree row is
-from its rebuild for that record.
+S17 to S19 and T50 measured the four changes for quarter-load power on
+S16 and T47 (record ``quarter_power``): S17 puts the slice's entry state
+and age matrix behind load enables, S18 adds the gather copies, S19 keeps
+one clock gate per enable with the tree built behind it, and T50 loads the
+gather unit's scanner and slot state only when they are read. T51 tried
+one gate per enable at the top as well and was left out for its hold at
+the finish. T52 is the top of that branch on the routed S19's views, to
+the finish. S16's clock tree row is from its rebuild for that record.
 Each top run used the slice views of the slice run before it, but T50
 and T51, which used those of S16. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan

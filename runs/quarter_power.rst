@@ -6,12 +6,6 @@
 S17 to S19 and T50 to T52: quarter-load power
 =============================================
 
-The changes measured here are on the branch ``quarter-power`` of this
-repository and are not in the RTL or the flow of the main line yet. They
-are to be merged with the next rebuild of both levels, together with a
-fix of T52's hold at the finish (section 8), since the merge replaces the
-signed-off slice S16.
-
 1. Cause
 ========
 

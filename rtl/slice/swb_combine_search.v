@@ -62,6 +62,7 @@ module swb_combine_search #(
     output reg  [3:0]             s2_gather_bypass_lane,
     output reg  [3:0]             s2_gather_lane_match,
     output reg  [ENTRIES-1:0]     s2_candidate,
+    input  wire                   entry_update,
 
     output wire                   busy
 );
@@ -203,7 +204,9 @@ end
 
 // Clear from the second reset cycle on, when no group is issued
 always @(posedge clk) begin
-    s2_candidate <= issue ? candidate : {ENTRIES{1'b0}};
+    if (entry_update) begin
+        s2_candidate <= issue ? candidate : {ENTRIES{1'b0}};
+    end
 end
 
 always @(posedge clk) begin
@@ -222,8 +225,6 @@ always @(posedge clk) begin
         s2_last_step           <= group_last_step;
         s2_first_count         <= group_first_count;
         s2_gather_id           <= group_gather_id;
-        s2_gather_line         <= group_gather_line;
-        s2_gather_hit          <= gather_hit;
         s2_gather_bypass       <= gather_bypass;
         s2_gather_bypass_lane  <= gather_bypass_lane;
         s2_gather_lane_match   <= group_gather_lane_match;
@@ -233,6 +234,14 @@ always @(posedge clk) begin
             s2_lane_hit[ENTRIES*i +: ENTRIES] <= lane_hit[i];
             s2_lane_bypass_lane[4*i +: 4]     <= lane_bypass_lane[i];
         end
+    end
+end
+
+// The gather's line and tag hits are read only with S2's gather valid
+always @(posedge clk) begin
+    if (group_valid & group_gather_valid) begin
+        s2_gather_line <= group_gather_line;
+        s2_gather_hit  <= gather_hit;
     end
 end
 
