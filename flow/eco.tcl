@@ -29,10 +29,6 @@ proc eco_figures {} {
         fanout_pins  [sta::max_fanout_violation_count]]
 }
 
-set before [eco_figures]
-stage_reports eco_before
-set violated [expr {[dict get $before setup_wns_ps] < 0 || [dict get $before hold_wns_ps] < 0
-                    || [dict get $before slew_pins] + [dict get $before cap_pins] + [dict get $before fanout_pins] > 0}]
 
 set layers [list -signal $settings(route_layers)]
 if {[info exists settings(clock_route_layers)]} {
@@ -47,6 +43,74 @@ proc limit_violators {report} {
     set pins [lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*VIOLATED)} [read $channel]]]
     close $channel
     return $pins
+}
+
+# The next larger cell of the same function and threshold voltage
+proc larger_cell {cell} {
+    if {![regexp {x(\d+)[^_]*(_.*)$} $cell -> strength suffix]} {
+        return ""
+    }
+    set larger {}
+    foreach equivalent [sta::find_equiv_cells [lindex [get_lib_cells */$cell] 0]] {
+        set candidate [get_name $equivalent]
+        if {[regexp {x(\d+)[^_]*(_.*)$} $candidate -> size tail] && $tail eq $suffix && $size > $strength} {
+            lappend larger [list $size $candidate]
+        }
+    }
+    return [lindex [lsort -integer -index 0 $larger] 0 1]
+}
+
+# Endpoints that miss hold, read on the extracted wires. The incremental
+# global route of a round puts its own estimates in their place, and on
+# those T52's last miss of 1.0 ps met hold, so that its repair never ran.
+proc hold_violators {report} {
+    report_check_types -min_delay -violators -format end > $report
+    set channel [open $report]
+    set pins [lsort -unique [regexp -all -inline -line {^\S+/\S+(?=[ \t].*VIOLATED)} [read $channel]]]
+    close $channel
+    return $pins
+}
+
+# Port registers whose clock pin lies further than the target from the mean
+# arrival of their clock's registers, at any corner, as {clock pin, offset
+# in ps}. Port budgets count from that mean, so a register off it takes
+# the difference out of the budget of its port.
+proc port_register_offsets {target} {
+    set registers {}
+    foreach port [all_inputs] {
+        if {[get_name $port] in [lmap clock [all_clocks] {get_name $clock}]} continue
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[get_property $pin direction] eq "input"} {
+                dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+    }
+    foreach port [all_outputs] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+                dict set registers [get_full_name $cell] 1
+            }
+        }
+    }
+
+    set offsets {}
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            set mean [::clock_arrival::mean $pins]
+            dict for {pin time} $pins {
+                set name [get_full_name $pin]
+                set cell [file dirname $name]
+                if {![dict exists $registers $cell]} continue
+                set inst [[ord::get_db_block] findInst $cell]
+                if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+                set offset [expr {$time - $mean}]
+                if {abs($offset) > $target && (![dict exists $offsets $name] || abs($offset) > abs([dict get $offsets $name]))} {
+                    dict set offsets $name $offset
+                }
+            }
+        }
+    }
+    return $offsets
 }
 
 proc router_markers {report} {
@@ -75,6 +139,77 @@ proc instance_states {} {
     return $states
 }
 
+set before [eco_figures]
+stage_reports eco_before
+hold_scan_ports
+set hold_pins   [hold_violators $build/reports/eco_hold_pins.rpt]
+set off_clocks  [port_register_offsets $settings(port_skew_target)]
+dict set before port_registers_off [dict size $off_clocks]
+set violated [expr {[dict get $before setup_wns_ps] < 0 || [dict get $before hold_wns_ps] < 0
+                    || [dict get $before slew_pins] + [dict get $before cap_pins] + [dict get $before fanout_pins] > 0
+                    || [dict size $off_clocks] > 0}]
+
+# An early port register's clock is delayed by a buffer at its clock pin.
+# The drivers of late ones are made at least twice as strong, and where a
+# driver is already the largest buffer, the late register is moved to the
+# net at that buffer's input.
+proc repair_port_clocks {offsets} {
+    global settings
+    set block [ord::get_db_block]
+    set late {}
+    dict for {name offset} $offsets {
+        set pin [get_pins $name]
+        if {$offset < 0} {
+            insert_buffer -buffer_cell $settings(eco_skew_cell) -load_pins $pin -buffer_name eco_skew -net_name eco_skew_net
+            puts "eco: clock of $name [format %.1f $offset] ps from the mean, delayed by a $settings(eco_skew_cell)"
+            continue
+        }
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} {
+            puts "eco: clock of $name [format %.1f $offset] ps from the mean, left, its driver is no buffer"
+            continue
+        }
+        dict lappend late [$driver getName] [list $name $offset]
+    }
+
+    dict for {driver_name registers} $late {
+        set driver [$block findInst $driver_name]
+        set cell   [[$driver getMaster] getName]
+        regexp {x(\d+)} $cell -> strength
+        set stronger $cell
+        while {[set next [larger_cell $stronger]] ne ""} {
+            set stronger $next
+            regexp {x(\d+)} $stronger -> size
+            if {$size >= 2 * $strength} break
+        }
+        if {$stronger ne $cell} {
+            replace_cell $driver_name $stronger
+            puts "eco: clock driver $driver_name of [llength $registers] late port registers from $cell to $stronger"
+            continue
+        }
+        set input NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        foreach entry $registers {
+            lassign $entry name offset
+            set pin   [get_pins $name]
+            set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [file tail $name]]
+            $iterm disconnect
+            $iterm connect $input
+            puts "eco: clock of $name [format %.1f $offset] ps from the mean, moved ahead of $driver_name ($cell)"
+        }
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Repair rounds
 # ---------------------------------------------------------------------------
@@ -95,9 +230,26 @@ while {$repair} {
 
     set original [instance_states]
 
+    # Pins over a limit on the extracted wires, before the estimates of the
+    # incremental global route take their place
+    set limit_pins [limit_violators $build/reports/eco_limits_extracted.rpt]
+
     global_route -start_incremental -allow_congestion
     release_scan_ports
-    repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+    set block [ord::get_db_block]
+
+    # Port register clocks first, so that the repairs below see them
+    if {$round == 1} {
+        repair_port_clocks $off_clocks
+    }
+
+    # Later rounds mend only the pins that the extraction shows over a
+    # limit: repair_design on the estimates of the second round of T52
+    # buffered 19 nets that met their limits, and one of them took 46 ps
+    # from the worst setup path
+    if {$round == 1} {
+        repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+    }
 
     # Setup, then the limits that its repair breaks. Later rounds mend
     # limits alone.
@@ -109,8 +261,12 @@ while {$repair} {
     # repair_design leaves clock nets alone. Every pin still over a slew or
     # capacitance limit gets a larger driver first, and where the wire
     # itself is too long for that, a copy of the driver halfway to the pin.
-    set block [ord::get_db_block]
-    foreach name [limit_violators $build/reports/eco_limits.rpt] {
+    set pins $limit_pins
+    if {$round == 1} {
+        set pins [lsort -unique [concat $pins [limit_violators $build/reports/eco_limits.rpt]]]
+    }
+    set resized {}
+    foreach name $pins {
         set pin  [get_pins $name]
         set net  [$block findNet [get_full_name [get_nets -of_objects $pin]]]
         set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -126,6 +282,12 @@ while {$repair} {
             puts "eco: $name has no cell driver, left over its limit"
             continue
         }
+
+        # One driver serves every pin of its net, so it is sized once a round
+        if {[dict exists $resized [$driver getName]]} {
+            continue
+        }
+        dict set resized [$driver getName] 1
 
         set cell [[$driver getMaster] getName]
         set larger {}
@@ -155,8 +317,8 @@ while {$repair} {
         set units [$block getDbUnitsPerMicron]
         set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $units}]
         set y [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $units}]
-        if {![get_property [lindex [get_lib_cells */$cell] 0] is_buffer]} {
-            puts "eco: $name is driven by $cell, not a buffer, and left over its limit"
+        if {![get_property [lindex [get_lib_cells */$cell] 0] is_buffer] || $load eq $driver} {
+            puts "eco: $name is driven by $cell, with no wire to split, and left over its limit"
             continue
         }
         insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
@@ -173,6 +335,23 @@ while {$repair} {
         set_dont_use $settings(hold_cells)
     }
     hold_scan_ports
+
+    # A hold miss that only the extracted wires show gets one delay cell at
+    # its endpoint, if the endpoint's setup slack takes the cell's delay
+    unset_dont_use $settings(hold_cells)
+    foreach name $hold_pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin slack_max] < $settings(eco_hold_setup_room)} {
+            puts "eco: hold at $name left, too little setup slack"
+            continue
+        }
+        insert_buffer -buffer_cell $settings(eco_hold_cell) -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+        puts "eco: hold at $name given a $settings(eco_hold_cell)"
+    }
+    set_dont_use $settings(hold_cells)
+
+    set off_clocks {}
+    set hold_pins  {}
 
     # Cells that the repair kept as they were are locked, so that only new
     # and resized cells move and the routes of the rest stay valid
@@ -268,7 +447,8 @@ if {!$violated} {
 # ---------------------------------------------------------------------------
 
 set after [eco_figures]
-foreach class {setup_wns_ps setup_tns_ps hold_wns_ps slew_pins cap_pins fanout_pins} {
+dict set after port_registers_off [dict size [port_register_offsets $settings(port_skew_target)]]
+foreach class {setup_wns_ps setup_tns_ps hold_wns_ps slew_pins cap_pins fanout_pins port_registers_off} {
     puts [format "eco: %-14s %12s -> %s" $class [dict get $before $class] [dict get $after $class]]
 }
 stage_reports eco [list drc_count $drc_count antenna_nets $antennas]
