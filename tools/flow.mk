@@ -101,7 +101,7 @@ route-$(2): global-route-$(2)
 # Its extraction is laypnr's, as in the route stage.
 eco-$(2): route-$(2)
 	$$(call stage,$$($(1)_DIR)/stamps/eco,$$($(1)_DIR)/9_route.odb $$($(1)_DIR)/9_route.spef $$($(1)_COMMON) flow/eco.tcl tools/extract.tcl,\
-	    SWB_EXTRACT=tools/extract.tcl $$($(1)_RUN) flow/eco.tcl > $$($(1)_DIR)/eco.log 2>&1,Machine Libraries Floorplan Timing repair Routing,flow/$(1).settings.tcl)
+	    SWB_EXTRACT=tools/extract.tcl $$($(1)_RUN) flow/eco.tcl > $$($(1)_DIR)/eco.log 2>&1,Machine Libraries Floorplan Timing repair Routing ECO,flow/$(1).settings.tcl)
 
 # laypnr's wiring check is sourced as a hook, since OpenROAD lacks it
 finish-$(2): eco-$(2)
