@@ -22,7 +22,11 @@ set settings(dont_use) {DFFHQx4_* SDF* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_AS
 
 set settings(utilization)  0.62
 set settings(aspect)       1.6
-set settings(growth)       0.15
+
+# Clock tree and repair cells as a share of the synthesized cell area at
+# scan flop size. S19 added 10.6%, and the 15% planned before it left the
+# routed slice at 58.98%.
+set settings(growth)       0.11
 set settings(core_margin)  1.08
 set settings(macro_halo)   1.08
 set settings(drain_band)   10.8

@@ -22,7 +22,12 @@ set settings(dont_use) {DFFHQx4_* SDF* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_AS
 # ---------------------------------------------------------------------------
 
 set settings(utilization)   0.64
-set settings(growth)        0.15
+
+# The top's own cells grew by 40.5% from synthesis to the routed T53. At
+# that growth the core for 64% would make a die of about 138,200 um2,
+# over its goal of 137,000 um2, so the core is sized with the largest
+# growth that keeps the die within the goal.
+set settings(growth)        0.29
 set settings(core_margin)   1.08
 set settings(macro_halo)    1.08
 set settings(slice_channel) 10.0
