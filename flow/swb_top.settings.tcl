@@ -23,10 +23,10 @@ set settings(dont_use) {DFFHQx4_* SDF* DFFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_AS
 
 set settings(utilization)   0.64
 
-# The top's own cells grew by 40.5% from synthesis to the routed T53. At
-# that growth the core for 64% would make a die of about 138,200 um2,
-# over its goal of 137,000 um2, so the core is sized with the largest
-# growth that keeps the die within the goal.
+# The top's own cells grew by 42% from synthesis to the routed T53. At
+# that growth the core for 64% would be 137,700 um2 and the die about
+# 139,600 um2, over its goal of 137,000 um2, so the core is sized with the
+# largest growth that keeps the die within the goal.
 set settings(growth)        0.29
 set settings(core_margin)   1.08
 set settings(macro_halo)    1.08

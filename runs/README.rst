@@ -43,8 +43,13 @@ S17  slice  placement     24.3      0.0            1.2      n/a       n/a    15,
 S17  slice  clock tree    0.4       0.0            6.0      n/a       n/a    15,538    60.58  50,424
 S18  slice  placement     16.2      0.0            -5.4     n/a       n/a    15,538    58.66  47,694
 S18  slice  clock tree    6.6       0.0            5.1      n/a       n/a    15,538    60.41  49,805
-S19  slice  clock tree    0.0       0.0            6.1      n/a       n/a    15,538    58.21  48,924
-S19  slice  global route  -2.8      -3.7           7.2      1,136     n/a    15,538    58.98  50,311
+S19  slice  clock tree    0.0       0.0            6.1      n/a       n/a    15,581    58.21  48,924
+S19  slice  global route  -2.8      -3.7           7.2      1,136     n/a    15,581    58.98  50,311
+S19  slice  finish        29.5      0.0            2.2      n/a       0      15,581    58.98  50,311
+S20  slice  placement     15.3      0.0            -2.9     n/a       n/a    14,991    60.80  47,359
+S20  slice  clock tree    5.5       0.0            7.4      n/a       n/a    14,991    60.31  48,499
+S20  slice  global route  7.5       0.0            8.5      1,790     n/a    14,991    60.92  50,232
+S20  slice  finish        0.6       0.0            9.0      n/a       0      14,991    61.24  50,897
 T1   top    placement     -871.3    -346,966.9     -5.4     0.100     n/a    200,949   64.51  104,613
 T2   top    placement     -638.0    -367,203.7     -5.4     0.100     n/a    200,949   64.49  104,818
 T3   top    placement     -552.8    -28,567.1      -5.5     0.099     n/a    181,473   64.25  110,953
@@ -137,11 +142,17 @@ T51  top    clock tree    -220.9    -54,079.7      -2.2     n/a       n/a    134
 T51  top    global route  -420.2    -289,462.0     -71.7    3,475     n/a    134,903   65.50  142,736
 T51  top    route         -381.9    -223,378.9     -1.4     n/a       0      134,903   65.90  149,580
 T51  top    ECO, finish   -384.5    -232,977.2     -1.4     n/a       0      134,903   65.91  149,695
-T52  top    placement     -92.0     -423.0         -9.3     n/a       n/a    134,903   63.60  107,924
-T52  top    clock tree    -247.9    -36,722.1      -0.4     n/a       n/a    134,903   66.10  137,663
-T52  top    global route  -347.0    -240,832.0     -34.4    3,244     n/a    134,903   66.55  145,974
-T52  top    route         -340.4    -280,432.7     -1.0     n/a       0      134,903   66.97  153,142
-T52  top    ECO, finish   -268.1    -270,619.8     -1.0     n/a       0      134,903   66.97  153,257
+T52  top    placement     -92.0     -423.0         -9.3     n/a       n/a    135,254   63.60  107,924
+T52  top    clock tree    -247.9    -36,722.1      -0.4     n/a       n/a    135,254   66.10  137,663
+T52  top    global route  -347.0    -240,832.0     -34.4    3,244     n/a    135,254   66.55  145,974
+T52  top    route         -340.4    -280,432.7     -1.0     n/a       0      135,254   66.97  153,142
+T52  top    ECO, finish   -268.1    -270,619.8     -1.0     n/a       0      135,254   66.97  153,257
+T53  top    ECO, finish   -270.8    -268,811.1     2.2      n/a       0      135,254   66.97  153,244
+T54  top    placement     -98.6     -1,459.3       -9.4     n/a       n/a    134,565   62.04  106,824
+T54  top    clock tree    -427.8    -76,327.1      -1.2     n/a       n/a    134,565   64.18  135,416
+T54  top    global route  -375.2    -289,369.3     -54.2    3,027     n/a    134,565   65.20  149,582
+T54  top    route         -302.0    -246,949.1     3.1      n/a       0      134,565   65.59  156,312
+T54  top    ECO, finish   -273.2    -247,898.1     2.8      n/a       0      134,565   65.60  156,334
 ===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -205,8 +216,7 @@ T48 and T49 tried two changes to the element queue's read on T47's
 floorplan, a one-hot select at each row position and a second cycle for
 the read, and were stopped at global routing (record ``top_queue_read``);
 neither is in the RTL. The ECO stage, added after T47's route, repairs
-the routed database before the finish (record ``top_eco``); T47's row
-"ECO, finish" is the layout of this commit.
+the routed database before the finish (record ``top_eco``).
 S17 to S19 and T50 measured the four changes for quarter-load power on
 S16 and T47 (record ``quarter_power``): S17 puts the slice's entry state
 and age matrix behind load enables, S18 adds the gather copies, S19 keeps
@@ -215,6 +225,13 @@ gather unit's scanner and slot state only when they are read. T51 tried
 one gate per enable at the top as well and was left out for its hold at
 the finish. T52 is the top of that branch on the routed S19's views, to
 the finish. S16's clock tree row is from its rebuild for that record.
+The branch was then merged. T53 is T52's route with the ECO stage's
+repair of hold on the extracted wires and of port register clocks
+(record ``top_eco``, section 3). S20 and T54 size both cores from the
+growth measured on S19 and T53 (record ``core_sizing``). S20 and T54
+after its ECO stage are the layouts of this commit. The slice core of
+the S19 rows was given as S16's in an earlier version of this table, and
+T52's as T47's; both are corrected.
 Each top run used the slice views of the slice run before it, but T50
 and T51, which used those of S16. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
@@ -252,8 +269,9 @@ Record                        Subject
 ``ir_reconcile.rst``          why the IR check and sign-off disagreed, and the top's new grid
 ``top_transport.rst``         T31 to T44: the top with the transport stage, routed in T42
 ``top_queue_read.rst``        T48 and T49: the element queue's read, changed twice
-``top_eco.rst``               the ECO stage on the routed top of T47
+``top_eco.rst``               the ECO stage on the routed tops of T47 and T53
 ``quarter_power.rst``         S17 to S19 and T50 to T52: the changes for quarter-load power
-``release.rst``               the clean-checkout rebuild and sign-off runs of S16 and T47
+``core_sizing.rst``           S20 and T54: both cores sized from the measured growth
+``release.rst``               the clean-checkout rebuild and sign-off runs of the release
 ``signoff.csv``               figures of the recorded sign-off runs, written by ``signoff run --record``
 ============================  ==============================================================

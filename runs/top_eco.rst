@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. top_eco.rst    ECO stage on the routed top of T47
+.. top_eco.rst    ECO stage on the routed tops of T47 and T53
 .. ---------------------------------------------------------------------------
 
-===============================
-ECO stage on the routed top T47
-===============================
+=========================================
+ECO stage on the routed tops T47 and T53
+=========================================
 
 1. Stage
 ========
@@ -80,3 +80,72 @@ table before that run stand as the flow printed them.
 Sign-off's checks of slack and electrical on the top after the stage
 read -296.0 ps of setup at SS (-333.6 ps before it), +0.6 ps of hold and
 no pin over a limit (one before it), ``runs/signoff_top.rst``, section 4.
+
+3. Run on T53
+=============
+
+T52's route, the top of the merged quarter-load power changes, left hold
+at -1.0 ps after the stage, at the address generator's A3 register
+(``u_addr_gen.a2_term[1][0]`` to ``u_addr_gen.a3_entry[0]``, FF), and
+the stage had not repaired it. The stage read the miss on the extracted
+wires, but each round starts with an incremental global route whose
+estimates take the extraction's place, and on those the path met hold,
+so hold repair never ran. Port register skew, which failed sign-off on
+T47 (43.2 ps against 37.0 ps), was not looked at by the flow at all.
+On T52 the flow read 17 port registers more than 30 ps from the mean of
+all registers, the worst 38.3 ps late, and nine of the LLC port's control
+registers 37.2 to 37.4 ps late. The flow's offsets agree with sign-off's
+to about 1.2 ps: on T47 the flow read -42.0 ps at the register where
+sign-off read -43.2 ps, with a mean of 521.4 against 522.1 ps.
+
+The stage now takes three readings on the extracted wires before the
+first round: endpoints that miss hold, pins over a limit, and port
+registers whose clock arrival lies more than 30 ps from the mean of their
+clock's registers at SS or FF. In the first round, before the other
+repairs, an early port register gets a BUFx2 at its clock pin, and the
+clock driver of late ones is replaced by a buffer of at least twice its
+drive; where the driver is already the largest buffer, the late register
+is moved to that driver's input net. A hold miss from the extracted wires
+gets one HB1xp67 at its endpoint when the endpoint has at least 100 ps of
+setup slack (it had 423 ps). Later rounds mend only the pins that the
+extraction shows over a limit. A first version ran repair_design in the
+second round as well, on the estimates: it buffered 19 nets that met
+their limits, and one of those buffers took 46 ps from the worst setup
+path (-263.8 to -309.7 ps). The same version sized one clock driver up
+once for each of its late registers, from BUFx4 to BUFx24, which is why a
+driver is now sized once.
+
+The log lines of the run are listed below.
+
+.. code-block:: text
+
+    eco: clock driver clkbuf_leaf_81_clk of 3 late port registers from BUFx4_ASAP7_75t_L to BUFx8_ASAP7_75t_L
+    eco: clock driver clkbuf_leaf_87_clk of 11 late port registers from BUFx4_ASAP7_75t_L to BUFx8_ASAP7_75t_L
+    eco: clock of u_xbar.queue[2].u_transport.lane_gather_addr[19]$_DFFE_PP_/CLK 37.3 ps from the mean, moved ahead of clkbuf_0__029525_ (BUFx24_ASAP7_75t_L)
+    eco: clock driver clkbuf_leaf_0__029530_ of 1 late port registers from BUFx8_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+    eco: hold at u_addr_gen.a3_entry[0]$_DFFE_PP_/D given a HB1xp67_ASAP7_75t_R
+    eco: round 1, setup -262.8 ps, hold 2.2 ps, 5 limit pins, 0 router markers
+    eco: round 2, setup -270.8 ps, hold 2.2 ps, 0 limit pins, 0 router markers
+
+The figures before and after the stage are listed below, with T52's
+earlier stage for comparison. Port register offsets are the worst over
+SS, TT and FF, from the flow's extraction.
+
+==============================  ==============  ==============  ==============
+Figure                          T52 routed      T52 old stage   T53
+==============================  ==============  ==============  ==============
+setup WNS at SS                 -340.4 ps       -268.1 ps       -270.8 ps
+setup TNS at SS                 -280,432.8 ps   -270,619.8 ps   -268,811.1 ps
+hold WNS at FF                  -1.0 ps         -1.0 ps         +2.2 ps
+port registers over 30 ps       17              not read        13
+worst port register offset      38.3 ps         not read        32.6 ps
+pins over a limit               0               0               0
+router markers                  0               0               0
+==============================  ==============  ==============  ==============
+
+The registers still over 30 ps at SS are LLC port control registers at
+31.1 to 31.3 ps behind their new BUFx8, a transport register at 32.6 ps
+behind its new BUFx16f, and one register whose clock driver is a clock
+gate, at 31.0 ps. All are within the 37.0 ps limit. T54
+(``core_sizing.rst``) was routed after this change and left one port
+register over 30 ps (31.1 ps) after its stage.
