@@ -189,8 +189,8 @@ File                   Content                                          Written 
 =====================  ===============================================  ========================================
 
 The figures in this section were read from the views of the routed slice
-of run S16 and of the routed top of run T42, which routed with no router
-markers and misses setup by 380.6 ps at the finish.
+of run S20 and of the routed top of run T54, which routed with no router
+markers and misses setup by 273.2 ps after its ECO stage.
 
 8.1 Timing views
 ----------------
@@ -209,9 +209,9 @@ These are the minimum and maximum clock tree path arcs of each view.
 ======  =====================  =====================  =====================
 Corner  Slice ``clk``          Top ``clk``            Top ``hclk``
 ======  =====================  =====================  =====================
-SS      169.8 to 228.6 ps      467.6 to 595.6 ps      155.1 to 172.5 ps
-TT      132.2 to 172.1 ps      367.5 to 456.5 ps      118.2 to 130.6 ps
-FF      111.6 to 142.6 ps      299.3 to 378.8 ps      97.0 to 106.7 ps
+SS      151.9 to 258.3 ps      455.5 to 655.3 ps      190.0 to 203.4 ps
+TT      110.0 to 189.6 ps      350.8 to 509.7 ps      144.6 to 153.3 ps
+FF      87.3 to 152.5 ps       291.5 to 425.5 ps      118.2 to 124.1 ps
 ======  =====================  =====================  =====================
 
 The views leave out the following:
@@ -234,7 +234,7 @@ variation of wire resistance and capacitance is left out. The top's SPEF
 holds the top's own nets only, and each slice's nets are taken from the
 slice's SPEF under the slice's instance. Where the route is not clean, the
 extraction keeps its result over the router's markers, so the nets in a
-faulty window carry the parasitics of faulty wiring. Both S16 and T42
+faulty window carry the parasitics of faulty wiring. Both S20 and T54
 route clean.
 
 8.3 Constraints
@@ -248,7 +248,7 @@ arrival (``-reference_pin``), so the file serves this netlist only. The
 driving cell is named without a library, so that a session of any corner
 finds it in its own. At the top, the functional bound from ``rst_n`` to
 the outputs adds the later of the SS and FF mean clock arrivals, which
-gave 2,039.1 ps on T42.
+gave 2,092.5 ps on T54.
 
 8.4 Layout, abstract and netlist
 --------------------------------
@@ -259,7 +259,7 @@ is not inserted. The abstract blocks every layer that the level uses over
 the whole outline and carries no antenna values. The netlist leaves out
 tap, filler and decap cells and the supply connections.
 
-The slice's abstract writes each of its 47 M6 supply straps as pieces of
+The slice's abstract writes each of its 46 M6 supply straps as pieces of
 10.8 um, the pitch of the top's M7 straps of one rail, each reaching
 0.6 um past its neighbour's end. The metal is that of the whole strap. A
 grid analysis that draws a block's current at the middle of each pin shape
@@ -273,15 +273,15 @@ every shape of the power grid from M1 to M9, which makes the file 25 MB.
 The figures of the views of both levels are listed below.
 
 =======================  ======================================  ================================================
-Item                     Slice (S16)                             Top (T42)
+Item                     Slice (S20)                             Top (T54)
 =======================  ======================================  ================================================
-Outline                  158.544 x 101.52 um                     666.576 x 205.2 um
+Outline                  156.384 x 99.36 um                      657.936 x 207.36 um
 Signal pins              1,124 on M5                             3,324, of which 3,203 on M5 and 121 on M6
 Inputs and outputs       493 and 631                             745 and 2,579
 Supply pins              ``VDD`` and ``VSS`` on M6, in pieces    ``VDD`` and ``VSS``, the grid on M1 to M9
 Layers blocked           M1 to M6                                M1 to M9
-Netlist instances        48,006                                  145,964
+Netlist instances        47,853                                  148,765
 Macros in the netlist    8 ``fakeregfile_64x64``                 4 slices, 9 ``fakeregfile_64x64``, 2 ``fakeram7_128x64``
-Nets in the SPEF         48,994                                  150,580
+Nets in the SPEF         48,839                                  153,427
 Router markers           0                                       0
 =======================  ======================================  ================================================

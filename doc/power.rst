@@ -70,29 +70,44 @@ quarter window.
 
 Power is computed at TT (0.70 V, 25 C), the power corner of sign-off, on
 the routed layouts with their extracted parasitics (``final.def`` and
-``final.spef``): the slice of run S16 and the top of run T47. SRAM and
+``final.spef``): the slice of run S20 and the top of run T54. SRAM and
 slice views are left out of the standard-cell figure. The results in mW
 are listed below (``make power``).
 
 ===================  ===========  ===========  ===========  ============  ==============
 Level                Full load    Quarter      Idle         Idle / full   Quarter / full
 ===================  ===========  ===========  ===========  ============  ==============
-top                  134.50       69.30        4.41         3.3%          51.5%
-slice 0              24.01        18.08        0.19         0.8%          75.3%
-slice 1              24.04        15.49        0.19         0.8%          64.4%
-slice 2              24.02        14.98        0.19         0.8%          62.4%
-slice 3              24.02        15.04        0.19         0.8%          62.6%
-in all               230.59       132.89       5.16         2.2%          57.6%
+top                  127.20       66.10        4.78         3.8%          52.0%
+slice 0              19.30        12.15        0.17         0.9%          63.0%
+slice 1              19.33        9.46         0.17         0.9%          48.9%
+slice 2              19.31        8.90         0.17         0.9%          46.1%
+slice 3              19.31        8.99         0.17         0.9%          46.6%
+in all               204.45       105.60       5.46         2.7%          51.7%
 ===================  ===========  ===========  ===========  ============  ==============
 
 The idle budget is met at each level and in all. The quarter-load budget is
 missed at each level and in all. The 43 SRAMs add 107.5 mW at 2.5 mW each,
-an estimate, which gives 338.09 mW for the unit at full load and 2.47 W/mm2
-over the top's die (666.576 um by 205.200 um). Against the earlier figures
-(S14 with the top placed in T14), the top's full-load power rose from an
-estimate of 91.00 mW without a clock tree to 134.50 mW with its routed
-tree and repair, and the slice's root tree now drives its clock gates
-through SLVT buffers (section 4.2 still describes S14).
+an estimate, which gives 311.95 mW for the unit at full load and 2.29 W/mm2
+over the top's die (657.936 um by 207.360 um). Against S16 and T47, before
+the changes of section 4.4, the unit's full-load power fell from 230.59 mW
+and its quarter-load power from 132.89 mW (57.6%).
+
+The same figures are split by cell group below, the four slices summed.
+Clock is the clock network with its gates, sequential the registers with
+their clock pins, and combinational the rest. Leakage is the sum over the
+three groups, and the other columns leave it out.
+
+=======  ========  =========  ==========  =============  =========  =========
+Level    Load      Clock mW   Sequential  Combinational  Leakage    Total mW
+                              mW          mW             mW
+=======  ========  =========  ==========  =============  =========  =========
+top      full      41.10      40.45       44.90          0.71       127.16
+top      quarter   26.70      15.28       23.33          0.70       66.01
+top      idle      3.03       0.93        0.00           0.81       4.77
+slices   full      20.68      35.75       20.48          0.36       77.27
+slices   quarter   11.74      16.33       11.08          0.36       39.51
+slices   idle      0.24       0.03        0.00           0.42       0.69
+=======  ========  =========  ==========  =============  =========  =========
 
 No SRAM enable (``ren_in`` and ``wen_in`` of the register files, ``ce_in``
 and ``we_in`` of the descriptor RAMs) is high, unknown or toggling in the
@@ -240,10 +255,9 @@ came from another power analysis, which prices clock nets lower
 The changes below were proposed for the RTL and for clock gating. Changes
 2 to 4 are now in the RTL, and change 1 is made in the slice's clock tree
 stage, not at the top. The run record of S17 to S19 and T50 to T52 gives
-what they saved, and the routed figures of section 3 are still those of
-S16 and T47, before them. Each saving below is the estimate made
-beforehand, from the breakdown, for the four slices together or for the
-top.
+what they saved, and the routed figures of section 3, from S20 and T54,
+include them. Each saving below is the estimate made beforehand, from the
+breakdown of S16 and T47, for the four slices together or for the top.
 
 ===  =====================================================  =========  =========  =========
 No.  Change                                                 Level      Full mW    Quarter
@@ -323,22 +337,25 @@ SRAM estimate.
 =========  ======  ========  ========  ========  =============================================
 Level      Rail    Worst mV  Worst %   Limit %   Where
 =========  ======  ========  ========  ========  =============================================
-slice      VDD     1.99      0.28      0.4       ``clkbuf_4_11__f__09573_`` (120.0, 67.2)
-slice      VSS     1.98      0.28      0.4       ``clkbuf_4_10__f__09573_`` (127.4, 24.8)
-top        VDD     9.08      1.30      2.0       slice 3's node (586.2, 53.8)
-top        VSS     9.51      1.36      2.0       ``clkbuf_sram34289`` (255.4, 200.3)
-flat       VDD     11.06     1.58      3.0       a clock buffer in slice 3 (626.9, 71.6)
-flat       VSS     9.51      1.36      3.0       as the top
+slice      VDD     2.71      0.39      0.4       ``clkbuf_sram12133`` (67.9, 39.1)
+slice      VSS     2.17      0.31      0.4       ``clkbuf_sram12137`` (145.3, 38.9)
+top        VDD     7.46      1.07      2.0       slice 3's node (578.6, 53.8)
+top        VSS     8.64      1.24      2.0       a filler cell at the north edge (225.1, 203.0)
+flat       VDD     10.16     1.45      3.0       an SRAM clock buffer in slice 3 (568.3, 43.5)
+flat       VSS     8.64      1.24      3.0       as the top
 =========  ======  ========  ========  ========  =============================================
 
-The slice rows come from the routed slice of run S16 and the top and flat
-rows from the routed top of run T47 with the grid of the floorplan
+The slice rows come from the routed slice of run S20 and the top and flat
+rows from the routed top of run T54 with the grid of the floorplan
 document (section 3), all at 1.25 times full load (``make ir ir-flat``).
-Every share is met. The slice's own drop fell from 0.68% in S14 with the
-M5 straps at 1.08 um and the pairs at the row ends beside its SRAMs. On the
-placed top, before the clock tree, the ten clock root gates each carried
-their whole clock net's power in one cell and read over 10%; with the tree
-built and routed that power is spread over the tree's buffers.
+Every share is met. The slice's own drop rose from 0.28% in S16 to 0.39%
+in S20, whose core is 3.5% smaller for the same cells, and it is worst at
+the clock buffers of the column SRAMs. The slice's drop fell from 0.68% in
+S14 with the M5 straps at 1.08 um and the pairs at the row ends beside its
+SRAMs. On the placed top, before the clock tree, the ten clock root gates
+each carried their whole clock net's power in one cell and read over 10%;
+with the tree built and routed that power is spread over the tree's
+buffers.
 
 The maps below are drawn with red at the level's limit and white above it.
 On the top's maps each slice is a single point, the node of its block. The
