@@ -331,7 +331,12 @@ each enable are dealt out again among its gates by place, in groups of at
 most 20 um half perimeter, and each gate moves to its group as an SLVT
 ICGx2, as in the slice (section 1.5), with copies where the enable needs
 more groups. In T47, 5,543 gates were placed so, 1,547 of them copies,
-and the largest clock slew was 97.7 ps at SS. T42 copied each gate once
+and the largest clock slew was 97.7 ps at SS. In T54, with the gather
+unit's load enables of the quarter-load changes, 5,424 gates were placed
+so, 1,308 of them copies, and the largest clock slew was 96.8 ps at SS.
+The slice's merge of each enable's gates into one (section 1.5) was tried
+at the top in T51 and left out for its hold at the finish
+(``runs/quarter_power.rst``). T42 copied each gate once
 for every 20 um square instead, which left the equivalence proof of its
 routed netlist without an answer. The registers behind the element queues' root
 gates arrive about 100 ps before the registers on the free tree, which is
