@@ -24,19 +24,19 @@ swb_slice,bench_stale_case_gather_after_line_cycles,1
 swb_slice,bench_stalled_lines_accepted,83
 swb_slice,bench_window_end_ns,1188.07
 swb_slice,bench_window_start_ns,300.07
-swb_slice,cell_area_um2,7587.34
-swb_slice,core_area_um2,15538.3
-swb_slice,die_area_um2,16095.4
+swb_slice,cell_area_um2,7219.14
+swb_slice,core_area_um2,14990.6
+swb_slice,die_area_um2,15538.3
 swb_slice,excepted_endpoints,1
 swb_slice,exceptions,5
-swb_slice,hold_slack_ns,0.007291
+swb_slice,hold_slack_ns,0.008655
 swb_slice,max_delays_ns,1.4814
 swb_slice,period_ns,0.7407
-swb_slice,power_mw,82.1866
-swb_slice,setup_slack_ns,0.023739
-swb_slice,synth_cells,37342
-swb_slice,timed_endpoints,43298
-swb_slice,wire_length_um,402946
+swb_slice,power_mw,65.4225
+swb_slice,setup_slack_ns,0.010873
+swb_slice,synth_cells,37444
+swb_slice,timed_endpoints,39974
+swb_slice,wire_length_um,388864
 swb_top,bench_column_hold_gather_latency_max,12
 swb_top,bench_command_busy_ns,15.554
 swb_top,bench_contiguous4_lines_per_cycle,1
@@ -62,16 +62,16 @@ swb_top,bench_stale_case_gather_after_line_cycles,1
 swb_top,bench_stalled_lines_accepted,83
 swb_top,bench_window_end_ns,1188.07
 swb_top,bench_window_start_ns,300.07
-swb_top,cell_area_um2,22709
-swb_top,core_area_um2,134903
-swb_top,die_area_um2,136781
-swb_top,excepted_endpoints,1513
+swb_top,cell_area_um2,23066.2
+swb_top,core_area_um2,134565
+swb_top,die_area_um2,136430
+swb_top,excepted_endpoints,1531
 swb_top,exceptions,18
-swb_top,hold_slack_ns,0.000597
-swb_top,max_delays_ns,24.5958
+swb_top,hold_slack_ns,0.002451
+swb_top,max_delays_ns,24.6903
 swb_top,period_ns,0.7407
-swb_top,power_mw,511.276
-swb_top,setup_slack_ns,-0.295961
-swb_top,synth_cells,78807
-swb_top,timed_endpoints,137611
-swb_top,wire_length_um,1.71093e+06
+swb_top,power_mw,406.861
+swb_top,setup_slack_ns,-0.258239
+swb_top,synth_cells,78587
+swb_top,timed_endpoints,137372
+swb_top,wire_length_um,1.60667e+06
