@@ -65,7 +65,6 @@ module swb_ahb_slave (
     reg  [2:0]  data_select;
     reg         orphan;
     reg         failed;
-    reg         request_last;
     reg  [127:0] staging;
 
     wire busy = cmd_req | ack_seen;
@@ -76,16 +75,17 @@ module swb_ahb_slave (
     wire       addr_mapped   = (ahb_haddr[7:5] == 3'b000) & (addr_select <= SELECT_STATUS);
     wire       status_read   = ~ahb_hwrite & (addr_select == SELECT_STATUS);
     wire       staged_write  = ahb_hwrite & (addr_select != SELECT_STATUS);
-    wire       side_in_reset = core_reset_seen | ~ahb_rst_n;
 
     // A CMD write in its data phase counts as busy, because STATUS.BUSY only
     // rises at the end of that cycle.
     wire cmd_starting = write_phase & (data_select == SELECT_CMD) & (ahb_hwdata[1:0] != OP_NONE);
 
+    // STATUS stays readable while only the core domain is in reset
     wire addr_error = ~addr_legal
                     | ~addr_mapped
                     | (staged_write & (busy | cmd_starting))
-                    | (side_in_reset & ~status_read);
+                    | ~ahb_rst_n
+                    | (core_reset_seen & ~status_read);
 
     // -----------------------------------------------------------------------
     // Bus interface
@@ -147,10 +147,10 @@ module swb_ahb_slave (
     wire cmd_write    = write_enable & (data_select == SELECT_CMD);
     wire result_load  = cmd_req & ack_seen & ~orphan & ahb_rst_n;
 
-    // In reset the staging words and CMD are cleared, except in the first
-    // cycle after a request rose. The core domain samples them up to four clk
-    // cycles after the request, which is less than two hclk cycles.
-    wire data_clear = ~ahb_rst_n & ~(cmd_req & ~request_last);
+    // The reset clears the staging words and CMD only while no request is
+    // open, because the core domain may sample them at any time while one
+    // is. A request that the reset left open has them cleared when it ends.
+    wire data_clear = (~ahb_rst_n | orphan) & ~cmd_req;
 
     always @(posedge hclk) begin
         if (data_clear) begin
@@ -214,10 +214,6 @@ module swb_ahb_slave (
         end else if (cmd_req && !ack_seen && core_reset_seen && !orphan) begin
             failed <= 1'b1;
         end
-    end
-
-    always @(posedge hclk) begin
-        request_last <= cmd_req;
     end
 
     assign ahb_busy = busy;

@@ -15,7 +15,7 @@ module swb_reset_control (
     input  wire cmd_ack,
     output wire core_rst_n,
     output reg  core_in_reset,
-    output wire ahb_rst_n
+    output reg  ahb_rst_n
 );
 
     // -----------------------------------------------------------------------
@@ -84,7 +84,11 @@ module swb_reset_control (
         end
     end
 
-    // Scan: test_mode takes the reset straight from the pin
-    assign ahb_rst_n = test_mode ? hresetn : (ahb_sync_n & ~ahb_hold);
+    // The AHB side takes its reset from this register, so that an
+    // assertion at any point of an hclk cycle reaches all of its registers
+    // at one edge. Scan: test_mode takes the reset straight from the pin.
+    always @(posedge hclk) begin
+        ahb_rst_n <= test_mode ? hresetn : (ahb_sync_n & ~ahb_hold);
+    end
 
 endmodule

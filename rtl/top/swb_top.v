@@ -86,6 +86,7 @@ module swb_top (
     wire         core_cmd_done;
     wire [127:0] core_cmd_rdata;
     wire         core_wake;
+    wire         command_rst_n;
 
     swb_reset_control u_reset_control (
         .clk           (clk),
@@ -126,9 +127,14 @@ module swb_top (
         .ahb_busy      (ahb_busy)
     );
 
+    // The core end of the handshake takes the reset from the register of
+    // the core reset state, so that its assertion reaches the handshake's
+    // registers at one clk edge.
+    assign command_rst_n = ~core_in_reset;
+
     swb_cmd_core u_cmd_core (
         .clk            (clk),
-        .core_rst_n     (core_rst_n),
+        .core_rst_n     (command_rst_n),
         .scan_en        (scan_en),
         .cmd_req        (cmd_req),
         .cmd_op         (cmd_op),
