@@ -51,12 +51,15 @@ swb_port_delay out clk 0 370 [get_ports {gather_req_ready gather_gnt}]
 swb_port_delay in  hclk 0 1100 [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 swb_port_delay out hclk 0 1100 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
+# The bus interface takes hresetn as a synchronous reset, and the fabric
+# releases it on hclk, so it has the AHB budget like any other input
+swb_port_delay in  hclk 0 1100 [get_ports hresetn]
+
 # ---------------------------------------------------------------------------
 # Resets and scan
 # ---------------------------------------------------------------------------
 
 swb_port_delay in  clk  0 186 [get_ports {rst_n scan_en test_mode}]
-swb_port_delay in  hclk 0 556 [get_ports hresetn]
 
 # Scan bits 0 to 95 carry the clk chains, bits 96 and 97 the hclk chains
 set clk_bits {}
@@ -68,14 +71,20 @@ swb_port_delay out clk  0 186 [get_ports [lmap bit $clk_bits {string cat "scan_o
 swb_port_delay in  hclk 0 556 [get_ports {scan_in[96] scan_in[97]}]
 swb_port_delay out hclk 0 556 [get_ports {scan_out[96] scan_out[97]}]
 
-# Both resets are asserted asynchronously and released through synchronizers
-# in their own domain, so their raw paths matter only at assertion and need
-# no hold check. The assertion reaches the synchronous resets within four
-# cycles of its own clock, well inside the minimum reset length of 16 clk
-# and 4 hclk cycles.
+# rst_n is asserted asynchronously and released through synchronizers, so
+# its raw paths matter only at assertion and need no hold check. The
+# assertion reaches the synchronous resets within four clk cycles, well
+# inside the minimum reset length of 16 clk cycles.
 set_max_delay 2962.8 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 8888.8 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports rst_n]
+
+# hresetn clears the AHB reset synchronizer asynchronously at any point of
+# an hclk cycle. Its release there is resynchronized, so that path has the
+# same bound of four cycles and no hold check. Every other path from
+# hresetn keeps the AHB budget.
+set ahb_reset_clears [get_pins {u_reset_control.u_ahb_reset_sync.*/RESETN}]
+set_max_delay 8888.8 -ignore_clock_latency -from [get_ports hresetn] -to $ahb_reset_clears
+set_false_path -hold -from [get_ports hresetn] -to $ahb_reset_clears
 
 # Mean clock arrival at the registers, the latest of the corners loaded
 if {[catch {mean_clock_arrival clk} reset_reference]} {

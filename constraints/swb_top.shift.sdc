@@ -49,10 +49,14 @@ swb_port_delay out clk  0 2500 [get_ports {llc_ready ch*_valid ch*_addr* ch*_dat
 # Resets and crossings
 # ---------------------------------------------------------------------------
 
-# As in functional mode, the resets are asynchronous and bounded by one
-# shift period without a hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# As in functional mode, rst_n and hresetn's clear of the AHB reset
+# synchronizer are asynchronous, bounded by one shift period without a hold
+# check. Every other path from hresetn keeps the tester's budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set ahb_reset_clears [get_pins {u_reset_control.u_ahb_reset_sync.*/RESETN}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to $ahb_reset_clears
+set_false_path -hold -from [get_ports hresetn] -to $ahb_reset_clears
 
 # The clocks stay asynchronous in shift, and no chain crosses between them.
 # Functional paths between them are bounded by one shift period.
