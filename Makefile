@@ -43,7 +43,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) reset-proof
+	$(MAKE) reset-proof reset-proof-broken
 	$(MAKE) bench bench-gates-broken
 	$(MAKE) bench-open
 	signoff run signoff/swb_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_swb_slice_function
