@@ -33,13 +33,22 @@ checks:
 # Reset stages
 # ---------------------------------------------------------------------------
 
-# The two-cycle bound on rst_n to the handshake outputs rests on this proof
+# The two-cycle bound on rst_n to the handshake outputs, and the command
+# path's registers under both resets, rest on this proof
 reset-proof:
 	checks/reset_proof.sh $(BUILD_DIR)/reset_proof
 
-# The same proof on a slice with one reset stage removed must fail
+# The same proof must fail on each copy with one fault: the slice's reset
+# stage taken out (its task), and the AHB reset's register bypassed, the
+# core end of the handshake reset directly, or the staging words cleared
+# while a request is open (the command task)
 reset-proof-broken:
-	! RESET_PROOF_BREAK=1 checks/reset_proof.sh $(BUILD_DIR)/reset_proof_broken
+	RESET_PROOF_BREAK=slice RESET_PROOF_TASKS=slice RESET_PROOF_EXPECT=fail \
+	    checks/reset_proof.sh $(BUILD_DIR)/reset_proof_broken
+	for fault in ahb_register command_core staging; do \
+	    RESET_PROOF_BREAK=$$fault RESET_PROOF_TASKS=command RESET_PROOF_EXPECT=fail \
+	        checks/reset_proof.sh $(BUILD_DIR)/reset_proof_broken || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Netlist and parasitics of a placed level
