@@ -174,11 +174,13 @@ correctly, and the testbench does not use one.
 ------------------
 
 A line with shadow line address ``L`` and region ``r`` uses descriptor ``r``.
-It is dropped, and counted, when descriptor ``r`` is not valid
-(``LINES_INVALID``) or when ``L`` is outside ``[win_base, win_base +
-win_len)`` (``LINES_OUTSIDE``). Otherwise the shadow byte offset ``o = (L -
-win_base) * 64 + b`` of line byte ``b`` maps to element ``e = o / size`` and
-to DRAM byte address
+Its window offset is ``d = (L - win_base)`` modulo 2^34, so a window may
+cross the end of the shadow address space. The line is dropped and counted
+as ``LINES_INVALID`` when descriptor ``r`` is not valid, whatever its
+window. Otherwise it is dropped and counted as ``LINES_OUTSIDE`` when ``d``
+is not less than ``win_len``. A line that is kept maps the shadow byte offset
+``o = d * 64 + b`` of line byte ``b`` to element ``e = o / size`` and to DRAM
+byte address
 
     ``A(b) = dram_base + e * stride + o % size``
 
@@ -199,17 +201,18 @@ Element writes arrive in a total order: lines in the order of their transfer
 on the LLC port, and within a line in element order. This is the arrival
 order. For every DRAM byte, the values that the channels write to it are a
 subsequence of the values that the element writes carry to it, in arrival
-order, and the last of them is always written. In particular, two channel
-writes to one DRAM line that share a byte are issued in arrival order of
-their elements. Element writes to one DRAM line may be combined into fewer
-channel writes; how they are combined, and the order between channel writes
-that share no byte, are free.
+order, and the last of them is always written. Channel writes to one DRAM
+line are issued in arrival order, so that no write carries an element write
+older than one that an earlier write to that line carried. Element writes to
+one DRAM line may be combined into fewer channel writes, and how they are
+combined is free.
 
 Every accepted line is written out when the channels accept writes. A line
 waits in the block for at most 16 cycles after the last element write of its
-slice arrives before its combined write is offered, unless a channel holds
-``chK_ready`` low, the slice's combining buffer is above its high-water mark,
-or more than one entry waits in that slice.
+slice arrives at the slice's lane input before its combined write is
+offered, unless a channel holds ``chK_ready`` low, the slice's combining
+buffer is above its high-water mark, or more than one entry waits in that
+slice.
 
 4. Registers
 ============

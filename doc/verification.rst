@@ -107,10 +107,10 @@ byte it keeps the values of the element writes in arrival order.
 Channel writes are checked byte by byte. For each byte the model keeps the
 range of positions in its value list on which the channel writes so far can
 end. A written value must match a later position than the lowest of these,
-which enforces section 3.3 without choosing between equal values. After the
-final drain the last value of every byte must have been written. A write to a
-line or byte with no pending element write fails, so a write repeated after
-an idle period is caught.
+which enforces the byte rule of section 3.3 without choosing between equal
+values. After the final drain the last value of every byte must have been
+written. A write to a line or byte with no pending element write fails, so a
+write repeated after an idle period is caught.
 
 A gather records, for every byte of its line, the position of the last
 element write from lines accepted in the same cycle or earlier. At the grant
@@ -372,6 +372,8 @@ The following is not checked by the testbench.
   no check of the project's own looks for such nets.
 
 * Counter wrap at 2^32.
+* The order of channel writes to one DRAM line that share no byte (section
+  3.3). The model checks the order byte by byte.
 * Which of the two descriptors a line accepted during a commit used. Its
   values are only required to come from one of the two mappings, in order,
   and the unused mapping can hide a wrong value equal to one of its own.
