@@ -32,6 +32,9 @@ clk      1.35 GHz (740.7 ps)    100 MHz (10 ns)  core pipeline, slices, LLC, cha
 hclk     450 MHz (2.2222 ns)    100 MHz (10 ns)  AHB slave and its registers
 =======  =====================  ===============  =====================================================
 
+The functional frequencies are the highest for which the block is built.
+Either clock may run slower, and any ratio between the two is allowed.
+
 3. Resets
 =========
 

@@ -28,16 +28,16 @@ is bits ``8b+7`` to ``8b``, and mask bit ``b`` enables it.
 2.1 Clocks, resets and test
 ---------------------------
 
-The block has two clocks that are asynchronous to each other. Both resets are
-active low, asserted asynchronously and released inside the block through
-synchronizers.
+The block has two clocks that are asynchronous to each other, and any ratio
+between their frequencies is allowed. Both resets are active low, asserted
+asynchronously and released inside the block through synchronizers.
 
 =============  =====  =====  ==========================================================
 Port           Dir    Width  Description
 =============  =====  =====  ==========================================================
-clk            in     1      core clock, 1.35 GHz (740.7 ps)
+clk            in     1      core clock, at most 1.35 GHz (740.7 ps)
 rst_n          in     1      core-domain reset
-hclk           in     1      AHB clock, 450 MHz (2.2222 ns)
+hclk           in     1      AHB clock, at most 450 MHz (2.2222 ns)
 hresetn        in     1      AHB-domain reset, released synchronously to ``hclk``
 scan_en        in     1      scan shift enable, 0 in functional mode
 test_mode      in     1      test mode, 0 in functional mode
@@ -108,7 +108,10 @@ gather_gnt         out    1      one-cycle pulse, grants the oldest outstanding 
 =================  =====  =====  ======================================================
 
 A request is accepted on a rising edge at which ``gather_req_valid`` and
-``gather_req_ready`` are both high. At most four gathers are outstanding.
+``gather_req_ready`` are both high. ``gather_req_valid`` may fall before the
+request is accepted, and a request withdrawn in this way is ignored. At most
+four gathers are outstanding. A gather stops counting as outstanding in the
+cycle of its grant pulse, so ``gather_req_ready`` is high in that cycle.
 Grants are given in request order, one pulse per request, so the requester
 matches each pulse with its oldest request.
 
@@ -140,7 +143,8 @@ OKAY, or with the two-cycle ERROR response (``ahb_hreadyout`` low with
 * ``ahb_hsize`` is not 2 or ``ahb_haddr`` bits 1 and 0 are not zero;
 * the address is not one of the registers of section 4;
 * it writes DESC0 to DESC3 or CMD while STATUS.BUSY is 1;
-* the AHB side or the core domain is in reset (section 8).
+* the AHB side is in reset, or the core domain is in reset and the transfer
+  is not a read of STATUS (section 8).
 
 An erroneous write changes nothing. An erroneous read returns 0.
 
