@@ -237,8 +237,8 @@ Offset   Name      Access  Description
 0x14     STATUS    RO      command and reset status
 =======  ========  ======  ==================================================================
 
-DESC0 to DESC3 and CMD reset to 0 with ``hresetn``. Writes to STATUS are
-ignored.
+DESC0 to DESC3 and CMD are cleared by ``hresetn`` (section 8.2). Writes to
+STATUS are ignored.
 
 4.2 CMD
 -------
@@ -261,6 +261,10 @@ other bits of a descriptor that was never written since the core reset are
 undefined. Read counter (op 3) loads counter ``index`` into DESC0 and clears
 DESC1 to DESC3. A write with op 0 completes at once and leaves the staging
 words alone.
+
+The result of op 2 or 3 is loaded into all four staging words at once, and
+may be read there while STATUS.BUSY still reads 1. It is in place once BUSY
+reads 0.
 
 4.3 STATUS
 ----------
@@ -296,7 +300,11 @@ Index  Name              Counts
 5      GATHERS           gather grants
 =====  ================  ==================================================
 
-Other indices read as 0.
+Other indices read as 0. A read counter command returns the counter's value
+in one cycle between the CMD write and the STATUS read that shows BUSY 0.
+``LINES_ACCEPTED`` counts a line at its transfer on the LLC port, while
+``LINES_OUTSIDE``, ``LINES_INVALID`` and ``ELEMENTS`` count it only after it
+has left the input queue.
 
 4.5 Commands against traffic
 ----------------------------

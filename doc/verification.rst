@@ -355,9 +355,10 @@ checks it.
   domain had taken ends its handshake (section 8.2); the bench polls it to 0.
 * The command bound of section 4.5 (400 ``clk`` plus 8 ``hclk`` cycles) is
   checked only while every channel is ready.
-* A counter read in traffic lies between the model's count at the CMD write
-  and at the BUSY 0 read. LINES_OUTSIDE, LINES_INVALID and ELEMENTS count a
-  line after the input queue, so their lower bound is the previous reading.
+* A counter read in traffic is checked against the model's count at the CMD
+  write and at the BUSY 0 read (section 4.4). For LINES_OUTSIDE,
+  LINES_INVALID and ELEMENTS the lower bound is the previous reading instead,
+  since lines still in the input queue at the CMD write are not yet counted.
 * A write with op 0 leaves BUSY 0 for the next STATUS read.
 
 5. Not covered
