@@ -110,10 +110,11 @@ A descriptor write is ordered with the line stream. The core domain holds
 accepted before it has read its descriptor and the table has been written.
 Lines accepted before the CMD write completes use the old descriptor, and
 lines accepted after STATUS.BUSY has been read as 0 use the new one. A line in
-between uses one of the two wholly. The pause lasts at most 200 ``clk``
-cycles plus 6 ``hclk`` cycles while the channels accept writes, and longer
-when a channel holds ``chK_ready`` low. Descriptor and counter reads do not
-hold traffic.
+between uses one of the two wholly. While every ``chK_ready`` is high, the
+pause lasts at most 400 ``clk`` cycles plus 64 ``clk`` cycles for each line
+waiting in the input queue when the core domain takes the command. It lasts
+longer when a channel holds ``chK_ready`` low. Descriptor and counter reads
+do not hold traffic.
 
 6. Scan
 =======

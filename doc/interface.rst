@@ -315,10 +315,12 @@ mapped with the old descriptor, and each line transferred after STATUS.BUSY
 has been read as 0 is mapped with the new one. A line transferred in between
 is mapped wholly with one of the two; which one is free. To do this the core
 domain holds ``llc_ready`` low from the cycle it takes the command until every
-earlier line has read its descriptor and the table has been written. A
-command takes at most 400 ``clk`` cycles plus 8 ``hclk`` cycles when the
-channels accept writes (a full queue of 1-byte lines takes 256 cycles of the
-address generator).
+earlier line has read its descriptor and the table has been written.
+
+While every ``chK_ready`` is high, a command takes at most 400 ``clk`` cycles
+plus 8 ``hclk`` cycles, plus 64 ``clk`` cycles for each line waiting in the
+input queue when the core domain takes the command. Behind a full queue of
+64 lines this is 4,496 ``clk`` cycles plus 8 ``hclk`` cycles.
 
 5. Gathers
 ==========

@@ -68,9 +68,9 @@ counts as idle once 400 ``clk`` cycles plus 8 ``hclk`` cycles have passed
 with both resets high, ``scan_en`` and ``test_mode`` low, no line, gather
 or channel write offered, no gather outstanding or granted, and no AHB
 transfer made. The specification states no time for the gates to close after
-the traffic stops, so the check waits for its longest stated bound on work
-that follows a transfer, the command bound of section 4.5 of the interface
-specification. With the 600 idle cycles at the end of each run, the check
+the traffic stops, so the check waits for the command bound of section 4.5
+of the interface specification without its allowance for lines waiting in
+the input queue. With the 600 idle cycles at the end of each run, the check
 judges about the last 180 cycles of every run, and the idle cases of
 ``test=idle`` give it longer windows.
 
@@ -353,8 +353,9 @@ checks it.
   as AHB-Lite requires, from the second ``hclk`` edge of the reset on.
 * After ``hresetn`` STATUS.BUSY may read 1 until a command that the core
   domain had taken ends its handshake (section 8.2); the bench polls it to 0.
-* The command bound of section 4.5 (400 ``clk`` plus 8 ``hclk`` cycles) is
-  checked only while every channel is ready.
+* Each command is checked, only while every channel is ready, against 400
+  ``clk`` cycles plus 8 ``hclk`` cycles, the bound of section 4.5 without
+  its allowance for lines waiting in the input queue.
 * A counter read in traffic is checked against the model's count at the CMD
   write and at the BUSY 0 read (section 4.4). For LINES_OUTSIDE,
   LINES_INVALID and ELEMENTS the lower bound is the previous reading instead,
@@ -540,8 +541,8 @@ Mutant   Change                                              Why sign-off's benc
                                                              ``llc_ready`` then rises one cycle later after a descriptor
                                                              write, and in some runs the channel writes that follow
                                                              move. Section 4.5 ends the hold at the table write, which
-                                                             is not seen at the ports, and bounds a command only by 400
-                                                             ``clk`` plus 8 ``hclk`` cycles, which every command meets.
+                                                             is not seen at the ports, and bounds only the time of a
+                                                             whole command, which every command meets.
                                                              The toggling wake opens the descriptor table's gate at
                                                              idle, and the root gate check fails all twelve runs on a
                                                              copy.
