@@ -355,8 +355,9 @@ element write waits in the lane input of any slice and no slice holds its
 lane input for a column write, that the drain of slice ``G % 4`` is idle
 with no entry waiting for its channel, and that ``chK_ready`` of that
 channel is high. A line may write ``G`` when ``G`` lies in the DRAM extent
-of its region (section 5.3). Lines of other regions that have had their
-descriptor read never delay a grant beyond these bounds.
+of its region (section 5.3). A line that cannot write ``G`` and has read its
+descriptor adds no contention by itself, but its element writes and entries
+in the slices still count under the conditions above.
 
 5.3 Region extent
 -----------------
@@ -517,4 +518,12 @@ same group or earlier. Its answer comes back once: on a miss as soon as the
 search is made, and on a hit once every entry of that line that existed
 before the search has been written to the channel. A miss answer is given in
 the second cycle after the group is captured when the lane input queue is
-empty.
+empty and no earlier group is held for a free entry or a column write. A hit
+answer is given in the cycle after the channel takes the line's last write
+when the search names that entry, and at the latest in the third cycle after
+it when the drain had already chosen the entry. The slice gives one answer
+per cycle, and a search in the same cycle goes first, so other gathers can
+delay a hit answer.
+
+After ``rst_n`` rises, the slice takes groups and searches from the third
+rising edge of ``clk`` on.
