@@ -49,7 +49,7 @@ requires. The minimum lengths and the release times are given below.
 Reset      Minimum low time            Domain out of reset after the rising edge
 =========  ==========================  ==========================================
 rst_n      16 ``clk`` and 4 ``hclk``   within 16 ``clk`` plus 6 ``hclk`` cycles
-hresetn    4 ``hclk`` and 16 ``clk``   within 8 ``hclk`` plus 6 ``clk`` cycles
+hresetn    4 ``hclk`` and 16 ``clk``   within 9 ``hclk`` plus 6 ``clk`` cycles
 =========  ==========================  ==========================================
 
 A core reset alone clears the queues, the combining buffers, the outstanding
@@ -59,9 +59,12 @@ running. While the core domain is in reset, every AHB transfer except a read
 of STATUS gets ERROR, and STATUS.CORE_RESET reads 1. Software must write every
 descriptor again after a core reset.
 
-An AHB reset alone clears DESC0 to DESC3, CMD and STATUS.FAILED. Traffic goes
-on. A command that the core domain had already taken still completes there,
-and its result is discarded. STATUS.BUSY reads 1 until that command has ended.
+An AHB reset alone clears DESC0 to DESC3, CMD and STATUS.FAILED, and every
+AHB transfer, STATUS reads included, gets ERROR until the AHB side is out of
+reset. Traffic goes on. A command in progress still completes in the core
+domain, and its result is discarded. STATUS.BUSY reads 1 until that command
+has ended, and the staging words and CMD may keep their earlier values until
+then.
 
 4. AHB slave
 ============
@@ -90,7 +93,7 @@ Offset  Name      Access  Content
 
 A descriptor is programmed with the following sequence:
 
-#. Read STATUS until BUSY and CORE_RESET are both 0.
+#. Read STATUS until it is answered OKAY with BUSY and CORE_RESET both 0.
 #. Write the descriptor to DESC0, DESC1, DESC2 and DESC3, with bit 120 set to
    enable it.
 #. Write CMD with op 1 and the descriptor number as index.

@@ -420,39 +420,51 @@ outstanding gathers (which are never granted), the descriptor valid bits (so
 every descriptor must be written again) and the counters. Lines and element
 writes held in the block are lost.
 
-The AHB side is not reset. While the core domain is in reset, STATUS.CORE_RESET
-is 1 and every AHB transfer gets ERROR, except reads of STATUS. A command
-that is in progress when ``rst_n`` is asserted ends, without waiting for the
-core domain, with STATUS.BUSY 0. Its outcome depends on whether its
-acknowledge crossed to the AHB side before the core reset was seen there, so
-either outcome may be reported and which one is free:
+The AHB side is not reset. STATUS.CORE_RESET reads 1 at the latest from 3
+``clk`` cycles plus 3 ``hclk`` cycles after ``rst_n`` is asserted, and falls
+again once the core domain has left reset. While it reads 1, every AHB
+transfer except a read of STATUS gets ERROR.
+
+A command that is in progress when ``rst_n`` is asserted, or that a CMD
+write starts after the assertion, ends without waiting for the core domain,
+with STATUS.BUSY 0. Its outcome depends on whether its acknowledge crossed
+to the AHB side before the core reset was seen there, so either outcome may
+be reported and which one is free:
 
 * completed, with STATUS.FAILED 0 and, for a read, its result in DESC0 to
   DESC3;
 * failed, with STATUS.FAILED 1 and DESC0 to DESC3 unchanged.
 
-STATUS.BUSY reads 0 at the latest 4 ``hclk`` cycles after ``rst_n`` is
-asserted. The core domain may or may not have carried out a
-failed descriptor write, so software must repeat it after the core reset,
-which has invalidated every descriptor anyway. The core domain leaves reset within 16
-``clk`` cycles plus 6 ``hclk`` cycles after ``rst_n`` rises; ``llc_ready`` and
-``gather_req_ready`` then rise.
+STATUS.BUSY reads 0 at the latest 3 ``clk`` cycles plus 3 ``hclk`` cycles
+after ``rst_n`` is asserted, plus one cycle of the slower clock (one ``hclk``
+cycle at the frequencies of section 2.1). A command that a CMD write starts
+after the assertion may end up to one ``hclk`` cycle after that write, which
+can be later. The core domain may or may not have carried out a failed
+descriptor write, so software must repeat it after the core reset, which has
+invalidated every descriptor anyway. The core domain leaves reset within 16
+``clk`` cycles plus 6 ``hclk`` cycles after ``rst_n`` rises, and
+``llc_ready`` and ``gather_req_ready`` then rise.
 
 8.2 AHB reset ``hresetn``
 -------------------------
 
 ``hresetn`` must be held low for at least 4 ``hclk`` cycles and 16 ``clk``
-cycles. It resets DESC0 to DESC3, CMD and STATUS. The AHB bus interface is
-reset by ``hresetn`` directly, so a transfer in the first cycle after
-``hresetn`` rises is answered, with ERROR until the AHB side and the core
-domain are both out of reset. The AHB side leaves reset within 8 ``hclk``
-cycles plus 6 ``clk`` cycles after ``hresetn`` rises.
+cycles. It clears STATUS.FAILED, DESC0 to DESC3 and CMD. The AHB bus
+interface is reset by ``hresetn`` directly. It holds ``ahb_hreadyout`` high
+and ``ahb_hresp`` low in reset from the second ``hclk`` edge after
+``hresetn`` falls, and answers a transfer from the first cycle after
+``hresetn`` rises. Every transfer gets ERROR, reads of STATUS included,
+until the AHB side is out of reset, and then as section 8.1 states while the
+core domain is in reset. The AHB side leaves reset within 9 ``hclk`` cycles
+plus 6 ``clk`` cycles after ``hresetn`` rises.
 
 The core domain is not reset. Traffic on the LLC, gather and channel ports
-goes on. A command that the core domain has already taken completes in the
-core domain (a descriptor write is made), and its result is not reported.
-Until that command's handshake has ended, STATUS.BUSY reads 1 after the AHB
-side leaves reset, and writes to CMD and the staging words get ERROR.
+goes on. A command that is in progress when ``hresetn`` is asserted is
+carried out in the core domain (a descriptor write is made), and its result
+is not reported. Until that command's handshake has ended, STATUS.BUSY reads
+1 after the AHB side leaves reset, and writes to CMD and the staging words
+get ERROR. While BUSY reads 1, DESC0 to DESC3 and CMD may still hold the
+values that they had before the reset. They read 0 once BUSY reads 0.
 
 Both resets must be asserted at power-up.
 

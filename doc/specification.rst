@@ -385,11 +385,22 @@ the reset of the port logic stays high over the first two edges.
 
 When the AHB side sees the core domain in reset, it withdraws an open command
 request without waiting for an acknowledge, ends the command as failed and
-answers ERROR until the core domain is out of reset. Without this, the core
-reset would wait for an idle request and the request for an acknowledge that
-the core in reset cannot give. The AHB bus interface is reset by ``hresetn``
-directly, because a master may start a transfer in the first cycle after
-``hresetn`` rises; it answers ERROR until both sides are out of reset.
+answers ERROR to every transfer but a STATUS read until the core domain is
+out of reset. Without this, the core reset would wait for an idle request
+and the request for an acknowledge that the core in reset cannot give. The
+AHB bus interface is reset by ``hresetn`` directly, because a master may
+start a transfer in the first cycle after ``hresetn`` rises. It answers
+every transfer with ERROR until the AHB side is out of reset.
+
+The rest of the AHB side takes its reset from a register on ``hclk`` behind
+the synchronizer, and the core end of the handshake from the register of the
+core reset state, so that an assertion at any point of a cycle reaches all
+the registers of each at one edge. An AHB reset leaves an open request in
+place until it is acknowledged, since an acknowledge to a withdrawn request
+can be too short for the AHB side to see. The core domain may sample the
+command at any time while the request is open, so the staging words and CMD
+are cleared only while no request is open, and a request that the reset
+left open has them cleared when it ends.
 
 The minimum reset lengths of the interface specification, 16 ``clk`` cycles
 for ``rst_n`` and 4 ``hclk`` cycles for ``hresetn`` (each with the other

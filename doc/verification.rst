@@ -335,8 +335,8 @@ starts from an empty block with every channel ready, and uses regions 80 to
 4. Readings of the specification
 ================================
 
-Where the specification leaves room, the bench takes the reading below and
-checks it.
+Where the specification leaves room, or where the bench checks a figure of
+it with a limit of its own, the bench takes the reading below and checks it.
 
 * Gather latency is counted in rising edges of ``clk``. The accepting edge
   ends cycle 0, and a grant sampled at the edge that ends cycle n has
@@ -344,15 +344,18 @@ checks it.
 * A command racing a core reset may complete or fail (section 8.1). A
   failed one must leave the staging words untouched, and a completed one must
   be whole.
-* After ``rst_n`` falls the AHB side is given three ``hclk`` cycles to see the
-  reset. After that a write gets ERROR and STATUS.CORE_RESET reads 1.
+* After ``rst_n`` falls, a write must get ERROR and STATUS.CORE_RESET must
+  read 1 after three ``hclk`` cycles, against 3 ``clk`` plus 3 ``hclk``
+  cycles in section 8.1. The difference covers synchronizers that resolve
+  late, which never happens in simulation.
 * A transfer in the first ``hclk`` cycle after ``hresetn`` rises may get
   ERROR, which must change nothing, or OKAY, which must take effect. While
   only the core is in reset a STATUS read is answered OKAY.
-* The AHB slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low in reset,
-  as AHB-Lite requires, from the second ``hclk`` edge of the reset on.
-* After ``hresetn`` STATUS.BUSY may read 1 until a command that the core
-  domain had taken ends its handshake (section 8.2); the bench polls it to 0.
+* ``ahb_hreadyout`` and ``ahb_hresp`` are checked in every AHB reset, as
+  section 8.2 states them.
+* After ``hresetn`` STATUS.BUSY may read 1 until a command that was in
+  progress at the reset ends its handshake (section 8.2). The bench polls it
+  to 0.
 * Each command is checked, only while every channel is ready, against 400
   ``clk`` cycles plus 8 ``hclk`` cycles, the bound of section 4.5 without
   its allowance for lines waiting in the input queue.
@@ -386,8 +389,9 @@ The following is not checked by the testbench.
   cross the end of the shadow address space.
 * Scan shift (``scan_en`` and ``test_mode`` stay 0) and ``scan_out``, which
   section 7 covers on the placed netlists.
-* An ``hresetn`` that falls before the core domain has taken a descriptor
-  write. In ``test=reset_ahb`` every such write was made.
+* That a descriptor write in progress when ``hresetn`` falls is made
+  (section 8.2). ``test=reset_ahb`` accepts the old descriptor as well as the
+  new one.
 * Idle and quarter-load power, which come from the activity of the runs
   ``test=idle`` and ``test=quarter`` between their window figures.
 * Clock gating in sign-off's runs and on netlists. The root clock gate check
@@ -429,8 +433,9 @@ A first version of the bench failed ``test=reset_core`` and
 ``test=reset_ahb``. It read section 8.1 as requiring FAILED for a command
 still BUSY when the core reset came, and section 8.2 as clearing BUSY with
 ``hresetn``. Both sections now state the outcomes that a crossing allows
-(either outcome for a command racing a core reset; BUSY held until a taken
-command ends its handshake), and the bench checks those.
+(either outcome for a command racing a core reset; BUSY held until a
+command in progress at the AHB reset ends its handshake), and the bench
+checks those.
 
 The slice reset cases on slices 1 to 3 first failed ``test=reset_core`` in
 the traffic that follows them: a gather was granted 15 cycles before an
