@@ -84,6 +84,17 @@ different slices overlap. A contiguous region of 4- or 8-byte elements
 therefore runs at one line per cycle, since consecutive lines rotate through
 the slices and each slice takes its elements over two or four cycles.
 
+The full-load rate of 16 element writes per cycle needs the 16 elements of
+each pass spread four to a slice, since each slice takes four element writes
+a cycle (section 3.2). A contiguous region from a line-aligned base sends
+every element of a line to one slice. At 2 bytes that slice takes the 32
+elements in eight cycles while the next three lines go to the others, which
+gives 16.00 element writes per cycle (0.5 lines per cycle). At 1 byte the 64
+elements of a line are twice the slice's 32-element queue, so the address
+generator waits for that queue to drain before it writes the line's last two
+passes, and the region runs at 7.08 element writes per cycle (0.111 lines
+per cycle).
+
 3.1 Placement of the stages
 ---------------------------
 
