@@ -436,14 +436,14 @@ be reported and which one is free:
 * failed, with STATUS.FAILED 1 and DESC0 to DESC3 unchanged.
 
 STATUS.BUSY reads 0 at the latest 3 ``clk`` cycles plus 3 ``hclk`` cycles
-after ``rst_n`` is asserted, plus one cycle of the slower clock (one ``hclk``
-cycle at the frequencies of section 2.1). A command that a CMD write starts
-after the assertion may end up to one ``hclk`` cycle after that write, which
-can be later. The core domain may or may not have carried out a failed
-descriptor write, so software must repeat it after the core reset, which has
-invalidated every descriptor anyway. The core domain leaves reset within 16
-``clk`` cycles plus 6 ``hclk`` cycles after ``rst_n`` rises, and
-``llc_ready`` and ``gather_req_ready`` then rise.
+after ``rst_n`` is asserted, plus one cycle of the slower clock (4 ``hclk``
+cycles plus 3 ``clk`` cycles when ``hclk`` is the slower). A command that a
+CMD write starts after the assertion may end up to one ``hclk`` cycle after
+that write, which can be later. The core domain may or may not have carried
+out a failed descriptor write, so software must repeat it after the core
+reset, which has invalidated every descriptor anyway. The core domain leaves
+reset within 16 ``clk`` cycles plus 6 ``hclk`` cycles after ``rst_n`` rises,
+and ``llc_ready`` and ``gather_req_ready`` then rise.
 
 8.2 AHB reset ``hresetn``
 -------------------------
