@@ -28,16 +28,16 @@ is bits ``8b+7`` to ``8b``, and mask bit ``b`` enables it.
 2.1 Clocks, resets and test
 ---------------------------
 
-The block has two clocks that are asynchronous to each other. Both resets are
-active low, asserted asynchronously and released inside the block through
-synchronizers.
+The block has two clocks that are asynchronous to each other, and any ratio
+between their frequencies is allowed. Both resets are active low, asserted
+asynchronously and released inside the block through synchronizers.
 
 =============  =====  =====  ==========================================================
 Port           Dir    Width  Description
 =============  =====  =====  ==========================================================
-clk            in     1      core clock, 1.35 GHz (740.7 ps)
+clk            in     1      core clock, at most 1.35 GHz (740.7 ps)
 rst_n          in     1      core-domain reset
-hclk           in     1      AHB clock, 450 MHz (2.2222 ns)
+hclk           in     1      AHB clock, at most 450 MHz (2.2222 ns)
 hresetn        in     1      AHB-domain reset, released synchronously to ``hclk``
 scan_en        in     1      scan shift enable, 0 in functional mode
 test_mode      in     1      test mode, 0 in functional mode
@@ -108,7 +108,10 @@ gather_gnt         out    1      one-cycle pulse, grants the oldest outstanding 
 =================  =====  =====  ======================================================
 
 A request is accepted on a rising edge at which ``gather_req_valid`` and
-``gather_req_ready`` are both high. At most four gathers are outstanding.
+``gather_req_ready`` are both high. ``gather_req_valid`` may fall before the
+request is accepted, and a request withdrawn in this way is ignored. At most
+four gathers are outstanding. A gather stops counting as outstanding in the
+cycle of its grant pulse, so ``gather_req_ready`` is high in that cycle.
 Grants are given in request order, one pulse per request, so the requester
 matches each pulse with its oldest request.
 
@@ -140,7 +143,8 @@ OKAY, or with the two-cycle ERROR response (``ahb_hreadyout`` low with
 * ``ahb_hsize`` is not 2 or ``ahb_haddr`` bits 1 and 0 are not zero;
 * the address is not one of the registers of section 4;
 * it writes DESC0 to DESC3 or CMD while STATUS.BUSY is 1;
-* the AHB side or the core domain is in reset (section 8).
+* the AHB side is in reset, or the core domain is in reset and the transfer
+  is not a read of STATUS (section 8).
 
 An erroneous write changes nothing. An erroneous read returns 0.
 
@@ -174,11 +178,13 @@ correctly, and the testbench does not use one.
 ------------------
 
 A line with shadow line address ``L`` and region ``r`` uses descriptor ``r``.
-It is dropped, and counted, when descriptor ``r`` is not valid
-(``LINES_INVALID``) or when ``L`` is outside ``[win_base, win_base +
-win_len)`` (``LINES_OUTSIDE``). Otherwise the shadow byte offset ``o = (L -
-win_base) * 64 + b`` of line byte ``b`` maps to element ``e = o / size`` and
-to DRAM byte address
+Its window offset is ``d = (L - win_base)`` modulo 2^34, so a window may
+cross the end of the shadow address space. The line is dropped and counted
+as ``LINES_INVALID`` when descriptor ``r`` is not valid, whatever its
+window. Otherwise it is dropped and counted as ``LINES_OUTSIDE`` when ``d``
+is not less than ``win_len``. A line that is kept maps the shadow byte offset
+``o = d * 64 + b`` of line byte ``b`` to element ``e = o / size`` and to DRAM
+byte address
 
     ``A(b) = dram_base + e * stride + o % size``
 
@@ -199,17 +205,18 @@ Element writes arrive in a total order: lines in the order of their transfer
 on the LLC port, and within a line in element order. This is the arrival
 order. For every DRAM byte, the values that the channels write to it are a
 subsequence of the values that the element writes carry to it, in arrival
-order, and the last of them is always written. In particular, two channel
-writes to one DRAM line that share a byte are issued in arrival order of
-their elements. Element writes to one DRAM line may be combined into fewer
-channel writes; how they are combined, and the order between channel writes
-that share no byte, are free.
+order, and the last of them is always written. Channel writes to one DRAM
+line are issued in arrival order, so that no write carries an element write
+older than one that an earlier write to that line carried. Element writes to
+one DRAM line may be combined into fewer channel writes, and how they are
+combined is free.
 
 Every accepted line is written out when the channels accept writes. A line
 waits in the block for at most 16 cycles after the last element write of its
-slice arrives before its combined write is offered, unless a channel holds
-``chK_ready`` low, the slice's combining buffer is above its high-water mark,
-or more than one entry waits in that slice.
+slice arrives at the slice's lane input before its combined write is
+offered, unless a channel holds ``chK_ready`` low, the slice's combining
+buffer is above its high-water mark, or more than one entry waits in that
+slice.
 
 4. Registers
 ============
@@ -230,8 +237,8 @@ Offset   Name      Access  Description
 0x14     STATUS    RO      command and reset status
 =======  ========  ======  ==================================================================
 
-DESC0 to DESC3 and CMD reset to 0 with ``hresetn``. Writes to STATUS are
-ignored.
+DESC0 to DESC3 and CMD are cleared by ``hresetn`` (section 8.2). Writes to
+STATUS are ignored.
 
 4.2 CMD
 -------
@@ -254,6 +261,10 @@ other bits of a descriptor that was never written since the core reset are
 undefined. Read counter (op 3) loads counter ``index`` into DESC0 and clears
 DESC1 to DESC3. A write with op 0 completes at once and leaves the staging
 words alone.
+
+The result of op 2 or 3 is loaded into all four staging words at once, and
+may be read there while STATUS.BUSY still reads 1. It is in place once BUSY
+reads 0.
 
 4.3 STATUS
 ----------
@@ -289,7 +300,11 @@ Index  Name              Counts
 5      GATHERS           gather grants
 =====  ================  ==================================================
 
-Other indices read as 0.
+Other indices read as 0. A read counter command returns the counter's value
+in one cycle between the CMD write and the STATUS read that shows BUSY 0.
+``LINES_ACCEPTED`` counts a line at its transfer on the LLC port, while
+``LINES_OUTSIDE``, ``LINES_INVALID`` and ``ELEMENTS`` count it only after it
+has left the input queue.
 
 4.5 Commands against traffic
 ----------------------------
@@ -300,10 +315,12 @@ mapped with the old descriptor, and each line transferred after STATUS.BUSY
 has been read as 0 is mapped with the new one. A line transferred in between
 is mapped wholly with one of the two; which one is free. To do this the core
 domain holds ``llc_ready`` low from the cycle it takes the command until every
-earlier line has read its descriptor and the table has been written. A
-command takes at most 400 ``clk`` cycles plus 8 ``hclk`` cycles when the
-channels accept writes (a full queue of 1-byte lines takes 256 cycles of the
-address generator).
+earlier line has read its descriptor and the table has been written.
+
+While every ``chK_ready`` is high, a command takes at most 400 ``clk`` cycles
+plus 8 ``hclk`` cycles, plus 64 ``clk`` cycles for each line waiting in the
+input queue when the core domain takes the command. Behind a full queue of
+64 lines this is 4,496 ``clk`` cycles plus 8 ``hclk`` cycles.
 
 5. Gathers
 ==========
@@ -338,8 +355,9 @@ element write waits in the lane input of any slice and no slice holds its
 lane input for a column write, that the drain of slice ``G % 4`` is idle
 with no entry waiting for its channel, and that ``chK_ready`` of that
 channel is high. A line may write ``G`` when ``G`` lies in the DRAM extent
-of its region (section 5.3). Lines of other regions that have had their
-descriptor read never delay a grant beyond these bounds.
+of its region (section 5.3). A line that cannot write ``G`` and has read its
+descriptor adds no contention by itself, but its element writes and entries
+in the slices still count under the conditions above.
 
 5.3 Region extent
 -----------------
@@ -402,39 +420,51 @@ outstanding gathers (which are never granted), the descriptor valid bits (so
 every descriptor must be written again) and the counters. Lines and element
 writes held in the block are lost.
 
-The AHB side is not reset. While the core domain is in reset, STATUS.CORE_RESET
-is 1 and every AHB transfer gets ERROR, except reads of STATUS. A command
-that is in progress when ``rst_n`` is asserted ends, without waiting for the
-core domain, with STATUS.BUSY 0. Its outcome depends on whether its
-acknowledge crossed to the AHB side before the core reset was seen there, so
-either outcome may be reported and which one is free:
+The AHB side is not reset. STATUS.CORE_RESET reads 1 at the latest from 3
+``clk`` cycles plus 3 ``hclk`` cycles after ``rst_n`` is asserted, and falls
+again once the core domain has left reset. While it reads 1, every AHB
+transfer except a read of STATUS gets ERROR.
+
+A command that is in progress when ``rst_n`` is asserted, or that a CMD
+write starts after the assertion, ends without waiting for the core domain,
+with STATUS.BUSY 0. Its outcome depends on whether its acknowledge crossed
+to the AHB side before the core reset was seen there, so either outcome may
+be reported and which one is free:
 
 * completed, with STATUS.FAILED 0 and, for a read, its result in DESC0 to
   DESC3;
 * failed, with STATUS.FAILED 1 and DESC0 to DESC3 unchanged.
 
-STATUS.BUSY reads 0 at the latest 4 ``hclk`` cycles after ``rst_n`` is
-asserted. The core domain may or may not have carried out a
-failed descriptor write, so software must repeat it after the core reset,
-which has invalidated every descriptor anyway. The core domain leaves reset within 16
-``clk`` cycles plus 6 ``hclk`` cycles after ``rst_n`` rises; ``llc_ready`` and
-``gather_req_ready`` then rise.
+STATUS.BUSY reads 0 at the latest 3 ``clk`` cycles plus 3 ``hclk`` cycles
+after ``rst_n`` is asserted, plus one cycle of the slower clock (4 ``hclk``
+cycles plus 3 ``clk`` cycles when ``hclk`` is the slower). A command that a
+CMD write starts after the assertion may end up to one ``hclk`` cycle after
+that write, which can be later. The core domain may or may not have carried
+out a failed descriptor write, so software must repeat it after the core
+reset, which has invalidated every descriptor anyway. The core domain leaves
+reset within 16 ``clk`` cycles plus 6 ``hclk`` cycles after ``rst_n`` rises,
+and ``llc_ready`` and ``gather_req_ready`` then rise.
 
 8.2 AHB reset ``hresetn``
 -------------------------
 
 ``hresetn`` must be held low for at least 4 ``hclk`` cycles and 16 ``clk``
-cycles. It resets DESC0 to DESC3, CMD and STATUS. The AHB bus interface is
-reset by ``hresetn`` directly, so a transfer in the first cycle after
-``hresetn`` rises is answered, with ERROR until the AHB side and the core
-domain are both out of reset. The AHB side leaves reset within 8 ``hclk``
-cycles plus 6 ``clk`` cycles after ``hresetn`` rises.
+cycles. It clears STATUS.FAILED, DESC0 to DESC3 and CMD. The AHB bus
+interface is reset by ``hresetn`` directly. It holds ``ahb_hreadyout`` high
+and ``ahb_hresp`` low in reset from the second ``hclk`` edge after
+``hresetn`` falls, and answers a transfer from the first cycle after
+``hresetn`` rises. Every transfer gets ERROR, reads of STATUS included,
+until the AHB side is out of reset, and then as section 8.1 states while the
+core domain is in reset. The AHB side leaves reset within 9 ``hclk`` cycles
+plus 6 ``clk`` cycles after ``hresetn`` rises.
 
 The core domain is not reset. Traffic on the LLC, gather and channel ports
-goes on. A command that the core domain has already taken completes in the
-core domain (a descriptor write is made), and its result is not reported.
-Until that command's handshake has ended, STATUS.BUSY reads 1 after the AHB
-side leaves reset, and writes to CMD and the staging words get ERROR.
+goes on. A command that is in progress when ``hresetn`` is asserted is
+carried out in the core domain (a descriptor write is made), and its result
+is not reported. Until that command's handshake has ended, STATUS.BUSY reads
+1 after the AHB side leaves reset, and writes to CMD and the staging words
+get ERROR. While BUSY reads 1, DESC0 to DESC3 and CMD may still hold the
+values that they had before the reset. They read 0 once BUSY reads 0.
 
 Both resets must be asserted at power-up.
 
@@ -500,4 +530,12 @@ same group or earlier. Its answer comes back once: on a miss as soon as the
 search is made, and on a hit once every entry of that line that existed
 before the search has been written to the channel. A miss answer is given in
 the second cycle after the group is captured when the lane input queue is
-empty.
+empty and no earlier group is held for a free entry or a column write. A hit
+answer is given in the cycle after the channel takes the line's last write
+when the search names that entry, and at the latest in the third cycle after
+it when the drain had already chosen the entry. The slice gives one answer
+per cycle, and a search in the same cycle goes first, so other gathers can
+delay a hit answer.
+
+After ``rst_n`` rises, the slice takes groups and searches from the third
+rising edge of ``clk`` on.

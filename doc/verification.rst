@@ -68,9 +68,9 @@ counts as idle once 400 ``clk`` cycles plus 8 ``hclk`` cycles have passed
 with both resets high, ``scan_en`` and ``test_mode`` low, no line, gather
 or channel write offered, no gather outstanding or granted, and no AHB
 transfer made. The specification states no time for the gates to close after
-the traffic stops, so the check waits for its longest stated bound on work
-that follows a transfer, the command bound of section 4.5 of the interface
-specification. With the 600 idle cycles at the end of each run, the check
+the traffic stops, so the check waits for the command bound of section 4.5
+of the interface specification without its allowance for lines waiting in
+the input queue. With the 600 idle cycles at the end of each run, the check
 judges about the last 180 cycles of every run, and the idle cases of
 ``test=idle`` give it longer windows.
 
@@ -107,10 +107,10 @@ byte it keeps the values of the element writes in arrival order.
 Channel writes are checked byte by byte. For each byte the model keeps the
 range of positions in its value list on which the channel writes so far can
 end. A written value must match a later position than the lowest of these,
-which enforces section 3.3 without choosing between equal values. After the
-final drain the last value of every byte must have been written. A write to a
-line or byte with no pending element write fails, so a write repeated after
-an idle period is caught.
+which enforces the byte rule of section 3.3 without choosing between equal
+values. After the final drain the last value of every byte must have been
+written. A write to a line or byte with no pending element write fails, so a
+write repeated after an idle period is caught.
 
 A gather records, for every byte of its line, the position of the last
 element write from lines accepted in the same cycle or earlier. At the grant
@@ -335,8 +335,8 @@ starts from an empty block with every channel ready, and uses regions 80 to
 4. Readings of the specification
 ================================
 
-Where the specification leaves room, the bench takes the reading below and
-checks it.
+Where the specification leaves room, or where the bench checks a figure of
+it with a limit of its own, the bench takes the reading below and checks it.
 
 * Gather latency is counted in rising edges of ``clk``. The accepting edge
   ends cycle 0, and a grant sampled at the edge that ends cycle n has
@@ -344,20 +344,25 @@ checks it.
 * A command racing a core reset may complete or fail (section 8.1). A
   failed one must leave the staging words untouched, and a completed one must
   be whole.
-* After ``rst_n`` falls the AHB side is given three ``hclk`` cycles to see the
-  reset. After that a write gets ERROR and STATUS.CORE_RESET reads 1.
+* After ``rst_n`` falls, a write must get ERROR and STATUS.CORE_RESET must
+  read 1 after three ``hclk`` cycles, against 3 ``clk`` plus 3 ``hclk``
+  cycles in section 8.1. The difference covers synchronizers that resolve
+  late, which never happens in simulation.
 * A transfer in the first ``hclk`` cycle after ``hresetn`` rises may get
   ERROR, which must change nothing, or OKAY, which must take effect. While
   only the core is in reset a STATUS read is answered OKAY.
-* The AHB slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low in reset,
-  as AHB-Lite requires, from the second ``hclk`` edge of the reset on.
-* After ``hresetn`` STATUS.BUSY may read 1 until a command that the core
-  domain had taken ends its handshake (section 8.2); the bench polls it to 0.
-* The command bound of section 4.5 (400 ``clk`` plus 8 ``hclk`` cycles) is
-  checked only while every channel is ready.
-* A counter read in traffic lies between the model's count at the CMD write
-  and at the BUSY 0 read. LINES_OUTSIDE, LINES_INVALID and ELEMENTS count a
-  line after the input queue, so their lower bound is the previous reading.
+* ``ahb_hreadyout`` and ``ahb_hresp`` are checked in every AHB reset, as
+  section 8.2 states them.
+* After ``hresetn`` STATUS.BUSY may read 1 until a command that was in
+  progress at the reset ends its handshake (section 8.2). The bench polls it
+  to 0.
+* Each command is checked, only while every channel is ready, against 400
+  ``clk`` cycles plus 8 ``hclk`` cycles, the bound of section 4.5 without
+  its allowance for lines waiting in the input queue.
+* A counter read in traffic is checked against the model's count at the CMD
+  write and at the BUSY 0 read (section 4.4). For LINES_OUTSIDE,
+  LINES_INVALID and ELEMENTS the lower bound is the previous reading instead,
+  since lines still in the input queue at the CMD write are not yet counted.
 * A write with op 0 leaves BUSY 0 for the next STATUS read.
 
 5. Not covered
@@ -372,6 +377,8 @@ The following is not checked by the testbench.
   no check of the project's own looks for such nets.
 
 * Counter wrap at 2^32.
+* The order of channel writes to one DRAM line that share no byte (section
+  3.3). The model checks the order byte by byte.
 * Which of the two descriptors a line accepted during a commit used. Its
   values are only required to come from one of the two mappings, in order,
   and the unused mapping can hide a wrong value equal to one of its own.
@@ -382,8 +389,9 @@ The following is not checked by the testbench.
   cross the end of the shadow address space.
 * Scan shift (``scan_en`` and ``test_mode`` stay 0) and ``scan_out``, which
   section 7 covers on the placed netlists.
-* An ``hresetn`` that falls before the core domain has taken a descriptor
-  write. In ``test=reset_ahb`` every such write was made.
+* That a descriptor write in progress when ``hresetn`` falls is made
+  (section 8.2). ``test=reset_ahb`` accepts the old descriptor as well as the
+  new one.
 * Idle and quarter-load power, which come from the activity of the runs
   ``test=idle`` and ``test=quarter`` between their window figures.
 * Clock gating in sign-off's runs and on netlists. The root clock gate check
@@ -425,8 +433,9 @@ A first version of the bench failed ``test=reset_core`` and
 ``test=reset_ahb``. It read section 8.1 as requiring FAILED for a command
 still BUSY when the core reset came, and section 8.2 as clearing BUSY with
 ``hresetn``. Both sections now state the outcomes that a crossing allows
-(either outcome for a command racing a core reset; BUSY held until a taken
-command ends its handshake), and the bench checks those.
+(either outcome for a command racing a core reset; BUSY held until a
+command in progress at the AHB reset ends its handshake), and the bench
+checks those.
 
 The slice reset cases on slices 1 to 3 first failed ``test=reset_core`` in
 the traffic that follows them: a gather was granted 15 cycles before an
@@ -537,8 +546,8 @@ Mutant   Change                                              Why sign-off's benc
                                                              ``llc_ready`` then rises one cycle later after a descriptor
                                                              write, and in some runs the channel writes that follow
                                                              move. Section 4.5 ends the hold at the table write, which
-                                                             is not seen at the ports, and bounds a command only by 400
-                                                             ``clk`` plus 8 ``hclk`` cycles, which every command meets.
+                                                             is not seen at the ports, and bounds only the time of a
+                                                             whole command, which every command meets.
                                                              The toggling wake opens the descriptor table's gate at
                                                              idle, and the root gate check fails all twelve runs on a
                                                              copy.
