@@ -36,6 +36,7 @@ module swb_tb;
   real    hclk_ns;
   real    hclk_phase_ns;
   real    watchdog_ns;
+  real    slow_clk_ns;
   bit     settings_ready = 1'b0;
   bit     monitors_on    = 1'b0;
   bit     tests_ready    = 1'b0;
@@ -3333,20 +3334,102 @@ module swb_tb;
       end
     endtask
 
-    task automatic test_reset_ahb();
-      real        points[5];
+    // hresetn asserted in each hclk cycle after the CMD write of a write of
+    // descriptor 7. An AHB reset cancels no command whose CMD write has
+    // completed, so the descriptor must read as the new value, and never as
+    // a mix of old and new words.
+    task automatic bus_reset_in_commits(input int first_area, input string what);
       bit [127:0] old_desc;
       bit [127:0] new_desc;
       bit [127:0] words;
       ahb_op      ops[$];
       ahb_op      op;
-      bit [31:0]  marker;
       bit [31:0]  status;
       bit         err;
       bit         done;
       real        busy_start;
-      longint     lines_before;
+      real        point;
       int         taken;
+
+      taken = 0;
+      for (int j = 0; j < 12; j++) begin
+        old_desc = region_desc[7];
+        new_desc = random_desc(34'h0007_0000, 64, 40'h07_0000_0000 + 40'(first_area + j + 1) * 40'h1000_0000);
+        new_desc[120] = 1'b1;
+        write_staging(new_desc);
+        op = new(1'b1, CMD, {17'd0, 7'd7, 6'd0, 2'd1}, 3'd2, 2'd2, 1'b1);
+        ops.delete();
+        ops.push_back(op);
+        ahb_run(ops);
+        if (op.err)
+          fail($sformatf("%s: descriptor write refused before the AHB reset", what));
+        else
+          model.commit_begin(7, new_desc);
+        point = 0.8 * hclk_ns * j + 0.37;
+        #(point);
+        hresetn = 1'b0;
+        bus_idle();
+        #(reset_min_ns());
+        @(bus_tick);
+        hresetn = 1'b1;
+        bus_reset_rise_ns = $realtime;
+        for (int i = 0; i < 4; i++)
+          staging[i] = '0;
+        cmd_value = '0;
+        wait_bus_ready(what);
+        ahb_read(STATUS, status, err);
+        // A command that the core domain took keeps BUSY until its handshake ends
+        if (status[0]) begin
+          busy_start = $realtime;
+          poll_busy(busy_start, 1'b0, 40000.0 * clk_ns, status, done);
+          $display("%0t ns step %0d: BUSY fell %0.2f ns after the AHB side answered", $realtime, j, $realtime - busy_start);
+        end
+        check_bus_reset_values(what);
+        desc_read(7, words);
+        if (op.err) begin
+          if (words != old_desc)
+            fail($sformatf("%s: refused descriptor write changed descriptor 7 to %h", what, words));
+          region_desc[7] = words;
+        end
+        else if (words == new_desc) begin
+          model.commit_resolve(7, 1);
+          region_desc[7] = new_desc;
+          taken++;
+        end
+        else if (words == old_desc) begin
+          fail($sformatf("%s: descriptor 7 still reads %h after hresetn fell %0.2f ns after its CMD write, write lost",
+                         what, words, point));
+          model.commit_resolve(7, 0);
+        end
+        else begin
+          fail($sformatf("%s: descriptor 7 reads %h after hresetn fell %0.2f ns after its CMD write, neither %h nor %h",
+                         what, words, point, old_desc, new_desc));
+          model.commit_resolve(7, 1);
+          desc_write(7, new_desc);
+        end
+      end
+      $display("%0t ns %s: %0d of 12 made", $realtime, what, taken);
+    endtask
+
+    // With clk well below hclk the core domain takes a command several hclk
+    // cycles after its request rose. The clock is changed between commands,
+    // with the traffic running.
+    task automatic slow_clock_commits();
+      real run_clk_ns;
+      run_clk_ns = clk_ns;
+      clk_ns     = slow_clk_ns;
+      wait_cycles(2);
+      bus_reset_in_commits(12, $sformatf("AHB reset in descriptor writes with clk at %0.2f ns", clk_ns));
+      clk_ns = run_clk_ns;
+      wait_cycles(2);
+    endtask
+
+    task automatic test_reset_ahb();
+      real        points[5];
+      ahb_op      ops[$];
+      ahb_op      op;
+      bit [31:0]  marker;
+      longint     lines_before;
 
       points = '{0.1, 0.3, 0.5, 0.7, 0.9};
       setup_typical_regions();
@@ -3382,62 +3465,26 @@ module swb_tb;
         wait_cycles(50);
       end
 
-      // AHB reset during descriptor writes: made or not, wholly
-      taken = 0;
-      for (int j = 0; j < 12; j++) begin
-        old_desc = region_desc[7];
-        new_desc = random_desc(34'h0007_0000, 64, 40'h07_0000_0000 + 40'(j + 1) * 40'h1000_0000);
-        new_desc[120] = 1'b1;
-        write_staging(new_desc);
-        op = new(1'b1, CMD, {17'd0, 7'd7, 6'd0, 2'd1}, 3'd2, 2'd2, 1'b1);
-        ops.delete();
-        ops.push_back(op);
-        ahb_run(ops);
-        if (op.err) begin
-          fail("descriptor write refused before the AHB reset");
-          continue;
-        end
-        model.commit_begin(7, new_desc);
-        #(0.8 * hclk_ns * j + 0.37);
-        hresetn = 1'b0;
-        bus_idle();
-        #(reset_min_ns());
-        @(bus_tick);
-        hresetn = 1'b1;
-        bus_reset_rise_ns = $realtime;
-        for (int i = 0; i < 4; i++)
-          staging[i] = '0;
-        cmd_value = '0;
-        wait_bus_ready("AHB reset in a command");
-        ahb_read(STATUS, status, err);
-        // A command that the core domain took keeps BUSY until its handshake ends
-        if (status[0]) begin
-          busy_start = $realtime;
-          poll_busy(busy_start, 1'b0, 40000.0 * clk_ns, status, done);
-          $display("%0t ns step %0d: BUSY fell %0.2f ns after the AHB side answered", $realtime, j, $realtime - busy_start);
-        end
-        check_bus_reset_values("AHB reset in a command");
-        desc_read(7, words);
-        if (words == new_desc) begin
-          model.commit_resolve(7, 1);
-          region_desc[7] = new_desc;
-          taken++;
-        end
-        else if (words == old_desc)
-          model.commit_resolve(7, 0);
-        else begin
-          fail($sformatf("descriptor 7 after an AHB reset in its write reads %h, neither %h nor %h",
-                         words, old_desc, new_desc));
-          model.commit_resolve(7, 1);
-          desc_write(7, new_desc);
-        end
-      end
-      $display("%0t ns AHB reset in descriptor writes: %0d of 12 made", $realtime, taken);
+      // AHB reset during descriptor writes, at the run's clocks and with a slow clk
+      bus_reset_in_commits(0, "AHB reset in descriptor writes");
+      slow_clock_commits();
 
       traffic_on = 0;
       drain(3000);
       reset_after_command();
       reset_pairs();
+      finish_run(1);
+    endtask
+
+    task automatic test_reset_ahb_commit();
+      setup_typical_regions();
+      set_region(7, 34'h0007_0000, 64, 40'h07_0000_0000, 8, 3);
+      typical_traffic(1, 4);
+      traffic_regions.push_back(7);
+      set_ready(1, 70);
+      bus_reset_in_commits(0, "AHB reset in descriptor writes");
+      slow_clock_commits();
+      traffic_on = 0;
       finish_run(1);
     endtask
 
@@ -3531,6 +3578,8 @@ module swb_tb;
     void'($value$plusargs("hclk_phase_ns=%f", hclk_phase_ns));
     watchdog_ns = 400000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    slow_clk_ns = 5.0;
+    void'($value$plusargs("slow_clk_ns=%f", slow_clk_ns));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     if (random_state == 0)
       random_state = 1;
@@ -3661,6 +3710,7 @@ module swb_tb;
   initial begin wait (tests_ready); if (test_name == "backpressure") bench.test_backpressure(); end
   initial begin wait (tests_ready); if (test_name == "reset_core")   bench.test_reset_core();   end
   initial begin wait (tests_ready); if (test_name == "reset_ahb")    bench.test_reset_ahb();    end
+  initial begin wait (tests_ready); if (test_name == "reset_ahb_commit") bench.test_reset_ahb_commit(); end
   initial begin wait (tests_ready); if (test_name == "random")       bench.test_random();       end
   initial begin wait (tests_ready); if (test_name == "transport")    bench.test_transport();    end
   initial begin wait (tests_ready); if (test_name == "held_reads")   bench.test_held_reads();   end
@@ -3668,8 +3718,8 @@ module swb_tb;
   initial begin
     wait (tests_ready);
     if (!(test_name inside {"workload", "quarter", "idle", "contiguous", "gather", "combine", "ahb",
-                            "backpressure", "reset_core", "reset_ahb", "random", "transport",
-                            "held_reads"})) begin
+                            "backpressure", "reset_core", "reset_ahb", "reset_ahb_commit", "random",
+                            "transport", "held_reads"})) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
