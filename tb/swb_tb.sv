@@ -3424,6 +3424,179 @@ module swb_tb;
       wait_cycles(2);
     endtask
 
+    // =========================================================================
+    // AHB side leaving reset
+    // =========================================================================
+
+    // hresetn at its minimum length, released at a point of an hclk cycle,
+    // then STATUS reads and staging writes back to back from the first cycle
+    // on. The two-flop reset synchronizer keeps the AHB side in reset over
+    // the first two cycles. After the first OKAY no STATUS read may get
+    // ERROR, and once STATUS shows BUSY 0 no staging write may be refused.
+    task automatic bus_exit_trial(input int trial, input real release_point, input bit [1:0] cmd_op,
+                                  output int first_okay);
+      string     what;
+      ahb_op     ops[$];
+      ahb_op     op;
+      bit [31:0] expected [4];
+      bit [31:0] status;
+      bit        done;
+      bit        answered;
+      bit        settled;
+      real       edge_ns;
+      real       gap_ns;
+      real       exit_ns;
+      int        at_cycle;
+      int        word;
+
+      case (cmd_op)
+        2'd2:    what = "descriptor read in flight";
+        2'd3:    what = "counter read in flight";
+        default: what = "no command";
+      endcase
+      what = $sformatf("AHB reset exit, trial %0d (release %0.2f into hclk %0.4f ns, %s)", trial, release_point,
+                       hclk_ns, what);
+
+      // Command in flight, cut at a random point of its handshake
+      gap_ns = 0.37 + 0.5 * real'(random_below(40));
+      if (cmd_op != 2'd0) begin
+        op = new(1'b1, CMD, {17'd0, 7'((cmd_op == 2'd2) ? 1 : random_below(COUNTERS)), 6'd0, cmd_op},
+                 3'd2, 2'd2, 1'b1);
+        ops.push_back(op);
+        ahb_run(ops);
+        if (op.err)
+          fail($sformatf("%s: CMD write refused before the reset", what));
+        cmd_value = op.wdata;
+      end
+      #(gap_ns);
+
+      hresetn = 1'b0;
+      bus_idle();
+      #(reset_min_ns());
+      @(posedge hclk);
+      edge_ns = $realtime;
+      #(release_point * hclk_ns);
+      hresetn = 1'b1;
+      bus_reset_rise_ns = $realtime;
+      for (int i = 0; i < 4; i++) begin
+        staging[i]  = '0;
+        expected[i] = '0;
+      end
+      cmd_value = '0;
+
+      // Transfers from the first cycle; trial 0 opens as two STATUS reads and two writes
+      ops.delete();
+      for (int i = 0; i < 20; i++) begin
+        bit status_read;
+        status_read = ((trial % 4 == 0) && (i < 4)) ? (i < 2) : random_below(2);
+        if (status_read)
+          op = new(1'b0, STATUS, '0, 3'd2, 2'd2, 1'b1);
+        else
+          op = new(1'b1, DESC0 + 8'(4 * random_below(4)), random32() | 32'h1, 3'd2, 2'd2, 1'b1);
+        ops.push_back(op);
+      end
+      // The master presents the first address after the tick of the release cycle
+      if (release_point * hclk_ns < BUS_DRIVE_NS)
+        @(bus_tick);
+      ahb_run(ops, 1'b1);
+
+      answered   = 0;
+      settled    = 0;
+      first_okay = 0;
+      foreach (ops[i]) begin
+        string kind;
+        kind     = ops[i].write ? $sformatf("write of DESC%0d", ops[i].addr[3:2]) : "STATUS read";
+        at_cycle = int'((ops[i].end_ns - edge_ns) / hclk_ns) - (ops[i].err ? 2 : 1);
+        if (ops[i].aborted || !ops[i].done)
+          fail($sformatf("%s: %s at hclk %0d not answered", what, kind, at_cycle));
+        else if (ops[i].err) begin
+          if (!ops[i].write && (ops[i].rdata != 0))
+            fail($sformatf("%s: erroneous STATUS read at hclk %0d returned %h", what, at_cycle, ops[i].rdata));
+          if (!ops[i].write && answered)
+            fail($sformatf("%s: STATUS read at hclk %0d answered ERROR after the AHB side had answered OKAY",
+                           what, at_cycle));
+          if (ops[i].write && settled)
+            fail($sformatf("%s: %s at hclk %0d answered ERROR after an OKAY STATUS read with BUSY 0",
+                           what, kind, at_cycle));
+        end
+        else begin
+          if (at_cycle <= 2)
+            fail($sformatf("%s: %s at hclk %0d after hresetn rose answered OKAY (%h) with the AHB side in reset",
+                           what, kind, at_cycle, ops[i].write ? ops[i].wdata : ops[i].rdata));
+          if (!answered)
+            first_okay = at_cycle;
+          answered = 1;
+          if (ops[i].write) begin
+            word           = ops[i].addr[3:2];
+            expected[word] = ops[i].wdata;
+            settled        = 1;
+          end
+          else begin
+            status = ops[i].rdata;
+            if ((status[31:1] != '0) || (status[0] && ((cmd_op == 2'd0) || settled)))
+              fail($sformatf("%s: STATUS read at hclk %0d gave %h", what, at_cycle, status));
+            if (!status[0])
+              settled = 1;
+          end
+        end
+      end
+
+      // Out of reset within 8 hclk plus 6 clk cycles, an ERROR pair of cycles allowed
+      exit_ns = edge_ns + real'(first_okay) * hclk_ns - bus_reset_rise_ns;
+      if (!answered)
+        fail($sformatf("%s: no transfer answered OKAY in %0.2f ns after hresetn rose",
+                       what, $realtime - bus_reset_rise_ns));
+      else if (exit_ns > 10.0 * hclk_ns + 6.0 * clk_ns)
+        fail($sformatf("%s: first OKAY at hclk %0d, %0.2f ns after hresetn rose", what, first_okay, exit_ns));
+
+      // Registers hold the OKAY writes alone, the cut command's result dropped
+      poll_busy($realtime, 1'b0, 40000.0 * clk_ns, status, done);
+      for (int i = 0; i < 4; i++) begin
+        expect_read(DESC0 + 8'(4 * i), expected[i], what);
+        staging[i] = expected[i];
+      end
+      expect_read(CMD,    32'd0, what);
+      expect_read(STATUS, 32'd0, what);
+    endtask
+
+    // Trials over four hclk periods, the three kinds of command state and
+    // six release points, with the traffic running
+    task automatic bus_exit_trials();
+      real        periods[4];
+      real        points[6];
+      bit [1:0]   commands[3];
+      real        run_hclk_ns;
+      int         trial;
+      int         exit_cycle;
+      int         earliest;
+      int         latest;
+      periods     = '{2.2222, 1.9, 2.7, 3.4};
+      points      = '{0.02, 0.11, 0.3, 0.5, 0.72, 0.93};
+      commands    = '{2'd0, 2'd3, 2'd2};
+      run_hclk_ns = hclk_ns;
+      typical_traffic(2, 0);
+      set_ready(1, 80);
+      trial    = 0;
+      earliest = 1000;
+      latest   = 0;
+      foreach (periods[h]) begin
+        hclk_ns = periods[h];
+        @(bus_tick);
+        foreach (commands[c])
+          for (int k = 0; k < 3; k++) begin
+            bus_exit_trial(trial, points[(h + c + 2 * k) % 6], commands[c], exit_cycle);
+            earliest = (exit_cycle < earliest) ? exit_cycle : earliest;
+            latest   = (exit_cycle > latest) ? exit_cycle : latest;
+            trial++;
+          end
+      end
+      hclk_ns = run_hclk_ns;
+      @(bus_tick);
+      traffic_on = 0;
+      $display("%0t ns AHB reset exit: %0d trials, first OKAY in hclk cycle %0d to %0d after the release",
+               $realtime, trial, earliest, latest);
+    endtask
+
     task automatic test_reset_ahb();
       real        points[5];
       ahb_op      ops[$];
@@ -3473,6 +3646,13 @@ module swb_tb;
       drain(3000);
       reset_after_command();
       reset_pairs();
+      bus_exit_trials();
+      finish_run(1);
+    endtask
+
+    task automatic test_reset_ahb_exit();
+      setup_typical_regions();
+      bus_exit_trials();
       finish_run(1);
     endtask
 
@@ -3710,6 +3890,7 @@ module swb_tb;
   initial begin wait (tests_ready); if (test_name == "backpressure") bench.test_backpressure(); end
   initial begin wait (tests_ready); if (test_name == "reset_core")   bench.test_reset_core();   end
   initial begin wait (tests_ready); if (test_name == "reset_ahb")    bench.test_reset_ahb();    end
+  initial begin wait (tests_ready); if (test_name == "reset_ahb_exit")   bench.test_reset_ahb_exit();   end
   initial begin wait (tests_ready); if (test_name == "reset_ahb_commit") bench.test_reset_ahb_commit(); end
   initial begin wait (tests_ready); if (test_name == "random")       bench.test_random();       end
   initial begin wait (tests_ready); if (test_name == "transport")    bench.test_transport();    end
@@ -3718,8 +3899,8 @@ module swb_tb;
   initial begin
     wait (tests_ready);
     if (!(test_name inside {"workload", "quarter", "idle", "contiguous", "gather", "combine", "ahb",
-                            "backpressure", "reset_core", "reset_ahb", "reset_ahb_commit", "random",
-                            "transport", "held_reads"})) begin
+                            "backpressure", "reset_core", "reset_ahb", "reset_ahb_exit",
+                            "reset_ahb_commit", "random", "transport", "held_reads"})) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
