@@ -21,9 +21,16 @@ time 0 (``+hclk_phase_ns``). Inputs change 100 ps after a rising edge of
 ``clk`` and 300 ps after one of ``hclk``. Outputs are sampled 10 ps before
 each rising edge, and a transfer is counted at that edge. Both resets start
 high, fall 0.2 ns into the run so that the asynchronous resets act, and are
-held for their minimum length. ``hresetn`` is always released just after a
-rising edge of ``hclk``, as AHB-Lite requires, while ``rst_n`` may rise at any
-time.
+held for their minimum length. ``hresetn`` is released synchronously to
+``hclk``, as AHB-Lite requires: just after a rising edge, or in the AHB exit
+cases at a point from 0.02 to 0.93 of the cycle that follows it. ``rst_n``
+may rise at any time.
+
+Two cases of ``test=reset_ahb`` change a clock period between transfers,
+with the traffic running, and restore it afterwards. The second pass of
+descriptor writes runs ``clk`` at 5 ns (``+slow_clk_ns``), and the AHB exit
+cases run ``hclk`` at 2.2222, 1.9, 2.7 and 3.4 ns. Every bound that the bench
+derives from a period follows the current one.
 
 The drivers are listed below.
 
@@ -213,13 +220,16 @@ Run                        What it checks                                       
                            transfer after it (miss bound 6). Then a gather behind a
                            line whose descriptor read waits behind 20 lines of 1-byte
                            elements, granted only after that line's write.
-``test=reset_ahb``         ``hresetn`` in traffic at five points of an ``hclk`` cycle      8.2, 8.3, R6
-                           with transfers in flight. Transfer in the first cycle after
-                           the reset. Register reset values. ``hresetn`` during
-                           descriptor writes. ``hresetn`` 0 to 6 ns after the CMD write
-                           of a descriptor read, in 40 steps, then a descriptor read as
-                           the first command, which must return its own descriptor.
-                           Both resets as above, with ``hclk`` at 2.2311 ns.
+``test=reset_ahb``         ``hresetn`` in traffic at five points of an ``hclk`` cycle      2.5, 8.2, 8.3,
+                           with transfers in flight. Transfer in the first cycle after     R6
+                           the reset. Register reset values. ``hresetn`` in each of
+                           the 12 ``hclk`` cycles after the CMD write of a descriptor
+                           write, with ``clk`` at the run's period and then at 5 ns.
+                           Every write must be made whole. ``hresetn`` 0 to 6 ns
+                           after the CMD write of a descriptor read, in 40 steps, then
+                           a descriptor read as the first command, which must return
+                           its own descriptor. Both resets as above. AHB exit cases
+                           (section 6.4). ``hclk`` at 2.2311 ns.
 ``test=random +seed=1``    Random regions, rates, ready patterns, gathers, commits and     all of the above
                            counter reads, with one core and one AHB reset.
 ``test=random +seed=2``    The same with another seed and ``hclk`` at 2.2113 ns.           all of the above
@@ -236,6 +246,12 @@ the miss bound of 6 (section 5.2). The 45 trials take 0.7 s. ``make
 bench-open`` runs it against its row ``bench.held_reads`` in
 ``signoff/pending`` (section 6.2), and the case joins ``test=gather`` once
 the RTL meets the bound.
+
+Two further runs repeat parts of ``test=reset_ahb`` alone, as sign-off
+takes no more than twelve runs. ``test=reset_ahb_commit`` runs the
+descriptor writes under ``hresetn`` at both ``clk`` periods (1.6 s), and
+``test=reset_ahb_exit`` runs the AHB exit cases (1.2 s). Both fail on the
+RTL before the AHB reset changes (section 6.4).
 
 A lone line in an otherwise empty block is given 60 cycles from its
 acceptance to its channel write: the pipeline depth of the design
@@ -346,13 +362,21 @@ checks it.
   be whole.
 * After ``rst_n`` falls the AHB side is given three ``hclk`` cycles to see the
   reset. After that a write gets ERROR and STATUS.CORE_RESET reads 1.
-* A transfer in the first ``hclk`` cycle after ``hresetn`` rises may get
-  ERROR, which must change nothing, or OKAY, which must take effect. While
-  only the core is in reset a STATUS read is answered OKAY.
+* A transfer in the first two ``hclk`` cycles after ``hresetn`` rises must
+  get ERROR, because the AHB side leaves reset through a two-flop
+  synchronizer (integration notes, section 3). Once the AHB side has
+  answered OKAY no STATUS read gets ERROR, and once STATUS has shown BUSY 0
+  no staging write is refused, until the next reset or command. While only
+  the core is in reset a STATUS read is answered OKAY.
 * The AHB slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low in reset,
   as AHB-Lite requires, from the second ``hclk`` edge of the reset on.
 * After ``hresetn`` STATUS.BUSY may read 1 until a command that the core
   domain had taken ends its handshake (section 8.2); the bench polls it to 0.
+* A descriptor write whose CMD write completed before ``hresetn`` fell must
+  be made. Section 8.2 states this only for a command that the core domain
+  has taken. The bench applies it to every such command, because only a core
+  reset withdraws a request and the staging words are held while it is open
+  (design specification, sections 6 and 9).
 * The command bound of section 4.5 (400 ``clk`` plus 8 ``hclk`` cycles) is
   checked only while every channel is ready.
 * A counter read in traffic lies between the model's count at the CMD write
@@ -382,8 +406,9 @@ The following is not checked by the testbench.
   cross the end of the shadow address space.
 * Scan shift (``scan_en`` and ``test_mode`` stay 0) and ``scan_out``, which
   section 7 covers on the placed netlists.
-* An ``hresetn`` that falls before the core domain has taken a descriptor
-  write. In ``test=reset_ahb`` every such write was made.
+* An ``hresetn`` that falls close to an ``hclk`` edge, which zero-delay
+  simulation cannot show. A descriptor write that such a reset tears into
+  old and new words is not produced by the bench.
 * Idle and quarter-load power, which come from the activity of the runs
   ``test=idle`` and ``test=quarter`` between their window figures.
 * Clock gating in sign-off's runs and on netlists. The root clock gate check
@@ -831,6 +856,93 @@ Some parts of the findings are not seen at the ports and remain unchecked.
 * The open entry for G in T4 is made by an earlier line three cycles ahead.
   Whether it is still open when the element arrives is not seen.
 * The wake of T5 is seen only through the miss bound after idle.
+
+6.4 AHB reset cases
+-------------------
+
+Two cases of ``test=reset_ahb`` cover the release of the AHB side's reset
+and descriptor writes that an AHB reset meets. They pass on the current
+RTL and fail on the RTL before the AHB reset changes, which was built from
+a scratch copy of the project for this purpose.
+
+The descriptor write case writes descriptor 7 with a new random value and
+asserts ``hresetn``, at its minimum length, 0.37 ns plus 0.8 ``hclk``
+cycles times j after the CMD write ends (j = 0 to 11). Once the AHB side
+answers and STATUS.BUSY reads 0, every register must read its reset
+value and a descriptor read must return the new value. Traffic runs
+throughout. The case runs with ``clk`` at the run's period and again at
+5 ns, where a request takes several ``hclk`` cycles to cross to the core
+domain.
+
+The AHB exit case makes 36 trials, each an AHB reset at its minimum length
+in traffic. They cover ``hclk`` at 2.2222, 1.9, 2.7 and 3.4 ns with
+``clk`` at the run's period, a release 0.02 to 0.93 of an ``hclk`` cycle
+after a rising edge (three of six points in each group), and three states
+of the command handshake: idle, a counter read in flight and a descriptor
+read in flight. A command in flight is cut by ``hresetn`` 0.37 to 19.87 ns
+after its CMD write. From the first cycle after the release the master
+runs 20 transfers back to back, STATUS reads and writes of DESC0 to DESC3
+in random order. Every fourth trial opens with two STATUS reads and two
+writes. The checks are as follows:
+
+* Every transfer is answered, with zero-wait OKAY or the two-cycle ERROR.
+* A transfer whose address phase falls in the first or second cycle gets
+  ERROR, and an erroneous read returns 0.
+* After the first OKAY no STATUS read gets ERROR, and the first OKAY comes
+  within 8 ``hclk`` plus 6 ``clk`` cycles of the release, with 2 ``hclk``
+  cycles allowed for an ERROR response in progress.
+* STATUS shows FAILED and CORE_RESET at 0, and BUSY at 0 without a command
+  in flight. After an OKAY write or a STATUS read with BUSY 0, BUSY stays 0
+  and no write gets ERROR.
+* Once BUSY reads 0, DESC0 to DESC3 hold the writes answered OKAY, or 0,
+  and CMD and STATUS read 0, so the cut command's result is dropped.
+
+The results are listed below. The runs stop at their 41st mismatch.
+
+====================================  ======================================  ======================================
+Run                                   RTL before the AHB reset changes        Current RTL
+====================================  ======================================  ======================================
+``test=reset_ahb_exit``               fail, 16 of the first 20 trials         pass, first OKAY in cycle 5 of every
+                                                                              trial, 1.2 s
+``test=reset_ahb_commit``             fail, 12 of 12 writes made with         pass, 12 of 12 made at both periods,
+                                      ``clk`` at 0.7407 ns, 5 of 12 at 5 ns   1.6 s
+``test=reset_ahb +hclk_ns=2.2311``    fail, as both cases above               pass, 3.6 to 4.4 s (2.2 s before)
+====================================  ======================================  ======================================
+
+In the failing exit trials the earlier RTL answered STATUS reads in cycles
+1 and 2 with OKAY and 0, so that BUSY and CORE_RESET read 0, and refused the
+write that followed. The four trials that passed opened with a write, whose
+ERROR response moved the first STATUS read to cycle 3. The first mismatches
+read::
+
+    419.278 ns MISMATCH AHB reset exit, trial 0 (release 0.02 into hclk 2.2222 ns, no command): STATUS read at hclk 1 after hresetn rose answered OKAY (00000000) with the AHB side in reset
+    419.278 ns MISMATCH AHB reset exit, trial 0 (release 0.02 into hclk 2.2222 ns, no command): write of DESC0 at hclk 3 answered ERROR after an OKAY STATUS read with BUSY 0
+
+With ``clk`` at 5 ns the earlier RTL lost the writes of steps 0 to 6
+(``hresetn`` 0.37 to 11.04 ns after the CMD write in
+``test=reset_ahb_commit``), and descriptor 7 kept its old value. No step
+left a mix of old and new words, so these steps fail only by the reading in
+section 4 that an AHB reset cancels no command whose CMD write has
+completed. The first mismatch read::
+
+    4050.026 ns MISMATCH AHB reset in descriptor writes with clk at 5.00 ns: descriptor 7 still reads 4fc0000001f0000c7a00010000070000 after hresetn fell 0.37 ns after its CMD write, write lost
+
+With both cases the twelve runs of ``make bench`` took 23.9 s at a load of
+about 3, and sign-off's bench check passed all twelve in 50 s with its
+build, the runs taking 16.7 s together (run ``build/signoff/tb20_bench``).
+
+The following remains unchecked.
+
+* A descriptor write torn by an ``hresetn`` close to an ``hclk`` edge, which
+  zero-delay simulation cannot produce.
+* The exact cycle in which the AHB side leaves reset. ERROR responses take
+  two cycles, so the address phases before the first OKAY fall on cycles
+  1, 3 and 5, and the cases cannot tell an exit at edge 4 from one at edge 5.
+* ``clk`` periods between 0.7407 and 5 ns, and a slow ``clk`` in the exit
+  case.
+* ``hresetn`` asserted during the CMD write's data phase.
+* Reads of DESC0 to DESC3 and CMD while BUSY still reads 1 after the reset,
+  which no rule fixes.
 
 7. Scan shift simulation
 ========================
