@@ -1131,7 +1131,7 @@ module swb_tb;
     endtask
 
     // A DESC0 write in the first hclk cycle after hresetn rises must be
-    // answered; ERROR leaves the register at its reset value
+    // answered with ERROR, which leaves the register at its reset value
     task automatic first_bus_access(input bit [31:0] marker, input string what);
       ahb_op ops[$];
       ahb_op op;
@@ -1141,8 +1141,10 @@ module swb_tb;
       ahb_run(ops, 1'b1);
       if (op.aborted)
         fail($sformatf("%s: first transfer after hresetn aborted", what));
-      else if (!op.err)
+      else if (!op.err) begin
+        fail($sformatf("%s: write in the first hclk cycle after hresetn answered OKAY", what));
         staging[0] = marker;
+      end
       $display("%0t ns %s: transfer in the first hclk cycle after hresetn answered %s",
                $realtime, what, op.err ? "ERROR" : "OKAY");
     endtask
