@@ -906,7 +906,7 @@ Run                                   RTL before the AHB reset changes        Cu
                                                                               trial, 1.2 s
 ``test=reset_ahb_commit``             fail, 12 of 12 writes made with         pass, 12 of 12 made at both periods,
                                       ``clk`` at 0.7407 ns, 5 of 12 at 5 ns   1.6 s
-``test=reset_ahb +hclk_ns=2.2311``    fail, as both cases above               pass, 3.6 to 4.4 s (2.2 s before)
+``test=reset_ahb +hclk_ns=2.2311``    fail, as both cases above               pass, 3.1 to 4.4 s (2.2 s before)
 ====================================  ======================================  ======================================
 
 In the failing exit trials the earlier RTL answered STATUS reads in cycles
@@ -927,9 +927,10 @@ completed. The first mismatch read::
 
     4050.026 ns MISMATCH AHB reset in descriptor writes with clk at 5.00 ns: descriptor 7 still reads 4fc0000001f0000c7a00010000070000 after hresetn fell 0.37 ns after its CMD write, write lost
 
-With both cases the twelve runs of ``make bench`` took 23.9 s at a load of
-about 3, and sign-off's bench check passed all twelve in 50 s with its
-build, the runs taking 16.7 s together (run ``build/signoff/tb20_bench``).
+With both cases the twelve runs of ``make bench`` took 22.2 to 23.9 s at a
+load of about 3, and sign-off's bench check passed all twelve in 52 s with
+its build, the runs taking 17.5 s together, ``test=reset_ahb`` 2.6 s of
+them (run ``build/signoff/bench_reset_ahb``).
 
 The following remains unchecked.
 
@@ -938,8 +939,11 @@ The following remains unchecked.
 * The exact cycle in which the AHB side leaves reset. ERROR responses take
   two cycles, so the address phases before the first OKAY fall on cycles
   1, 3 and 5, and the cases cannot tell an exit at edge 4 from one at edge 5.
-* ``clk`` periods between 0.7407 and 5 ns, and a slow ``clk`` in the exit
-  case.
+* ``clk`` periods between 0.7407 and 5 ns in the runs, and a slow ``clk``
+  in the exit case. Outside the runs, ``test=reset_ahb_commit`` with
+  ``+slow_clk_ns`` at 1.0, 1.3, 2.0, 3.3 and 8 ns passed on the current RTL
+  every time, while the earlier RTL lost writes only from 2.0 ns on (3, 4
+  and 10 of 12 steps).
 * ``hresetn`` asserted during the CMD write's data phase.
 * Reads of DESC0 to DESC3 and CMD while BUSY still reads 1 after the reset,
   which no rule fixes.
