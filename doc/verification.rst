@@ -21,9 +21,16 @@ time 0 (``+hclk_phase_ns``). Inputs change 100 ps after a rising edge of
 ``clk`` and 300 ps after one of ``hclk``. Outputs are sampled 10 ps before
 each rising edge, and a transfer is counted at that edge. Both resets start
 high, fall 0.2 ns into the run so that the asynchronous resets act, and are
-held for their minimum length. ``hresetn`` is always released just after a
-rising edge of ``hclk``, as AHB-Lite requires, while ``rst_n`` may rise at any
-time.
+held for their minimum length. ``hresetn`` is released synchronously to
+``hclk``, as AHB-Lite requires: just after a rising edge, or in the AHB exit
+cases at a point from 0.02 to 0.93 of the cycle that follows it. ``rst_n``
+may rise at any time.
+
+Two cases of ``test=reset_ahb`` change a clock period between transfers,
+with the traffic running, and restore it afterwards. The second pass of
+descriptor writes runs ``clk`` at 5 ns (``+slow_clk_ns``), and the AHB exit
+cases run ``hclk`` at 2.2222, 1.9, 2.7 and 3.4 ns. Every bound that the bench
+derives from a period follows the current one.
 
 The drivers are listed below.
 
@@ -213,13 +220,16 @@ Run                        What it checks                                       
                            transfer after it (miss bound 6). Then a gather behind a
                            line whose descriptor read waits behind 20 lines of 1-byte
                            elements, granted only after that line's write.
-``test=reset_ahb``         ``hresetn`` in traffic at five points of an ``hclk`` cycle      8.2, 8.3, R6
-                           with transfers in flight. Transfer in the first cycle after
-                           the reset. Register reset values. ``hresetn`` during
-                           descriptor writes. ``hresetn`` 0 to 6 ns after the CMD write
-                           of a descriptor read, in 40 steps, then a descriptor read as
-                           the first command, which must return its own descriptor.
-                           Both resets as above, with ``hclk`` at 2.2311 ns.
+``test=reset_ahb``         ``hresetn`` in traffic at five points of an ``hclk`` cycle      2.5, 8.2, 8.3,
+                           with transfers in flight. Transfer in the first cycle after     R6
+                           the reset. Register reset values. ``hresetn`` in each of
+                           the 12 ``hclk`` cycles after the CMD write of a descriptor
+                           write, with ``clk`` at the run's period and then at 5 ns.
+                           Every write must be made whole. ``hresetn`` 0 to 6 ns
+                           after the CMD write of a descriptor read, in 40 steps, then
+                           a descriptor read as the first command, which must return
+                           its own descriptor. Both resets as above. AHB exit cases
+                           (section 6.4). ``hclk`` at 2.2311 ns.
 ``test=random +seed=1``    Random regions, rates, ready patterns, gathers, commits and     all of the above
                            counter reads, with one core and one AHB reset.
 ``test=random +seed=2``    The same with another seed and ``hclk`` at 2.2113 ns.           all of the above
@@ -236,6 +246,12 @@ the miss bound of 6 (section 5.2). The 45 trials take 0.7 s. ``make
 bench-open`` runs it against its row ``bench.held_reads`` in
 ``signoff/pending`` (section 6.2), and the case joins ``test=gather`` once
 the RTL meets the bound.
+
+Two further runs repeat parts of ``test=reset_ahb`` alone, as sign-off
+takes no more than twelve runs. ``test=reset_ahb_commit`` runs the
+descriptor writes under ``hresetn`` at both ``clk`` periods (1.6 s), and
+``test=reset_ahb_exit`` runs the AHB exit cases (1.2 s), both described in
+section 6.4.
 
 A lone line in an otherwise empty block is given 60 cycles from its
 acceptance to its channel write: the pipeline depth of the design
@@ -348,14 +364,19 @@ it with a limit of its own, the bench takes the reading below and checks it.
   read 1 after three ``hclk`` cycles, against 3 ``clk`` plus 3 ``hclk``
   cycles in section 8.1. The difference covers synchronizers that resolve
   late, which never happens in simulation.
-* A transfer in the first ``hclk`` cycle after ``hresetn`` rises may get
-  ERROR, which must change nothing, or OKAY, which must take effect. While
-  only the core is in reset a STATUS read is answered OKAY.
+* A transfer in the first two ``hclk`` cycles after ``hresetn`` rises must
+  get ERROR, because the AHB side leaves reset through a two-flop
+  synchronizer (integration notes, section 3). Once the AHB side has
+  answered OKAY no STATUS read gets ERROR, and once STATUS has shown BUSY 0
+  no staging write is refused, until the next reset or command. While only
+  the core is in reset a STATUS read is answered OKAY.
 * ``ahb_hreadyout`` and ``ahb_hresp`` are checked in every AHB reset, as
   section 8.2 states them.
 * After ``hresetn`` STATUS.BUSY may read 1 until a command that was in
   progress at the reset ends its handshake (section 8.2). The bench polls it
   to 0.
+* A descriptor write whose CMD write completed before ``hresetn`` fell must
+  be made (section 8.2).
 * Each command is checked, only while every channel is ready, against 400
   ``clk`` cycles plus 8 ``hclk`` cycles, the bound of section 4.5 without
   its allowance for lines waiting in the input queue.
@@ -389,9 +410,10 @@ The following is not checked by the testbench.
   cross the end of the shadow address space.
 * Scan shift (``scan_en`` and ``test_mode`` stay 0) and ``scan_out``, which
   section 7 covers on the placed netlists.
-* That a descriptor write in progress when ``hresetn`` falls is made
-  (section 8.2). ``test=reset_ahb`` accepts the old descriptor as well as the
-  new one.
+* An ``hresetn`` or ``rst_n`` that falls close to a clock edge, which
+  zero-delay simulation cannot show. That no register of the command path
+  takes such an assertion at the first edge after it is proved instead
+  (``make reset-proof``, command task).
 * Idle and quarter-load power, which come from the activity of the runs
   ``test=idle`` and ``test=quarter`` between their window figures.
 * Clock gating in sign-off's runs and on netlists. The root clock gate check
@@ -840,6 +862,59 @@ Some parts of the findings are not seen at the ports and remain unchecked.
 * The open entry for G in T4 is made by an earlier line three cycles ahead.
   Whether it is still open when the element arrives is not seen.
 * The wake of T5 is seen only through the miss bound after idle.
+
+6.4 AHB reset cases
+-------------------
+
+Two cases of ``test=reset_ahb`` cover the release of the AHB side's reset
+and descriptor writes that an AHB reset meets.
+
+The descriptor write case writes descriptor 7 with a new random value and
+asserts ``hresetn``, at its minimum length, 0.37 ns plus 0.8 ``hclk``
+cycles times j after the CMD write ends (j = 0 to 11). Once the AHB side
+answers and STATUS.BUSY reads 0, every register must read its reset
+value and a descriptor read must return the new value. Traffic runs
+throughout. The case runs with ``clk`` at the run's period and again at
+5 ns, where a request takes several ``hclk`` cycles to cross to the core
+domain.
+
+The AHB exit case makes 36 trials, each an AHB reset at its minimum length
+in traffic. They cover ``hclk`` at 2.2222, 2.5, 2.9 and 3.4 ns with
+``clk`` at the run's period, a release 0.02 to 0.93 of an ``hclk`` cycle
+after a rising edge (three of six points in each group), and three states
+of the command handshake: idle, a counter read in flight and a descriptor
+read in flight. A command in flight is cut by ``hresetn`` 0.37 to 19.87 ns
+after its CMD write. From the first cycle after the release the master
+runs 20 transfers back to back, STATUS reads and writes of DESC0 to DESC3
+in random order. Every fourth trial opens with two STATUS reads and two
+writes. The checks are as follows:
+
+* Every transfer is answered, with zero-wait OKAY or the two-cycle ERROR.
+* A transfer whose address phase falls in the first or second cycle gets
+  ERROR, and an erroneous read returns 0.
+* After the first OKAY no STATUS read gets ERROR, and the first OKAY comes
+  within 8 ``hclk`` plus 6 ``clk`` cycles of the release, with 2 ``hclk``
+  cycles allowed for an ERROR response in progress.
+* STATUS shows FAILED and CORE_RESET at 0, and BUSY at 0 without a command
+  in flight. After an OKAY write or a STATUS read with BUSY 0, BUSY stays 0
+  and no write gets ERROR.
+* Once BUSY reads 0, DESC0 to DESC3 hold the writes answered OKAY, or 0,
+  and CMD and STATUS read 0, so the cut command's result is dropped.
+
+The following remains unchecked.
+
+* A descriptor write torn by an ``hresetn`` close to an ``hclk`` edge, which
+  zero-delay simulation cannot produce. The reset proof covers it
+  (``make reset-proof``, command task).
+* The exact cycle in which the AHB side leaves reset. ERROR responses take
+  two cycles, so the address phases before the first OKAY fall on cycles
+  1, 3 and 5, and the cases cannot tell an exit at edge 4 from one at edge 5.
+* ``clk`` periods between 0.7407 and 5 ns in the runs, and a slow ``clk``
+  in the exit case. ``+slow_clk_ns`` sets the slow period of
+  ``test=reset_ahb_commit`` for runs by hand.
+* ``hresetn`` asserted during the CMD write's data phase.
+* Reads of DESC0 to DESC3 and CMD while BUSY still reads 1 after the reset,
+  which no rule fixes.
 
 7. Scan shift simulation
 ========================

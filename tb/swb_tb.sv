@@ -36,6 +36,7 @@ module swb_tb;
   real    hclk_ns;
   real    hclk_phase_ns;
   real    watchdog_ns;
+  real    slow_clk_ns;
   bit     settings_ready = 1'b0;
   bit     monitors_on    = 1'b0;
   bit     tests_ready    = 1'b0;
@@ -1130,7 +1131,7 @@ module swb_tb;
     endtask
 
     // A DESC0 write in the first hclk cycle after hresetn rises must be
-    // answered; ERROR leaves the register at its reset value
+    // answered with ERROR, which leaves the register at its reset value
     task automatic first_bus_access(input bit [31:0] marker, input string what);
       ahb_op ops[$];
       ahb_op op;
@@ -1140,8 +1141,10 @@ module swb_tb;
       ahb_run(ops, 1'b1);
       if (op.aborted)
         fail($sformatf("%s: first transfer after hresetn aborted", what));
-      else if (!op.err)
+      else if (!op.err) begin
+        fail($sformatf("%s: write in the first hclk cycle after hresetn answered OKAY", what));
         staging[0] = marker;
+      end
       $display("%0t ns %s: transfer in the first hclk cycle after hresetn answered %s",
                $realtime, what, op.err ? "ERROR" : "OKAY");
     endtask
@@ -3333,20 +3336,275 @@ module swb_tb;
       end
     endtask
 
-    task automatic test_reset_ahb();
-      real        points[5];
+    // hresetn asserted in each hclk cycle after the CMD write of a write of
+    // descriptor 7. An AHB reset cancels no command whose CMD write has
+    // completed, so the descriptor must read as the new value, and never as
+    // a mix of old and new words.
+    task automatic bus_reset_in_commits(input int first_area, input string what);
       bit [127:0] old_desc;
       bit [127:0] new_desc;
       bit [127:0] words;
       ahb_op      ops[$];
       ahb_op      op;
-      bit [31:0]  marker;
       bit [31:0]  status;
       bit         err;
       bit         done;
       real        busy_start;
-      longint     lines_before;
+      real        point;
       int         taken;
+
+      taken = 0;
+      for (int j = 0; j < 12; j++) begin
+        old_desc = region_desc[7];
+        new_desc = random_desc(34'h0007_0000, 64, 40'h07_0000_0000 + 40'(first_area + j + 1) * 40'h1000_0000);
+        new_desc[120] = 1'b1;
+        write_staging(new_desc);
+        op = new(1'b1, CMD, {17'd0, 7'd7, 6'd0, 2'd1}, 3'd2, 2'd2, 1'b1);
+        ops.delete();
+        ops.push_back(op);
+        ahb_run(ops);
+        if (op.err)
+          fail($sformatf("%s: descriptor write refused before the AHB reset", what));
+        else
+          model.commit_begin(7, new_desc);
+        point = 0.8 * hclk_ns * j + 0.37;
+        #(point);
+        hresetn = 1'b0;
+        bus_idle();
+        #(reset_min_ns());
+        @(bus_tick);
+        hresetn = 1'b1;
+        bus_reset_rise_ns = $realtime;
+        for (int i = 0; i < 4; i++)
+          staging[i] = '0;
+        cmd_value = '0;
+        wait_bus_ready(what);
+        ahb_read(STATUS, status, err);
+        // A command that the core domain took keeps BUSY until its handshake ends
+        if (status[0]) begin
+          busy_start = $realtime;
+          poll_busy(busy_start, 1'b0, 40000.0 * clk_ns, status, done);
+          $display("%0t ns step %0d: BUSY fell %0.2f ns after the AHB side answered", $realtime, j, $realtime - busy_start);
+        end
+        check_bus_reset_values(what);
+        desc_read(7, words);
+        if (op.err) begin
+          if (words != old_desc)
+            fail($sformatf("%s: refused descriptor write changed descriptor 7 to %h", what, words));
+          region_desc[7] = words;
+        end
+        else if (words == new_desc) begin
+          model.commit_resolve(7, 1);
+          region_desc[7] = new_desc;
+          taken++;
+        end
+        else if (words == old_desc) begin
+          fail($sformatf("%s: descriptor 7 still reads %h after hresetn fell %0.2f ns after its CMD write, write lost",
+                         what, words, point));
+          model.commit_resolve(7, 0);
+        end
+        else begin
+          fail($sformatf("%s: descriptor 7 reads %h after hresetn fell %0.2f ns after its CMD write, neither %h nor %h",
+                         what, words, point, old_desc, new_desc));
+          model.commit_resolve(7, 1);
+          desc_write(7, new_desc);
+        end
+      end
+      $display("%0t ns %s: %0d of 12 made", $realtime, what, taken);
+    endtask
+
+    // With clk well below hclk the core domain takes a command several hclk
+    // cycles after its request rose. The clock is changed between commands,
+    // with the traffic running.
+    task automatic slow_clock_commits();
+      real run_clk_ns;
+      run_clk_ns = clk_ns;
+      clk_ns     = slow_clk_ns;
+      wait_cycles(2);
+      bus_reset_in_commits(12, $sformatf("AHB reset in descriptor writes with clk at %0.2f ns", clk_ns));
+      clk_ns = run_clk_ns;
+      wait_cycles(2);
+    endtask
+
+    // =========================================================================
+    // AHB side leaving reset
+    // =========================================================================
+
+    // hresetn at its minimum length, released at a point of an hclk cycle,
+    // then STATUS reads and staging writes back to back from the first cycle
+    // on. The two-flop reset synchronizer keeps the AHB side in reset over
+    // the first two cycles. After the first OKAY no STATUS read may get
+    // ERROR, and once STATUS shows BUSY 0 no staging write may be refused.
+    task automatic bus_exit_trial(input int trial, input real release_point, input bit [1:0] cmd_op,
+                                  output int first_okay);
+      string     what;
+      ahb_op     ops[$];
+      ahb_op     op;
+      bit [31:0] expected [4];
+      bit [31:0] status;
+      bit        done;
+      bit        answered;
+      bit        settled;
+      real       edge_ns;
+      real       gap_ns;
+      real       exit_ns;
+      int        at_cycle;
+      int        word;
+
+      case (cmd_op)
+        2'd2:    what = "descriptor read in flight";
+        2'd3:    what = "counter read in flight";
+        default: what = "no command";
+      endcase
+      what = $sformatf("AHB reset exit, trial %0d (release %0.2f into hclk %0.4f ns, %s)", trial, release_point,
+                       hclk_ns, what);
+
+      // Command in flight, cut at a random point of its handshake
+      gap_ns = 0.37 + 0.5 * real'(random_below(40));
+      if (cmd_op != 2'd0) begin
+        op = new(1'b1, CMD, {17'd0, 7'((cmd_op == 2'd2) ? 1 : random_below(COUNTERS)), 6'd0, cmd_op},
+                 3'd2, 2'd2, 1'b1);
+        ops.push_back(op);
+        ahb_run(ops);
+        if (op.err)
+          fail($sformatf("%s: CMD write refused before the reset", what));
+        cmd_value = op.wdata;
+      end
+      #(gap_ns);
+
+      hresetn = 1'b0;
+      bus_idle();
+      #(reset_min_ns());
+      @(posedge hclk);
+      edge_ns = $realtime;
+      #(release_point * hclk_ns);
+      hresetn = 1'b1;
+      bus_reset_rise_ns = $realtime;
+      for (int i = 0; i < 4; i++) begin
+        staging[i]  = '0;
+        expected[i] = '0;
+      end
+      cmd_value = '0;
+
+      // Transfers from the first cycle; trial 0 opens as two STATUS reads and two writes
+      ops.delete();
+      for (int i = 0; i < 20; i++) begin
+        bit status_read;
+        status_read = ((trial % 4 == 0) && (i < 4)) ? (i < 2) : random_below(2);
+        if (status_read)
+          op = new(1'b0, STATUS, '0, 3'd2, 2'd2, 1'b1);
+        else
+          op = new(1'b1, DESC0 + 8'(4 * random_below(4)), random32() | 32'h1, 3'd2, 2'd2, 1'b1);
+        ops.push_back(op);
+      end
+      // The master presents the first address after the tick of the release cycle
+      if (release_point * hclk_ns < BUS_DRIVE_NS)
+        @(bus_tick);
+      ahb_run(ops, 1'b1);
+
+      answered   = 0;
+      settled    = 0;
+      first_okay = 0;
+      foreach (ops[i]) begin
+        string kind;
+        kind     = ops[i].write ? $sformatf("write of DESC%0d", ops[i].addr[3:2]) : "STATUS read";
+        at_cycle = int'((ops[i].end_ns - edge_ns) / hclk_ns) - (ops[i].err ? 2 : 1);
+        if (ops[i].aborted || !ops[i].done)
+          fail($sformatf("%s: %s at hclk %0d not answered", what, kind, at_cycle));
+        else if (ops[i].err) begin
+          if (!ops[i].write && (ops[i].rdata != 0))
+            fail($sformatf("%s: erroneous STATUS read at hclk %0d returned %h", what, at_cycle, ops[i].rdata));
+          if (!ops[i].write && answered)
+            fail($sformatf("%s: STATUS read at hclk %0d answered ERROR after the AHB side had answered OKAY",
+                           what, at_cycle));
+          if (ops[i].write && settled)
+            fail($sformatf("%s: %s at hclk %0d answered ERROR after an OKAY STATUS read with BUSY 0",
+                           what, kind, at_cycle));
+        end
+        else begin
+          if (at_cycle <= 2)
+            fail($sformatf("%s: %s at hclk %0d after hresetn rose answered OKAY (%h) with the AHB side in reset",
+                           what, kind, at_cycle, ops[i].write ? ops[i].wdata : ops[i].rdata));
+          if (!answered)
+            first_okay = at_cycle;
+          answered = 1;
+          if (ops[i].write) begin
+            word           = ops[i].addr[3:2];
+            expected[word] = ops[i].wdata;
+            settled        = 1;
+          end
+          else begin
+            status = ops[i].rdata;
+            if ((status[31:1] != '0) || (status[0] && ((cmd_op == 2'd0) || settled)))
+              fail($sformatf("%s: STATUS read at hclk %0d gave %h", what, at_cycle, status));
+            if (!status[0])
+              settled = 1;
+          end
+        end
+      end
+
+      // Out of reset within 8 hclk plus 6 clk cycles, an ERROR pair of cycles allowed
+      exit_ns = edge_ns + real'(first_okay) * hclk_ns - bus_reset_rise_ns;
+      if (!answered)
+        fail($sformatf("%s: no transfer answered OKAY in %0.2f ns after hresetn rose",
+                       what, $realtime - bus_reset_rise_ns));
+      else if (exit_ns > 10.0 * hclk_ns + 6.0 * clk_ns)
+        fail($sformatf("%s: first OKAY at hclk %0d, %0.2f ns after hresetn rose", what, first_okay, exit_ns));
+
+      // Registers hold the OKAY writes alone, the cut command's result dropped
+      poll_busy($realtime, 1'b0, 40000.0 * clk_ns, status, done);
+      for (int i = 0; i < 4; i++) begin
+        expect_read(DESC0 + 8'(4 * i), expected[i], what);
+        staging[i] = expected[i];
+      end
+      expect_read(CMD,    32'd0, what);
+      expect_read(STATUS, 32'd0, what);
+    endtask
+
+    // Trials over four hclk periods, the three kinds of command state and
+    // six release points, with the traffic running
+    task automatic bus_exit_trials();
+      real        periods[4];
+      real        points[6];
+      bit [1:0]   commands[3];
+      real        run_hclk_ns;
+      int         trial;
+      int         exit_cycle;
+      int         earliest;
+      int         latest;
+      periods     = '{2.2222, 2.5, 2.9, 3.4};
+      points      = '{0.02, 0.11, 0.3, 0.5, 0.72, 0.93};
+      commands    = '{2'd0, 2'd3, 2'd2};
+      run_hclk_ns = hclk_ns;
+      typical_traffic(2, 0);
+      set_ready(1, 80);
+      trial    = 0;
+      earliest = 1000;
+      latest   = 0;
+      foreach (periods[h]) begin
+        hclk_ns = periods[h];
+        @(bus_tick);
+        foreach (commands[c])
+          for (int k = 0; k < 3; k++) begin
+            bus_exit_trial(trial, points[(h + c + 2 * k) % 6], commands[c], exit_cycle);
+            earliest = (exit_cycle < earliest) ? exit_cycle : earliest;
+            latest   = (exit_cycle > latest) ? exit_cycle : latest;
+            trial++;
+          end
+      end
+      hclk_ns = run_hclk_ns;
+      @(bus_tick);
+      traffic_on = 0;
+      $display("%0t ns AHB reset exit: %0d trials, first OKAY in hclk cycle %0d to %0d after the release",
+               $realtime, trial, earliest, latest);
+    endtask
+
+    task automatic test_reset_ahb();
+      real        points[5];
+      ahb_op      ops[$];
+      ahb_op      op;
+      bit [31:0]  marker;
+      longint     lines_before;
 
       points = '{0.1, 0.3, 0.5, 0.7, 0.9};
       setup_typical_regions();
@@ -3382,62 +3640,33 @@ module swb_tb;
         wait_cycles(50);
       end
 
-      // AHB reset during descriptor writes: made or not, wholly
-      taken = 0;
-      for (int j = 0; j < 12; j++) begin
-        old_desc = region_desc[7];
-        new_desc = random_desc(34'h0007_0000, 64, 40'h07_0000_0000 + 40'(j + 1) * 40'h1000_0000);
-        new_desc[120] = 1'b1;
-        write_staging(new_desc);
-        op = new(1'b1, CMD, {17'd0, 7'd7, 6'd0, 2'd1}, 3'd2, 2'd2, 1'b1);
-        ops.delete();
-        ops.push_back(op);
-        ahb_run(ops);
-        if (op.err) begin
-          fail("descriptor write refused before the AHB reset");
-          continue;
-        end
-        model.commit_begin(7, new_desc);
-        #(0.8 * hclk_ns * j + 0.37);
-        hresetn = 1'b0;
-        bus_idle();
-        #(reset_min_ns());
-        @(bus_tick);
-        hresetn = 1'b1;
-        bus_reset_rise_ns = $realtime;
-        for (int i = 0; i < 4; i++)
-          staging[i] = '0;
-        cmd_value = '0;
-        wait_bus_ready("AHB reset in a command");
-        ahb_read(STATUS, status, err);
-        // A command that the core domain took keeps BUSY until its handshake ends
-        if (status[0]) begin
-          busy_start = $realtime;
-          poll_busy(busy_start, 1'b0, 40000.0 * clk_ns, status, done);
-          $display("%0t ns step %0d: BUSY fell %0.2f ns after the AHB side answered", $realtime, j, $realtime - busy_start);
-        end
-        check_bus_reset_values("AHB reset in a command");
-        desc_read(7, words);
-        if (words == new_desc) begin
-          model.commit_resolve(7, 1);
-          region_desc[7] = new_desc;
-          taken++;
-        end
-        else if (words == old_desc)
-          model.commit_resolve(7, 0);
-        else begin
-          fail($sformatf("descriptor 7 after an AHB reset in its write reads %h, neither %h nor %h",
-                         words, old_desc, new_desc));
-          model.commit_resolve(7, 1);
-          desc_write(7, new_desc);
-        end
-      end
-      $display("%0t ns AHB reset in descriptor writes: %0d of 12 made", $realtime, taken);
+      // AHB reset during descriptor writes, at the run's clocks and with a slow clk
+      bus_reset_in_commits(0, "AHB reset in descriptor writes");
+      slow_clock_commits();
 
       traffic_on = 0;
       drain(3000);
       reset_after_command();
       reset_pairs();
+      bus_exit_trials();
+      finish_run(1);
+    endtask
+
+    task automatic test_reset_ahb_exit();
+      setup_typical_regions();
+      bus_exit_trials();
+      finish_run(1);
+    endtask
+
+    task automatic test_reset_ahb_commit();
+      setup_typical_regions();
+      set_region(7, 34'h0007_0000, 64, 40'h07_0000_0000, 8, 3);
+      typical_traffic(1, 4);
+      traffic_regions.push_back(7);
+      set_ready(1, 70);
+      bus_reset_in_commits(0, "AHB reset in descriptor writes");
+      slow_clock_commits();
+      traffic_on = 0;
       finish_run(1);
     endtask
 
@@ -3531,6 +3760,8 @@ module swb_tb;
     void'($value$plusargs("hclk_phase_ns=%f", hclk_phase_ns));
     watchdog_ns = 400000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    slow_clk_ns = 5.0;
+    void'($value$plusargs("slow_clk_ns=%f", slow_clk_ns));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     if (random_state == 0)
       random_state = 1;
@@ -3661,6 +3892,8 @@ module swb_tb;
   initial begin wait (tests_ready); if (test_name == "backpressure") bench.test_backpressure(); end
   initial begin wait (tests_ready); if (test_name == "reset_core")   bench.test_reset_core();   end
   initial begin wait (tests_ready); if (test_name == "reset_ahb")    bench.test_reset_ahb();    end
+  initial begin wait (tests_ready); if (test_name == "reset_ahb_exit")   bench.test_reset_ahb_exit();   end
+  initial begin wait (tests_ready); if (test_name == "reset_ahb_commit") bench.test_reset_ahb_commit(); end
   initial begin wait (tests_ready); if (test_name == "random")       bench.test_random();       end
   initial begin wait (tests_ready); if (test_name == "transport")    bench.test_transport();    end
   initial begin wait (tests_ready); if (test_name == "held_reads")   bench.test_held_reads();   end
@@ -3668,8 +3901,8 @@ module swb_tb;
   initial begin
     wait (tests_ready);
     if (!(test_name inside {"workload", "quarter", "idle", "contiguous", "gather", "combine", "ahb",
-                            "backpressure", "reset_core", "reset_ahb", "random", "transport",
-                            "held_reads"})) begin
+                            "backpressure", "reset_core", "reset_ahb", "reset_ahb_exit",
+                            "reset_ahb_commit", "random", "transport", "held_reads"})) begin
       $display("unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
