@@ -26,8 +26,8 @@ set settings(utilization)   0.64
 # The top's own cells grew by 42% from synthesis to the routed T53. At
 # that growth the core for 64% would be 137,700 um2 and the die about
 # 139,600 um2, over its goal of 137,000 um2, so the core is sized with the
-# largest growth that keeps the die within the goal.
-set settings(growth)        0.29
+# largest growth in whole percent that keeps the die within the goal.
+set settings(growth)        0.28
 set settings(core_margin)   1.08
 set settings(macro_halo)    1.08
 set settings(slice_channel) 10.0
