@@ -19,7 +19,7 @@ check_spef    = $(BUILD_DIR)/$(1)/$(call check_stage,$(1)).spef
 CHECK_RUN = timeout $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -no_init -exit
 
 .PHONY: checks reset-proof reset-proof-broken scan-shift scan-shift-slice scan-shift-top scan-shift-broken \
-        flat-timing flat-timing-broken figures figures-broken ir-flat
+        flat-timing flat-timing-broken figures figures-broken ir-flat hresetn-paths
 
 # Every check runs, and the target fails after the last if any failed
 checks:
@@ -48,6 +48,24 @@ reset-proof-broken:
 	for fault in ahb_register command_core staging; do \
 	    RESET_PROOF_BREAK=$$fault RESET_PROOF_TASKS=command RESET_PROOF_EXPECT=fail \
 	        checks/reset_proof.sh $(BUILD_DIR)/reset_proof_broken || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# hresetn into the AHB registers
+# ---------------------------------------------------------------------------
+
+# Setup and hold paths of the routed top from hresetn, in each mode at the
+# slow and fast corners, for review. Nothing is judged here.
+HRESETN_DIR = $(BUILD_DIR)/swb_top/hresetn
+
+hresetn-paths:
+	mkdir -p $(HRESETN_DIR)
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        SWB_LEVEL=swb_top SWB_CORNER=$$corner SWB_MODE=$$mode HRESETN_REPORT=$(HRESETN_DIR)/$${mode}_$$corner.rpt \
+	            $(CHECK_RUN) checks/hresetn_paths.tcl > $(HRESETN_DIR)/$${mode}_$$corner.log 2>&1 || \
+	            { tail -20 $(HRESETN_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	done
 
 # ---------------------------------------------------------------------------
