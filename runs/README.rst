@@ -153,6 +153,16 @@ T54  top    clock tree    -427.8    -76,327.1      -1.2     n/a       n/a    134
 T54  top    global route  -375.2    -289,369.3     -54.2    3,027     n/a    134,565   65.20  149,582
 T54  top    route         -302.0    -246,949.1     3.1      n/a       0      134,565   65.59  156,312
 T54  top    ECO, finish   -273.2    -247,898.1     2.8      n/a       0      134,565   65.60  156,334
+T55  top    placement     6.7       0.0            -11.0    n/a       n/a    135,982   61.42  107,207
+T55  top    clock tree    -110.1    -26,801.5      0.9      n/a       n/a    135,982   63.83  138,064
+T55  top    global route  -417.0    -165,768.3     -64.7    2,860     n/a    135,982   64.36  146,060
+T55  top    route         -336.2    -186,803.3     3.5      n/a       0      135,982   64.74  152,680
+T55  top    ECO, finish   -161.4    -167,260.1     3.5      n/a       0      135,982   64.75  152,734
+T56  top    placement     7.1       0.0            -9.0     0.093     n/a    134,565   62.12  107,710
+T56  top    clock tree    -80.1     -3,033.3       -10.2    n/a       n/a    134,565   64.63  131,121
+T56  top    global route  -366.0    -153,864.6     -97.0    3,935     n/a    134,565   64.62  138,595
+T56  top    route         -263.9    -93,603.1      0.5      n/a       0      134,565   65.13  147,158
+T56  top    ECO, finish   -264.3    -95,437.9      0.5      n/a       0      134,565   65.13  147,199
 ===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -228,10 +238,14 @@ the finish. S16's clock tree row is from its rebuild for that record.
 The branch was then merged. T53 is T52's route with the ECO stage's
 repair of hold on the extracted wires and of port register clocks
 (record ``top_eco``, section 3). S20 and T54 size both cores from the
-growth measured on S19 and T53 (record ``core_sizing``). S20 and T54
-after its ECO stage are the layouts of this commit. The slice core of
+growth measured on S19 and T53 (record ``core_sizing``). The slice core of
 the S19 rows was given as S16's in an earlier version of this table, and
-T52's as T47's; both are corrected.
+T52's as T47's; both are corrected. T55 and T56 are laid out from the
+top RTL with the AHB side's reset changes and ``hresetn`` timed as an AHB
+input (record ``ahb_reset``). T55's core came out one row taller and its
+die over the goal, and T56 sizes the core with 28% of growth in place of
+29%. S20, rebuilt on a replaced build machine to the same figures, and
+T56 after its ECO stage are the layouts of this commit.
 Each top run used the slice views of the slice run before it, but T50
 and T51, which used those of S16. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
@@ -273,5 +287,6 @@ Record                        Subject
 ``quarter_power.rst``         S17 to S19 and T50 to T52: the changes for quarter-load power
 ``core_sizing.rst``           S20 and T54: both cores sized from the measured growth
 ``release.rst``               the clean-checkout rebuild and sign-off runs of the release
+``ahb_reset.rst``             T55 and T56: the AHB side's reset faults, their checks and layout
 ``signoff.csv``               figures of the recorded sign-off runs, written by ``signoff run --record``
 ============================  ==============================================================
