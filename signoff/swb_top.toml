@@ -78,21 +78,6 @@ to     = ["slices[0].u_slice.rst_n", "slices[1].u_slice.rst_n", "slices[2].u_sli
 modes  = ["func"]
 reason = "with test_mode at 0 each slice's rst_n comes from the top's two-flop synchronizer beside the slice, ANDed with a register of the core reset; the raw pin passes only in test mode, and the slice's own reset stages are judged in its own sign-off"
 
-# In functional mode the core reset is the synchronized one, and rst_n
-# reaches these registers only through the test-mode select of the reset
-# control. Synthesis folded that select into their input logic so that
-# rst_n still has a structural path with test_mode at 0 (for
-# slice_hold_n[0], OA222 term C1 of Y = X & (rst_n | X)), which case
-# analysis does not cut. The routed netlist proves equal to the RTL, where
-# core_rst_n = test_mode ? rst_n : (core_sync_n & ~core_hold).
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["slice_hold_n*", "u_cmd_core.cmd_ack", "u_cmd_core.core_cmd_valid", "u_cmd_core.core_wake",
-          "u_cmd_core.state*", "u_reset_control.core_in_reset"]
-modes  = ["func"]
-reason = "with test_mode at 0 these registers take the synchronized core reset; the path from rst_n through the folded test-mode select has no effect there, as the equivalence of the routed netlist to the RTL shows"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
