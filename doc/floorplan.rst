@@ -221,16 +221,17 @@ channels of at most 12 um between them. The outline follows the slice's
 LEF, so a new slice outline changes the width and the strip above the
 slices without edits. The height then follows from the top's own cells at
 a utilization of 64%, and the die must stay within the area goal of
-137,000 um2. The figures below come from the synthesis and layout of T54
-(``runs/core_sizing.rst``) with the slices of S20.
+137,000 um2. The figures below come from the synthesis and layout of T56
+with the slices of S20 (run record "AHB side reset faults, and the top of
+T55 and T56", section 4).
 
 =========================================  ===================
 Item                                       Value
 =========================================  ===================
-synthesized cells of the top's own logic   78,602
+synthesized cells of the top's own logic   79,272
 flops                                      28,759
-cell area with scan flops                  16,318.0 um2
-clock tree and repair buffers              29%
+cell area with scan flops                  16,393.0 um2
+clock tree and repair buffers              28%
 slices, 4 x 156.384 x 99.360 um            62,153.2 um2
 queue and descriptor SRAMs                 2,829.1 um2
 core                                       655.776 x 205.200 um
@@ -240,10 +241,10 @@ die area (goal at most 137,000 um2)        136,430.6 um2
 
 The top's own cells grew by 42% from synthesis to routing in T53. A core
 for 64% at that growth would make a die of about 139,600 um2, so the
-allowance is 29%, the largest at which the die stays within its goal. The
-top placed at 62.04% and routed at 65.60% (T54), over its target. The 3.6
-points from placement to routing are the clock tree and the repair of the
-global routes.
+allowance is 28%, the largest whole percent at which the die stays within
+its goal. The top placed at 62.12% and routed at 65.13% (T56), over its
+target. The 3.0 points from placement to routing are the clock tree and
+the repair of the global routes.
 
 2.2 Placement of the blocks
 ---------------------------
