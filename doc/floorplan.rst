@@ -332,9 +332,10 @@ each enable are dealt out again among its gates by place, in groups of at
 most 20 um half perimeter, and each gate moves to its group as an SLVT
 ICGx2, as in the slice (section 1.5), with copies where the enable needs
 more groups. In T47, 5,543 gates were placed so, 1,547 of them copies,
-and the largest clock slew was 97.7 ps at SS. In T54, with the gather
-unit's load enables of the quarter-load changes, 5,424 gates were placed
-so, 1,308 of them copies, and the largest clock slew was 96.8 ps at SS.
+and the largest clock slew was 97.7 ps at SS. In T56, with the gather
+unit's load enables of the quarter-load changes, 5,562 gates were placed
+so, 1,446 of them copies. The largest register clock slew at SS was
+98.8 ps once the tree was built and 93.5 ps on the routed layout.
 The slice's merge of each enable's gates into one (section 1.5) was tried
 at the top in T51 and left out for its hold at the finish
 (``runs/quarter_power.rst``). T42 copied each gate once
