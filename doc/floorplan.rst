@@ -334,7 +334,7 @@ ICGx2, as in the slice (section 1.5), with copies where the enable needs
 more groups. In T47, 5,543 gates were placed so, 1,547 of them copies,
 and the largest clock slew was 97.7 ps at SS. In T56, with the gather
 unit's load enables of the quarter-load changes, 5,562 gates were placed
-so, 1,446 of them copies. The largest register clock slew at SS was
+so, 1,446 of them copies. The largest clock slew at SS was
 98.8 ps once the tree was built and 93.5 ps on the routed layout.
 The slice's merge of each enable's gates into one (section 1.5) was tried
 at the top in T51 and left out for its hold at the finish
