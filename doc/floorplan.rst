@@ -287,7 +287,7 @@ column's read data to the address generator in the middle and the lanes
 back out.
 
 The gather unit is held in a box at the west end of the strip, beside its
-port, 52.3 um wide and as tall as the strip, during global placement. Its
+port, 57.9 um wide and as tall as the strip, during global placement. Its
 search bus runs one register-to-register hop to the transport registers of
 all four slices, and the slices' answers come back over the same span.
 
@@ -381,8 +381,8 @@ the nearest VSS row. The M9 pitch of each rail is a ninth of 50 um, so
 every ninth VDD strap passes under a column of VDD bumps and the VSS strap
 25 um further lies under the VSS bumps. Each pad covers three straps of
 its own rail. A bump feeds each of them at points 4 um apart over the
-pad's length, where the strap reaches. On the present die (666.576 um by
-205.2 um) this gives 52 VDD bumps with 702 feed points and 52 VSS bumps
+pad's length, where the strap reaches. On the present die (657.936 um by
+207.36 um) this gives 52 VDD bumps with 741 feed points and 52 VSS bumps
 with 780. These points are the top's supply sources in sign-off and in the
 project's IR check alike, both written by one script from the layout.
 
@@ -484,7 +484,7 @@ synchronizer. The chains are listed below.
 Level      Clock   Chains         Scan bits            Flops per chain
 =========  ======  =============  ===================  =================
 slice      clk     16             0 to 15              867 to 868
-top        clk     32             64 to 95             853 to 854
+top        clk     32             64 to 95             893 to 894
 top        hclk    2              96 and 97            77 and 78
 =========  ======  =============  ===================  =================
 
