@@ -62,7 +62,7 @@ run then stops at the window end. The simulator runs the clock at 740 ps,
 since its time step is 1 ps, so rates are 0.1% above those at 740.7 ps.
 The simulation has no delays, so glitches are not counted. Registers that
 no reset reaches and no load has written stay unknown, which counts as no
-activity. That is 143 nets of the slice and 1,362 of the top over the
+activity. That is 143 nets of the slice and 1,040 of the top over the
 quarter window.
 
 3. Standard-cell power
@@ -70,24 +70,24 @@ quarter window.
 
 Power is computed at TT (0.70 V, 25 C), the power corner of sign-off, on
 the routed layouts with their extracted parasitics (``final.def`` and
-``final.spef``): the slice of run S20 and the top of run T54. SRAM and
+``final.spef``): the slice of run S20 and the top of run T56. SRAM and
 slice views are left out of the standard-cell figure. The results in mW
 are listed below (``make power``).
 
 ===================  ===========  ===========  ===========  ============  ==============
 Level                Full load    Quarter      Idle         Idle / full   Quarter / full
 ===================  ===========  ===========  ===========  ============  ==============
-top                  127.20       66.10        4.78         3.8%          52.0%
+top                  126.60       66.30        4.33         3.4%          52.4%
 slice 0              19.30        12.15        0.17         0.9%          63.0%
 slice 1              19.33        9.46         0.17         0.9%          48.9%
 slice 2              19.31        8.90         0.17         0.9%          46.1%
 slice 3              19.31        8.99         0.17         0.9%          46.6%
-in all               204.45       105.60       5.46         2.7%          51.7%
+in all               203.85       105.80       5.02         2.5%          51.9%
 ===================  ===========  ===========  ===========  ============  ==============
 
 The idle budget is met at each level and in all. The quarter-load budget is
 missed at each level and in all. The 43 SRAMs add 107.5 mW at 2.5 mW each,
-an estimate, which gives 311.95 mW for the unit at full load and 2.29 W/mm2
+an estimate, which gives 311.35 mW for the unit at full load and 2.28 W/mm2
 over the top's die (657.936 um by 207.360 um). Against S16 and T47, before
 the changes of section 4.4, the unit's full-load power fell from 230.59 mW
 and its quarter-load power from 132.89 mW (57.6%).
@@ -101,9 +101,9 @@ three groups, and the other columns leave it out.
 Level    Load      Clock mW   Sequential  Combinational  Leakage    Total mW
                               mW          mW             mW
 =======  ========  =========  ==========  =============  =========  =========
-top      full      41.10      40.45       44.90          0.71       127.16
-top      quarter   26.70      15.28       23.33          0.70       66.01
-top      idle      3.03       0.93        0.00           0.81       4.77
+top      full      41.90      40.75       43.40          0.69       126.74
+top      quarter   26.70      15.44       23.45          0.67       66.26
+top      idle      2.67       0.87        0.00           0.79       4.33
 slices   full      20.68      35.75       20.48          0.36       77.27
 slices   quarter   11.74      16.33       11.08          0.36       39.51
 slices   idle      0.24       0.03        0.00           0.42       0.69
@@ -255,7 +255,7 @@ came from another power analysis, which prices clock nets lower
 The changes below were proposed for the RTL and for clock gating. Changes
 2 to 4 are now in the RTL, and change 1 is made in the slice's clock tree
 stage, not at the top. The run record of S17 to S19 and T50 to T52 gives
-what they saved, and the routed figures of section 3, from S20 and T54,
+what they saved, and the routed figures of section 3, from S20 and T56,
 include them. Each saving below is the estimate made beforehand, from the
 breakdown of S16 and T47, for the four slices together or for the top.
 
