@@ -339,14 +339,14 @@ Level      Rail    Worst mV  Worst %   Limit %   Where
 =========  ======  ========  ========  ========  =============================================
 slice      VDD     2.71      0.39      0.4       ``clkbuf_sram12133`` (67.9, 39.1)
 slice      VSS     2.17      0.31      0.4       ``clkbuf_sram12137`` (145.3, 38.9)
-top        VDD     7.46      1.07      2.0       slice 3's node (578.6, 53.8)
-top        VSS     8.64      1.24      2.0       a filler cell at the north edge (225.1, 203.0)
-flat       VDD     10.16     1.45      3.0       an SRAM clock buffer in slice 3 (568.3, 43.5)
-flat       VSS     8.64      1.24      3.0       as the top
+top        VDD     7.52      1.07      2.0       ``FILLER_282_5102`` (276.6, 177.4)
+top        VSS     9.49      1.36      2.0       ``clkbuf_sram33121`` (225.1, 203.0)
+flat       VDD     10.17     1.45      3.0       an SRAM clock buffer in slice 3 (568.3, 43.5)
+flat       VSS     9.49      1.36      3.0       as the top
 =========  ======  ========  ========  ========  =============================================
 
 The slice rows come from the routed slice of run S20 and the top and flat
-rows from the routed top of run T54 with the grid of the floorplan
+rows from the routed top of run T56 with the grid of the floorplan
 document (section 3), all at 1.25 times full load (``make ir ir-flat``).
 Every share is met. The slice's own drop rose from 0.28% in S16 to 0.39%
 in S20, whose core is 3.5% smaller for the same cells, and it is worst at
