@@ -221,16 +221,17 @@ channels of at most 12 um between them. The outline follows the slice's
 LEF, so a new slice outline changes the width and the strip above the
 slices without edits. The height then follows from the top's own cells at
 a utilization of 64%, and the die must stay within the area goal of
-137,000 um2. The figures below come from the synthesis and layout of T54
-(``runs/core_sizing.rst``) with the slices of S20.
+137,000 um2. The figures below come from the synthesis and layout of T56
+with the slices of S20 (run record "AHB side reset faults, and the top of
+T55 and T56", section 4).
 
 =========================================  ===================
 Item                                       Value
 =========================================  ===================
-synthesized cells of the top's own logic   78,602
+synthesized cells of the top's own logic   79,272
 flops                                      28,759
-cell area with scan flops                  16,318.0 um2
-clock tree and repair buffers              29%
+cell area with scan flops                  16,393.0 um2
+clock tree and repair buffers              28%
 slices, 4 x 156.384 x 99.360 um            62,153.2 um2
 queue and descriptor SRAMs                 2,829.1 um2
 core                                       655.776 x 205.200 um
@@ -240,10 +241,10 @@ die area (goal at most 137,000 um2)        136,430.6 um2
 
 The top's own cells grew by 42% from synthesis to routing in T53. A core
 for 64% at that growth would make a die of about 139,600 um2, so the
-allowance is 29%, the largest at which the die stays within its goal. The
-top placed at 62.04% and routed at 65.60% (T54), over its target. The 3.6
-points from placement to routing are the clock tree and the repair of the
-global routes.
+allowance is 28%, the largest whole percent at which the die stays within
+its goal. The top placed at 62.12% and routed at 65.13% (T56), over its
+target. The 3.0 points from placement to routing are the clock tree and
+the repair of the global routes.
 
 2.2 Placement of the blocks
 ---------------------------
@@ -286,7 +287,7 @@ column's read data to the address generator in the middle and the lanes
 back out.
 
 The gather unit is held in a box at the west end of the strip, beside its
-port, 52.3 um wide and as tall as the strip, during global placement. Its
+port, 57.9 um wide and as tall as the strip, during global placement. Its
 search bus runs one register-to-register hop to the transport registers of
 all four slices, and the slices' answers come back over the same span.
 
@@ -331,9 +332,10 @@ each enable are dealt out again among its gates by place, in groups of at
 most 20 um half perimeter, and each gate moves to its group as an SLVT
 ICGx2, as in the slice (section 1.5), with copies where the enable needs
 more groups. In T47, 5,543 gates were placed so, 1,547 of them copies,
-and the largest clock slew was 97.7 ps at SS. In T54, with the gather
-unit's load enables of the quarter-load changes, 5,424 gates were placed
-so, 1,308 of them copies, and the largest clock slew was 96.8 ps at SS.
+and the largest clock slew was 97.7 ps at SS. In T56, with the gather
+unit's load enables of the quarter-load changes, 5,562 gates were placed
+so, 1,446 of them copies. The largest clock slew at SS was
+98.8 ps once the tree was built and 93.5 ps on the routed layout.
 The slice's merge of each enable's gates into one (section 1.5) was tried
 at the top in T51 and left out for its hold at the finish
 (``runs/quarter_power.rst``). T42 copied each gate once
@@ -379,8 +381,8 @@ the nearest VSS row. The M9 pitch of each rail is a ninth of 50 um, so
 every ninth VDD strap passes under a column of VDD bumps and the VSS strap
 25 um further lies under the VSS bumps. Each pad covers three straps of
 its own rail. A bump feeds each of them at points 4 um apart over the
-pad's length, where the strap reaches. On the present die (666.576 um by
-205.2 um) this gives 52 VDD bumps with 702 feed points and 52 VSS bumps
+pad's length, where the strap reaches. On the present die (657.936 um by
+207.36 um) this gives 52 VDD bumps with 741 feed points and 52 VSS bumps
 with 780. These points are the top's supply sources in sign-off and in the
 project's IR check alike, both written by one script from the layout.
 
@@ -482,7 +484,7 @@ synchronizer. The chains are listed below.
 Level      Clock   Chains         Scan bits            Flops per chain
 =========  ======  =============  ===================  =================
 slice      clk     16             0 to 15              867 to 868
-top        clk     32             64 to 95             853 to 854
+top        clk     32             64 to 95             893 to 894
 top        hclk    2              96 and 97            77 and 78
 =========  ======  =============  ===================  =================
 
