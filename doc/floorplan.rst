@@ -169,8 +169,8 @@ largest SRAM clock slew at TT              57.4 ps       56.7 ps       38.0 ps
 The gated branches of S20 run from 152 to 258 ps at SS, so the latest
 registers are 8 ps past the 250 ps aim. The top balances its own
 registers to the slice's view, and the flat timing of the whole die
-(``make flat-timing``) reads the spread as about 49 ps between the mean
-clock arrival of the whole die and that of the top's own registers at FF,
+(``make flat-timing``) read the spread on T54 as about 49 ps between the
+mean clock arrival of the whole die and that of the top's own registers at FF,
 which is the cause of the flat hold row in ``signoff/pending``.
 
 1.6 Power grid
@@ -483,7 +483,7 @@ synchronizer. The chains are listed below.
 =========  ======  =============  ===================  =================
 Level      Clock   Chains         Scan bits            Flops per chain
 =========  ======  =============  ===================  =================
-slice      clk     16             0 to 15              867 to 868
+slice      clk     16             0 to 15              566 to 567
 top        clk     32             64 to 95             893 to 894
 top        hclk    2              96 and 97            77 and 78
 =========  ======  =============  ===================  =================

@@ -62,8 +62,8 @@ run then stops at the window end. The simulator runs the clock at 740 ps,
 since its time step is 1 ps, so rates are 0.1% above those at 740.7 ps.
 The simulation has no delays, so glitches are not counted. Registers that
 no reset reaches and no load has written stay unknown, which counts as no
-activity. That is 143 nets of the slice and 1,040 of the top over the
-quarter window.
+activity. Over the quarter window that is 140 nets in each of slices 0 to
+2, 832 in slice 3 and 1,040 of the top.
 
 3. Standard-cell power
 ======================
@@ -382,13 +382,8 @@ flat maps draw the slices' cells, with red at 3%.
 6. Caveats
 ==========
 
-* The top is placed, not routed. Its figures have no clock tree, no hold
-  buffers and estimated wires, so they are estimates, and the top's IR drop
-  has its clock power in the root gates and no signal wires on the grid's
-  tracks. The idle figures miss the top's tree above the unit root gates,
-  which at idle is most of what switches.
-* The slice's figures come from the routed layout with extracted
-  parasitics, before any sign-off repair.
+* Both levels' figures come from the routed layouts with extracted
+  parasitics.
 * SRAM power is the estimate of 2.5 mW each, from a typical-only model, in
   the IR drop and in the unit's total. It is left out of the budgets.
 * The activity has no glitches, since the simulation has no delays.
@@ -410,7 +405,7 @@ The make variables below select the inputs.
 =======================  ===================  ===================================================
 Variable                 Default              Use
 =======================  ===================  ===================================================
-``POWER_STAGE``          ``placed``           layout of both levels, ``build/LEVEL/STAGE.def``
+``POWER_STAGE``          ``final``            layout of both levels, ``build/LEVEL/STAGE.def``
 ``POWER_STAGE_SLICE``    ``POWER_STAGE``      layout of the slice alone
 ``POWER_STAGE_TOP``      ``POWER_STAGE``      layout of the top alone
 ``POWER_JOBS``           4                    sessions side by side, one thread each
@@ -420,7 +415,8 @@ Variable                 Default              Use
 
 Where ``build/LEVEL/STAGE.spef`` exists, its parasitics replace the
 estimate from the placement. A change of stage rebuilds everything from the
-netlists on. The figures above come from ``make POWER_STAGE_SLICE=final``.
+netlists on. The figures above come from ``make power`` and ``make ir``
+with the defaults.
 
 The targets are listed below.
 
