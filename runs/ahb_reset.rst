@@ -147,3 +147,54 @@ The functional setup path to ``read_phase`` at SS reads::
            2332.1 ^ u_ahb_slave.read_phase$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
      -39.5 2292.7   library setup time
             734.7   slack (MET)
+
+6. Sign-off of T56
+==================
+
+The top's whole sign-off run on T56 (commit aa29140, ``signoff run
+--record``, 12,675 s with six jobs) ended in SIGNOFF FAIL, with 22 checks
+passed. Its lines are listed below.
+
+.. code-block:: text
+
+    OPEN  slack        37 of 42 items passed
+          fail setup/func/SS: -0.26362 ns, u_desc_table.q2_seq[1]$_DFFE_PP_/QN to u_addr_gen.a1_seq[1]$_DFFE_PP_/D; 1802 of 66270 endpoints miss
+          fail output_setup/func/SS: -0.024962 ns, slice_reset[2].u_sync.second_q$_DFF_PN0_/QN to ch2_valid; 3 of 2571 endpoints miss
+          fail setup/func/TT: -0.005087 ns, 1 of 66270 endpoints miss
+          fail hold/func/FF: -0.000444 ns, llc_valid to u_llc_ingress.line_valid$_DFF_P_/D; 1 of 66122 endpoints miss
+          fail hold/shift/FF: -0.000444 ns, the same path
+    FAIL  electrical   17 of 19 items passed
+          fail slew/func/SS: 4 pins over; worst _086014_/A3 0.2052 ns (at most 0.15), load_slew52729/A 0.2051 ns (at most 0.15)
+          fail slew/shift/SS: the same pins
+    PASS  clocks       16 of 16 items passed
+    PASS  crossings    11 of 11 items passed
+    OPEN  mutants      1 of 2 items passed (25 of 30 caught, 16 of 20 in control logic)
+    OPEN  placement    3 of 4 items passed (check_placement range error, tool row)
+    ERROR power        error run: macro.report: there is no file build/signoff/swb_slice/report.json
+    ERROR ir           the same
+    ERROR levels       the same
+
+Clocks passed with 30.7 ps of port register skew against 37.0 ps and
+58.7 ps of clock slew at TT against 60 ps. DRC, LVS, routing, equivalence,
+the RTL check, gate-level simulation, crossings, exceptions, constraints,
+the SDC check, macros and the die goal (136,430 um2) passed.
+
+Power, IR and levels read the slice's own whole sign-off report, which was
+not on the replaced build machine: the slice's run had been made on the
+earlier machine, and the top's run was started before the slice's was
+repeated here. These three were then run again alone (section 7).
+
+The slew miss is one net of the ``test_mode`` fanout. An INVx1
+(``_084563_``) at the end of a chain of repair buffers drives three loads
+over about 90 um of wire, 14 fF, and sign-off reads 205 ps of slew at SS
+in both modes. The flow holds ``test_mode`` by case analysis while it
+repairs, because releasing it put the reset tree on paths of a whole cycle,
+and its timer then gives a net behind a constant no slew (21.8 ps at that
+pin), so neither the repair nor the ECO stage saw the net. T54's layout
+had no such net. The fix, a repair of the limits with ``test_mode`` free
+before the ECO stage's timing repair, needs a new layout and was not made
+in this run. The item stands in ``signoff/pending``.
+
+The hold miss of 0.4 ps at ``llc_valid`` is the input path that the flat
+timing also reads as the worst hold path (-15.3 ps flat). The flow read
++0.5 ps on the same layout.

@@ -45,7 +45,7 @@ swb_top,bench_contiguous4_offset4_lines_per_cycle,1
 swb_top,bench_contiguous8_lines_per_cycle,1
 swb_top,bench_contiguous8_offset56_lines_per_cycle,1
 swb_top,bench_contiguous8_offset8_lines_per_cycle,1
-swb_top,bench_cycles,2098
+swb_top,bench_cycles,2110
 swb_top,bench_element_writes_per_cycle,16
 swb_top,bench_gather_hit_latency_max,10
 swb_top,bench_gather_miss_latency_max,6
@@ -60,18 +60,17 @@ swb_top,bench_queued_lines_gather_latency_max,6
 swb_top,bench_slice_hit_latency_max,10
 swb_top,bench_stale_case_gather_after_line_cycles,1
 swb_top,bench_stalled_lines_accepted,83
-swb_top,bench_window_end_ns,1188.07
-swb_top,bench_window_start_ns,300.07
-swb_top,cell_area_um2,23066.2
+swb_top,bench_window_end_ns,1196.95
+swb_top,bench_window_start_ns,308.95
+swb_top,cell_area_um2,22437.2
 swb_top,core_area_um2,134565
 swb_top,die_area_um2,136430
-swb_top,excepted_endpoints,1531
-swb_top,exceptions,18
-swb_top,hold_slack_ns,0.002451
-swb_top,max_delays_ns,24.6903
+swb_top,excepted_endpoints,1205
+swb_top,exceptions,21
+swb_top,hold_slack_ns,-0.000444
+swb_top,max_delays_ns,24.5669
 swb_top,period_ns,0.7407
-swb_top,power_mw,406.861
-swb_top,setup_slack_ns,-0.258239
-swb_top,synth_cells,78587
-swb_top,timed_endpoints,137372
-swb_top,wire_length_um,1.60667e+06
+swb_top,setup_slack_ns,-0.263617
+swb_top,synth_cells,79257
+swb_top,timed_endpoints,137700
+swb_top,wire_length_um,1.59353e+06
