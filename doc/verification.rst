@@ -512,6 +512,7 @@ transport stage RTL             top    23 of 30    0           17 of 20
 transport stage RTL             slice  26 of 30    3           18 of 20
 idle at every run end           top    23 of 30    0           17 of 20
 idle at every run end           slice  26 of 30    3           18 of 20
+AHB reset cases, T56            top    25 of 30    0           16 of 20
 ==============================  =====  ==========  ==========  ===============
 
 The first round (full buffer, chains closed by gathers, gathers behind
@@ -714,7 +715,10 @@ Mutant   Level  Runs that fail on the copy                           Check
 
 The root gate check thus catches four of the seven survivors at the top
 over all modules, which would bring the top to 27 of 30, and one control
-survivor of the slice. Sign-off cannot count these, because its bench may
+survivor of the slice. In the whole sign-off run of T56, with the AHB
+reset cases of section 6.4 in the bench, mutant 23 was caught as well
+(by ``test=reset_ahb``). The top's survivors over all modules are 9, 10, 22, 26 and 28, and
+with the root gate check's three of them the count would be 28 of 30. Sign-off cannot count these, because its bench may
 not reach inside the design, and the proof that would replace 9, 10 and 29
 as changing no output does not run at the top. Mutants 23, 26 and 28 over
 all modules and 91, 92, 99 and 105 in control logic remain without a check
