@@ -720,7 +720,7 @@ reset cases of section 6.4 in the bench, mutant 23 was caught as well
 (by ``test=reset_ahb``). The top's survivors over all modules are 9, 10, 22, 26 and 28, and
 with the root gate check's three of them the count would be 28 of 30. Sign-off cannot count these, because its bench may
 not reach inside the design, and the proof that would replace 9, 10 and 29
-as changing no output does not run at the top. Mutants 23, 26 and 28 over
+as changing no output does not run at the top. Mutants 26 and 28 over
 all modules and 91, 92, 99 and 105 in control logic remain without a check
 that the specification supports.
 
