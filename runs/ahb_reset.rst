@@ -198,3 +198,33 @@ in this run. The item stands in ``signoff/pending``.
 The hold miss of 0.4 ps at ``llc_valid`` is the input path that the flat
 timing also reads as the worst hold path (-15.3 ps flat). The flow read
 +0.5 ps on the same layout.
+
+7. Slice run and the top's power, IR and levels
+===============================================
+
+The slice's whole sign-off run on the present build (the files of commit
+aa29140, S20 rebuilt to the same figures) passed 28 checks and failed its
+record check alone, on one testbench figure that the AHB reset cases
+moved::
+
+    FAIL  record       39 of 40 items passed
+          fail bench_window_start_ns: 308.95, recorded as 300.07 (within 6)
+
+The run with ``--record`` then ended in SIGNOFF PASS with 28 checks passed
+(setup +10.9 ps, hold +8.7 ps, IR drop 0.20%, mutants 26 of 30 and 15 of
+20 in control logic), and wrote the slice's figures to
+``runs/signoff.csv``. The top's power, IR and levels checks were then run
+alone (``--only power,ir,levels``) against the first of these slice
+reports, in 1,997 s.
+
+.. code-block:: text
+
+    PASS  power        4 of 4 items passed (405.26 mW, each swb_slice with the 65.23 mW of its own run)
+    PASS  ir           2 of 2 items passed (0.886% at worst, 6.2 mV; VDD at 741 feed points, VSS at 780)
+    FAIL  levels       fail swb_slice: build/signoff/swb_slice/report.json says FAIL
+
+Levels read the report of the slice's first run, whose only failure was
+the record check, because the run with ``--record`` was written to a
+folder of its own (``build/signoff/swb_slice_record``) so as not to
+empty the slice report that the top's run was reading. Levels was not
+run again against a passing slice report in this session.

@@ -7,7 +7,7 @@ swb_slice,bench_contiguous4_offset4_lines_per_cycle,1
 swb_slice,bench_contiguous8_lines_per_cycle,1
 swb_slice,bench_contiguous8_offset56_lines_per_cycle,1
 swb_slice,bench_contiguous8_offset8_lines_per_cycle,1
-swb_slice,bench_cycles,2098
+swb_slice,bench_cycles,2110
 swb_slice,bench_element_writes_per_cycle,16
 swb_slice,bench_gather_hit_latency_max,10
 swb_slice,bench_gather_miss_latency_max,6
@@ -22,8 +22,8 @@ swb_slice,bench_queued_lines_gather_latency_max,6
 swb_slice,bench_slice_hit_latency_max,10
 swb_slice,bench_stale_case_gather_after_line_cycles,1
 swb_slice,bench_stalled_lines_accepted,83
-swb_slice,bench_window_end_ns,1188.07
-swb_slice,bench_window_start_ns,300.07
+swb_slice,bench_window_end_ns,1196.95
+swb_slice,bench_window_start_ns,308.95
 swb_slice,cell_area_um2,7219.14
 swb_slice,core_area_um2,14990.6
 swb_slice,die_area_um2,15538.3
@@ -32,7 +32,7 @@ swb_slice,exceptions,5
 swb_slice,hold_slack_ns,0.008655
 swb_slice,max_delays_ns,1.4814
 swb_slice,period_ns,0.7407
-swb_slice,power_mw,65.4225
+swb_slice,power_mw,65.2265
 swb_slice,setup_slack_ns,0.010873
 swb_slice,synth_cells,37444
 swb_slice,timed_endpoints,39974
