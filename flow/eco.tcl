@@ -9,24 +9,54 @@ load_stage 9_route
 set_thread_count $settings(threads)
 file mkdir $build/reports
 
-# The kit has one set of extraction rules, so the route stage's SPEF
-# serves both corners
-foreach name $corners {
-    read_spef -corner $name $build/9_route.spef
+# The kit has one set of extraction rules, so one SPEF serves both
+# corners. The port budgets count from the registers' mean clock arrival
+# as the SDC finds it when it is read, so the SDC is read again on the
+# extracted wires, as sign-off reads it. The SPEF is then read once more,
+# because the SDC's port loads are timed wrongly until it is.
+proc read_extracted {spef} {
+    global corners level
+    foreach name $corners {
+        read_spef -corner $name $spef
+    }
+    read_sdc constraints/$level.func.sdc
+    set_propagated_clock [all_clocks]
+    foreach name $corners {
+        read_spef -corner $name $spef
+    }
+}
+
+read_extracted $build/9_route.spef
+
+# Sign-off reads the slew of every net, the nets behind test mode and scan
+# enable too, while the timer gives a net behind a held constant no slew.
+# The limits are therefore checked and repaired with both ports free.
+proc release_test_mode {} {
+    unset_case_analysis [get_ports $::settings(test_mode_ports)]
+}
+
+proc hold_test_mode {} {
+    set_case_analysis 0 [get_ports $::settings(test_mode_ports)]
 }
 
 # ---------------------------------------------------------------------------
 # Violations
 # ---------------------------------------------------------------------------
 
+# Timing with the mode ports held, limits with them free
 proc eco_figures {} {
-    return [dict create \
+    set figures [dict create \
         setup_wns_ps [format %.1f [sta::worst_slack -max]] \
         setup_tns_ps [format %.1f [sta::total_negative_slack -max]] \
-        hold_wns_ps  [format %.1f [sta::worst_slack -min]] \
-        slew_pins    [sta::max_slew_violation_count] \
-        cap_pins     [sta::max_capacitance_violation_count] \
-        fanout_pins  [sta::max_fanout_violation_count]]
+        hold_wns_ps  [format %.1f [sta::worst_slack -min]]]
+    release_scan_ports
+    release_test_mode
+    dict set figures slew_pins   [sta::max_slew_violation_count]
+    dict set figures cap_pins    [sta::max_capacitance_violation_count]
+    dict set figures fanout_pins [sta::max_fanout_violation_count]
+    hold_test_mode
+    hold_scan_ports
+    return $figures
 }
 
 
@@ -36,9 +66,12 @@ if {[info exists settings(clock_route_layers)]} {
 }
 set_routing_layers {*}$layers
 
-# Pins over a slew or capacitance limit, by way of the report
+# Pins over a slew or capacitance limit, by way of the report, read with
+# scan enable already free
 proc limit_violators {report} {
+    release_test_mode
     report_check_types -max_slew -max_capacitance -violators > $report
+    hold_test_mode
     set channel [open $report]
     set pins [lsort -unique [regexp -all -inline -line {^\S+(?=[ \t].*VIOLATED)} [read $channel]]]
     close $channel
@@ -75,9 +108,9 @@ proc hold_violators {report} {
 # arrival of their clock's registers, at any corner, as {clock pin, offset
 # in ps}. Port budgets count from that mean, so a register off it takes
 # the difference out of the budget of its port.
-proc port_register_offsets {target} {
+proc port_registers {inputs} {
     set registers {}
-    foreach port [all_inputs] {
+    foreach port $inputs {
         if {[get_name $port] in [lmap clock [all_clocks] {get_name $clock}]} continue
         foreach pin [get_fanout -from $port -endpoints_only -flat] {
             if {[get_property $pin direction] eq "input"} {
@@ -92,7 +125,11 @@ proc port_register_offsets {target} {
             }
         }
     }
+    return $registers
+}
 
+proc port_register_offsets {target} {
+    set registers [port_registers [all_inputs]]
     set offsets {}
     foreach clock [lmap clock [all_clocks] {get_name $clock}] {
         dict for {corner pins} [::clock_arrival::sinks $clock] {
@@ -139,15 +176,146 @@ proc instance_states {} {
     return $states
 }
 
+# The driving instance of a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Useful skew on the worst setup paths. Where a path starts at a register
+# behind a clock gate that clocks registers alone, and those registers'
+# inputs and the gate's enable have room, the gate's clock pin is moved to
+# the input of the buffer that drives it, one level of the tree at a time.
+# The registers then launch one buffer delay earlier. It serves transport
+# paths that repair cannot shorten, such as the descriptor's sequence
+# number, whose register has two loads 400 um apart. Port registers are
+# left alone, since their budgets count from the mean arrival.
+proc launch_earlier {path_count levels room} {
+    set block [ord::get_db_block]
+    set port_cells [port_registers [data_inputs]]
+    set tried {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -slack_max 0] {
+        set start [get_property $path startpoint]
+        if {[catch {get_cells -of_objects $start} start_cell] || $start_cell eq ""} continue
+        set register [$block findInst [get_full_name $start_cell]]
+        if {$register eq "NULL" || ![[$register getMaster] isSequential]} continue
+        set clock_iterm [$register findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set gate [net_driver [$clock_iterm getNet]]
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
+        if {[dict exists $tried [$gate getName]]} continue
+        dict set tried [$gate getName] 1
+
+        # Registers alone behind the gate, none of them at a port
+        set registers {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isSequential] || [dict exists $port_cells [$inst getName]]} {
+                set registers {}
+                break
+            }
+            lappend registers $inst
+        }
+        if {$registers eq ""} continue
+        set inputs [list [get_pins [$gate getName]/ENA]]
+        foreach inst $registers {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+                    lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+
+        set gate_clock [$gate findITerm CLK]
+        for {set level 0} {$level < $levels} {incr level} {
+            set net    [$gate_clock getNet]
+            set buffer [net_driver $net]
+            if {$buffer eq "NULL" || ![get_property [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0] is_buffer]} break
+            set upstream NULL
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set upstream [$iterm getNet]
+                }
+            }
+            if {$upstream eq "NULL"} break
+
+            set before [get_property $start slack_max]
+            $gate_clock disconnect
+            $gate_clock connect $upstream
+            set after [get_property $start slack_max]
+            set least [tcl::mathfunc::min {*}[lmap pin $inputs {get_property $pin slack_max}]]
+            if {$after <= $before || $least < $room} {
+                $gate_clock disconnect
+                $gate_clock connect $net
+                break
+            }
+            puts [format "eco: %s clocked ahead of %s, %d registers, slack at %s %.1f -> %.1f ps, least input slack %.1f ps" \
+                [$gate getName] [$buffer getName] [llength $registers] [get_full_name $start] $before $after $least]
+        }
+    }
+}
+
+# Hold margin at the input ports. Each input path under the margin gets
+# delay cells at its endpoint, while its setup slack takes them.
+proc data_inputs {} {
+    global settings
+    set held [concat [lmap clock [all_clocks] {get_name $clock}] $settings(scan_mode_ports) $settings(test_mode_ports)]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni $held} {
+            lappend inputs $port
+        }
+    }
+    return $inputs
+}
+
+proc port_hold_short {margin} {
+    return [llength [find_timing_paths -path_delay min -from [data_inputs] -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]]
+}
+
+proc port_hold_repair {margin setup_room cell most} {
+    set inputs [data_inputs]
+    set given 0
+    set left {}
+    for {set pass 0} {$pass < $most} {incr pass} {
+        set paths [find_timing_paths -path_delay min -from $inputs -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+        set count 0
+        foreach path $paths {
+            set pin  [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {[get_property $pin slack_max] < $setup_room} {
+                dict set left $name [get_property $path slack]
+                continue
+            }
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_port_hold -net_name eco_port_hold_net
+            incr count
+        }
+        incr given $count
+        if {$count == 0} break
+    }
+    puts "eco: $given delay cells for hold margin at the input ports"
+    dict for {name slack} $left {
+        puts [format "eco: hold margin at %s left at %.1f ps, too little setup slack" $name $slack]
+    }
+    return $given
+}
+
 set before [eco_figures]
 stage_reports eco_before
 hold_scan_ports
 set hold_pins   [hold_violators $build/reports/eco_hold_pins.rpt]
 set off_clocks  [port_register_offsets $settings(port_skew_target)]
 dict set before port_registers_off [dict size $off_clocks]
+set port_hold_margin [expr {[info exists settings(eco_port_hold_margin)] ? $settings(eco_port_hold_margin) : 0}]
+dict set before port_hold_short [port_hold_short $port_hold_margin]
 set violated [expr {[dict get $before setup_wns_ps] < 0 || [dict get $before hold_wns_ps] < 0
                     || [dict get $before slew_pins] + [dict get $before cap_pins] + [dict get $before fanout_pins] > 0
-                    || [dict size $off_clocks] > 0}]
+                    || [dict size $off_clocks] > 0 || [dict get $before port_hold_short] > 0}]
 
 # An early port register's clock is delayed by a buffer at its clock pin.
 # The drivers of late ones are made at least twice as strong, and where a
@@ -232,15 +400,21 @@ while {$repair} {
 
     # Pins over a limit on the extracted wires, before the estimates of the
     # incremental global route take their place
+    release_scan_ports
     set limit_pins [limit_violators $build/reports/eco_limits_extracted.rpt]
 
     global_route -start_incremental -allow_congestion
-    release_scan_ports
     set block [ord::get_db_block]
 
-    # Port register clocks first, so that the repairs below see them
+    # Port register clocks first, then the launch clocks of the worst
+    # functional paths, so that the repairs below see them
     if {$round == 1} {
         repair_port_clocks $off_clocks
+        hold_scan_ports
+        if {[sta::worst_slack -max] < 0} {
+            launch_earlier $settings(eco_launch_paths) $settings(eco_launch_levels) $settings(eco_launch_room)
+        }
+        release_scan_ports
     }
 
     # Later rounds mend only the pins that the extraction shows over a
@@ -248,14 +422,20 @@ while {$repair} {
     # buffered 19 nets that met their limits, and one of them took 46 ps
     # from the worst setup path
     if {$round == 1} {
+        release_test_mode
         repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+        hold_test_mode
     }
 
     # Setup, then the limits that its repair breaks. Later rounds mend
-    # limits alone.
+    # limits alone. Test mode is held for setup repair, since left free it
+    # bypasses the reset synchronizers and puts the reset tree on paths of
+    # a whole cycle.
     if {$round == 1 && [sta::worst_slack -max] < 0} {
         repair_timing -setup -setup_margin $settings(setup_margin)
+        release_test_mode
         repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+        hold_test_mode
     }
 
     # repair_design leaves clock nets alone. Every pin still over a slew or
@@ -268,6 +448,10 @@ while {$repair} {
     set resized {}
     foreach name $pins {
         set pin  [get_pins $name]
+
+        # A driver over its limit shows at its loads too, where the wire
+        # can be split; at its own output it cannot
+        if {[get_property $pin direction] eq "output"} continue
         set net  [$block findNet [get_full_name [get_nets -of_objects $pin]]]
         set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
         set driver NULL
@@ -335,6 +519,10 @@ while {$repair} {
         set_dont_use $settings(hold_cells)
     }
     hold_scan_ports
+
+    if {$round == 1 && $port_hold_margin > 0} {
+        port_hold_repair $port_hold_margin $settings(eco_port_hold_setup_room) $settings(eco_hold_cell) $settings(eco_port_hold_cells)
+    }
 
     # A hold miss that only the extracted wires show gets one delay cell at
     # its endpoint, if the endpoint's setup slack takes the cell's delay
@@ -422,9 +610,7 @@ while {$repair} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     }
     write_spef $build/9_eco.spef
-    foreach name $corners {
-        read_spef -corner $name $build/9_eco.spef
-    }
+    read_extracted $build/9_eco.spef
 
     set figures [eco_figures]
     set count [expr {[dict get $figures slew_pins] + [dict get $figures cap_pins] + [dict get $figures fanout_pins]}]
@@ -448,7 +634,12 @@ if {!$violated} {
 
 set after [eco_figures]
 dict set after port_registers_off [dict size [port_register_offsets $settings(port_skew_target)]]
-foreach class {setup_wns_ps setup_tns_ps hold_wns_ps slew_pins cap_pins fanout_pins port_registers_off} {
-    puts [format "eco: %-14s %12s -> %s" $class [dict get $before $class] [dict get $after $class]]
+dict set after port_hold_short [port_hold_short $port_hold_margin]
+foreach class {setup_wns_ps setup_tns_ps hold_wns_ps slew_pins cap_pins fanout_pins port_registers_off port_hold_short} {
+    puts [format "eco: %-18s %12s -> %s" $class [dict get $before $class] [dict get $after $class]]
 }
-stage_reports eco [list drc_count $drc_count antenna_nets $antennas]
+
+# Limits with the mode ports free, which the stage's own reports, timed in
+# functional mode, do not show
+set mode_limit_pins [expr {[dict get $after slew_pins] + [dict get $after cap_pins] + [dict get $after fanout_pins]}]
+stage_reports eco [list drc_count $drc_count antenna_nets $antennas mode_limit_pins $mode_limit_pins]

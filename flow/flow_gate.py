@@ -34,11 +34,19 @@ ROUTED_ITEMS = (
     ("limits", "limit_pins", lambda value: value == 0, "pins over a slew, capacitance or fanout limit"),
 )
 
-# The supply check runs at placement and at the finish
+# Limits with scan_en and test_mode free, which the stages' own reports,
+# timed in functional mode, do not show, come from the ECO stage's summary
+MODE_ITEMS = (
+    ("limits", "mode_limit_pins", lambda value: value == 0,
+     "pins over a slew, capacitance or fanout limit with scan_en and test_mode free"),
+)
+
+# The summaries that each stage is judged by, and the supply check runs at
+# placement and at the finish
 STAGE_ITEMS = {
-    "place": ITEMS,
-    "global_route": ITEMS[:3] + GLOBAL_ROUTE_ITEMS,
-    "finish": ITEMS + ROUTED_ITEMS,
+    "place": (("place", ITEMS),),
+    "global_route": (("global_route", ITEMS[:3] + GLOBAL_ROUTE_ITEMS),),
+    "finish": (("finish", ITEMS + ROUTED_ITEMS), ("eco", MODE_ITEMS)),
 }
 
 
@@ -80,31 +88,31 @@ def main():
             print(f"FAIL  {level}: no stage {stage}")
             failed += 1
             continue
-        summary = pathlib.Path(arguments.build) / level / "reports" / f"{stage}_summary.txt"
-        items = STAGE_ITEMS[stage]
-        if not summary.exists():
-            print(f"FAIL  {level}: no {stage} summary at {summary}")
-            failed += 1
-            continue
-        try:
-            figures = read_summary(summary)
-        except ValueError as error:
-            print(f"FAIL  {error}")
-            failed += 1
-            continue
-        for item, figure, meets, what in items:
-            key = f"flow.{level}.{item}"
-            if figure not in figures:
-                print(f"FAIL  {key}: figure {figure} missing from {summary}")
+        for source, items in STAGE_ITEMS[stage]:
+            summary = pathlib.Path(arguments.build) / level / "reports" / f"{source}_summary.txt"
+            if not summary.exists():
+                print(f"FAIL  {level}: no {source} summary at {summary}")
                 failed += 1
-            elif meets(figures[figure]):
-                print(f"PASS  {key}: {what} {figures[figure]:g}")
-            elif key in pending:
-                used.add(key)
-                print(f"OPEN  {key}: {what} {figures[figure]:g}, listed as pending")
-            else:
-                print(f"FAIL  {key}: {what} {figures[figure]:g}")
+                continue
+            try:
+                figures = read_summary(summary)
+            except ValueError as error:
+                print(f"FAIL  {error}")
                 failed += 1
+                continue
+            for item, figure, meets, what in items:
+                key = f"flow.{level}.{item}"
+                if figure not in figures:
+                    print(f"FAIL  {key}: figure {figure} missing from {summary}")
+                    failed += 1
+                elif meets(figures[figure]):
+                    print(f"PASS  {key}: {what} {figures[figure]:g}")
+                elif key in pending:
+                    used.add(key)
+                    print(f"OPEN  {key}: {what} {figures[figure]:g}, listed as pending")
+                else:
+                    print(f"FAIL  {key}: {what} {figures[figure]:g}")
+                    failed += 1
 
     # A pending row under which nothing fails must go
     levels = [entry.partition(":")[0] for entry in arguments.levels]

@@ -123,6 +123,13 @@ set settings(eco_hold_cell)       HB1xp67_ASAP7_75t_R
 set settings(eco_hold_setup_room) 100
 set settings(eco_skew_cell)       BUFx2_ASAP7_75t_R
 set settings(port_skew_target)    30
+set settings(test_mode_ports)     {test_mode}
+
+# Useful skew on the worst paths: a clock gate may move up to two levels of
+# the tree, while its registers' inputs and its enable keep 50 ps
+set settings(eco_launch_paths)    20
+set settings(eco_launch_levels)   2
+set settings(eco_launch_room)     50
 
 # ---------------------------------------------------------------------------
 # Finish

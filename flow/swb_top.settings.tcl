@@ -173,6 +173,21 @@ set settings(eco_hold_cell)       HB1xp67_ASAP7_75t_R
 set settings(eco_hold_setup_room) 100
 set settings(eco_skew_cell)       BUFx2_ASAP7_75t_R
 set settings(port_skew_target)    30
+set settings(test_mode_ports)     {test_mode}
+
+# Useful skew on the worst paths: a clock gate may move up to two levels of
+# the tree, while its registers' inputs and its enable keep 50 ps
+set settings(eco_launch_paths)    20
+set settings(eco_launch_levels)   2
+set settings(eco_launch_room)     50
+
+# Hold margin at the input ports for flat timing. Its port budgets count
+# from the mean clock arrival of every register on the die, the slices'
+# too, which lies before the top's own, and it reads hold at the inputs
+# up to 16 ps worse than the top alone.
+set settings(eco_port_hold_margin)     20
+set settings(eco_port_hold_cells)      4
+set settings(eco_port_hold_setup_room) 60
 
 # ---------------------------------------------------------------------------
 # Finish
