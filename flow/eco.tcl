@@ -274,33 +274,38 @@ proc data_inputs {} {
     return $inputs
 }
 
-proc port_hold_short {margin} {
-    return [llength [find_timing_paths -path_delay min -from [data_inputs] -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]]
+# Hold paths under the margin, one for each endpoint, from the given
+# inputs or from anywhere
+proc hold_short_paths {margin inputs} {
+    set from [expr {$inputs eq "" ? {} : [list -from $inputs]}]
+    return [find_timing_paths -path_delay min {*}$from -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
 }
 
-proc port_hold_repair {margin setup_room cell most} {
-    set inputs [data_inputs]
+proc port_hold_short {margin} {
+    return [llength [hold_short_paths $margin [data_inputs]]]
+}
+
+proc endpoint_hold_repair {inputs margin setup_room cell most name} {
     set given 0
     set left {}
     for {set pass 0} {$pass < $most} {incr pass} {
-        set paths [find_timing_paths -path_delay min -from $inputs -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+        set paths [hold_short_paths $margin $inputs]
         set count 0
         foreach path $paths {
-            set pin  [get_property $path endpoint]
-            set name [get_full_name $pin]
+            set pin [get_property $path endpoint]
             if {[get_property $pin slack_max] < $setup_room} {
-                dict set left $name [get_property $path slack]
+                dict set left [get_full_name $pin] [get_property $path slack]
                 continue
             }
-            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_port_hold -net_name eco_port_hold_net
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
             incr count
         }
         incr given $count
         if {$count == 0} break
     }
-    puts "eco: $given delay cells for hold margin at the input ports"
-    dict for {name slack} $left {
-        puts [format "eco: hold margin at %s left at %.1f ps, too little setup slack" $name $slack]
+    puts "eco: $given delay cells as $name"
+    dict for {endpoint slack} $left {
+        puts [format "eco: hold at %s left at %.1f ps, too little setup slack" $endpoint $slack]
     }
     return $given
 }
@@ -308,7 +313,6 @@ proc port_hold_repair {margin setup_room cell most} {
 set before [eco_figures]
 stage_reports eco_before
 hold_scan_ports
-set hold_pins   [hold_violators $build/reports/eco_hold_pins.rpt]
 set off_clocks  [port_register_offsets $settings(port_skew_target)]
 dict set before port_registers_off [dict size $off_clocks]
 set port_hold_margin [expr {[info exists settings(eco_port_hold_margin)] ? $settings(eco_port_hold_margin) : 0}]
@@ -383,8 +387,9 @@ proc repair_port_clocks {offsets} {
 # ---------------------------------------------------------------------------
 
 # Wires that detailed routing lays round a detour can leave new pins over a
-# limit that the estimates met. Another round, on the new extraction, mends
-# limits alone. A third runs only if the second lowered the count.
+# limit, or hold misses, that the estimates met. Another round, on the new
+# extraction, mends limits and hold alone. A third runs only if the second
+# lowered the limit count or hold still misses.
 set drc_count 0
 set antennas  0
 set round     0
@@ -402,6 +407,7 @@ while {$repair} {
     # incremental global route take their place
     release_scan_ports
     set limit_pins [limit_violators $build/reports/eco_limits_extracted.rpt]
+    set hold_pins  [hold_violators $build/reports/eco_hold_pins.rpt]
 
     global_route -start_incremental -allow_congestion
     set block [ord::get_db_block]
@@ -428,14 +434,20 @@ while {$repair} {
     }
 
     # Setup, then the limits that its repair breaks. Later rounds mend
-    # limits alone. Test mode is held for setup repair, since left free it
-    # bypasses the reset synchronizers and puts the reset tree on paths of
-    # a whole cycle.
-    if {$round == 1 && [sta::worst_slack -max] < 0} {
-        repair_timing -setup -setup_margin $settings(setup_margin)
-        release_test_mode
-        repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
-        hold_test_mode
+    # limits alone. Both mode ports are held for setup repair. Free, test
+    # mode bypasses the reset synchronizers and puts the reset tree on paths
+    # of a whole cycle, and scan enable puts its own tree on paths of one
+    # functional cycle that no mode has, where repair spent its effort.
+    if {$round == 1} {
+        hold_scan_ports
+        if {[sta::worst_slack -max] < 0} {
+            repair_timing -setup -setup_margin $settings(setup_margin)
+            release_scan_ports
+            release_test_mode
+            repair_design -slew_margin $settings(slew_margin) -cap_margin $settings(cap_margin)
+            hold_test_mode
+        }
+        release_scan_ports
     }
 
     # repair_design leaves clock nets alone. Every pin still over a slew or
@@ -510,18 +522,25 @@ while {$repair} {
         puts "eco: $name driven through a new $cell at [format {%.1f %.1f} $x $y]"
     }
 
-    # Hold repair runs only on a real violation. With its margin it also
-    # pads endpoints that meet hold, and on the top that put 2,722 delay
-    # cells in, six of which then drove their wires over the slew limit.
-    if {[sta::worst_slack -min] < 0} {
-        unset_dont_use $settings(hold_cells)
+    # Hold repair runs only on a real violation, the shift paths of the
+    # chains included. With its margin repair_timing also pads endpoints
+    # that meet hold: on the top it put 2,722 delay cells in for a few
+    # misses, and 5,977 for ten. Up to a few hundred misses therefore get
+    # delay cells at their endpoints alone.
+    set misses [llength [hold_short_paths 0 {}]]
+    unset_dont_use $settings(hold_cells)
+    if {$misses > $settings(eco_hold_endpoints)} {
         repair_timing -hold -hold_margin $settings(routed_hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
-        set_dont_use $settings(hold_cells)
+    } elseif {$misses > 0} {
+        endpoint_hold_repair {} $settings(routed_hold_margin) $settings(eco_hold_setup_room) \
+            $settings(eco_hold_cell) $settings(eco_hold_cells) eco_hold
     }
+    set_dont_use $settings(hold_cells)
     hold_scan_ports
 
     if {$round == 1 && $port_hold_margin > 0} {
-        port_hold_repair $port_hold_margin $settings(eco_port_hold_setup_room) $settings(eco_hold_cell) $settings(eco_port_hold_cells)
+        endpoint_hold_repair [data_inputs] $port_hold_margin $settings(eco_port_hold_setup_room) \
+            $settings(eco_hold_cell) $settings(eco_hold_cells) eco_port_hold
     }
 
     # A hold miss that only the extracted wires show gets one delay cell at
@@ -539,7 +558,6 @@ while {$repair} {
     set_dont_use $settings(hold_cells)
 
     set off_clocks {}
-    set hold_pins  {}
 
     # Cells that the repair kept as they were are locked, so that only new
     # and resized cells move and the routes of the rest stay valid
@@ -615,7 +633,9 @@ while {$repair} {
     set figures [eco_figures]
     set count [expr {[dict get $figures slew_pins] + [dict get $figures cap_pins] + [dict get $figures fanout_pins]}]
     puts "eco: round $round, setup [dict get $figures setup_wns_ps] ps, hold [dict get $figures hold_wns_ps] ps, $count limit pins, $drc_count router markers"
-    set repair [expr {$count > 0 && $drc_count == 0 && $round < 3 && ($round == 1 || $count < $limit_count)}]
+    set hold_miss [expr {[dict get $figures hold_wns_ps] < 0}]
+    set repair [expr {($count > 0 || $hold_miss) && $drc_count == 0 && $round < 3
+                      && ($round == 1 || $count < $limit_count || $hold_miss)}]
     set limit_count $count
 }
 

@@ -115,12 +115,15 @@ set settings(routed_hold_margin) 2
 # ---------------------------------------------------------------------------
 
 # A hold miss seen only on the extracted wires gets a delay cell at its
-# endpoint. A port register whose clock lies more than the target from the
+# endpoint, and up to 200 misses of a round get up to four each. A port
+# register whose clock lies more than the target from the
 # mean gets a buffer or a stronger driver. The limit is 5% of the period
 # (37.0 ps), and the target leaves room for sign-off's own extraction,
 # which read T47's worst port register 1.2 ps further off than the flow.
 set settings(eco_hold_cell)       HB1xp67_ASAP7_75t_R
 set settings(eco_hold_setup_room) 100
+set settings(eco_hold_cells)      4
+set settings(eco_hold_endpoints)  200
 set settings(eco_skew_cell)       BUFx2_ASAP7_75t_R
 set settings(port_skew_target)    30
 set settings(test_mode_ports)     {test_mode}
