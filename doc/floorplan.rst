@@ -242,9 +242,9 @@ die area (goal at most 137,000 um2)        136,430.6 um2
 The top's own cells grew by 42% from synthesis to routing in T53. A core
 for 64% at that growth would make a die of about 139,600 um2, so the
 allowance is 28%, the largest whole percent at which the die stays within
-its goal. The top placed at 62.12% and routed at 65.13% (T56), over its
-target. The 3.0 points from placement to routing are the clock tree and
-the repair of the global routes.
+its goal. The top placed at 62.12% and routed at 65.14% after its ECO
+stage (T57), over its target. The 3.0 points from placement to routing
+are the clock tree and the repair of the global routes.
 
 2.2 Placement of the blocks
 ---------------------------
@@ -344,6 +344,13 @@ routed netlist without an answer. The registers behind the element queues' root
 gates arrive about 100 ps before the registers on the free tree, which is
 part of the miss on both remaining setup paths (``runs/top_transport.rst``,
 section 3).
+
+On the routed layout, the ECO stage moves the clock pin of a gate one or
+two levels up its tree where the gate launches one of the 20 worst setup
+paths and its registers' inputs and enable keep 50 ps of slack. In T57
+four gates of the descriptor table's Q2 registers moved two levels each,
+which launches the descriptor into the address generator 62 to 80 ps
+earlier (``runs/top_eco_repairs.rst``).
 
 3. Power grid
 =============

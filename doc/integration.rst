@@ -196,8 +196,8 @@ File                   Content                                          Written 
 =====================  ===============================================  ========================================
 
 The figures in this section were read from the views of the routed slice
-of run S20 and of the routed top of run T56, which routed with no router
-markers and misses setup by 264.3 ps after its ECO stage.
+of run S20 and of the routed top of run T57, which routed with no router
+markers and misses setup by 101.7 ps after its ECO stage.
 
 8.1 Timing views
 ----------------
@@ -216,9 +216,9 @@ These are the minimum and maximum clock tree path arcs of each view.
 ======  =====================  =====================  =====================
 Corner  Slice ``clk``          Top ``clk``            Top ``hclk``
 ======  =====================  =====================  =====================
-SS      151.9 to 258.3 ps      362.7 to 534.9 ps      160.9 to 196.2 ps
-TT      110.0 to 189.6 ps      274.7 to 416.5 ps      123.8 to 146.3 ps
-FF      87.3 to 152.5 ps       226.0 to 348.6 ps      101.4 to 117.5 ps
+SS      151.9 to 258.3 ps      362.1 to 535.0 ps      160.9 to 195.9 ps
+TT      110.0 to 189.6 ps      274.4 to 416.7 ps      123.8 to 146.1 ps
+FF      87.3 to 152.5 ps       225.3 to 348.8 ps      101.4 to 117.4 ps
 ======  =====================  =====================  =====================
 
 The views leave out the following:
@@ -241,7 +241,7 @@ variation of wire resistance and capacitance is left out. The top's SPEF
 holds the top's own nets only, and each slice's nets are taken from the
 slice's SPEF under the slice's instance. Where the route is not clean, the
 extraction keeps its result over the router's markers, so the nets in a
-faulty window carry the parasitics of faulty wiring. Both S20 and T56
+faulty window carry the parasitics of faulty wiring. Both S20 and T57
 route clean.
 
 8.3 Constraints
@@ -255,7 +255,7 @@ arrival (``-reference_pin``), so the file serves this netlist only. The
 driving cell is named without a library, so that a session of any corner
 finds it in its own. At the top, the functional bound from ``rst_n`` to
 the outputs adds the later of the SS and FF mean clock arrivals, which
-gives 1,975.1 ps on T56.
+gives 1,974.3 ps on T57.
 
 8.4 Layout, abstract and netlist
 --------------------------------
@@ -280,15 +280,15 @@ every shape of the power grid from M1 to M9, which makes the file 27 MB.
 The figures of the views of both levels are listed below.
 
 =======================  ======================================  ================================================
-Item                     Slice (S20)                             Top (T56)
+Item                     Slice (S20)                             Top (T57)
 =======================  ======================================  ================================================
 Outline                  156.384 x 99.36 um                      657.936 x 207.36 um
 Signal pins              1,124 on M5                             3,324, of which 3,203 on M5 and 121 on M6
 Inputs and outputs       493 and 631                             745 and 2,579
 Supply pins              ``VDD`` and ``VSS`` on M6, in pieces    ``VDD`` and ``VSS``, the grid on M1 to M9
 Layers blocked           M1 to M6                                M1 to M9
-Netlist instances        47,853                                  139,630
+Netlist instances        47,853                                  139,663
 Macros in the netlist    8 ``fakeregfile_64x64``                 4 slices, 9 ``fakeregfile_64x64``, 2 ``fakeram7_128x64``
-Nets in the SPEF         48,839                                  144,156
+Nets in the SPEF         48,839                                  144,189
 Router markers           0                                       0
 =======================  ======================================  ================================================

@@ -70,19 +70,19 @@ activity. Over the quarter window that is 140 nets in each of slices 0 to
 
 Power is computed at TT (0.70 V, 25 C), the power corner of sign-off, on
 the routed layouts with their extracted parasitics (``final.def`` and
-``final.spef``): the slice of run S20 and the top of run T56. SRAM and
+``final.spef``): the slice of run S20 and the top of run T57. SRAM and
 slice views are left out of the standard-cell figure. The results in mW
 are listed below (``make power``).
 
 ===================  ===========  ===========  ===========  ============  ==============
 Level                Full load    Quarter      Idle         Idle / full   Quarter / full
 ===================  ===========  ===========  ===========  ============  ==============
-top                  126.60       66.30        4.33         3.4%          52.4%
+top                  126.60       66.20        4.34         3.4%          52.3%
 slice 0              19.30        12.15        0.17         0.9%          63.0%
 slice 1              19.33        9.46         0.17         0.9%          48.9%
 slice 2              19.31        8.90         0.17         0.9%          46.1%
 slice 3              19.31        8.99         0.17         0.9%          46.6%
-in all               203.85       105.80       5.02         2.5%          51.9%
+in all               203.85       105.70       5.03         2.5%          51.9%
 ===================  ===========  ===========  ===========  ============  ==============
 
 The idle budget is met at each level and in all. The quarter-load budget is
@@ -101,11 +101,11 @@ three groups, and the other columns leave it out.
 Level    Load      Clock mW   Sequential  Combinational  Leakage    Total mW
                               mW          mW             mW
 =======  ========  =========  ==========  =============  =========  =========
-top      full      41.90      40.75       43.40          0.69       126.74
-top      quarter   26.70      15.44       23.45          0.67       66.26
-top      idle      2.67       0.87        0.00           0.79       4.33
-slices   full      20.68      35.75       20.48          0.36       77.27
-slices   quarter   11.74      16.33       11.08          0.36       39.51
+top      full      41.82      40.75       43.34          0.69       126.60
+top      quarter   26.71      15.44       23.37          0.68       66.20
+top      idle      2.67       0.87        0.00           0.80       4.34
+slices   full      20.67      35.74       20.48          0.36       77.25
+slices   quarter   11.74      16.34       11.06          0.36       39.50
 slices   idle      0.24       0.03        0.00           0.42       0.69
 =======  ========  =========  ==========  =============  =========  =========
 
@@ -255,7 +255,7 @@ came from another power analysis, which prices clock nets lower
 The changes below were proposed for the RTL and for clock gating. Changes
 2 to 4 are now in the RTL, and change 1 is made in the slice's clock tree
 stage, not at the top. The run record of S17 to S19 and T50 to T52 gives
-what they saved, and the routed figures of section 3, from S20 and T56,
+what they saved, and the routed figures of section 3, from S20 and T57,
 include them. Each saving below is the estimate made beforehand, from the
 breakdown of S16 and T47, for the four slices together or for the top.
 
@@ -339,14 +339,14 @@ Level      Rail    Worst mV  Worst %   Limit %   Where
 =========  ======  ========  ========  ========  =============================================
 slice      VDD     2.71      0.39      0.4       ``clkbuf_sram12133`` (67.9, 39.1)
 slice      VSS     2.17      0.31      0.4       ``clkbuf_sram12137`` (145.3, 38.9)
-top        VDD     7.52      1.07      2.0       ``FILLER_282_5102`` (276.6, 177.4)
+top        VDD     7.51      1.07      2.0       ``FILLER_282_5102`` (276.6, 177.4)
 top        VSS     9.49      1.36      2.0       ``clkbuf_sram33121`` (225.1, 203.0)
 flat       VDD     10.17     1.45      3.0       an SRAM clock buffer in slice 3 (568.3, 43.5)
 flat       VSS     9.49      1.36      3.0       as the top
 =========  ======  ========  ========  ========  =============================================
 
 The slice rows come from the routed slice of run S20 and the top and flat
-rows from the routed top of run T56 with the grid of the floorplan
+rows from the routed top of run T57 with the grid of the floorplan
 document (section 3), all at 1.25 times full load (``make ir ir-flat``).
 Every share is met. The slice's own drop rose from 0.28% in S16 to 0.39%
 in S20, whose core is 3.5% smaller for the same cells, and it is worst at

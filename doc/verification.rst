@@ -715,7 +715,7 @@ Mutant   Level  Runs that fail on the copy                           Check
 
 The root gate check thus catches four of the seven survivors at the top
 over all modules, which would bring the top to 27 of 30, and one control
-survivor of the slice. In the whole sign-off run of T56, with the AHB
+survivor of the slice. In the whole sign-off runs of T56 and T57, with the AHB
 reset cases of section 6.4 in the bench, mutant 23 was caught as well
 (by ``test=reset_ahb``). The top's survivors over all modules are 9, 10, 22, 26 and 28, and
 with the root gate check's three of them the count would be 28 of 30. Sign-off cannot count these, because its bench may
