@@ -163,6 +163,7 @@ T56  top    clock tree    -80.1     -3,033.3       -10.2    n/a       n/a    134
 T56  top    global route  -366.0    -153,864.6     -97.0    3,935     n/a    134,565   64.62  138,595
 T56  top    route         -263.9    -93,603.1      0.5      n/a       0      134,565   65.13  147,158
 T56  top    ECO, finish   -264.3    -95,437.9      0.5      n/a       0      134,565   65.13  147,199
+T57  top    ECO, finish   -101.7    -76,474.8      0.5      n/a       0      134,565   65.14  147,232
 ===  =====  ============  ========  =============  =======  ========  =====  ========  =====  =======
 
 The RTL changed between S1 and S2, S4 and S5, S5 and S6, S7 and S8, T2
@@ -244,8 +245,12 @@ T52's as T47's; both are corrected. T55 and T56 are laid out from the
 top RTL with the AHB side's reset changes and ``hresetn`` timed as an AHB
 input (record ``ahb_reset``). T55's core came out one row taller and its
 die over the goal, and T56 sizes the core with 28% of growth in place of
-29%. S20, rebuilt on a replaced build machine to the same figures, and
-T56 after its ECO stage are the layouts of this commit.
+29%. T57 is T56's route taken through the reworked ECO stage (record
+``top_eco_repairs``): its limits with the mode ports free, its port
+budgets read on the extracted wires, useful skew at the worst launch
+registers, setup repair with both mode ports held and hold margin at the
+input ports. S20, rebuilt on a replaced build machine to the same
+figures, and T57 are the layouts of this commit.
 Each top run used the slice views of the slice run before it, but T50
 and T51, which used those of S16. A run of
 ``make ci`` on a clean clone of the commit that reworked the top floorplan
@@ -288,5 +293,6 @@ Record                        Subject
 ``core_sizing.rst``           S20 and T54: both cores sized from the measured growth
 ``release.rst``               the clean-checkout rebuild and sign-off runs of the release
 ``ahb_reset.rst``             T55 and T56: the AHB side's reset faults, their checks and layout
+``top_eco_repairs.rst``       T57: the ECO stage after T56's sign-off misses
 ``signoff.csv``               figures of the recorded sign-off runs, written by ``signoff run --record``
 ============================  ==============================================================

@@ -62,15 +62,16 @@ swb_top,bench_stale_case_gather_after_line_cycles,1
 swb_top,bench_stalled_lines_accepted,83
 swb_top,bench_window_end_ns,1196.95
 swb_top,bench_window_start_ns,308.95
-swb_top,cell_area_um2,22437.2
+swb_top,cell_area_um2,22451.9
 swb_top,core_area_um2,134565
 swb_top,die_area_um2,136430
 swb_top,excepted_endpoints,1205
 swb_top,exceptions,21
-swb_top,hold_slack_ns,-0.000444
-swb_top,max_delays_ns,24.5669
+swb_top,hold_slack_ns,0.001604
+swb_top,max_delays_ns,24.5665
 swb_top,period_ns,0.7407
-swb_top,setup_slack_ns,-0.263617
+swb_top,power_mw,405.247
+swb_top,setup_slack_ns,-0.095998
 swb_top,synth_cells,79257
 swb_top,timed_endpoints,137700
-swb_top,wire_length_um,1.59353e+06
+swb_top,wire_length_um,1.58988e+06
