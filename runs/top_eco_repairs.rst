@@ -93,19 +93,18 @@ Each run below is the ECO stage on T56's routed database (setup
 Figures are the stage's own at SS and FF; TT was read in a session of its
 own.
 
-==========================  =========  ============  ========  ========  =========  =====  ======
-Run                         Setup SS   TNS ps        Setup TT  Hold FF   Limit pins  Util%  Cells
-                            ps                       ps        ps        (modes free)
-==========================  =========  ============  ========  ========  =========  =====  ======
-T56 (ECO of commit aa29140)  -264.3    -95,437.9     -2.9      +0.5      4          65.13  147,199
-Trial of commit a5a10ce      -200.3    -92,878.2     +31.7     +0.5      0          65.38  153,193
-T57 (commit 3ef5b28)         -101.7    -76,474.8     +36.9     +0.5      0          65.14  147,232
-==========================  =========  ============  ========  ========  =========  =====  ======
+============================  ========  ==========  ========  =======  ===========  =====  =======
+Run                           Setup SS  TNS ps      Setup TT  Hold FF  Limit pins,  Util%  Cells
+                              ps                    ps        ps       modes free
+============================  ========  ==========  ========  =======  ===========  =====  =======
+T56 (ECO of commit aa29140)   -264.3    -95,437.9   -2.9      +0.5     4            65.13  147,199
+Trial of commit a5a10ce       -200.3    -92,878.2   +31.7     +0.5     0            65.38  153,193
+T57 (commit 3ef5b28)          -101.7    -76,474.8   +36.9     +0.5     0            65.14  147,232
+============================  ========  ==========  ========  =======  ===========  =====  =======
 
 The trial of a5a10ce held ``scan_en`` free for setup repair, which did
 nothing on the real paths, and its hold repair put 5,977 delay cells in
-for ten shift-path misses that the launch skew caused; the utilization
-rose to 65.38%. T57's first round left one shift-path miss of -4.0 ps,
+for ten misses on shift paths; the utilization rose to 65.38%. T57's first round left one shift-path miss of -4.0 ps,
 from ``q2_seq[1]`` into the next scan flop, and its second round mended
 it with one delay cell. In T57 the eight clock gate moves gave the
 descriptor's Q2 registers 62 to 80 ps of earlier launch, and setup repair
@@ -120,8 +119,9 @@ path from the slot addresses with under 60 ps of setup slack
 (``u_gather_unit.search_addr[27]`` misses setup by 31.7 ps there). The
 ``llc_valid`` path went from +1.0 to +28.1 ps.
 
-A trial with ``repair_timing -recover_power`` after setup repair did not
-recover area (-102.6 ps, one more round) and was dropped.
+A trial with ``repair_timing -recover_power`` after setup repair resized
+no cell for power (its report lists a setup table with nothing changed),
+ended at -102.6 ps, and was dropped.
 
 5. Sign-off of T57
 ==================
