@@ -170,12 +170,28 @@ IR drop                            0.89% (alone)        0.89%
 Levels                             failed (alone)       passed
 =================================  ===================  ===================
 
+5.1 Electrical alone
+--------------------
+
+With T56's row removed from ``signoff/pending``, the electrical check was
+run alone on the same layout (``signoff run --only electrical``, its own
+output folder, 2,470 s)::
+
+    PASS  electrical   19 of 19 items passed
+    SIGNOFF PARTIAL swb_top (not signed off): 1 passed
+
+5.2 Channel valid output bound
+------------------------------
+
 The channel valid outputs' bound, one item of the pending slack row, is
 1.3 ps worse than on T56. Its path runs from a slice reset synchronizer
 through the ``test_mode`` bypass into the slice's forced ``ch_valid``; the
 flow's own timer reads it 66 ps worse than sign-off does, through the
 slice's timing view, so the stage had no figure to hold it to, and the
 cause was not diagnosed further.
+
+5.3 Project checks
+------------------
 
 The project's checks on S20 and T57 (``make checks``): reset proof 3 of 3
 tasks, scan shift 16 of 16 and 98 of 98 chains, flat setup -118.0 ps at
